@@ -1,0 +1,199 @@
+Sabik-FSS design review
+=======================
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it: the ring and its arbitration, the link and
+its replay, mode changes, resets, the clock tree budgets and the channel
+wiring. Each finding below names the case that fails, its severity, the fix
+now in the specification, and the testbench run or layout report that covers
+it. Testbench runs are named as in the test plan (tb/README.rst).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - Head 0 reads word 8 in bank 0 and then word 9 in bank 1 while the
+       writer holds bank 0. A single port register either drops word 8, whose
+       credit then never returns and stops reclaim, or serves word 9 first,
+       and the read data carries no address, so the words swap. Two reads
+       finishing in one cycle also meet in the one return register. The
+       descriptor port has the same fault.
+     - An in-order request queue for each head beside the arbiters, as deep
+       as its credits, with only the oldest entry bidding. Credits sized to
+       the queued worst case.
+     - run contention: all four heads and the writer on one bank, every
+       payload word compared with the model
+   * - R2
+     - high
+     - With the ring full, head 0 counts word A as passed when it issues the
+       read. The writer is granted word A a cycle before head 0's queued
+       read, and head 0 sends a word of the next tile under a valid CRC.
+     - A fetched tile is passed only when its last read data has returned.
+     - run ring_full: full ring, slow link, payloads compared with the model
+   * - R3
+     - high
+     - The base step or a console's rate step changes. The console receives
+       levels at the old step and then at the new one with nothing in the
+       stream to tell them apart.
+     - The link header carries the step that the levels are at.
+     - run steps: base and rate step changes between tiles
+   * - R4
+     - high
+     - The header with the length would leave before the requantised length
+       is known, which needs a 254-word buffer. A core reset or a head
+       switched off in mid-packet leaves a cut packet on the link, and
+       sequence numbers written on the core side are cleared by lrst_n.
+     - link_tx assembles each packet in the replay buffer, adds sequence
+       number, length and CRC on the link side, and sends only whole
+       packets.
+     - runs head_switch and reset_alone: rst_n alone, a head switched off in
+       mid-packet, lrst_n alone, with framing and sequence numbers checked
+   * - R5
+     - high
+     - Quiesce reaches a head a cycle or more after the top stops granting.
+       The head's last reads are never served, idle never rises and the mode
+       change hangs. Freezing the return registers instead repeats read data
+       into the head.
+     - Heads stop first and report idle once every read has returned. The
+       top serves everything it has received, then holds the valid signals
+       low and reports idle. A head's quiesce input register resets to 1.
+     - run mode_switch, with reads in flight at the switch
+   * - R6
+     - high
+     - A head enabled by an in-band mask misses its own window descriptor,
+       which was committed before it joined. A console whose link has
+       stalled backs up the tile input, so the packet that would switch it
+       off is never parsed. A mask of 0000 leaves reclaim stuck.
+     - head_en are pins synchronised by the mode sequencer. A joining head
+       gets its configuration descriptor first and a clear of its window's
+       hashes. With no head enabled, reclaim follows the commit pointers.
+     - run head_switch: enable on an idle pipeline and on a full ring, a
+       stalled link switched off, all heads off
+   * - R7
+     - high
+     - A noise tile at the smallest step has 3,072 nonzero levels of 12 bits
+       or more, at least 864 words and up to 1,056. A tile over 1,024 words
+       can never be committed, so the writer and the whole top deadlock.
+     - 16-bit symbols with a 6-bit run and a 10-bit level, and a minimum
+       base step of 5 at which every level fits. The largest DCT tile is
+       then 780 words.
+     - run noise: noise tiles at the minimum base step; the model's
+       worst-case size check
+   * - R8
+     - high
+     - A trunk that gives every tap the farthest tap's delay leaves the top's
+       sinks 0.25 to 0.8 ns late against the heads' sinks, because the top's
+       tree below its tap is longer. Padding the top's tap instead pushes
+       insertion past 5.1 ns.
+     - Each tap is delayed to a common target less the latency below it,
+       from the head's timing views and the top's built tree. The top's
+       spine is built by script on Metal5.
+     - the per-mode skew and insertion report on the routed design
+   * - R9
+     - medium
+     - About 430 signals cross east and west at the middle of the strip,
+       against about 385 usable tracks in a 120 um channel, before trunks,
+       straps and local wiring.
+     - A ring channel of 150 um, no Metal5 straps in the channels, and the
+       read-data buses may run on Metal5 over SRAM row B.
+     - the top's global-route overflow map
+   * - R10
+     - medium
+     - The mode sequencer's registers on raw lclk, outside the trunk and
+       without a scan mux, arrive 1.5 to 4 ns before the other lclk sinks and
+       shift on lclk in scan_shift.
+     - The sequencer's root is a trunk tap with the same cell chain as a
+       glitch-free mux and its own scan mux.
+     - per-mode skew report, scan shift simulation, fast-corner hold in
+       func_lo
+   * - R11
+     - medium
+     - In func_lo a head's core and link trees differ by 0.3 to 0.5 ns,
+       because the tree builder balances neither against the other, and
+       link-to-core paths lose that margin for hold at the fast corner.
+     - After the tree is built, the head's link root is delayed until both
+       trees' mean latencies match at the slow and fast corners, and both go
+       into the head's timing views.
+     - the head's per-mode skew report, fast-corner hold in func_lo
+
+Second review
+-------------
+
+The second review read the plan and the requirements again for hazards of
+ordering, mode changes and resets. Every case below held for the plan, and
+each fix is now in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - high
+     - Tile A fills payload words 0 to 779 and lies inside head 0's window.
+       Tile B fills words 780 to 879 and lies outside it. While pay_fetch is
+       still reading A, dsc_walk reads B's descriptor and passes B, so the
+       passed payload pointer reaches 880 and covers A. Reclaim follows, the
+       writer puts the next tile over A's unread words, and head 0 sends them
+       as A under a correct CRC.
+     - Tiles are passed strictly in descriptor order: a skipped tile is
+       passed only once its descriptor has been read and every earlier tile
+       has been passed.
+     - run order; the ring message model
+   * - S2
+     - high
+     - rate_lo changes and changes back during the 16-cycle wait. The
+       sequencer drops quiesce, sees the pin differ, and raises quiesce again
+       a cycle later, while the idle report of the first change has not yet
+       fallen through the synchronisers. It switches the clocks at once,
+       while the heads, having seen quiesce low for a cycle, have reads in
+       flight.
+     - Idle falls whenever quiesce is low. After dropping quiesce the
+       sequencer waits for the synchronised idle to fall before it starts
+       another change.
+     - run mode_switch, double toggle; the ring message model
+   * - S3
+     - high
+     - Tiles carry no coordinates, so the top counts them, but the stream had
+       no frame start. After mrst_n alone or rst_n alone in mid-frame the
+       count is off by the tiles lost or restarts at 0 while capture goes on,
+       and every later frame is displaced on every console.
+     - tin_first marks the first beat of each frame and zeroes the tile
+       count. After either reset, pixel beats are discarded until tin_first
+       arrives.
+     - run reset_alone
+   * - S4
+     - high
+     - A 780-word DCT tile takes 13 packets with the same kind, x, y and step,
+       and nothing marks the first. After lrst_n in mid-tile the next packet
+       arrives with a fresh sequence number and a good CRC and is decoded as
+       the start of the tile. A head switched off after packet 5 and a
+       one-tile window give the opposite error.
+     - Each packet carries first-of-tile and last-of-tile flags and its index
+       within the tile. After a reset the rest of a cut tile is discarded,
+       and a receiver drops an unfinished tile at the next first flag.
+     - runs head_switch and reset_alone; the link model
+   * - S5
+     - high
+     - A committed tile whose hash is written is lost from a head's link FIFO
+       or replay buffer by lrst_n alone. Over a static image its hash matches
+       in every later frame, so the console never receives it. A window moved
+       over a static image likewise sends nothing.
+     - The head reports the end of lrst_n as link_restart, and the top then
+       clears the hashes of that head's window. After a window change's
+       descriptor is queued, the hashes of the new window are cleared.
+     - runs reset_alone and refresh
