@@ -30,6 +30,9 @@
   "rtl/top/rl_coder.sv",
   "rtl/top/tile_coder.sv",
   "rtl/top/ring_writer.sv",
+  "rtl/top/ring_queue.sv",
+  "rtl/top/ring_bank_arb.sv",
+  "rtl/top/ring_reclaim.sv",
   "rtl/top/ring_arb.sv",
   "rtl/top/mode_seq.sv",
   "rtl/top/fss_top.sv"
@@ -75,6 +78,8 @@
  "bench": {
   "top": "fss_tb",
   "files": [
+   "tb/fss_tb_pkg.sv",
+   "tb/fss_link_partner.sv",
    "tb/fss_tb.sv"
   ],
   "inc": [],
@@ -106,7 +111,7 @@
  ],
  "platform": "ihp-sg13g2",
  "flow": {
-  "config": "flow/Makefile",
+  "config": "Makefile",
   "sdc": [
    "constraints/fss_top.func_hi.sdc",
    "constraints/fss_top.func_lo.sdc",

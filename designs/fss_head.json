@@ -63,6 +63,9 @@
    "rtl/top/rl_coder.sv",
    "rtl/top/tile_coder.sv",
    "rtl/top/ring_writer.sv",
+   "rtl/top/ring_queue.sv",
+   "rtl/top/ring_bank_arb.sv",
+   "rtl/top/ring_reclaim.sv",
    "rtl/top/ring_arb.sv",
    "rtl/top/mode_seq.sv",
    "rtl/top/fss_top.sv",
@@ -96,7 +99,7 @@
  ],
  "platform": "ihp-sg13g2",
  "flow": {
-  "config": "flow/Makefile",
+  "config": "Makefile",
   "sdc": [
    "constraints/fss_head.func_hi.sdc",
    "constraints/fss_head.func_lo.sdc",

@@ -332,9 +332,9 @@ lnk_*         -     -    as lnkN_* at the top
 
 A head sends a read only below the commit pointers and only while it holds a
 credit: 4 for payload and 2 for descriptors. Each read returns exactly once, in
-order, 6 core cycles after its request when no other requester wants its bank,
-and at most 4 cycles later for each of the head's reads still waiting ahead of
-it. A head's passed pointers never move backwards and never pass a word whose
+order, 6 core cycles after its request when no other requester wants its bank.
+Under contention a read with k of the head's reads still ahead of it returns
+within 10 + 5k cycles. A head's passed pointers never move backwards and never pass a word whose
 read has not returned.
 
 Where requests meet

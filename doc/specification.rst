@@ -409,10 +409,12 @@ edge  register
 6     data in the head's pipeline
 ===== ==============================================================
 
-Each read that waits ahead in the head's queue adds at most 4 cycles, one for
-each other requester that the round robin can serve first. With 4 credits a
-head reads at least one word every 5 cycles under the worst contention and one
-a cycle without it. A link word takes 16 ns, so a head in func_hi needs a
+Once a read is the oldest in its queue it waits at most 4 cycles at its bank,
+one for each other requester that the round robin can serve first, and takes
+one more cycle for its own grant. A read with k of the head's reads ahead of
+it therefore returns within 10 + 5k cycles, 25 cycles with all 4 credits in
+use. With 4 credits a head reads at least one word every 5 cycles under the
+worst contention and one a cycle without it. A link word takes 16 ns, so a head in func_hi needs a
 payload word every 9 core cycles and in func_lo every 4. Because link_tx sends
 only whole packets, a slower fetch under contention lengthens the gaps between
 packets and never cuts one.

@@ -40,4 +40,306 @@ module fss_head
   input  logic [7:0]             lnk_ack_seq
 );
 
+  logic        core_mux_clk;
+  logic        core_clk;
+  logic        link_root_clk;
+  logic        link_clk;
+
+  logic        on_rst_n;
+  logic        head_on;
+  logic        core_rst_n;
+  logic        link_rst_n;
+  logic        fifo_rst_n;
+  logic        core_fifo_rst_n;
+  logic        link_fifo_rst_n;
+
+  logic        quiesce_sync;
+  logic        link_up;
+  logic        link_up_q;
+  logic        link_alive;
+
+  logic        dsc_busy;
+  logic        pay_busy;
+  logic [10:0] commit_pay_q;
+
+  logic        tile_valid;
+  logic        tile_ready;
+  logic [10:0] tile_start;
+  logic [9:0]  tile_words;
+  logic        tile_dct;
+  logic [5:0]  tile_x;
+  logic [5:0]  tile_y;
+  logic [3:0]  tile_rate;
+  logic [3:0]  tile_base;
+  logic        tile_done;
+
+  logic        word_valid;
+  logic [63:0] word_data;
+  logic        word_last;
+  logic        word_pop;
+  logic        word_dct;
+  logic [5:0]  word_x;
+  logic [5:0]  word_y;
+  logic [3:0]  word_rate;
+  logic [3:0]  word_base;
+
+  logic        sym_valid;
+  logic [15:0] sym_data;
+  logic        sym_last;
+  logic        sym_dct;
+  logic [15:0] sym_head;
+  logic        sym_pop;
+
+  logic        entry_valid;
+  logic        entry_ready;
+  logic [18:0] entry_data;
+  logic        link_entry_valid;
+  logic        link_entry_pop;
+  logic [18:0] link_entry_data;
+
+  // scan chains are stitched by the flow, which connects these ports
+  logic        scan_unused;
+
+  assign scan_out    = '0;
+  assign scan_unused = scan_en ^ (^scan_in);
+
+  // core clock
+  clk_gf_mux u_core_mux (
+    .clk_hi (clk_hi),
+    .clk_lo (lclk),
+    .rst_n  (rst_n),
+    .req_hi (hsel == 2'd1),
+    .req_lo (hsel == 2'd2),
+    .clk_out(core_mux_clk)
+  );
+
+  clk_scan_mux u_core_scan (
+    .clk_func (core_mux_clk),
+    .scan_clk (scan_clk),
+    .test_mode(test_mode),
+    .clk_out  (core_clk)
+  );
+
+  // link clock
+  clk_root u_link_root (
+    .clk    (lclk),
+    .clk_out(link_root_clk)
+  );
+
+  clk_scan_mux u_link_scan (
+    .clk_func (link_root_clk),
+    .scan_clk (scan_clk),
+    .test_mode(test_mode),
+    .clk_out  (link_clk)
+  );
+
+  // head switched on, registered on lclk so that a change of hsel from 1 to 2
+  // cannot pulse the core reset through a decode of 0
+  rst_sync u_rst_on (
+    .clk      (link_clk),
+    .arst_n   (rst_n),
+    .test_mode(test_mode),
+    .rst_n    (on_rst_n)
+  );
+
+  always_ff @(posedge link_clk or negedge on_rst_n) begin
+    if (!on_rst_n) begin
+      head_on <= 1'b0;
+    end else begin
+      head_on <= hsel != 2'd0;
+    end
+  end
+
+  // resets, where head_on also carries rst_n and the link FIFO is cleared on
+  // both sides when either side is reset
+  assign fifo_rst_n = head_on & lrst_n;
+
+  rst_sync u_rst_core (
+    .clk      (core_clk),
+    .arst_n   (head_on),
+    .test_mode(test_mode),
+    .rst_n    (core_rst_n)
+  );
+
+  rst_sync u_rst_core_fifo (
+    .clk      (core_clk),
+    .arst_n   (fifo_rst_n),
+    .test_mode(test_mode),
+    .rst_n    (core_fifo_rst_n)
+  );
+
+  rst_sync u_rst_link (
+    .clk      (link_clk),
+    .arst_n   (lrst_n),
+    .test_mode(test_mode),
+    .rst_n    (link_rst_n)
+  );
+
+  rst_sync u_rst_link_fifo (
+    .clk      (link_clk),
+    .arst_n   (fifo_rst_n),
+    .test_mode(test_mode),
+    .rst_n    (link_fifo_rst_n)
+  );
+
+  // quiesce and link state in the core clock. The link state is taken from a
+  // register behind the link reset, so that the synchroniser samples no reset net.
+  always_ff @(posedge link_clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      link_alive <= 1'b0;
+    end else begin
+      link_alive <= 1'b1;
+    end
+  end
+
+  sync_2ff #(.RESET_VALUE(1'b1)) u_quiesce (
+    .clk  (core_clk),
+    .rst_n(core_rst_n),
+    .d    (quiesce),
+    .q    (quiesce_sync)
+  );
+
+  sync_2ff #(.RESET_VALUE(1'b1)) u_link_up (
+    .clk  (core_clk),
+    .rst_n(core_rst_n),
+    .d    (link_alive),
+    .q    (link_up)
+  );
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      link_up_q    <= 1'b1;
+      link_restart <= 1'b0;
+      idle         <= 1'b0;
+    end else begin
+      link_up_q    <= link_up;
+      link_restart <= link_up & ~link_up_q;
+      idle         <= quiesce_sync & ~dsc_busy & ~pay_busy;
+    end
+  end
+
+  // core side
+  dsc_walk u_dsc_walk (
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .head_id     (head_id),
+    .quiesce     (quiesce_sync),
+    .dsc_req     (dsc_req),
+    .dsc_addr    (dsc_addr),
+    .dsc_rvalid  (dsc_rvalid),
+    .dsc_rdata   (dsc_rdata),
+    .commit_dsc  (commit_dsc),
+    .commit_pay  (commit_pay),
+    .passed_dsc  (passed_dsc),
+    .passed_pay  (passed_pay),
+    .busy        (dsc_busy),
+    .commit_pay_q(commit_pay_q),
+    .tile_valid  (tile_valid),
+    .tile_ready  (tile_ready),
+    .tile_start  (tile_start),
+    .tile_words  (tile_words),
+    .tile_dct    (tile_dct),
+    .tile_x      (tile_x),
+    .tile_y      (tile_y),
+    .tile_rate   (tile_rate),
+    .tile_base   (tile_base),
+    .tile_done   (tile_done)
+  );
+
+  pay_fetch u_pay_fetch (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .quiesce   (quiesce_sync),
+    .commit_pay(commit_pay_q),
+    .tile_valid(tile_valid),
+    .tile_ready(tile_ready),
+    .tile_start(tile_start),
+    .tile_words(tile_words),
+    .tile_dct  (tile_dct),
+    .tile_x    (tile_x),
+    .tile_y    (tile_y),
+    .tile_rate (tile_rate),
+    .tile_base (tile_base),
+    .tile_done (tile_done),
+    .pay_req   (pay_req),
+    .pay_addr  (pay_addr),
+    .pay_rvalid(pay_rvalid),
+    .pay_rdata (pay_rdata),
+    .busy      (pay_busy),
+    .word_valid(word_valid),
+    .word_data (word_data),
+    .word_last (word_last),
+    .word_pop  (word_pop),
+    .word_dct  (word_dct),
+    .word_x    (word_x),
+    .word_y    (word_y),
+    .word_rate (word_rate),
+    .word_base (word_base)
+  );
+
+  requant u_requant (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .word_valid(word_valid),
+    .word_data (word_data),
+    .word_last (word_last),
+    .word_pop  (word_pop),
+    .word_dct  (word_dct),
+    .word_x    (word_x),
+    .word_y    (word_y),
+    .word_rate (word_rate),
+    .word_base (word_base),
+    .sym_valid (sym_valid),
+    .sym_data  (sym_data),
+    .sym_last  (sym_last),
+    .sym_dct   (sym_dct),
+    .sym_head  (sym_head),
+    .sym_pop   (sym_pop)
+  );
+
+  pkt_build u_pkt_build (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .link_up   (link_up),
+    .sym_valid (sym_valid),
+    .sym_data  (sym_data),
+    .sym_last  (sym_last),
+    .sym_dct   (sym_dct),
+    .sym_head  (sym_head),
+    .sym_pop   (sym_pop),
+    .fifo_valid(entry_valid),
+    .fifo_data (entry_data),
+    .fifo_ready(entry_ready)
+  );
+
+  // core to link
+  link_fifo u_link_fifo (
+    .wr_clk  (core_clk),
+    .wr_rst_n(core_fifo_rst_n),
+    .wr_valid(entry_valid),
+    .wr_ready(entry_ready),
+    .wr_data (entry_data),
+    .rd_clk  (link_clk),
+    .rd_rst_n(link_fifo_rst_n),
+    .rd_valid(link_entry_valid),
+    .rd_pop  (link_entry_pop),
+    .rd_data (link_entry_data)
+  );
+
+  // link side
+  link_tx u_link_tx (
+    .clk          (link_clk),
+    .rst_n        (link_rst_n),
+    .fifo_rst_n   (link_fifo_rst_n),
+    .fifo_valid   (link_entry_valid),
+    .fifo_data    (link_entry_data),
+    .fifo_pop     (link_entry_pop),
+    .lnk_data     (lnk_data),
+    .lnk_valid    (lnk_valid),
+    .lnk_ready    (lnk_ready),
+    .lnk_ack_valid(lnk_ack_valid),
+    .lnk_ack_nak  (lnk_ack_nak),
+    .lnk_ack_seq  (lnk_ack_seq)
+  );
+
 endmodule
