@@ -107,7 +107,8 @@
  "macros": [
   "RM_IHPSG13_1P_256x64_c2_bm_bist",
   "RM_IHPSG13_1P_256x48_c2_bm_bist",
-  "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  "RM_IHPSG13_1P_256x32_c2_bm_bist",
+  "fss_head"
  ],
  "platform": "ihp-sg13g2",
  "flow": {

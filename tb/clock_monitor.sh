@@ -1,0 +1,30 @@
+#!/bin/sh
+# the sign-off bench may not reach inside the design, so the pulse checker is bound in this build
+cd "$(dirname "$0")/.." || exit 1
+out=build/tb/clock_monitor
+mkdir -p $out
+
+rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") || exit 1
+bench=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))") || exit 1
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -j 2 \
+  --top-module fss_tb --Mdir $out/obj -o bench -Irtl -Irtl/lib -Irtl/head -Irtl/top \
+  $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+  $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  tb/fss_kit_cells.sv $rtl $bench tb/fss_pulse_check.sv > $out/build.log 2>&1
+if [ ! -x $out/obj/bench ]; then
+  grep -m 10 Error $out/build.log
+  echo "clock monitor: FAIL, the bench did not build"
+  exit 1
+fi
+
+status=0
+for test in mode_switch head_switch; do
+  $out/obj/bench +test=$test +clock_monitor +period_ns=7.142 > $out/$test.log 2>&1
+  last=$(grep -v '^- ' $out/$test.log | grep -v '^$' | tail -n 1)
+  echo "clock monitor, $test: $last"
+  [ "$last" = "BENCH PASS" ] || status=1
+done
+exit $status

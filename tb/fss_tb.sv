@@ -1,0 +1,1051 @@
+module fss_tb;
+  import fss_pkg::*;
+  import fss_tb_pkg::*;
+
+  localparam int STIM_MAX = 1 << 20;
+
+  // run setup
+  string       test;
+  string       case_dir;
+  int          info [string];
+  int unsigned rng = 0;
+  real         clk_hi_ns = 7.142;
+  real         lclk_ns = 16.0;
+  real         mclk_ns = 10.0;
+  real         scan_clk_ns = 40.0;
+  real         reset_ns = 64.0;
+
+  // ports
+  logic        clk_hi = 0;
+  logic        lclk = 0;
+  logic        mclk = 0;
+  logic        scan_clk = 0;
+  logic        rst_n = 1;
+  logic        mrst_n = 1;
+  logic        lrst_n = 1;
+  logic        rate_lo = 0;
+  logic [3:0]  head_en = 4'hF;
+  logic        test_mode = 0;
+  logic        scan_en = 0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+  logic [47:0] tin_data = '0;
+  logic        tin_valid = 0;
+  logic        tin_first = 0;
+  logic        tin_last = 0;
+  logic        tin_cfg = 0;
+  logic        tin_ready;
+  logic [15:0] lnk_data [4];
+  logic        lnk_valid [4];
+  logic        lnk_ready [4];
+  logic        lnk_ack_valid [4];
+  logic        lnk_ack_nak [4];
+  logic [7:0]  lnk_ack_seq [4];
+
+  fss_top dut (
+    .clk_hi         (clk_hi),
+    .scan_clk       (scan_clk),
+    .rst_n          (rst_n),
+    .rate_lo        (rate_lo),
+    .head_en        (head_en),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .mclk           (mclk),
+    .mrst_n         (mrst_n),
+    .tin_data       (tin_data),
+    .tin_valid      (tin_valid),
+    .tin_first      (tin_first),
+    .tin_last       (tin_last),
+    .tin_cfg        (tin_cfg),
+    .tin_ready      (tin_ready),
+    .lclk           (lclk),
+    .lrst_n         (lrst_n),
+    .lnk0_data      (lnk_data[0]),
+    .lnk0_valid     (lnk_valid[0]),
+    .lnk0_ready     (lnk_ready[0]),
+    .lnk0_ack_valid (lnk_ack_valid[0]),
+    .lnk0_ack_nak   (lnk_ack_nak[0]),
+    .lnk0_ack_seq   (lnk_ack_seq[0]),
+    .lnk1_data      (lnk_data[1]),
+    .lnk1_valid     (lnk_valid[1]),
+    .lnk1_ready     (lnk_ready[1]),
+    .lnk1_ack_valid (lnk_ack_valid[1]),
+    .lnk1_ack_nak   (lnk_ack_nak[1]),
+    .lnk1_ack_seq   (lnk_ack_seq[1]),
+    .lnk2_data      (lnk_data[2]),
+    .lnk2_valid     (lnk_valid[2]),
+    .lnk2_ready     (lnk_ready[2]),
+    .lnk2_ack_valid (lnk_ack_valid[2]),
+    .lnk2_ack_nak   (lnk_ack_nak[2]),
+    .lnk2_ack_seq   (lnk_ack_seq[2]),
+    .lnk3_data      (lnk_data[3]),
+    .lnk3_valid     (lnk_valid[3]),
+    .lnk3_ready     (lnk_ready[3]),
+    .lnk3_ack_valid (lnk_ack_valid[3]),
+    .lnk3_ack_nak   (lnk_ack_nak[3]),
+    .lnk3_ack_seq   (lnk_ack_seq[3])
+  );
+
+  // link partners
+  longint core_cycle = 0;
+
+  fss_link_partner #(.HEAD(0)) u_partner0 (
+    .lclk(lclk), .lrst_n(lrst_n), .core_cycle(core_cycle),
+    .lnk_data(lnk_data[0]), .lnk_valid(lnk_valid[0]), .lnk_ready(lnk_ready[0]),
+    .lnk_ack_valid(lnk_ack_valid[0]), .lnk_ack_nak(lnk_ack_nak[0]), .lnk_ack_seq(lnk_ack_seq[0]));
+  fss_link_partner #(.HEAD(1)) u_partner1 (
+    .lclk(lclk), .lrst_n(lrst_n), .core_cycle(core_cycle),
+    .lnk_data(lnk_data[1]), .lnk_valid(lnk_valid[1]), .lnk_ready(lnk_ready[1]),
+    .lnk_ack_valid(lnk_ack_valid[1]), .lnk_ack_nak(lnk_ack_nak[1]), .lnk_ack_seq(lnk_ack_seq[1]));
+  fss_link_partner #(.HEAD(2)) u_partner2 (
+    .lclk(lclk), .lrst_n(lrst_n), .core_cycle(core_cycle),
+    .lnk_data(lnk_data[2]), .lnk_valid(lnk_valid[2]), .lnk_ready(lnk_ready[2]),
+    .lnk_ack_valid(lnk_ack_valid[2]), .lnk_ack_nak(lnk_ack_nak[2]), .lnk_ack_seq(lnk_ack_seq[2]));
+  fss_link_partner #(.HEAD(3)) u_partner3 (
+    .lclk(lclk), .lrst_n(lrst_n), .core_cycle(core_cycle),
+    .lnk_data(lnk_data[3]), .lnk_valid(lnk_valid[3]), .lnk_ready(lnk_ready[3]),
+    .lnk_ack_valid(lnk_ack_valid[3]), .lnk_ack_nak(lnk_ack_nak[3]), .lnk_ack_seq(lnk_ack_seq[3]));
+
+  function automatic int random_below(int limit);
+    rng = xorshift(rng);
+    return (limit <= 0) ? 0 : int'(rng % limit);
+  endfunction
+
+  function automatic int info_value(string key, int fallback = -1);
+    if (info.exists(key))
+      return info[key];
+    if (fallback < 0)
+      bench_fail($sformatf("%s/info.txt has no key %s", case_dir, key));
+    return fallback;
+  endfunction
+
+  // clocks, each from a random phase
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_hi_ns));
+    #($urandom_range(0, 7000) / 1000.0);
+    forever begin
+      clk_hi = 1;
+      #(clk_hi_ns / 2.0);
+      clk_hi = 0;
+      #(clk_hi_ns - clk_hi_ns / 2.0);
+    end
+  end
+
+  initial begin
+    #($urandom_range(0, 16000) / 1000.0);
+    forever begin
+      lclk = 1;
+      #(lclk_ns / 2.0);
+      lclk = 0;
+      #(lclk_ns / 2.0);
+    end
+  end
+
+  initial begin
+    #($urandom_range(0, 10000) / 1000.0);
+    forever begin
+      mclk = 1;
+      #(mclk_ns / 2.0);
+      mclk = 0;
+      #(mclk_ns / 2.0);
+    end
+  end
+
+  initial begin
+    forever begin
+      scan_clk = 1;
+      #(scan_clk_ns / 2.0);
+      scan_clk = 0;
+      #(scan_clk_ns / 2.0);
+    end
+  end
+
+  always @(posedge clk_hi)
+    core_cycle++;
+
+  // case files
+
+  logic [51:0] stim [STIM_MAX];
+  int          beats = 0;
+  int          input_end = 0;
+  int          frame_beat [$];
+  int          frame_tiles_x [$];
+  int          frame_tiles_y [$];
+  int          window_x0 [$][4];
+  int          window_y0 [$][4];
+  int          window_x1 [$][4];
+  int          window_y1 [$][4];
+
+  task automatic read_info();
+    int    file;
+    string line;
+    int    equals;
+    file = $fopen({case_dir, "/info.txt"}, "r");
+    if (file == 0)
+      bench_fail($sformatf("cannot read %s/info.txt", case_dir));
+    while ($fgets(line, file)) begin
+      equals = -1;
+      for (int index = 0; index < line.len(); index++)
+        if (line[index] == "=") begin
+          equals = index;
+          break;
+        end
+      if (equals > 0)
+        info[line.substr(0, equals - 1)] = line.substr(equals + 1, line.len() - 1).atoi();
+    end
+    $fclose(file);
+  endtask
+
+  // frame starts, geometry and windows as the configuration beats set them
+  task automatic read_stim();
+    int tiles_x;
+    int tiles_y;
+    int next_x;
+    int next_y;
+    int x0 [4];
+    int y0 [4];
+    int x1 [4];
+    int y1 [4];
+    int head;
+    logic [47:0] word;
+    stim[0] = '1;
+    $readmemh({case_dir, "/stim.hex"}, stim);
+    beats = -1;
+    for (int index = 0; index < STIM_MAX; index++)
+      if (stim[index][51]) begin
+        beats = index;
+        break;
+      end
+    if (beats <= 0)
+      bench_fail($sformatf("%s/stim.hex is missing, empty or has no end line", case_dir));
+    if (beats != info_value("beats"))
+      bench_fail($sformatf("stim.hex holds %0d beats and info.txt says %0d", beats, info_value("beats")));
+    tiles_x = 60;
+    tiles_y = 34;
+    next_x = 60;
+    next_y = 34;
+    for (int index = 0; index < 4; index++) begin
+      x0[index] = 0;
+      y0[index] = 0;
+      x1[index] = 63;
+      y1[index] = 63;
+    end
+    for (int index = 0; index < beats; index++) begin
+      word = stim[index][47:0];
+      if (stim[index][50]) begin
+        head = int'(word[41:40]);
+        case (word[47:44])
+          4'h1: begin
+            next_x = int'(word[5:0]);
+            next_y = int'(word[11:6]);
+            next_x = next_x < 1 ? 1 : next_x > 60 ? 60 : next_x;
+            next_y = next_y < 1 ? 1 : next_y > 34 ? 34 : next_y;
+          end
+          4'h3: begin
+            x0[head] = int'(word[5:0]);
+            y0[head] = int'(word[11:6]);
+            x1[head] = int'(word[17:12]);
+            y1[head] = int'(word[23:18]);
+          end
+          default: ;
+        endcase
+      end else if (stim[index][48]) begin
+        tiles_x = next_x;
+        tiles_y = next_y;
+        frame_beat.push_back(index);
+        frame_tiles_x.push_back(tiles_x);
+        frame_tiles_y.push_back(tiles_y);
+        window_x0.push_back(x0);
+        window_y0.push_back(y0);
+        window_x1.push_back(x1);
+        window_y1.push_back(y1);
+      end
+    end
+    if (frame_beat.size() != info_value("frames"))
+      bench_fail($sformatf("stim.hex has %0d frames and info.txt says %0d", frame_beat.size(), info_value("frames")));
+  endtask
+
+  // tile input on mclk
+
+  int     beat_index = 0;
+  bit     tin_hold = 0;
+  int     gap_permille = 0;
+  int     gap_longest = 1;
+  int     gap_left = 0;
+  bit     tin_taken = 0;
+  real    last_beat_ns = 0.0;
+  bit     armed = 0;
+  int     release_edges = 0;
+  int     release_limit = 0;
+  string  release_name;
+  longint first_beat_cycle = -1;
+
+  function automatic bit tin_in_reset();
+    return !rst_n || !mrst_n;
+  endfunction
+
+  // head_switch sends its case more than once, so the beat index wraps
+  function automatic void present_beat();
+    tin_valid = 1;
+    tin_cfg = stim[beat_index % beats][50];
+    tin_last = stim[beat_index % beats][49];
+    tin_first = stim[beat_index % beats][48];
+    tin_data = stim[beat_index % beats][47:0];
+  endfunction
+
+  function automatic void drive_tin();
+    if (tin_in_reset())
+      tin_valid = 0;
+    else if (tin_valid && !tin_taken)
+      ;
+    else if (tin_hold || beat_index >= input_end)
+      tin_valid = 0;
+    else if (gap_left > 0) begin
+      tin_valid = 0;
+      gap_left--;
+    end else if (gap_permille > 0 && random_below(1000) < gap_permille) begin
+      tin_valid = 0;
+      gap_left = random_below(gap_longest);
+    end else
+      present_beat();
+  endfunction
+
+  always @(posedge mclk) begin
+    tin_taken = tin_valid && tin_ready;
+    if (armed && tin_in_reset() && $realtime > reset_fall_ns && tin_ready) begin
+      if (rst_n)
+        bench_fail("tin_ready is high while mrst_n is low");
+      else
+        bench_fail("tin_ready is high while rst_n is low");
+    end
+    if (tin_taken) begin
+      if (first_beat_cycle < 0 && !tin_cfg)
+        first_beat_cycle = core_cycle;
+      if (tin_first && !tin_cfg)
+        frame_start_ns.push_back($realtime);
+      if (tin_cfg && tin_data[47:44] == 4'h3) begin
+        link_window_change_ns[tin_data[41:40]] = $realtime;
+        if (test == "refresh" && frame_start_ns.size() > 0)
+          demand_window(1 << tin_data[41:40], "window move");
+      end
+      last_beat_ns = $realtime;
+      beat_index++;
+    end
+
+    // the beat presented at a reset release must be taken within the limit
+    if (release_limit > 0) begin
+      release_edges++;
+      if (tin_taken)
+        release_limit = 0;
+      else if (release_edges >= release_limit)
+        bench_fail($sformatf("tin_ready still low %0d mclk cycles after %s rose", release_edges, release_name));
+    end
+
+    #1;
+    drive_tin();
+  end
+
+  task automatic wait_beat(int target);
+    tin_hold = 0;
+    wait (beat_index >= target);
+  endtask
+
+  function automatic void step(string what);
+    if ($test$plusargs("trace"))
+      $display("%0.3f ns: %s (beat %0d)", $realtime, what, beat_index);
+  endfunction
+
+  // frames and windows
+
+  function automatic int frame_first_beat(int frame);
+    return frame / frame_beat.size() * beats + frame_beat[frame % frame_beat.size()];
+  endfunction
+
+  // a frame ends where the next begins, or at the end of its pass of the case
+  function automatic int frame_end_beat(int frame);
+    if (frame % frame_beat.size() == frame_beat.size() - 1)
+      return (frame / frame_beat.size() + 1) * beats;
+    return frame_first_beat(frame + 1);
+  endfunction
+
+  function automatic int beat_in_frame(int frame, real fraction);
+    return frame_first_beat(frame) + int'(fraction * (frame_end_beat(frame) - frame_first_beat(frame)));
+  endfunction
+
+  function automatic bit delivered_after(int head, int x, int y, real when, int frame);
+    case (head)
+      0: return u_partner0.delivered_after(x, y, when, frame);
+      1: return u_partner1.delivered_after(x, y, when, frame);
+      2: return u_partner2.delivered_after(x, y, when, frame);
+      default: return u_partner3.delivered_after(x, y, when, frame);
+    endcase
+  endfunction
+
+  // a reset or a switch-on demands the whole window again by the end of the next frame
+  typedef struct {
+    real   when;
+    int    frame;
+    int    heads;
+    int    met;
+    string reason;
+  } demand_t;
+
+  demand_t demands [$];
+
+  function automatic bit window_met(int head, demand_t demand);
+    int frame;
+    int x_high;
+    int y_high;
+    int pass_frame;
+    frame = demand.frame + 1;
+    if (frame_end_beat(frame) > input_end)
+      return 0;
+    pass_frame = frame % frame_beat.size();
+    x_high = window_x1[pass_frame][head] < frame_tiles_x[pass_frame] - 1 ?
+             window_x1[pass_frame][head] : frame_tiles_x[pass_frame] - 1;
+    y_high = window_y1[pass_frame][head] < frame_tiles_y[pass_frame] - 1 ?
+             window_y1[pass_frame][head] : frame_tiles_y[pass_frame] - 1;
+    for (int y = window_y0[pass_frame][head]; y <= y_high; y++)
+      for (int x = window_x0[pass_frame][head]; x <= x_high; x++)
+        if (!delivered_after(head, x - window_x0[pass_frame][head], y - window_y0[pass_frame][head], demand.when,
+                             frame))
+          return 0;
+    return 1;
+  endfunction
+
+  function automatic void demand_window(int heads, string reason);
+    demand_t demand;
+    demand.when = $realtime;
+    demand.frame = frames_started_before($realtime) - 1;
+    demand.heads = heads & int'(head_en);
+    demand.met = 0;
+    demand.reason = reason;
+    demands.push_back(demand);
+  endfunction
+
+  // at each disturbance an unmet demand fails once its head has gone on to a later frame, and is left
+  // unjudged when the disturbance can cut the frame it waits for
+  function automatic void settle_demands(int heads, bit switched_off);
+    int next_frame;
+    foreach (demands[index])
+      for (int head = 0; head < 4; head++) begin
+        if (!demands[index].heads[head] || demands[index].met[head])
+          continue;
+        next_frame = demands[index].frame + 1;
+        if (window_met(head, demands[index]))
+          demands[index].met[head] = 1;
+        else if (link_frame[head] > next_frame)
+          bench_fail($sformatf("lnk%0d: the window was not sent whole in the frame after the %s at %0.0f ns",
+                               head, demands[index].reason, demands[index].when));
+        else if (heads[head] && (switched_off ||
+                 (next_frame < frame_start_ns.size() && $realtime > frame_start_ns[next_frame]))) begin
+          demands[index].heads[head] = 0;
+          step($sformatf("the %s demand of head %0d is left unjudged", demands[index].reason, head));
+        end
+      end
+  endfunction
+
+  function automatic void check_demands();
+    settle_demands(0, 0);
+    foreach (demands[index])
+      step($sformatf("%s at %0.0f ns: whole window demanded of heads %04b, met by %04b", demands[index].reason,
+                     demands[index].when, demands[index].heads[3:0], demands[index].met[3:0]));
+    foreach (demands[index])
+      for (int head = 0; head < 4; head++)
+        if (demands[index].heads[head] && !demands[index].met[head]) begin
+          if (frame_end_beat(demands[index].frame + 1) > input_end)
+            bench_fail($sformatf("no whole frame follows the %s at %0.0f ns", demands[index].reason, demands[index].when));
+          bench_fail($sformatf("lnk%0d: the window was not sent whole in the frame after the %s at %0.0f ns",
+                               head, demands[index].reason, demands[index].when));
+        end
+  endfunction
+
+  // resets
+
+  int resets_applied = 0;
+
+  function automatic void disturb(int heads);
+    for (int head = 0; head < 4; head++)
+      if (heads[head])
+        link_disturb[head]++;
+    if (armed && prefix_end_ns > $realtime)
+      prefix_end_ns = $realtime;
+  endfunction
+
+  task automatic apply_reset(bit core, bit tile_input, bit link);
+    string name;
+    if (core && tile_input && link)
+      name = "all resets";
+    else if (core)
+      name = "rst_n";
+    else if (tile_input)
+      name = "mrst_n";
+    else
+      name = "lrst_n";
+    step($sformatf("%s asserted", name));
+    settle_demands(4'hF, 0);
+    reset_fall_ns = $realtime;
+    if (core) begin
+      mux_armed = 0;
+      rst_n = 0;
+    end
+    if (tile_input)
+      mrst_n = 0;
+    if (link)
+      lrst_n = 0;
+    if (core || tile_input)
+      tin_valid = 0;
+    disturb(core || link ? 4'hF : 4'h0);
+    #(reset_ns);
+    rst_n = 1;
+    mrst_n = 1;
+    lrst_n = 1;
+    reset_rise_ns = $realtime;
+    resets_applied++;
+    if (core)
+      demand_window(4'hF, name);
+    else if (link)
+      demand_window(4'hF, name);
+
+    // an access in the first cycle after the release
+    if ((core || tile_input) && beat_index < input_end) begin
+      gap_left = 0;
+      present_beat();
+      release_edges = 0;
+      release_limit = core ? 16 : 4;
+      release_name = name;
+    end
+    if (core)
+      fork
+        begin
+          #200;
+          mux_armed = 1;
+        end
+      join_none
+  endtask
+
+  // pins of the mode sequencer
+
+  task automatic set_heads(logic [3:0] value);
+    logic [3:0] changed;
+    changed = value ^ head_en;
+    step($sformatf("head_en %04b", value));
+    settle_demands(int'(changed & ~value), 1);
+    head_en = value;
+    disturb(int'(changed));
+    if ((changed & value) != 0)
+      demand_window(int'(changed & value), "switch-on");
+  endtask
+
+  function automatic bit any_link_valid();
+    return lnk_valid[0] || lnk_valid[1] || lnk_valid[2] || lnk_valid[3];
+  endfunction
+
+  function automatic bit any_link_taken();
+    return (lnk_valid[0] && lnk_ready[0]) || (lnk_valid[1] && lnk_ready[1]) ||
+           (lnk_valid[2] && lnk_ready[2]) || (lnk_valid[3] && lnk_ready[3]);
+  endfunction
+
+  function automatic real last_link_ns();
+    real latest;
+    latest = 0.0;
+    for (int head = 0; head < 4; head++)
+      if (link_last_word_ns[head] > latest)
+        latest = link_last_word_ns[head];
+    return latest;
+  endfunction
+
+  function automatic int packets_accepted();
+    return link_packets[0] + link_packets[1] + link_packets[2] + link_packets[3];
+  endfunction
+
+  // waits, each with a limit
+
+  task automatic wait_traffic(int limit_cycles = 2000);
+    repeat (limit_cycles) begin
+      @(posedge lclk);
+      if (any_link_valid())
+        break;
+    end
+    #(0.5 + random_below(3000) / 1000.0);
+  endtask
+
+  task automatic wait_link(int head, int limit_cycles);
+    repeat (limit_cycles) begin
+      @(posedge lclk);
+      if (lnk_valid[head])
+        break;
+    end
+    #(0.5 + random_below(3000) / 1000.0);
+  endtask
+
+  task automatic wait_links_quiet(real quiet_ns);
+    forever begin
+      #1000;
+      if ($realtime - last_link_ns() > quiet_ns && !any_link_valid())
+        return;
+    end
+  endtask
+
+  task automatic wait_tin_stalled(real stalled_ns, real limit_ns);
+    real start;
+    start = $realtime;
+    while ($realtime - last_beat_ns < stalled_ns && $realtime - start < limit_ns)
+      #500;
+  endtask
+
+  task automatic wait_tin_moving(real limit_ns, string what);
+    int start;
+    start = beat_index;
+    repeat (int'(limit_ns / 500.0)) begin
+      #500;
+      if (beat_index > start || beat_index >= input_end)
+        return;
+    end
+    bench_fail($sformatf("the tile input did not move within %0.0f us after %s", limit_ns / 1000.0, what));
+  endtask
+
+  // the five core clocks follow the pins once a change has ended
+  bit clock_monitor = 0;
+  bit run_complete = 0;
+
+  function automatic void check_clock_muxes(string when);
+    int running_lo;
+    int running_hi;
+    int stopped;
+    int enabled;
+    if (!clock_monitor && mux_count == 0)
+      return;
+    if (mux_count != 5)
+      bench_fail($sformatf("%0d clk_gf_mux instances are monitored, expected 5", mux_count));
+    for (int index = 0; index < mux_count; index++)
+      if ($realtime - mux_last_rise[index] > 200.0)
+        stopped++;
+      else if (mux_period[index] > lclk_ns * 0.99 && mux_period[index] < lclk_ns * 1.01)
+        running_lo++;
+      else if (mux_period[index] > clk_hi_ns * 0.99 && mux_period[index] < clk_hi_ns * 1.01)
+        running_hi++;
+    enabled = head_en[0] + head_en[1] + head_en[2] + head_en[3];
+    if ((rate_lo ? running_lo : running_hi) != enabled + 1 || stopped != 4 - enabled)
+      bench_fail($sformatf("%s, with rate_lo %0d and head_en %04b, %0d clock muxes run on lclk, %0d on clk_hi and %0d are stopped",
+                           when, rate_lo, head_en, running_lo, running_hi, stopped));
+  endfunction
+
+  task automatic settle_and_check_muxes(string when);
+    repeat (200)
+      @(posedge lclk);
+    check_clock_muxes(when);
+  endtask
+
+  // scenarios
+
+  task automatic run_mode_switch();
+    int toggle_gap [8] = '{4, 8, 12, 16, 20, 24, 30, 40};
+
+    // single changes both ways under traffic
+    wait_beat(beats / 10);
+    wait_traffic();
+    step("rate_lo 1");
+    rate_lo = 1;
+    settle_and_check_muxes("after rate_lo rose");
+    wait_beat(beat_index + 512);
+    wait_traffic();
+    step("rate_lo 0");
+    rate_lo = 0;
+    settle_and_check_muxes("after rate_lo fell");
+
+    // the second change lands in the first's wait, at a sweep of gaps
+    for (int index = 0; index < 8; index++) begin
+      wait_beat(beats * (30 + 6 * index) / 100);
+      wait_traffic();
+      step($sformatf("rate_lo toggled twice, %0d lclk cycles apart", toggle_gap[index]));
+      rate_lo = ~rate_lo;
+      repeat (toggle_gap[index])
+        @(posedge lclk);
+      rate_lo = ~rate_lo;
+      repeat (100)
+        @(posedge lclk);
+      settle_and_check_muxes($sformatf("after two changes %0d lclk cycles apart", toggle_gap[index]));
+    end
+  endtask
+
+  // rst_n only between reset_from_N and reset_until_N of some frame N, so that the library holds
+  function automatic int core_reset_frame(int margin);
+    for (int frame = 0; frame < frame_beat.size(); frame++)
+      if (beat_index > info_value($sformatf("reset_from_%0d", frame)) &&
+          beat_index + margin <= info_value($sformatf("reset_until_%0d", frame)))
+        return frame;
+    return -1;
+  endfunction
+
+  task automatic run_reset_alone();
+    // core alone in mid-frame
+    wait_beat(beat_in_frame(1, 0.5));
+    wait_traffic();
+    if (core_reset_frame(16) < 0)
+      bench_fail("rst_n of reset_alone falls outside every allowed window");
+    apply_reset(1, 0, 0);
+
+    // link alone while the picture is being sent
+    wait_beat(beat_in_frame(3, 0.3));
+    wait_traffic(20000);
+    apply_reset(0, 0, 1);
+
+    // tile input alone in mid-tile
+    wait_beat(beat_in_frame(3, 0.7) + 200);
+    wait_traffic();
+    apply_reset(0, 1, 0);
+  endtask
+
+  // reset edges swept over the cycles of a tin beat's crossing (core cycles) and a link word's (lclk cycles)
+  localparam int SWEEP_TIN = 0;
+  localparam int SWEEP_LINK = 1;
+  string reset_kinds [4] = '{"rst_n", "mrst_n", "lrst_n", "all"};
+  int    sweep_done [2][4][8];
+
+  task automatic sweep_reset(int trigger, int kind, int offset);
+    bit core;
+    bit hold;
+    core = kind == 0 || kind == 3;
+    if (core && core_reset_frame(32) < 0) begin
+      step($sformatf("%s at offset %0d: no rst_n window left", reset_kinds[kind], offset));
+      return;
+    end
+    hold = tin_hold;
+    if (trigger == SWEEP_TIN) begin
+      int start;
+      start = beat_index;
+      tin_hold = 0;
+      wait (beat_index != start);
+      tin_hold = hold;
+      #(0.2 + offset * clk_hi_ns + random_below(1000) / 1000.0);
+    end else begin
+      // held acknowledges keep a window to ask again for, when the links are quiet
+      repeat (100) begin
+        @(posedge lclk);
+        if (any_link_taken())
+          break;
+      end
+      if (!any_link_taken()) begin
+        for (int head = 0; head < 4; head++)
+          link_resend_request[head] = 1;
+        repeat (400) begin
+          @(posedge lclk);
+          if (any_link_taken())
+            break;
+        end
+      end
+      if (!any_link_taken()) begin
+        step($sformatf("%s at offset %0d: no link word to start from", reset_kinds[kind], offset));
+        return;
+      end
+      #(0.2 + offset * lclk_ns + random_below(1000) / 1000.0);
+    end
+    apply_reset(core, kind == 1 || kind == 3, kind == 2 || kind == 3);
+    sweep_done[trigger][kind][offset]++;
+    #(1500 + random_below(500));
+  endtask
+
+  task automatic run_reset_sweep();
+    foreach (sweep_done[trigger, kind, offset])
+      sweep_done[trigger][kind][offset] = 0;
+    for (int head = 0; head < 4; head++)
+      link_hold_acks[head] = 1;
+    for (int slot = 0; slot < 4; slot++) begin
+      // three tiles into the frame, then the input waits while the links run
+      wait_beat(info_value($sformatf("reset_from_%0d", slot)) + 1 + 3 * 512);
+      tin_hold = 1;
+      wait_traffic(1000);
+
+      // in this order every reset finds link words: a resent window, the ring's next tiles after the
+      // link reset, and the window again after the core reset
+      sweep_reset(SWEEP_LINK, 1, slot);
+      sweep_reset(SWEEP_LINK, 2, slot);
+      sweep_reset(SWEEP_LINK, 0, slot);
+      sweep_reset(SWEEP_LINK, 3, slot);
+
+      // tin beats, with the input held between resets
+      for (int offset = 2 * slot; offset < 2 * slot + 2; offset++)
+        for (int kind = 0; kind < 4; kind++)
+          sweep_reset(SWEEP_TIN, kind, offset);
+      tin_hold = 0;
+    end
+    for (int head = 0; head < 4; head++)
+      link_hold_acks[head] = 0;
+  endtask
+
+  function automatic void check_sweep();
+    int missing;
+    for (int trigger = 0; trigger < 2; trigger++)
+      for (int kind = 0; kind < 4; kind++) begin
+        string line;
+        line = "";
+        for (int offset = 0; offset < (trigger == SWEEP_TIN ? 8 : 4); offset++) begin
+          if (sweep_done[trigger][kind][offset] > 0)
+            line = {line, " x"};
+          else
+            line = {line, " -"};
+          if (sweep_done[trigger][kind][offset] == 0)
+            missing++;
+        end
+        if (trigger == SWEEP_TIN)
+          $display("reset sweep, %-6s after a tin beat, core cycles 0 to 7:%s", reset_kinds[kind], line);
+        else
+          $display("reset sweep, %-6s after a link word, lclk cycles 0 to 3:%s", reset_kinds[kind], line);
+      end
+    if (missing > 0)
+      bench_fail($sformatf("reset sweep: %0d of 48 reset phases were not applied", missing));
+  endfunction
+
+  bit ring_filled = 0;
+
+  task automatic run_head_switch();
+    int frame;
+    input_end = 4 * beats;
+
+    // off in mid-packet
+    wait_beat(beat_in_frame(0, 0.5));
+    wait_link(3, 20000);
+    set_heads(4'b0111);
+    settle_and_check_muxes("after head 3 was switched off");
+
+    // on with an idle pipeline
+    wait_beat(beat_in_frame(1, 0.1));
+    tin_hold = 1;
+    wait_links_quiet(10000.0);
+    step("pipeline idle");
+    set_heads(4'b1111);
+    settle_and_check_muxes("after head 3 was switched on");
+    tin_hold = 0;
+
+    // a head joins once the ring has filled behind a stalled link, then the stalled head leaves
+    wait_beat(beat_in_frame(1, 0.5));
+    set_heads(4'b1011);
+    #2000;
+    step("link 1 stalled");
+    link_stall[1] = 1;
+    wait_tin_stalled(5000.0, 2000000.0);
+    ring_filled = $realtime - last_beat_ns >= 5000.0 && beat_index < input_end;
+    if (ring_filled)
+      step("ring full, tile input stopped");
+    set_heads(4'b1111);
+    settle_and_check_muxes("after head 2 was switched on");
+    set_heads(4'b1101);
+    wait_tin_moving(50000.0, "the stalled head was switched off");
+    settle_and_check_muxes("after the stalled head 1 was switched off");
+    #3000;
+    step("link 1 released");
+    link_stall[1] = 0;
+
+    // back on, with a mode change in the same step
+    frame = frames_started_before($realtime);
+    wait_beat(beat_in_frame(frame, 0.5));
+    rate_lo = 1;
+    set_heads(4'b1111);
+    settle_and_check_muxes("after head 1 was switched on with rate_lo");
+    rate_lo = 0;
+    settle_and_check_muxes("after rate_lo fell");
+
+    // every head off, then on, and one whole frame after
+    wait_beat(beat_in_frame(frame + 1, 0.4));
+    set_heads(4'b0000);
+    settle_and_check_muxes("after every head was switched off");
+    wait_tin_moving(30000.0, "every head was switched off");
+    wait_beat(beat_in_frame(frame + 1, 0.75));
+    set_heads(4'b1111);
+    settle_and_check_muxes("after every head was switched on");
+    input_end = frame_end_beat(frame + 2);
+  endtask
+
+  // watchdog
+
+  real time_limit_ns = 0.0;
+  real progress_limit_ns = 100000.0;
+  real last_progress_ns = 0.0;
+  int  last_packets = 0;
+  int  last_beats = 0;
+
+  initial begin
+    forever begin
+      #2000;
+      if (packets_accepted() != last_packets || beat_index != last_beats) begin
+        last_packets = packets_accepted();
+        last_beats = beat_index;
+        last_progress_ns = $realtime;
+      end
+      if (time_limit_ns > 0.0 && $realtime > time_limit_ns)
+        bench_fail($sformatf("watchdog: time limit of %0.0f us reached at beat %0d of %0d",
+                             time_limit_ns / 1000.0, beat_index, input_end));
+      if ($realtime - last_progress_ns > progress_limit_ns) begin
+        u_partner0.report();
+        u_partner1.report();
+        u_partner2.report();
+        u_partner3.report();
+        bench_fail($sformatf("watchdog: no beat taken and no packet delivered for %0.0f us (beat %0d of %0d)",
+                             progress_limit_ns / 1000.0, beat_index, input_end));
+      end
+    end
+  end
+
+  // end of run
+
+  task automatic finish_run();
+    while (!(link_finished[0] && link_finished[1] && link_finished[2] && link_finished[3]))
+      #1000;
+    for (int head = 0; head < 4; head++) begin
+      link_stall_permille[head] = 0;
+      link_nak_permille[head] = 0;
+      link_renak_permille[head] = 0;
+      link_stray_permille[head] = 0;
+      link_ack_delay_max[head] = 0;
+    end
+    wait_links_quiet(rate_lo ? 40000.0 : 20000.0);
+
+    u_partner0.finish_checks();
+    u_partner1.finish_checks();
+    u_partner2.finish_checks();
+    u_partner3.finish_checks();
+    if (beat_index != input_end)
+      bench_fail($sformatf("%0d of %0d beats were taken", beat_index, input_end));
+    check_demands();
+    check_clock_muxes("at the end of the run");
+    u_partner0.report();
+    u_partner1.report();
+    u_partner2.report();
+    u_partner3.report();
+    $display("%s: %0d beats, %0d resets, %0.1f us simulated", test, input_end, resets_applied, $realtime / 1000.0);
+  endtask
+
+  // throughput: first pixel beat taken to the start of the last tile on any link
+  task automatic report_throughput();
+    longint last_start;
+    longint cycles;
+    int coded;
+    last_start = 0;
+    for (int head = 0; head < 4; head++)
+      if (link_last_tile_cycle[head] > last_start)
+        last_start = link_last_tile_cycle[head];
+    coded = info_value("coded_tiles");
+    cycles = last_start - first_beat_cycle;
+    if (coded <= 0 || first_beat_cycle < 0 || cycles <= 0)
+      bench_fail("no coded tile to measure the throughput on");
+    $display("throughput: %0d core cycles for %0d coded tiles", cycles, coded);
+    $display("FIGURE cycles_per_tile %0d", (cycles + coded - 1) / coded);
+  endtask
+
+  // main
+
+  initial begin
+    int unsigned seed;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    clock_monitor = $test$plusargs("clock_monitor");
+    if (!$value$plusargs("cases=%s", case_dir))
+      case_dir = "tests/cases";
+    case_dir = {case_dir, "/", test};
+    seed = 1;
+    for (int index = 0; index < test.len(); index++)
+      seed = seed * 31 + int'(test[index]);
+    void'($value$plusargs("seed=%d", seed));
+    rng = xorshift(seed | 1);
+    u_partner0.rng = xorshift(rng ^ 32'h0101_0101);
+    u_partner1.rng = xorshift(rng ^ 32'h0202_0202);
+    u_partner2.rng = xorshift(rng ^ 32'h0303_0303);
+    u_partner3.rng = xorshift(rng ^ 32'h0404_0404);
+
+    read_info();
+    read_stim();
+    case (test)
+      "reset_alone", "reset_sweep", "head_switch": link_compare = COMPARE_LIBRARY;
+      "retransmit": link_compare = COMPARE_EXACT | COMPARE_LIBRARY;
+      default: link_compare = COMPARE_EXACT;
+    endcase
+    u_partner0.load(case_dir);
+    u_partner1.load(case_dir);
+    u_partner2.load(case_dir);
+    u_partner3.load(case_dir);
+    head_en = 4'(info_value("head_en"));
+    // the slower of the tile input and the busiest link, with room for stalls and lo mode
+    input_end = beats;
+    time_limit_ns = beats * mclk_ns * (test == "head_switch" ? 12.0 : 3.0) + 200000.0;
+    for (int head = 0; head < 4; head++)
+      if (info_value($sformatf("words_%0d", head)) * lclk_ns * 2.0 + 200000.0 > time_limit_ns)
+        time_limit_ns = info_value($sformatf("words_%0d", head)) * lclk_ns * 2.0 + 200000.0;
+
+    // traffic of each run
+    gap_permille = 100;
+    gap_longest = 8;
+    for (int head = 0; head < 4; head++) begin
+      link_stall_permille[head] = 50;
+      link_stall_longest[head] = 6;
+      link_ack_delay_max[head] = 8;
+    end
+    case (test)
+      "workload", "contention": begin
+        gap_permille = 0;
+        for (int head = 0; head < 4; head++) begin
+          link_stall_permille[head] = 0;
+          link_ack_delay_max[head] = 0;
+        end
+      end
+      "ring_full": begin
+        gap_permille = 20;
+        link_stall_permille[0] = 100;
+        link_stall_longest[0] = 4;
+      end
+      "order": begin
+        link_stall_permille[0] = 250;
+        link_stall_longest[0] = 12;
+      end
+      "retransmit":
+        for (int head = 0; head < 4; head++) begin
+          link_ack_delay_max[head] = 40;
+          link_nak_permille[head] = 60;
+          link_renak_permille[head] = 30;
+          link_stray_permille[head] = 20;
+        end
+      default: ;
+    endcase
+    $display("%s: %0d beats, %0d frames, head_en %04b, seed %0d", test, beats, frame_beat.size(), head_en, seed);
+
+    // a first reset of the minimum length from a random state
+    #(20.0 + random_below(40000) / 1000.0);
+    armed = 1;
+    link_armed = 1;
+    apply_reset(1, 1, 1);
+    last_progress_ns = $realtime;
+
+    case (test)
+      "mode_switch": run_mode_switch();
+      "reset_alone": run_reset_alone();
+      "reset_sweep": run_reset_sweep();
+      "head_switch": run_head_switch();
+      default: ;
+    endcase
+    wait_beat(input_end);
+    finish_run();
+    if (test == "reset_sweep")
+      check_sweep();
+    if (test == "head_switch" && !ring_filled)
+      bench_fail("head_switch: the tile input never stalled behind the stalled link, so no head was switched on with a full ring");
+    if (test == "workload")
+      report_throughput();
+    run_complete = 1;
+    $finish;
+  end
+
+  final begin
+    for (int index = 0; index < mux_count; index++)
+      $display("clock mux %s: %0d rising edges, shortest phase %0.3f ns", mux_name[index], mux_edges[index],
+               mux_shortest[index]);
+    if (mux_count == 0)
+      $display("clock muxes not watched in this build, tb/clock_monitor.sh binds the pulse checker");
+    if (fail_count > 0)
+      $display("BENCH FAIL: %0d failed checks", fail_count);
+    else if (run_complete)
+      $display("BENCH PASS");
+  end
+
+endmodule
