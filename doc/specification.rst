@@ -236,10 +236,9 @@ Head units in data order:
 unit         function
 ============ ================================================================
 dsc_walk     reads committed descriptors, applies its configuration
-             descriptors, window test, passed pointers
+             descriptors, window test and re-basing, passed pointers
 pay_fetch    payload reads within its credits
-requant      re-bases tile coordinates, shifts DCT levels to the console's step
-             and re-codes the runs
+requant      shifts DCT levels to the console's step and re-codes the runs
 pkt_build    cuts a tile into packets: start word, payload words, end mark
 link_fifo    core to link FIFO
 link_tx      assembles each packet in the replay buffer with its sequence
@@ -433,8 +432,9 @@ pay_fetch, which reads its payload words; one outside is passed. The window
 and the rate step always apply between the descriptors before and after the
 configuration descriptor.
 
-requant re-bases the tile coordinates to the window's corner. For a DCT tile
-whose rate step r is above its base step b, every level l becomes
+dsc_walk re-bases the tile coordinates to the window's corner, sharing the
+window test's subtractors. For a DCT tile
+whose rate step r is above its base step b, requant turns every level l into
 sign(l) times (|l| >> (r - b)). Levels that become zero are dropped and their
 runs, plus one for each dropped level, are added to the run of the next
 symbol, so every block and channel still ends with its end-of-block symbol.
