@@ -23,8 +23,7 @@ head      fss_head   u_head0 to u_head3, all R0  17,000 cells, 1 SRAM
 ========= ========== =========================== ==========================
 
 The head takes no parameters. Its number comes from head_id, which the top
-ties to 0 to 3 from west to east. The only sizing parameter is DCT_LANES in
-fss_pkg (section Size estimate).
+ties to 0 to 3 from west to east.
 
 Memories
 --------
@@ -222,7 +221,7 @@ hash_ctl     lookup and compare, pending writes, clears
 tile_buf     the four tile buffer banks
 ycocg        lossless YCoCg-R
 pal_coder    palette and runs of 2-bit indices
-dct          8-point integer transform, DCT_LANES samples a cycle
+dct          8-point integer transform, 8 samples a cycle
 quant        shift quantisation by the base step
 rl_coder     zigzag scan, run-level symbols packed into 64-bit words
 ring_writer  payload and descriptor writes, commit pointers, free space
@@ -470,10 +469,44 @@ always valid and nothing downstream backing up the ring. It prints
 Size estimate
 -------------
 
-The top is planned at about 15,000 cells and each head at about 17,000. The
-transform's lane count moves the size most: 8 samples a cycle are planned,
-and 6 to 8 are accepted. The counts measured at the first synthesis of each
-level are recorded here, with DCT_LANES set to come nearest the planned top.
+The top was planned at about 15,000 cells and each head at about 17,000, with
+the transform's lane count (DCT_LANES, 8 planned, 6 to 8 accepted) as the
+figure that moves the size most.
+
+The lane count was compared on the coder alone, mapped to the slow library
+without clock gating. A lane-parallel transform needs no coefficient
+multiplexers at 8 lanes, where every lane has a fixed row of T, while at 6 and
+7 lanes every lane must select its row and read across two input vectors.
+
+============================== ============== ==========================
+transform                      coder cells    cycles a tile (transform)
+============================== ============== ==========================
+lane-parallel, 6 lanes         21,314         1,024
+lane-parallel, 7 lanes         22,529         898
+lane-parallel, 8 lanes         19,037         768
+butterfly, 8 samples a cycle   17,187         768
+============================== ============== ==========================
+
+Fewer lanes give a larger top, so DCT_LANES is set to 8, and the transform is
+built as a fixed butterfly of 8 samples a cycle, which is smaller again. The
+parameter has no other use and is not kept in the RTL. With clock gating the
+coder maps to 11,461 cells, of which 3,927 are flip-flops, most of them the
+two transpose banks (1,664), the level buffer (640) and the row buffer (240)
+that the throughput needs.
+
+=========== ========== ============================ =================================
+level       planned    first synthesis              cause of the difference
+=========== ========== ============================ =================================
+top         15,000     30,079 (lane-parallel dct)   the coder's storage, and the
+                                                    tile writer, hash control and
+                                                    ring arbiter at 11,000 together
+head        17,000     9,704                        the replay buffer is one SRAM,
+                                                    and the head's logic is mostly
+                                                    link_tx and the fetch slots
+=========== ========== ============================ =================================
+
+The first synthesis of the top was made with the lane-parallel transform at 8
+lanes. Its count with the butterfly is in the run records.
 
 Floorplan
 ---------

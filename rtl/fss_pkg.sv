@@ -1,8 +1,5 @@
 package fss_pkg;
 
-  // sizing
-  localparam int DCT_LANES = 8;
-
   // scan chains at the ports
   localparam int HEAD_CHAINS = 2;
   localparam int TOP_CHAINS  = 4;
