@@ -47,7 +47,10 @@ module fss_head
 
   logic        on_rst_n;
   logic        head_on;
+  logic        core_pin_rst_n;
+  logic        core_on_rst_n;
   logic        core_rst_n;
+  logic        core_fifo_on_rst_n;
   logic        link_rst_n;
   logic        fifo_rst_n;
   logic        core_fifo_rst_n;
@@ -150,23 +153,36 @@ module fss_head
     end
   end
 
-  // resets, where head_on also carries rst_n and the link FIFO is cleared on
-  // both sides when either side is reset
+  // resets, where the link FIFO is cleared on both sides when either side is reset
   assign fifo_rst_n = head_on & lrst_n;
+
+  // The core clock is stopped during rst_n and can start after head_on has risen.
+  // A head_on that starts low then gives u_rst_core neither an edge nor a clock, so
+  // the core reset also takes rst_n itself, and the FIFO's core side follows it.
+  rst_sync u_rst_core_pin (
+    .clk      (core_clk),
+    .arst_n   (rst_n),
+    .test_mode(test_mode),
+    .rst_n    (core_pin_rst_n)
+  );
 
   rst_sync u_rst_core (
     .clk      (core_clk),
     .arst_n   (head_on),
     .test_mode(test_mode),
-    .rst_n    (core_rst_n)
+    .rst_n    (core_on_rst_n)
   );
+
+  assign core_rst_n = core_pin_rst_n & core_on_rst_n;
 
   rst_sync u_rst_core_fifo (
     .clk      (core_clk),
     .arst_n   (fifo_rst_n),
     .test_mode(test_mode),
-    .rst_n    (core_fifo_rst_n)
+    .rst_n    (core_fifo_on_rst_n)
   );
+
+  assign core_fifo_rst_n = core_rst_n & core_fifo_on_rst_n;
 
   rst_sync u_rst_link (
     .clk      (link_clk),

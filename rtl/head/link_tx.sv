@@ -507,10 +507,24 @@ module link_tx
     end
   end
 
+  // The checks start at the first reset, because the state before it is arbitrary.
+  // A 2-state variable starts at 0 in simulation, and synthesis drops it with the checks.
+  bit checking;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end else begin
+      checking <= checking;
+    end
+  end
+
   // the prefetch keeps the current word filled while a packet is on the pins
   always_ff @(posedge clk) begin
-    assert (snd_state != S_DATA || cur_valid);
-    assert (snd_state != S_IDLE || !rd_busy);
+    if (checking) begin
+      assert (snd_state != S_DATA || cur_valid);
+      assert (snd_state != S_IDLE || !rd_busy);
+    end
   end
 
 endmodule
