@@ -120,7 +120,10 @@ Rules of the pixel stream:
 * After rst_n or mrst_n, pixel beats are taken and discarded until a beat with
   tin_first arrives, so a frame that was cut by a reset is never placed at the
   wrong coordinates. Configuration beats are applied during that time.
-* tin_ready is low while either the core or the tile input is in reset.
+* tin_ready is low while rst_n or mrst_n is low, and for at most 3 mclk
+  cycles after both are high, while the write side's reset synchroniser
+  releases. Beats taken while the core is still leaving reset wait in the
+  FIFO. Nothing is defined before the first reset.
 
 Configuration beats
 ~~~~~~~~~~~~~~~~~~~
