@@ -20,3 +20,33 @@ sdc = ["constraints/fss_head.scan_shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# ring ports against the core clock: 6.93 ns of the clk_hi cycle less the head's 1.5 ns
+[[timing.port]]
+name = ["pay_*", "dsc_*", "commit_*", "passed_*", "idle", "link_restart"]
+modes = ["func_hi", "func_lo"]
+input_ns = [0.0, 5.4]
+output_ns = [0.0, 5.4]
+
+# link ports: the block's 6.4 ns less 0.3 ns for the port channel buffers
+[[timing.port]]
+name = ["lnk_*"]
+modes = ["func_hi", "func_lo"]
+input_ns = [0.0, 6.1]
+output_ns = [0.0, 6.1]
+
+# every other port, shift included, and drive and load for all
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# scan flops replace the registers after synthesis and take their test enable from scan_en;
+# the chains are stitched after placement and rewire the scan outputs
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan is inserted in the layout flow, after synthesis"

@@ -32,3 +32,11 @@ name = "fss_head"
 lef = "build/fss_head/abstract/fss_head.lef"
 gds = "build/fss_head/final/final.gds"
 lib = { slow = "build/fss_head/abstract/fss_head_slow.lib", typical = "build/fss_head/abstract/fss_head_typ.lib", fast = "build/fss_head/abstract/fss_head_fast.lib" }
+
+# scan flops replace the registers after synthesis and take their test enable from scan_en;
+# the chains are stitched after placement and rewire the scan outputs
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan is inserted in the layout flow, after synthesis"

@@ -1,0 +1,149 @@
+THREADS ?= 4
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
+
+OPENROAD := openroad -no_init -exit -threads $(THREADS)
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+-include model/murphi/model.mk
+
+.PHONY: all synth-head floorplan-head global-head place-head abstract-head synth-top floorplan-top global-top place-top \
+	ci-flow check-floorplan check-floorplan-top check-floorplan-fault early early-head early-top \
+	runs-images clean-flow FORCE
+
+all: place-top
+
+# levels
+design_fss_head := designs/fss_head.json
+design_fss_top := design.json
+blackbox_fss_head :=
+blackbox_fss_top := fss_head
+keep_fss_head :=
+# the transform and the run-level coder mapped flat were 0.5 ns slower at the top
+keep_fss_top := dct rl_coder
+
+# synthesis: clock gates for four bits or more, ABC's delay target at the clk_hi period
+gate_min := 4
+synth_period_ps := 7142
+
+json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(1) $(2))
+
+# kit views that the stages read
+cell_views := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(corner).lib)
+kit_lefs := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+sram_views = $(foreach macro,$(filter-out $(blackbox_$(1)),$(call json_files,$(design_$(1)),macros)),\
+	$(KIT)/sg13g2_sram/lef/$(macro).lef \
+	$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(KIT)/sg13g2_sram/lib/$(macro)_$(corner).lib))
+head_views := build/fss_head/abstract/fss_head.lef \
+	$(foreach corner,slow typ fast,build/fss_head/abstract/fss_head_$(corner).lib)
+
+# A stage reruns only when the content of its inputs changes: its stamp holds their hashes and the
+# settings, and is rewritten only when they differ from the last run.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# a stage's log goes to its folder, and its last lines to the terminal when it fails
+run_stage = $(OPENROAD) $(2) > $(1) 2>&1 || { tail -25 $(1); exit 1; }
+
+flow_common = flow/lib/setup.tcl flow/lib/checks.tcl flow/lib/report.tcl flow/lib/image.py flow/$(1)/setup.tcl \
+	$(wildcard constraints/$(1).*.sdc) $(kit_lefs) $(cell_views) $(call sram_views,$(1))
+
+define level_rules
+build/$(1)/synth/inputs.sha: FORCE
+	$$(call stamp,$$(call json_files,$(design_$(1)),files) $(design_$(1)) flow/synth.tcl $(cell_views) \
+		$$(call sram_views,$(1)),blackbox=$(blackbox_$(1)) keep=$(keep_$(1)) gates=$(gate_min) period=$(synth_period_ps))
+
+build/$(1)/synth/synth.v: build/$(1)/synth/inputs.sha
+	DESIGN_JSON=$(design_$(1)) SYNTH_OUT=$$(@D) SYNTH_BLACKBOX="$(blackbox_$(1))" SYNTH_KEEP="$(keep_$(1))" \
+		SYNTH_GATE_MIN=$(gate_min) SYNTH_PERIOD_PS=$(synth_period_ps) yosys -c flow/synth.tcl > $$(@D)/synth.log 2>&1 \
+		|| { tail -20 $$(@D)/synth.log; exit 1; }
+
+build/$(1)/floorplan/inputs.sha: build/$(1)/synth/inputs.sha FORCE
+	$$(call stamp,$$< $$(call flow_common,$(1)) flow/lib/floorplan.tcl flow/$(1)/floorplan.tcl $(3),threads=$(THREADS))
+
+build/$(1)/floorplan/floorplan.odb: build/$(1)/floorplan/inputs.sha | build/$(1)/synth/synth.v $(3)
+	BLOCK=$(1) $(call run_stage,$$(@D)/floorplan.log,flow/lib/floorplan.tcl)
+
+build/$(1)/scan/inputs.sha: build/$(1)/floorplan/inputs.sha FORCE
+	$$(call stamp,$$< $$(call flow_common,$(1)) flow/lib/scan.tcl,threads=$(THREADS))
+
+build/$(1)/scan/scan.odb: build/$(1)/scan/inputs.sha | build/$(1)/floorplan/floorplan.odb
+	BLOCK=$(1) $(call run_stage,$$(@D)/scan.log,flow/lib/scan.tcl)
+
+build/$(1)/pdn/inputs.sha: build/$(1)/scan/inputs.sha FORCE
+	$$(call stamp,$$< $$(call flow_common,$(1)) flow/lib/pdn.tcl flow/$(1)/grid.tcl,threads=$(THREADS))
+
+build/$(1)/pdn/pdn.odb: build/$(1)/pdn/inputs.sha | build/$(1)/scan/scan.odb
+	BLOCK=$(1) $(call run_stage,$$(@D)/pdn.log,flow/lib/pdn.tcl)
+
+build/$(1)/place/global.sha: build/$(1)/pdn/inputs.sha FORCE
+	$$(call stamp,$$< $$(call flow_common,$(1)) flow/lib/global_place.tcl,threads=$(THREADS))
+
+build/$(1)/place/global.odb: build/$(1)/place/global.sha | build/$(1)/pdn/pdn.odb
+	BLOCK=$(1) $(call run_stage,$$(@D)/global.log,flow/lib/global_place.tcl)
+
+build/$(1)/place/detail.sha: build/$(1)/place/global.sha FORCE
+	$$(call stamp,$$< $$(call flow_common,$(1)) flow/lib/detail_place.tcl,threads=$(THREADS))
+
+build/$(1)/place/detail.odb: build/$(1)/place/detail.sha | build/$(1)/place/global.odb
+	BLOCK=$(1) $(call run_stage,$$(@D)/detail.log,flow/lib/detail_place.tcl)
+
+synth-$(2): build/$(1)/synth/synth.v
+floorplan-$(2): build/$(1)/pdn/pdn.odb
+global-$(2): build/$(1)/place/global.odb
+place-$(2): build/$(1)/place/detail.odb
+endef
+
+$(eval $(call level_rules,fss_head,head,))
+$(eval $(call level_rules,fss_top,top,$(head_views)))
+
+# head views for the top: abstract from the placed database, Liberty in one session a corner
+build/fss_head/abstract/inputs.sha: build/fss_head/place/detail.sha FORCE
+	$(call stamp,$< $(call flow_common,fss_head) flow/lib/abstract.tcl,threads=$(THREADS))
+
+$(head_views) &: build/fss_head/abstract/inputs.sha | build/fss_head/place/detail.odb
+	for corner in slow typ fast; do \
+		BLOCK=fss_head CORNERS=$$corner $(call run_stage,build/fss_head/abstract/$$corner.log,flow/lib/abstract.tcl); \
+	done
+
+abstract-head: $(head_views)
+
+# continuous integration: the head through global placement, failing on its own checks
+ci-flow: build/fss_head/place/global.odb
+
+# floorplan and scan targets
+CHECK_LEVEL ?= fss_head
+CHECK_DATABASE ?= build/$(CHECK_LEVEL)/place/global.odb
+
+check-floorplan: $(CHECK_DATABASE)
+	BLOCK=$(CHECK_LEVEL) DATABASE=$(CHECK_DATABASE) SETTINGS=flow/$(CHECK_LEVEL)/setup.tcl \
+		LEGAL=$(if $(findstring detail,$(CHECK_DATABASE)),1,0) $(OPENROAD) flow/check_floorplan.tcl
+
+check-floorplan-top:
+	$(MAKE) check-floorplan CHECK_LEVEL=fss_top CHECK_DATABASE=build/fss_top/place/detail.odb
+
+# each planted fault must make the check fail with its own message
+check-floorplan-fault: build/fss_head/place/global.odb
+	BLOCK=fss_head DATABASE=$< THREADS=$(THREADS) tclsh flow/check_floorplan_fault.tcl
+
+# early sign-off of the constraints on what has been built
+early: early-head early-top
+
+early-head: build/fss_head/place/global.odb
+	signoff run signoff/fss_head.toml --early $< --out build/signoff-early/fss_head -j $(THREADS)
+
+early-top: build/fss_top/synth/synth.v
+	signoff run signoff/fss_top.toml --early $< --out build/signoff-early/fss_top -j $(THREADS)
+
+# pictures of the placed levels for the run records
+runs-images: build/fss_head/place/detail.odb build/fss_top/place/detail.odb
+	cp build/fss_head/place/detail.png runs/fss_head_placed.png
+	cp build/fss_top/place/detail.png runs/fss_top_placed.png
+
+clean-flow:
+	rm -rf build/fss_head build/fss_top build/signoff-early
+
+FORCE:

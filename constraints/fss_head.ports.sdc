@@ -1,0 +1,52 @@
+# drive and load; a timing view written from this file sets ::port_driver to {} first, since
+# write_timing_model would count the driver into every arc
+if {![info exists ::port_driver]} {
+    set ::port_driver sg13g2_buf_4
+}
+if {$::port_driver ne ""} {
+    set_driving_cell -lib_cell $::port_driver -pin X [all_inputs]
+}
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# ring, north edge, against the core clock
+set ring_inputs [get_ports {pay_rvalid pay_rdata[*] dsc_rvalid dsc_rdata[*] commit_dsc[*] commit_pay[*]}]
+set ring_outputs [get_ports {pay_req pay_addr[*] dsc_req dsc_addr[*] passed_dsc[*] passed_pay[*] idle link_restart}]
+set_input_delay {*}[at_mean_arrival $core_clock] -max $ring_delay $ring_inputs
+set_input_delay {*}[at_mean_arrival $core_clock] -min 0.0 $ring_inputs
+set_output_delay {*}[at_mean_arrival $core_clock] -max $ring_delay $ring_outputs
+set_output_delay {*}[at_mean_arrival $core_clock] -min 0.0 $ring_outputs
+
+# head number, tied at the top
+set_input_delay {*}[at_mean_arrival $core_clock] -max [expr {0.4 * [get_property [get_clocks $core_clock] period]}] [get_ports {head_id[*]}]
+set_input_delay {*}[at_mean_arrival $core_clock] -min 0.0 [get_ports {head_id[*]}]
+
+# core clock select, registered on lclk and synchronised into each leg of the core mux
+set_input_delay {*}[at_mean_arrival $link_clock] -max [expr {0.4 * [get_property [get_clocks $link_clock] period]}] [get_ports {hsel[*]}]
+set_input_delay {*}[at_mean_arrival $link_clock] -min 0.0 [get_ports {hsel[*]}]
+
+# console link, south edge
+set link_inputs [get_ports {lnk_ready lnk_ack_valid lnk_ack_nak lnk_ack_seq[*]}]
+set link_outputs [get_ports {lnk_data[*] lnk_valid}]
+set_input_delay {*}[at_mean_arrival $link_clock] -max $link_delay $link_inputs
+set_input_delay {*}[at_mean_arrival $link_clock] -min 0.0 $link_inputs
+set_output_delay {*}[at_mean_arrival $link_clock] -max $link_delay $link_outputs
+set_output_delay {*}[at_mean_arrival $link_clock] -min 0.0 $link_outputs
+
+# scan ports, against scan_clk in every mode
+set_input_delay {*}[at_mean_arrival scan_clk] -max 16.0 [get_ports {scan_in[*]}]
+set_input_delay {*}[at_mean_arrival scan_clk] -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}[at_mean_arrival scan_clk] -max 16.0 [get_ports {scan_out[*]}]
+set_output_delay {*}[at_mean_arrival scan_clk] -min 0.0 [get_ports {scan_out[*]}]
+
+# resets and quiesce are asynchronous, each into its own synchroniser
+set_max_delay 7.0 -ignore_clock_latency -from [get_ports {rst_n lrst_n quiesce}]
+set_false_path -hold -from [get_ports {rst_n lrst_n quiesce}]
+
+# clk_hi and lclk are asynchronous: link FIFO pointers and words, the restart flag and the mux handshake
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk_hi] -to [get_clocks lclk]
+set_false_path -hold -from [get_clocks clk_hi] -to [get_clocks lclk]
+# same crossings, lclk to clk_hi
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks lclk] -to [get_clocks clk_hi]
+set_false_path -hold -from [get_clocks lclk] -to [get_clocks clk_hi]

@@ -1,0 +1,362 @@
+Implementation flow
+===================
+
+Sabik-FSS is implemented at two levels. The head (fss_head) is synthesised,
+placed and abstracted once, and the top (fss_top) places four copies of that
+abstract beside its own logic and memories. Both levels run the same Tcl
+library under make, with plain Yosys and OpenROAD commands. The library lies in
+flow/lib, and each level keeps what is its own in flow/fss_head and flow/fss_top:
+its settings (setup.tcl), its outline, macros and pins (floorplan.tcl) and its
+power grid (grid.tcl).
+
+Running the flow
+----------------
+
+Every command runs from the project's root. ``THREADS`` (default 4) is passed to
+every OpenROAD session, and since placement depends on the thread count, the
+count is one of each stage's inputs.
+
+========================= ===========================================================
+target                    does
+========================= ===========================================================
+``synth-head``            synthesises the head
+``floorplan-head``        head outline, macro, pins, scan flops and power grid
+``global-head``           head global placement
+``place-head``            head electrical repair and detailed placement
+``abstract-head``         head LEF and Liberty for the top
+``synth-top`` and so on   the same stages for the top, which needs ``abstract-head``
+``ci-flow``               the head through global placement, with the checks below
+``check-floorplan``       floorplan and scan targets on the head's global placement
+``check-floorplan-top``   the same on the top's detailed placement
+``check-floorplan-fault`` plants each fault of the floorplan check and expects it caught
+``early``                 early sign-off of both levels' constraints
+``runs-images``           copies the placed pictures of both levels into runs/
+========================= ===========================================================
+
+``CHECK_LEVEL`` and ``CHECK_DATABASE`` point ``check-floorplan`` at another level
+or database.
+
+Stages and databases
+--------------------
+
+========== ==================================== ========================================
+stage      database                             contents
+========== ==================================== ========================================
+synthesis  build/LEVEL/synth/synth.v            flat netlist, synth.log, stat.rpt
+floorplan  build/LEVEL/floorplan/floorplan.odb  outline, rows, tracks, macros, keep-outs,
+                                                pins, ties; ABC's buffers removed
+scan       build/LEVEL/scan/scan.odb            scan flops, test enables on scan_en
+grid       build/LEVEL/pdn/pdn.odb              power grid, checked with check_power_grid
+global     build/LEVEL/place/global.odb         port buffers, pins placed again,
+                                                timing-driven global placement
+detail     build/LEVEL/place/detail.odb         repair_design, detailed placement
+abstract   build/fss_head/abstract/             fss_head.lef, fss_head_slow.lib,
+                                                fss_head_typ.lib, fss_head_fast.lib
+========== ==================================== ========================================
+
+Each placement stage writes STAGE.setup.rpt (the 20 worst paths of every path
+group at the slow corner), STAGE.hold.rpt (the same for hold at every corner),
+STAGE.electrical.rpt, STAGE.summary (WNS, TNS, hold WNS, cells, areas,
+utilisation) and STAGE.png beside its database. A database is written under a
+temporary name and renamed when the stage ends, so a failed stage leaves none.
+
+A stage is rerun only when the content of its inputs changes. Its stamp
+(inputs.sha, or global.sha and detail.sha in place/) lists the SHA-256 of every
+file it reads, kit views included, the stamp of the stage before it and the
+settings, and is rewritten only when that list differs from the last run.
+Touching a file therefore reruns nothing.
+
+Constraints
+-----------
+
+Each level has one SDC per mode, constraints/LEVEL.MODE.sdc. A mode file holds
+what defines the mode (case analysis and the clock that each interface is timed
+against) and sources the level's shared parts: LEVEL.clocks.sdc for the clocks,
+their uncertainty and the derates, LEVEL.ports.sdc for drive, load, budgets and
+asynchronous inputs, and, at the top, fss_top.crossings.sdc for the functional
+modes' clock crossings. The flow reads the main mode, func_hi, and stops on any
+OpenSTA warning from the SDC, so a constraint that matches nothing fails the
+stage.
+
+Every clock is created on its port with the specification's period, and no
+clock is generated. Setup uncertainty is 3% of the period and hold uncertainty
+50 ps. Cells and nets are derated by 5% early and late.
+
+========== ===================================================================
+mode       case analysis
+========== ===================================================================
+func_hi    test_mode and scan_en 0; GCLK of the lclk gate of the mux held 0
+func_lo    test_mode and scan_en 0; GCLK of the clk_hi gate of the mux held 0
+scan_shift test_mode and scan_en 1
+========== ===================================================================
+
+The gates are found by their wrapper's instance names (``*u_gate_lo``,
+``*u_gate_hi``), so each level stops exactly its own glitch-free mux.
+
+Port budgets
+~~~~~~~~~~~~
+
+Budgets count from the mean clock arrival at the registers (at_mean_arrival),
+which is the clock edge itself until the tree is built. The clock tree stage,
+which is not written yet, must source each SDC again with
+``::clock_tree_built`` set before timing repair.
+
+=================================== ========== ==========================================
+ports                               clock      input and output delay (max)
+=================================== ========== ==========================================
+top tin_*                           mclk       4.5 ns
+top lnkN_*                          lclk       6.4 ns
+head ring ports                     core clock 5.4 ns
+head lnk_*                          lclk       6.1 ns
+head hsel, head_id                  lclk, core 40% of the period
+scan_in, scan_out, both levels      scan_clk   16.0 ns (40%), in every mode
+data ports in scan_shift            scan_clk   16.0 ns
+=================================== ========== ==========================================
+
+The head's ring budget follows from the specification, section Head port
+budgets: the clk_hi cycle less its setup uncertainty leaves 6.93 ns, of which
+the head keeps 1.5 ns for its register and its wire to the pin, so 5.4 ns stand
+outside its ring pins in func_hi and func_lo alike. The link ports lose 0.3 ns of
+the block's 6.4 ns to the port channel buffers. Minimum delays are 0. Every
+input is driven by sg13g2_buf_4 and every output loaded with 20 fF. The head's
+budgets stand as [[timing.port]] entries in signoff/fss_head.toml.
+
+Exceptions
+~~~~~~~~~~
+
+Every exception bounds a crossing. None is a false path on setup or a
+multicycle path.
+
+============================================ ======================================================
+exception                                    reason
+============================================ ======================================================
+7.0 ns from rst_n, mrst_n, lrst_n, rate_lo,  asynchronous pins, each into its own synchroniser
+head_en (top), rst_n, lrst_n, quiesce (head)
+7.0 ns between clk_hi and lclk               link FIFO, restart flag, sequencer and idle
+                                             synchronisers and each mux handshake
+7.0 ns between mclk and the core clock       tile input FIFO pointers and words
+7.0 ns from scan_clk to clk_hi and lclk,     the mux selects, which come from the sequencer or hsel,
+scan_shift only                              still enter the synchronisers on the raw clocks
+============================================ ======================================================
+
+Each bound is a set_max_delay with -ignore_clock_latency and a set_false_path
+-hold on the same paths. 7.0 ns is the longest bound that the limits allow and
+is shorter than the fastest period.
+
+Head views
+~~~~~~~~~~
+
+The head's Liberty is written from constraints/fss_head.views.sdc, which holds
+the three clocks alone: no drive (write_timing_model would count it into every
+arc), no derates and no uncertainty, which the top applies itself, and no case
+analysis, so that the views carry the arcs of every mode. The top then stops at
+the head pins each clock that its mode does not run: scan_clk in func_hi,
+scan_clk and clk_hi in func_lo, clk_hi and lclk in scan_shift. In func_hi the
+ring pins also keep their lclk arcs, which the clk_hi and lclk bound covers.
+Each view is written in a session with its corner alone. A view of one mode
+alone can be written from that mode's SDC with ``::port_driver`` set to an empty
+string, which leaves the driving cell out.
+
+Synthesis
+---------
+
+flow/synth.tcl reads the design's file list from its JSON with read_slang, the
+kit's cells and memories as black boxes, and at the top the head as a black box.
+Clock gates are extracted after fine-grained mapping with
+``clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size 4``, so that
+four or more flip-flop bits on one enable share a gate. The scan stage moves
+every SCE from its tie to scan_en. Registers are named after their outputs
+(``rename -wire``) before dfflibmap. At the top the transform (dct) and the
+run-level coder (rl_coder) are kept as modules through mapping and flattened
+afterwards, which was 0.5 ns faster than flat mapping (runs/fss_top_synth_1.rst). ABC maps for delay at the clk_hi period, and
+its buffers are removed at the floorplan. Synthesis uses no tri-state, delay,
+fill or pad cell.
+
+The counts of each level's first synthesis are below, with those of the RTL
+of the runs recorded in runs/ (the head's RTL had grown by then).
+
+================ ======= ============== ========= =========== ============ =========
+level            cells   of them        registers clock gates cell area    planned
+                         buffers, ties                        um2          cells
+================ ======= ============== ========= =========== ============ =========
+head, first      8,881   668            2,199     117         170,335      17,000
+head, runs/      9,669   727            2,555     121         192,053      17,000
+top, first       29,973  2,365          7,023     157         560,078      15,000
+top, runs/       27,968  2,303          6,913     157         538,092      15,000
+================ ======= ============== ========= =========== ============ =========
+
+Floorplan sizes against the cell counts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline was sized for 24 um2 a cell at 52% utilisation. The cells come out
+smaller than that (19.9 um2 in the head, 19.2 um2 at the top), and the counts
+miss the estimate in opposite directions. Utilisation is counted as the plan
+counts it: cells and memories over the core, each head counted by its own cells
+and memory.
+
+===== ============================ ============== ===============================================
+level cell area after scan and     utilisation in holds
+      detailed placement, um2      the outline
+===== ============================ ============== ===============================================
+head  250,374                      0.36           no: 52% would need about 0.66 mm2 of core, not
+                                                  0.96
+top   746,470                      0.46           overall yes, but the coder channel is full and
+                                                  its logic spills into the ring channel and
+                                                  the west end of row B
+===== ============================ ============== ===============================================
+
+The head's outline is therefore about 45% larger than its cells need, while
+the top's logic is 1.5 times the plan, most of it in the coder channel (the
+transform alone has about 158,000 um2 of cells). The bands of the plan are kept
+until the RTL is frozen, when the outline is set from the counts of both
+levels. Until then the floorplan check accepts a utilisation of 0.30 to 0.65 in
+the head and 0.40 to 0.65 at the top.
+
+Head floorplan
+--------------
+
+The die is 1,300 by 760 um, and the rows lie 5 um inside it (core from
+(5.28, 7.56) to (1294.56, 752.22) on the row grid).
+
+============================= ================================================================
+object                        place
+============================= ================================================================
+replay buffer                 south-west corner of the core, MX, so that its pins face north to
+                              link_tx; keep-out 20 um to the north and east
+link pins, lrst_n             south edge, east of the replay buffer (829 um onwards)
+ring, clock and control pins  north edge, where the ring channel of the top lies
+============================= ================================================================
+
+The pins are placed once at the floorplan and again after a first global
+placement, within their edges, so that each lands near its logic.
+
+Top floorplan
+-------------
+
+The die is 5,400 by 1,350 um and the core 30 um inside it, (30.24, 30.24) to
+(5369.76, 1319.22) on the row grid. The bands run from south to north.
+
+=============== ========= ================ ==================================================
+band            height um y, um            contents
+=============== ========= ================ ==================================================
+port channel    20        30 to 50         link port buffers
+heads           760       50 to 810        u_head0 to u_head3 at x = 58, 1386, 2714, 4042,
+                                           R0, 28 um apart
+ring channel    150       810 to 960       queues, arbiters, port and return registers, top
+                                           mux, mode sequencer, trunks
+SRAM row B      119       960 to 1079      payload banks 0 and 1, descriptor bank centred at
+                                           x = 2700, payload banks 2 and 3, 40 um apart, R0
+                                           (pins south); hash bank 3 at the east end, MX
+                                           (pins north)
+coder channel   122       1079 to 1200     tile input, hash control, coder, ring writer
+SRAM row A      119       1200 to 1319     tile buffer banks 0 to 3 from the west, hash banks
+                                           0 to 2 from the east, 40 um apart, R0 (pins
+                                           south); the 400 um between them for the tile input
+=============== ========= ================ ==================================================
+
+Memories are found by their owner's instance name and master (u_ring_arb,
+u_hash_ctl, u_coder.u_tile_buf) and placed in bank order. Keep-outs are hard
+placement blockages: 14 um east and west of every memory and head (the 28 um
+between heads is closed), 10 um on a memory's north or south side that faces
+a channel, 10 um north and 4 um south of each head, none on a side at the core
+edge. The rows under the macros are cut.
+
+============ ===================================================================
+edge         pins
+============ ===================================================================
+north        tin_*, mclk, mrst_n, over the gap in row A
+south        lnkN_* under the link pins of u_headN; lclk and lrst_n at x = 2690
+west         clk_hi, scan_clk, rst_n, rate_lo, head_en, test_mode, scan_en,
+             scan_in, scan_out, at the height of the ring channel
+============ ===================================================================
+
+Power grid
+----------
+
+In the head, Metal1 rails (0.44 um) join Metal4 straps (1.8 um, pitch 50 um),
+which join Metal5 straps (2.2 um, pitch 20 um) running east and west over the
+whole block, the replay buffer included. The Metal5 straps are the head's supply
+pins. A macro grid on the replay buffer holds only the connection from its
+Metal4 pins (VDD!, VDDARRAY! and VSS!) to the Metal5 straps that cross it. At a
+pitch of 20 um about six straps of each net cross the memory's 119 um.
+
+At the top, Metal1 rails join TopMetal1 straps (2.2 um, pitch 75.6 um) running
+north and south by via stacks, and the TopMetal1 straps are the top's supply
+pins. Each memory has a macro grid of Metal5 straps (2.2 um, pitch 20 um)
+running east and west over it, down to its Metal4 pins and up to TopMetal1, so
+that Metal5 in the channels stays free for signals. Each head has a macro grid
+that joins its Metal5 pins to the TopMetal1 straps that cross it. TopMetal2 is
+not used.
+
+The grid stage fails unless check_power_grid finds every shape of VDD and VSS
+connected; after detailed placement the same check includes every cell.
+Static drop is not analysed yet.
+
+Scan
+----
+
+The scan stage runs scan_replace before the grid is built, with the registers
+inside each glitch-free mux held by dont_touch so that they stay unscanned, and
+moves the test enable of every scan flop and clock gate onto scan_en. The
+global and detailed placement stages release the case analysis on scan_en
+while they buffer, since repair leaves constant nets alone, and so give scan_en
+its tree. The chains are stitched by location after global placement; that
+step is not written yet.
+
+Placement
+---------
+
+Global placement runs once without timing to place the pins again, then timing
+driven with the main mode at every corner loaded. The head also runs it
+routability driven. At the top the routability estimate reported two thirds of
+its tiles overflowed, most likely over the heads, whose abstracts block Metal1
+to Metal5, and detailed placement then left two registers of the transform
+without a site, so the top runs it without (runs/fss_top_place_1.rst). Detailed placement follows
+repair_design and must pass check_placement. It may move a cell 200 by 100 um
+in the head and 1,200 by 400 um at the top, where the registers at the memory
+pins need that reach to leave the crowded coder channel.
+
+Checks
+------
+
+``ci-flow`` fails on any OpenSTA warning from the SDC, on an endpoint that
+check_setup reports unconstrained and that no set_max_delay times, on a macro
+that check_placement names or that is not fixed, and on a supply shape or pin
+that check_power_grid finds unconnected.
+
+flow/check_floorplan.tcl holds a placed database and its level's settings to
+the targets of the specification, section Floorplan and section Test, and
+prints one line for each.
+
+================= ===============================================================================
+check             fails when
+================= ===============================================================================
+utilisation       the plan's utilisation lies outside the level's band
+keep-outs         a macro side away from the core edge has no blockage 2 um deep, or, on a
+                  detailed placement, a cell lies in one
+pin sides         a port is off the edge that the plan gives it, the head's link pins lie under
+                  its memory, a tile input pin lies over row A, a link pin is not under its
+                  head, or lclk is more than 2% of the width from the middle
+macro orientation a memory's pins face another side than planned or than the cells they drive,
+                  or a head is not R0
+scan              a register outside the muxes is not a scan flop, one inside is, a test enable
+                  is not driven from scan_en through buffers, or a chain is partly stitched
+routing layers    the signal layers in the settings reach beyond Metal1 to Metal5 or stop
+                  below Metal5, a signal pin or wire lies above Metal5, or TopMetal2 is used
+================= ===============================================================================
+
+``check-floorplan-fault`` plants one fault for each check in a copy under
+build/flow-scratch/fault (a ring pin on the south edge, the replay buffer
+turned, the keep-outs removed, a scan flop's test enable cut, TopMetal1 in the
+signal layers, a band that the head cannot meet) and fails unless the clean
+database passes and every fault fails its own check.
+
+Not yet in the flow
+-------------------
+
+The flow ends at detailed placement. The clock tree with its trunks and tap
+delays, chain stitching, timing repair, routing, static drop, the ECO scripts
+and the hand-off views (GDS, SPEF, final netlist) are still to be written, and
+flow/LEVEL/clock.tcl and flow/LEVEL/eco.tcl with them. Every slack in runs/
+therefore rests on ideal clocks and wires estimated from placement, and the
+top's slack rests on the head's views of a placed head.

@@ -1,0 +1,15 @@
+set srams {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set hard_blocks {fss_head}
+set main_mode func_hi
+
+# floorplan targets held by the floorplan check
+set utilisation_band {0.40 0.65}
+set signal_layers Metal2-Metal5
+set place_density 0.65
+
+# the estimate counts every net across a head against the head's blocked layers, and inflated the
+# cells until the coder channel could not be legalised
+set place_routability 0
+
+# legalisation reach in microns, x and y
+set legal_displacement {1200 400}

@@ -1,0 +1,126 @@
+set block $::env(BLOCK)
+set build build/$block
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+source flow/$block/setup.tcl
+
+# corners, each with its cell and memory views
+set corners {slow typ fast}
+if {[info exists ::env(CORNERS)]} {
+    set corners $::env(CORNERS)
+}
+set cell_views {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set sram_views {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+define_corners {*}$corners
+foreach corner $corners {
+    read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_views $corner].lib
+    foreach macro $srams {
+        read_liberty -corner $corner $kit/sg13g2_sram/lib/${macro}_[dict get $sram_views $corner].lib
+    }
+    foreach macro $hard_blocks {
+        read_liberty -corner $corner build/$macro/abstract/${macro}_$corner.lib
+    }
+}
+
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp
+    sg13g2_ebufn_* sg13g2_einvn_* sg13g2_fill_* sg13g2_decap_*}
+
+proc lef_files {} {
+    set files [list $::kit/sg13g2_stdcell/lef/sg13g2_tech.lef $::kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef]
+    foreach macro $::srams {
+        lappend files $::kit/sg13g2_sram/lef/$macro.lef
+    }
+    foreach macro $::hard_blocks {
+        lappend files build/$macro/abstract/$macro.lef
+    }
+    return $files
+}
+
+# wire parasitics, from the platform's correlation
+proc set_wires {} {
+    set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
+    set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
+    set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
+    set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
+    set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
+    set_layer_rc -via Via1 -resistance 2.0E-3
+    set_layer_rc -via Via2 -resistance 2.0E-3
+    set_layer_rc -via Via3 -resistance 2.0E-3
+    set_layer_rc -via Via4 -resistance 2.0E-3
+    set_layer_rc -via TopVia1 -resistance 0.4E-3
+    set_layer_rc -via TopVia2 -resistance 0.22E-3
+    set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
+    set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
+}
+
+proc load_netlist {} {
+    foreach file [lef_files] {
+        read_lef $file
+    }
+    read_verilog $::build/synth/synth.v
+    link_design $::block
+    set_wires
+}
+
+# signals stay on Metal1 to Metal5, and the layers above belong to the grid
+proc load_database {path} {
+    read_db $path
+    set_wires
+    set_routing_layers -signal $::signal_layers -clock $::signal_layers
+}
+
+# a constraint that names nothing is an error here, not a warning
+proc read_constraints {mode} {
+    utl::teeStringBegin
+    read_sdc constraints/$::block.$mode.sdc
+    set log [utl::teeStringEnd]
+    set faults [regexp -all -inline -line {^\[WARNING STA-\d+\].*$} $log]
+    if {[llength $faults]} {
+        error "constraints/$::block.$mode.sdc: [join $faults {; }]"
+    }
+}
+
+# databases are written under a temporary name, so that a failed stage leaves none
+proc write_stage {path} {
+    file mkdir [file dirname $path]
+    write_db $path.part
+    file rename -force $path.part $path
+}
+
+# routing tracks on the cells' grid
+proc make_kit_tracks {} {
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+        make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+    }
+    make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+    make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+}
+
+# names of the block's ports that match any of the patterns
+proc port_names {patterns} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} {
+                lappend names [$bterm getName]
+                break
+            }
+        }
+    }
+    if {![llength $names]} {
+        error "no port matches $patterns"
+    }
+    return $names
+}
+
+# hard placement blockage around a macro, sides in microns
+proc keep_out {inst west south east north} {
+    set block [ord::get_db_block]
+    set box [$inst getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set x1 [expr {max([$box xMin] - round($west * $dbu), [$die xMin])}]
+    set y1 [expr {max([$box yMin] - round($south * $dbu), [$die yMin])}]
+    set x2 [expr {min([$box xMax] + round($east * $dbu), [$die xMax])}]
+    set y2 [expr {min([$box yMax] + round($north * $dbu), [$die yMax])}]
+    odb::dbBlockage_create $block $x1 $y1 $x2 $y2
+}

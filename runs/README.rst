@@ -1,0 +1,21 @@
+Run records
+===========
+
+Runs that decided something, newest last. Setup slack is at the slow corner and
+hold slack at the worst corner, both with ideal clocks and wires estimated from
+placement. Overflow is global placement's routing estimate, which the top runs
+without. No run has been routed yet, so there is no DRC count. Area is the
+standard-cell area.
+
+================================ ===================================== ============== ========= ========== ========== ========================== ====== ============
+run                              state                                 stage reached  WNS ns    TNS ns     hold ns    overflow                   DRC    area um2
+================================ ===================================== ============== ========= ========== ========== ========================== ====== ============
+fss_head_place_1                 first flow, head at 2,555 registers   detailed       +0.10     0          -0.68      0.87% of tiles             none   250,374
+fss_top_place_1, routability on  first flow, top at 7,023 registers    global         -2.91     -266.5     -0.55      67% of tiles               none   783,855
+fss_top_place_1, fixed           same RTL, routability off, wider      detailed       -2.64     -206.1     -0.57      not estimated              none   775,854
+                                 legalisation
+fss_top_place_1, later RTL       top at 6,913 registers, same flow     detailed       -1.87     -130.7     -0.72      not estimated              none   746,470
+================================ ===================================== ============== ========= ========== ========== ========================== ====== ============
+
+The pictures of the last placement of each level, written by the flow, are
+fss_head_placed.png and fss_top_placed.png.
