@@ -490,9 +490,9 @@ butterfly, 8 samples a cycle   17,187         768
 Fewer lanes give a larger top, so DCT_LANES is set to 8, and the transform is
 built as a fixed butterfly of 8 samples a cycle, which is smaller again. The
 parameter has no other use and is not kept in the RTL. With clock gating the
-coder maps to 11,461 cells, of which 3,927 are flip-flops, most of them the
-two transpose banks (1,664), the level buffer (640) and the row buffer (240)
-that the throughput needs.
+coder maps to 11,548 cells, of which 4,106 are flip-flops, most of them the
+two transpose banks (1,664 bits), the level buffer (704 bits) and the row
+buffer of four block rows that the throughput needs.
 
 =========== ========== ============================ =================================
 level       planned    first synthesis              cause of the difference

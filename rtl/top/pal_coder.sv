@@ -50,6 +50,11 @@ module pal_coder (
   logic [1:0]  idx_left;
   logic [1:0]  idx_right;
   logic        idx_final;
+  logic        idx_free;
+  logic        spare_valid;
+  logic [1:0]  spare_left;
+  logic [1:0]  spare_right;
+  logic        spare_final;
 
   // run stage
   logic        run_active;
@@ -81,15 +86,19 @@ module pal_coder (
     end
   end
 
-  // fetch
-  assign fetching = state != IDLE && index_beat != 10'd512;
-  assign issue    = state != IDLE && read_beat != 10'd512 &&
+  // fetch; both beat counters rest at 512 outside a tile and never pass it, so
+  // bit 9 alone tells whether a tile is still being read
+  assign fetching = !index_beat[9];
+  assign issue    = !read_beat[9] &&
                     !in_flight[read_beat[0]] && !(avail[read_beat[0]] && !consume[read_beat[0]]);
   assign rd_en    = issue ? (read_beat[0] ? 2'b10 : 2'b01) : 2'b00;
   assign rd_addr  = read_beat[8:1];
   assign rd_done  = issue && read_beat == 10'd511;
 
-  assign index_load = fetching && avail[index_beat[0]] && (!idx_valid || run_consume);
+  // a spare entry behind the index stage lets a beat be taken without waiting
+  // for the run stage, so the read decision never sees the packer
+  assign index_load = fetching && avail[index_beat[0]] && !spare_valid;
+  assign idx_free   = !idx_valid || run_consume;
 
   always_comb begin
     consume = 2'b00;
@@ -102,11 +111,12 @@ module pal_coder (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_beat  <= 10'd512;
-      index_beat <= 10'd512;
-      in_flight  <= '0;
-      avail      <= '0;
-      idx_valid  <= 1'b0;
+      read_beat   <= 10'd512;
+      index_beat  <= 10'd512;
+      in_flight   <= '0;
+      avail       <= '0;
+      idx_valid   <= 1'b0;
+      spare_valid <= 1'b0;
     end else begin
       if (start) begin
         read_beat  <= '0;
@@ -121,19 +131,29 @@ module pal_coder (
       end
       in_flight <= rd_en;
       avail     <= (avail & ~consume) | in_flight;
-      if (index_load) begin
-        idx_valid <= 1'b1;
-      end else if (run_consume) begin
-        idx_valid <= 1'b0;
+      if (idx_free) begin
+        idx_valid   <= spare_valid || index_load;
+        spare_valid <= 1'b0;
+      end else if (index_load) begin
+        spare_valid <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (index_load) begin
+    if (idx_free && spare_valid) begin
+      idx_left  <= spare_left;
+      idx_right <= spare_right;
+      idx_final <= spare_final;
+    end else if (idx_free && index_load) begin
       idx_left  <= left_index;
       idx_right <= right_index;
       idx_final <= index_beat == 10'd511;
+    end
+    if (!idx_free && index_load) begin
+      spare_left  <= left_index;
+      spare_right <= right_index;
+      spare_final <= index_beat == 10'd511;
     end
   end
 

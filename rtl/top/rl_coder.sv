@@ -40,37 +40,40 @@ module rl_coder (
 
   // level buffer, written by column and read by zigzag group; it holds the
   // tail of the block being scanned and the head of the next one
-  logic [9:0] level [64];
-  logic [3:0] group;
-  logic       ahead;
-  logic [2:0] columns;
-  logic       block_last;
-  logic       readable;
-  logic       grp_load;
+  logic [9:0]  level [64];
+  logic        level_nonzero [64];
+  logic [3:0]  group;
+  logic [15:0] group_pick;
+  logic        ahead;
+  logic [2:0]  columns;
+  logic        block_last;
+  logic        readable;
+  logic        grp_load;
 
   // group stage
-  logic       grp_valid;
-  logic [9:0] read_level [4];
-  logic [9:0] grp_level [4];
-  logic       grp_first;
-  logic       grp_eob;
-  logic       grp_end;
-  logic       grp_take;
-  logic [5:0] run_in;
-  logic [5:0] run_base;
-  logic [3:0] nonzero;
-  logic [5:0] run [4];
-  logic [5:0] run_next;
+  logic        grp_valid;
+  logic [9:0]  read_level [4];
+  logic [3:0]  read_nonzero;
+  logic [9:0]  grp_level [4];
+  logic        grp_first;
+  logic        grp_eob;
+  logic        grp_end;
+  logic        grp_take;
+  logic [5:0]  run_in;
+  logic [5:0]  run_base;
+  logic [3:0]  nonzero;
+  logic [2:0]  grp_count;
+  logic [5:0]  run [4];
+  logic [5:0]  run_next;
 
   // packer input
   logic        src_pal;
-  logic        in_valid;
   logic [15:0] in_sym [4];
   logic [3:0]  in_mask;
-  logic        in_skip;
   logic        in_end;
   logic [2:0]  in_count;
   logic [2:0]  in_step;
+  logic [2:0]  grp_step;
   logic [1:0]  prior [4];
   logic [15:0] packed_sym [4];
   logic        accept;
@@ -95,7 +98,8 @@ module rl_coder (
     for (int u = 0; u < 8; u++) begin
       if (lvl_take && lvl_col == 3'(u)) begin
         for (int v = 0; v < 8; v++) begin
-          level[8*v+u] <= lvl[10*v +: 10];
+          level[8*v+u]         <= lvl[10*v +: 10];
+          level_nonzero[8*v+u] <= lvl[10*v +: 10] != 10'd0;
         end
       end
     end
@@ -108,6 +112,7 @@ module rl_coder (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       group      <= '0;
+      group_pick <= 16'd1;
       ahead      <= 1'b0;
       columns    <= '0;
       block_last <= 1'b0;
@@ -120,7 +125,8 @@ module rl_coder (
         end
       end
       if (grp_load) begin
-        group <= group + 4'd1;
+        group      <= group + 4'd1;
+        group_pick <= {group_pick[14:0], group_pick[15]};
       end
       if (lvl_take && lvl_col == 3'd7) begin
         ahead <= 1'b1;
@@ -135,11 +141,16 @@ module rl_coder (
     end
   end
 
+  // a one-hot copy of the group selects the zigzag entries, with no decoder
+  // in front of the 40-bit multiplexer; each entry keeps its own nonzero flag,
+  // so that no reduction follows the multiplexer
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      read_level[j] = '0;
+      read_level[j]   = '0;
+      read_nonzero[j] = 1'b0;
       for (int g = 0; g < 16; g++) begin
-        read_level[j] = read_level[j] | (group == 4'(g) ? level[ZIGZAG[4*g+j]] : 10'd0);
+        read_level[j]   = read_level[j] | (group_pick[g] ? level[ZIGZAG[4*g+j]] : 10'd0);
+        read_nonzero[j] = read_nonzero[j] | (group_pick[g] && level_nonzero[ZIGZAG[4*g+j]]);
       end
     end
   end
@@ -151,8 +162,10 @@ module rl_coder (
       grp_end   <= group == 4'd15 && block_last;
       for (int j = 0; j < 4; j++) begin
         grp_level[j] <= read_level[j];
-        nonzero[j]   <= read_level[j] != 10'd0;
+        nonzero[j]   <= read_nonzero[j];
       end
+      grp_count <= 3'(read_nonzero[0]) + 3'(read_nonzero[1]) + 3'(read_nonzero[2]) +
+                   3'(read_nonzero[3]);
     end
   end
 
@@ -189,24 +202,22 @@ module rl_coder (
 
   always_comb begin
     if (src_pal) begin
-      in_valid = pal_valid;
       in_mask  = pal_mask;
-      in_skip  = 1'b0;
+      in_count = 3'(pal_mask[0]) + 3'(pal_mask[1]) + 3'(pal_mask[2]) + 3'(pal_mask[3]);
+      in_step  = in_count;
       in_end   = pal_end;
       for (int j = 0; j < 4; j++) begin
         in_sym[j] = pal_sym[16*j +: 16];
       end
     end else begin
-      in_valid = grp_valid;
       in_mask  = nonzero;
-      in_skip  = grp_eob;
+      in_count = grp_count;
+      in_step  = grp_step;
       in_end   = grp_end;
       for (int j = 0; j < 4; j++) begin
         in_sym[j] = {run[j], grp_level[j]};
       end
     end
-    in_count = 3'(in_mask[0]) + 3'(in_mask[1]) + 3'(in_mask[2]) + 3'(in_mask[3]);
-    in_step  = in_count + 3'(in_skip);
   end
 
   // compact the present symbols to the front
@@ -237,15 +248,14 @@ module rl_coder (
       span = 4'(in_step);
     end
     final_word = write_slot[2] ^ (4'(write_slot[1:0]) + span - 4'd1 >= 4'd4);
-    if (src_pal) begin
-      accept = in_valid && count <= 4'd5;
-    end else begin
-      accept = in_valid && count_after + 4'(in_step) <= 4'd8;
-    end
   end
 
-  assign pal_take = src_pal && accept;
-  assign grp_take = !src_pal && accept;
+  // each source's take is decided from its own registers, not through the
+  // source multiplexer
+  assign grp_step = grp_count + 3'(grp_eob);
+  assign pal_take = src_pal && pal_valid && count <= 4'd5;
+  assign grp_take = !src_pal && grp_valid && count_after + 4'(grp_step) <= 4'd8;
+  assign accept   = pal_take || grp_take;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 8; s++) begin

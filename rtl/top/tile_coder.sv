@@ -26,8 +26,10 @@ module tile_coder
   output logic        out_last
 );
 
-  // rows of samples buffered ahead of the transform
-  localparam int ROWS = 3;
+  // rows of samples buffered ahead of the transform; a row reaches the
+  // transform five edges after its first read, and three rows would then
+  // stall the reads while the transform works through a block's columns
+  localparam int ROWS = 4;
 
   typedef struct packed {
     logic       valid;
@@ -36,6 +38,13 @@ module tile_coder
     logic [3:0] step;
     logic       last;
   } read_tag_t;
+
+  typedef struct packed {
+    logic       valid;
+    logic       part;
+    logic [3:0] step;
+    logic       last;
+  } row_tag_t;
 
   // current job
   logic        busy;
@@ -55,9 +64,10 @@ module tile_coder
   logic        rd_part;
   logic        dct_issue;
   logic        dct_done;
-  logic [1:0]  reserved;
+  logic [2:0]  reserved;
   read_tag_t   tag_q1;
   read_tag_t   tag_q2;
+  row_tag_t    tag_q3;
 
   // tile buffer
   logic [1:0]  rd_en;
@@ -72,19 +82,17 @@ module tile_coder
   logic        row_last [ROWS];
   logic [1:0]  wr_ptr;
   logic [1:0]  rd_ptr;
-  logic [1:0]  fill;
+  logic        row_push;
   logic        row_take;
 
   // transform and quantisation
-  logic         coef_valid;
-  logic [119:0] coef;
-  logic [2:0]   coef_col;
-  logic [3:0]   coef_step;
-  logic         coef_last;
-  logic         coef_take;
-  logic [79:0]  lvl;
-  logic         dct_idle;
-  logic         rl_idle;
+  logic        coef_valid;
+  logic [79:0] coef_level;
+  logic [2:0]  coef_col;
+  logic        coef_last;
+  logic        coef_take;
+  logic        dct_idle;
+  logic        rl_idle;
 
   // palette
   logic [1:0]  pal_rd_en;
@@ -146,11 +154,11 @@ module tile_coder
 
   // a palette tile starts once every transform symbol has reached the packer
   assign pal_go = busy && cur_palette && !pal_started && pal_idle && dct_idle && rl_idle &&
-                  reserved == 2'd0 && !tag_q1.valid && !tag_q2.valid;
+                  reserved == 3'd0 && !tag_q1.valid && !tag_q2.valid && !tag_q3.valid;
 
   // transform reads, one half-row of four pixels a cycle
   assign dct_issue = busy && !cur_palette && !pal_fetching &&
-                     (rd_part || reserved != 2'(ROWS));
+                     (rd_part || reserved != 3'(ROWS));
   assign dct_done  = dct_issue && rd_block == 4'd15 && rd_channel == 2'd2 &&
                      rd_row == 3'd7 && rd_part;
 
@@ -163,6 +171,7 @@ module tile_coder
       reserved   <= '0;
       tag_q1     <= '0;
       tag_q2     <= '0;
+      tag_q3     <= '0;
     end else begin
       if (dct_issue) begin
         rd_part <= !rd_part;
@@ -178,15 +187,18 @@ module tile_coder
           end
         end
       end
-      reserved <= reserved + 2'(dct_issue && !rd_part) - 2'(row_take);
+      reserved <= reserved + 3'(dct_issue && !rd_part) - 3'(row_take);
       tag_q1 <= '{valid: dct_issue, part: rd_part, channel: rd_channel, step: cur_step,
                   last: rd_block == 4'd15 && rd_channel == 2'd2};
       tag_q2 <= tag_q1;
+      tag_q3 <= '{valid: tag_q2.valid, part: tag_q2.part, step: tag_q2.step, last: tag_q2.last};
     end
   end
 
-  assign rd_en   = dct_issue ? 2'b11 : pal_rd_en;
-  assign rd_addr = dct_issue ? {rd_block[3:2], rd_row, rd_block[1:0], rd_part} : pal_rd_addr;
+  // the palette coder reads only during a palette job, so the job kind and not
+  // the issue decision selects the address
+  assign rd_en   = {2{dct_issue}} | pal_rd_en;
+  assign rd_addr = cur_palette ? pal_rd_addr : {rd_block[3:2], rd_row, rd_block[1:0], rd_part};
 
   tile_buf u_tile_buf (
     .clk    (clk),
@@ -203,6 +215,8 @@ module tile_coder
 
   for (genvar p = 0; p < 4; p++) begin : g_pixel
     ycocg u_ycocg (
+      .clk    (clk),
+      .load   (tag_q2.valid),
       .pixel  (rd_data[24*p +: 24]),
       .channel(tag_q2.channel),
       .sample (samples[9*p +: 9])
@@ -210,28 +224,28 @@ module tile_coder
   end
 
   // row buffer
+  assign row_push = tag_q3.valid && tag_q3.part;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_ptr <= '0;
       rd_ptr <= '0;
-      fill   <= '0;
     end else begin
-      if (tag_q2.valid && tag_q2.part) begin
+      if (row_push) begin
         wr_ptr <= wr_ptr == 2'(ROWS - 1) ? 2'd0 : wr_ptr + 2'd1;
       end
       if (row_take) begin
         rd_ptr <= rd_ptr == 2'(ROWS - 1) ? 2'd0 : rd_ptr + 2'd1;
       end
-      fill <= fill + 2'(tag_q2.valid && tag_q2.part) - 2'(row_take);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (tag_q2.valid) begin
-      if (tag_q2.part) begin
+    if (tag_q3.valid) begin
+      if (tag_q3.part) begin
         row_hi[wr_ptr]   <= samples;
-        row_step[wr_ptr] <= tag_q2.step;
-        row_last[wr_ptr] <= tag_q2.last;
+        row_step[wr_ptr] <= tag_q3.step;
+        row_last[wr_ptr] <= tag_q3.last;
       end else begin
         row_lo[wr_ptr] <= samples;
       end
@@ -241,27 +255,18 @@ module tile_coder
   dct u_dct (
     .clk       (clk),
     .rst_n     (rst_n),
-    .row_valid (fill != 2'd0),
+    .row_push  (row_push),
     .row_data  ({row_hi[rd_ptr], row_lo[rd_ptr]}),
     .row_step  (row_step[rd_ptr]),
     .row_last  (row_last[rd_ptr]),
     .row_take  (row_take),
     .coef_valid(coef_valid),
-    .coef      (coef),
+    .coef_level(coef_level),
     .coef_col  (coef_col),
-    .coef_step (coef_step),
     .coef_last (coef_last),
     .coef_take (coef_take),
     .idle      (dct_idle)
   );
-
-  for (genvar v = 0; v < 8; v++) begin : g_quant
-    quant u_quant (
-      .coef (coef[15*v +: 15]),
-      .step (coef_step),
-      .level(lvl[10*v +: 10])
-    );
-  end
 
   pal_coder u_pal_coder (
     .clk         (clk),
@@ -286,7 +291,7 @@ module tile_coder
     .clk      (clk),
     .rst_n    (rst_n),
     .lvl_valid(coef_valid),
-    .lvl      (lvl),
+    .lvl      (coef_level),
     .lvl_col  (coef_col),
     .lvl_last (coef_last),
     .lvl_take (coef_take),

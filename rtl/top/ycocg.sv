@@ -1,4 +1,6 @@
 module ycocg (
+  input  logic        clk,
+  input  logic        load,
   input  logic [23:0] pixel,
   input  logic [1:0]  channel,
   output logic [8:0]  sample
@@ -11,8 +13,9 @@ module ycocg (
   logic [7:0] green;
   logic [7:0] blue;
   logic [7:0] temp;
-  logic [8:0] left;
-  logic [8:0] right;
+  logic [7:0] left;
+  logic [7:0] right;
+  logic [1:0] channel_q;
   logic [8:0] total;
 
   assign red   = pixel[23:16];
@@ -22,11 +25,19 @@ module ycocg (
   // t = B + (Co >>> 1) is (R + B) >> 1, and Y = t + (Cg >>> 1) is (G + t) >> 1
   assign temp = 8'((9'(red) + 9'(blue)) >> 1);
 
+  // operands are registered between the two additions, because the read data
+  // arrive late over the long wires from the tile buffer
+  always_ff @(posedge clk) begin
+    if (load) begin
+      left      <= channel == CH_CO ? red : green;
+      right     <= channel == CH_CO ? blue : temp;
+      channel_q <= channel;
+    end
+  end
+
   always_comb begin
-    left  = channel == CH_CO ? 9'(red) : 9'(green);
-    right = channel == CH_CO ? 9'(blue) : 9'(temp);
-    total = channel == CH_Y ? left + right : left - right;
-    case (channel)
+    total = channel_q == CH_Y ? 9'(left) + 9'(right) : 9'(left) - 9'(right);
+    case (channel_q)
       CH_Y:    sample = {~total[8], ~total[8], total[7:1]};
       default: sample = total[8:0];
     endcase
