@@ -8,7 +8,7 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 -include model/murphi/model.mk
 
 .PHONY: all synth-head floorplan-head global-head place-head abstract-head synth-top floorplan-top global-top place-top \
-	ci-flow check-floorplan check-floorplan-top check-floorplan-fault early early-head early-top \
+	ci-flow ci-flow-fault check-floorplan check-floorplan-top check-floorplan-fault early early-head early-top \
 	runs-images clean-flow FORCE
 
 all: place-top
@@ -37,8 +37,8 @@ sram_views = $(foreach macro,$(filter-out $(blackbox_$(1)),$(call json_files,$(d
 head_views := build/fss_head/abstract/fss_head.lef \
 	$(foreach corner,slow typ fast,build/fss_head/abstract/fss_head_$(corner).lib)
 
-# A stage reruns only when the content of its inputs changes: its stamp holds their hashes and the
-# settings, and is rewritten only when they differ from the last run.
+# a stage reruns only when the content of its inputs changes: its stamp holds their hashes and the
+# settings, and is rewritten only when they differ from the last run
 define stamp
 	@mkdir -p $(@D)
 	@{ sha256sum $(1); echo "$(2)"; } > $@.new
@@ -113,6 +113,10 @@ abstract-head: $(head_views)
 
 # continuous integration: the head through global placement, failing on its own checks
 ci-flow: build/fss_head/place/global.odb
+
+# each check of ci-flow must stop the flow on a fault planted in a build copy
+ci-flow-fault: build/fss_head/pdn/pdn.odb
+	BLOCK=fss_head THREADS=$(THREADS) tclsh flow/ci_fault.tcl
 
 # floorplan and scan targets
 CHECK_LEVEL ?= fss_head

@@ -26,6 +26,7 @@ target                    does
 ``abstract-head``         head LEF and Liberty for the top
 ``synth-top`` and so on   the same stages for the top, which needs ``abstract-head``
 ``ci-flow``               the head through global placement, with the checks below
+``ci-flow-fault``         plants a fault for each check of ``ci-flow`` and expects it caught
 ``check-floorplan``       floorplan and scan targets on the head's global placement
 ``check-floorplan-top``   the same on the top's detailed placement
 ``check-floorplan-fault`` plants each fault of the floorplan check and expects it caught
@@ -180,35 +181,35 @@ level            cells   of them        registers clock gates cell area    plann
                          buffers, ties                        um2          cells
 ================ ======= ============== ========= =========== ============ =========
 head, first      8,881   668            2,199     117         170,335      17,000
-head, runs/      9,669   727            2,555     121         192,053      17,000
+head, runs/      9,676   722            2,557     121         192,025      17,000
 top, first       29,973  2,365          7,023     157         560,078      15,000
-top, runs/       27,968  2,303          6,913     157         538,092      15,000
+top, runs/       27,598  2,209          7,207     161         545,288      15,000
 ================ ======= ============== ========= =========== ============ =========
 
 Floorplan sizes against the cell counts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The outline was sized for 24 um2 a cell at 52% utilisation. The cells come out
-smaller than that (19.9 um2 in the head, 19.2 um2 at the top), and the counts
-miss the estimate in opposite directions. Utilisation is counted as the plan
-counts it: cells and memories over the core, each head counted by its own cells
-and memory.
+smaller than that (19.8 um2 in both levels), and the counts
+miss the estimate in opposite directions. Utilisation is counted over the cells
+and memories of every level: cells and memories over the core, each head counted
+by its own cells and memory.
 
 ===== ============================ ============== ===============================================
 level cell area after scan and     utilisation in holds
       detailed placement, um2      the outline
 ===== ============================ ============== ===============================================
-head  250,374                      0.36           no: 52% would need about 0.66 mm2 of core, not
+head  250,540                      0.36           no: 52% would need about 0.66 mm2 of core, not
                                                   0.96
-top   746,470                      0.46           overall yes, but the coder channel is full and
+top   746,720                      0.46           overall yes, but the coder channel is full and
                                                   its logic spills into the ring channel and
                                                   the west end of row B
 ===== ============================ ============== ===============================================
 
 The head's outline is therefore about 45% larger than its cells need, while
-the top's logic is 1.5 times the plan, most of it in the coder channel (the
-transform alone has about 158,000 um2 of cells). The bands of the plan are kept
-until the RTL is frozen, when the outline is set from the counts of both
+the top's logic is 1.5 times the estimate, most of it in the coder channel (the
+transform alone has about 158,000 um2 of cells). The bands of the floorplan are
+kept until the RTL is frozen, when the outline is set from the counts of both
 levels. Until then the floorplan check accepts a utilisation of 0.30 to 0.65 in
 the head and 0.40 to 0.65 at the top.
 
@@ -320,9 +321,14 @@ Checks
 ------
 
 ``ci-flow`` fails on any OpenSTA warning from the SDC, on an endpoint that
-check_setup reports unconstrained and that no set_max_delay times, on a macro
-that check_placement names or that is not fixed, and on a supply shape or pin
-that check_power_grid finds unconnected.
+check_setup reports unconstrained and that no set_max_delay times (until the
+chains are stitched, open scan inputs and scan outputs aside), on a macro that is not fixed,
+lies outside the core, is off the manufacturing grid, overlaps another or is
+named by check_placement, and on a supply shape or pin that check_power_grid
+finds unconnected. ``ci-flow-fault`` plants one fault for each in a build copy
+(a constraint on a missing port, a mode without its port budgets, the replay
+buffer half outside the core, the grid without the replay buffer's connection)
+and fails unless each stops its session with its own message.
 
 flow/check_floorplan.tcl holds a placed database and its level's settings to
 the targets of the specification, section Floorplan and section Test, and
@@ -331,14 +337,14 @@ prints one line for each.
 ================= ===============================================================================
 check             fails when
 ================= ===============================================================================
-utilisation       the plan's utilisation lies outside the level's band
+utilisation       the utilisation lies outside the level's band
 keep-outs         a macro side away from the core edge has no blockage 2 um deep, or, on a
                   detailed placement, a cell lies in one
-pin sides         a port is off the edge that the plan gives it, the head's link pins lie under
-                  its memory, a tile input pin lies over row A, a link pin is not under its
-                  head, or lclk is more than 2% of the width from the middle
-macro orientation a memory's pins face another side than planned or than the cells they drive,
-                  or a head is not R0
+pin sides         a port is off the edge that the specification gives it, the head's link pins
+                  lie under its memory, a tile input pin lies over row A, a link pin is not
+                  under its head, or lclk is more than 2% of the width from the middle
+macro orientation a memory's pins face another side than the floorplan gives or than the cells
+                  they drive, or a head is not R0
 scan              a register outside the muxes is not a scan flop, one inside is, a test enable
                   is not driven from scan_en through buffers, or a chain is partly stitched
 routing layers    the signal layers in the settings reach beyond Metal1 to Metal5 or stop

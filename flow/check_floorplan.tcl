@@ -32,8 +32,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# utilisation as the plan counts it: cells and memories over the core, a hardened block counted
-# by its own cells and memories from its placed database's summary
+# utilisation: cells and memories over the core, a hardened block counted by its own cells and
+# memories from its placed database's summary
 set used 0.0
 foreach inst [concat $cells $macros] {
     set master [$inst getMaster]
@@ -108,15 +108,15 @@ foreach inst [expr {$legal ? $cells : {}}] {
 }
 verdict keep-outs $failures "[llength $macros] macros, [llength $blockages] keep-outs"
 
-# pin sides, from the plan's edge for each port
+# pin sides, each port on the edge that the specification gives it
 if {$block_name eq "fss_head"} {
-    set plan {
+    set edges {
         north {pay_* dsc_* commit_* passed_* quiesce idle link_restart clk_hi lclk scan_clk rst_n hsel*
             head_id* test_mode scan_en scan_in* scan_out*}
         south {lnk_* lrst_n}
     }
 } else {
-    set plan {
+    set edges {
         north {tin_* mclk mrst_n}
         south {lnk* lclk lrst_n}
         west {clk_hi scan_clk rst_n rate_lo head_en* test_mode scan_en scan_in* scan_out*}
@@ -147,7 +147,7 @@ foreach bterm [$block getBTerms] {
     }
     set name [$bterm getName]
     set wanted ""
-    dict for {edge patterns} $plan {
+    dict for {edge patterns} $edges {
         foreach pattern $patterns {
             if {[string match $pattern $name]} {
                 set wanted $edge
@@ -156,7 +156,7 @@ foreach bterm [$block getBTerms] {
     }
     set box [pin_box $bterm]
     if {$wanted eq ""} {
-        lappend failures "$name has no edge in the plan"
+        lappend failures "$name has no edge in the specification"
     } elseif {$box eq ""} {
         lappend failures "$name is not placed"
     } elseif {[edge_of $box] ne $wanted} {
@@ -199,7 +199,7 @@ dict for {name box} $placed {
 }
 verdict "pin sides" $failures "$pins pins on their planned edges"
 
-# macro orientation: each memory's pins face the side that the plan gives and the cells that they
+# macro orientation: each memory's pins face the side that the floorplan gives and the cells that they
 # drive or read; every head is R0
 proc pin_side {inst} {
     set box [$inst getBBox]

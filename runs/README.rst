@@ -15,7 +15,13 @@ fss_top_place_1, routability on  first flow, top at 7,023 registers    global   
 fss_top_place_1, fixed           same RTL, routability off, wider      detailed       -2.64     -206.1     -0.57      not estimated              none   775,854
                                  legalisation
 fss_top_place_1, later RTL       top at 6,913 registers, same flow     detailed       -1.87     -130.7     -0.72      not estimated              none   746,470
+fss_top_synth_1, flat            top at 7,032 registers, flat mapping  global         -0.44     -5.3       -0.72      not estimated              none   737,543
+fss_top_synth_1, kept            same RTL, dct and rl_coder kept       global         +0.06     0          -0.71      not estimated              none   740,691
+fss_head, flow as it stands      head at 2,557 registers               detailed       +0.10     0          -0.67      0.87% of tiles             none   250,540
+fss_top, flow as it stands       top at 7,207 registers                detailed       -0.11     -0.40      -0.46      not estimated              none   746,720
 ================================ ===================================== ============== ========= ========== ========== ========================== ====== ============
+
+The top's RTL changed between fss_top_synth_1 and the last top row.
 
 The pictures of the last placement of each level, written by the flow, are
 fss_head_placed.png and fss_top_placed.png.

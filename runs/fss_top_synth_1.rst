@@ -32,4 +32,10 @@ hold WNS, ns                       -0.72        -0.71
 
 The flow now keeps both units (``keep_fss_top`` in the Makefile). The RTL of
 this comparison is later than that of runs/fss_top_place_1.rst, whose flat
-synthesis reached -1.84 ns at global placement.
+synthesis reached -1.84 ns at global placement. On the RTL in the tree
+afterwards, whose fss_top.sv differed again, the kept mapping reached -0.52 ns
+at global placement and -0.53 ns at detailed placement, with its worst paths
+from ``u_coder.u_dct.coef_step[1]`` to ``u_coder.u_rl_coder.level[*][8]``. On the
+RTL after that (7,207 registers) it reached -0.11 ns at detailed placement, the
+worst path now the read of payload bank 0 into its register at the pins
+(``u_ring_arb.g_bank[0].u_sram.u_macro`` to ``u_ring_arb.bank_rdata[20]``).

@@ -69,13 +69,13 @@ proc load_database {path} {
 }
 
 # a constraint that names nothing is an error here, not a warning
-proc read_constraints {mode} {
+proc read_constraints {mode {dir constraints}} {
     utl::teeStringBegin
-    read_sdc constraints/$::block.$mode.sdc
+    read_sdc $dir/$::block.$mode.sdc
     set log [utl::teeStringEnd]
     set faults [regexp -all -inline -line {^\[WARNING STA-\d+\].*$} $log]
     if {[llength $faults]} {
-        error "constraints/$::block.$mode.sdc: [join $faults {; }]"
+        error "$dir/$::block.$mode.sdc: [join $faults {; }]"
     }
 }
 
