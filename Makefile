@@ -6,6 +6,7 @@ OPENROAD := openroad -no_init -exit -threads $(THREADS)
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 -include model/murphi/model.mk
+-include tests/xcheck/xcheck.mk
 
 .PHONY: all synth-head floorplan-head global-head place-head abstract-head synth-top floorplan-top global-top place-top \
 	ci-flow ci-flow-fault check-floorplan check-floorplan-top check-floorplan-fault early early-head early-top \

@@ -95,7 +95,9 @@
  "spec": "doc/specification.rst",
  "model": "model/fss_model.py",
  "macros": [
-  "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  "RM_IHPSG13_1P_256x64_c2_bm_bist",
+  "RM_IHPSG13_1P_256x48_c2_bm_bist",
+  "RM_IHPSG13_1P_256x32_c2_bm_bist"
  ],
  "platform": "ihp-sg13g2",
  "flow": {

@@ -6,7 +6,7 @@ working concrete cases through it: the ring and its arbitration, the link and
 its replay, mode changes, resets, the clock tree budgets and the channel
 wiring. Each finding below names the case that fails, its severity, the fix
 now in the specification, and the testbench run or layout report that covers
-it. Testbench runs are named as in the test plan (tb/README.rst).
+it. Testbench runs are named as in the test plan.
 
 First review
 ------------

@@ -169,7 +169,7 @@ four or more flip-flop bits on one enable share a gate. The scan stage moves
 every SCE from its tie to scan_en. Registers are named after their outputs
 (``rename -wire``) before dfflibmap. At the top the transform (dct) and the
 run-level coder (rl_coder) are kept as modules through mapping and flattened
-afterwards, which was 0.5 ns faster than flat mapping (runs/fss_top_synth_1.rst). ABC maps for delay at the clk_hi period, and
+afterwards, which was 0.5 ns faster than flat mapping (run record fss_top_synth_1). ABC maps for delay at the clk_hi period, and
 its buffers are removed at the floorplan. Synthesis uses no tri-state, delay,
 fill or pad cell.
 
@@ -312,7 +312,7 @@ driven with the main mode at every corner loaded. The head also runs it
 routability driven. At the top the routability estimate reported two thirds of
 its tiles overflowed, most likely over the heads, whose abstracts block Metal1
 to Metal5, and detailed placement then left two registers of the transform
-without a site, so the top runs it without (runs/fss_top_place_1.rst). Detailed placement follows
+without a site, so the top runs it without (run record fss_top_place_1). Detailed placement follows
 repair_design and must pass check_placement. It may move a cell 200 by 100 um
 in the head and 1,200 by 400 um at the top, where the registers at the memory
 pins need that reach to leave the crowded coder channel.

@@ -494,19 +494,25 @@ coder maps to 11,548 cells, of which 4,106 are flip-flops, most of them the
 two transpose banks (1,664 bits), the level buffer (704 bits) and the row
 buffer of four block rows that the throughput needs.
 
-=========== ========== ============================ =================================
-level       planned    first synthesis              cause of the difference
-=========== ========== ============================ =================================
-top         15,000     30,079 (lane-parallel dct)   the coder's storage, and the
-                                                    tile writer, hash control and
-                                                    ring arbiter at 11,000 together
-head        17,000     9,704                        the replay buffer is one SRAM,
-                                                    and the head's logic is mostly
-                                                    link_tx and the fetch slots
-=========== ========== ============================ =================================
+The synthesis script of the flow chapter gave these counts, buffers and
+ties included.
 
-The first synthesis of the top was made with the lane-parallel transform at 8
-lanes. Its count with the butterfly is in the run records.
+======= ======== ================ ================ ====================================
+level   planned  first synthesis  current RTL      cause of the difference
+======= ======== ================ ================ ====================================
+top     15,000   29,973 (7,023    27,598 (7,207    the coder's storage, and the tile
+                 registers)       registers)       writer, hash control and ring
+                                                   arbiter at about 11,000 together
+head    17,000   8,881 (2,199     9,676 (2,557     the replay buffer is one SRAM, and
+                 registers)       registers)       the head's logic is mostly link_tx
+                                                   and the fetch slots
+======= ======== ================ ================ ====================================
+
+The first synthesis of the top had the lane-parallel transform at 8 lanes.
+Neither level is padded or cut to meet its estimate. The four heads and the top
+together are about 66,000 cells against the 83,000 planned, so the floorplan's
+sizes, which rest on the estimate, are set again from these counts at RTL
+freeze.
 
 Floorplan
 ---------
