@@ -19,6 +19,7 @@ fss_top_synth_1, flat            top at 7,032 registers, flat mapping  global   
 fss_top_synth_1, kept            same RTL, dct and rl_coder kept       global         +0.06     0          -0.71      not estimated              none   740,691
 fss_head, flow as it stands      head at 2,557 registers               detailed       +0.10     0          -0.67      0.87% of tiles             none   250,540
 fss_top, flow as it stands       top at 7,207 registers                detailed       -0.11     -0.40      -0.46      not estimated              none   746,720
+fss_top, coder paths shortened   commit a81f822, 8 threads             detailed       -0.07     -0.21      -0.67      not estimated              none   746,856
 ================================ ===================================== ============== ========= ========== ========== ========================== ====== ============
 
 The top's RTL changed between fss_top_synth_1 and the last top row.
