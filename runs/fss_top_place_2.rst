@@ -28,7 +28,7 @@ worst path                     SRAM read    reset
                                into its     recovery
                                register
 hold WNS, no repair yet        -0.46 ns     -0.67 ns
-placed cells                   39,330       39,359
+cell area                      746,720 um2  746,856 um2
 ============================== ============ ============
 
 Slack is at ideal clocks with wires estimated from placement, at the slow
