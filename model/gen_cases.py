@@ -372,17 +372,48 @@ def retransmit():
 
 def order():
     stream = Stream("order", 1010)
-    windows = [(0, 0, 0, 0), (1, 0, 1, 0), (1, 0, 1, 0), (1, 0, 1, 0)]
-    stream.setup(2, 1, 5, windows, [0, 0, 9, 0])
-    large = largest(stream.rng)
+    windows = [(0, 0, 0, 1), (1, 0, 1, 0), (5, 0, 5, 1), (1, 0, 5, 1)]
+    stream.setup(6, 2, 5, windows, [0, 0, 9, 15])
+
+    # each large tile of head 0 is followed by enough words outside its window to wrap the
+    # ring onto it while head 0 still reads it, so the writer waits early in a later tile
+    alternating = np.array(random_colours(stream.rng, 2), dtype=np.int64)[(ROWS + COLUMNS) % 2]
     stream.mark("tile_a")
-    stream.tile(large, first=True)
+    stream.tile(largest(stream.rng), first=True)
     stream.config(model.base_step_word(8))
     stream.mark("tile_b")
     stream.tile(sized(stream.rng, 25, 8))
+    stream.mark("refill")
+    stream.tile(sized(stream.rng, 200, 8))
+    stream.tile(alternating)
+    for words in [260, 260]:
+        stream.tile(sized(stream.rng, words, 8))
 
+    # the black block gives a DC coefficient of exactly -8,192, which step 14 takes to level 0
+    dark = noise(stream.rng)
+    dark[:8, :8] = 0
+    stream.config(model.base_step_word(5))
+    stream.mark("tile_a2")
+    stream.tile(largest(stream.rng))
+    stream.config(model.base_step_word(8))
+    for kind in [230, 300, 40, "glyphs"]:
+        stream.tile(make(kind, stream.rng, 8))
+    stream.config(model.base_step_word(14))
+    stream.mark("dark_tile")
+    stream.tile(dark)
+    stream.config(model.base_step_word(8))
+
+    # the same tiles at the same counts after a change of geometry, which clears them
     stream.config(model.window_word(1, 0, 0, 0, 0))
     stream.config(model.window_word(2, 0, 0, 0, 0))
+    x, y = stripes(stream.rng), sized(stream.rng, 30, 8)
+    stream.config(model.geometry_word(2, 1))
+    stream.mark("geometry_2x1")
+    stream.frame([x, y])
+    stream.config(model.geometry_word(1, 2))
+    stream.mark("geometry_1x2")
+    stream.frame([x, y])
+
     stream.config(model.geometry_word(1, 1))
     c, d, e = glyphs(stream.rng), sized(stream.rng, 20, 8), bands(stream.rng)
     stream.mark("single_tile_frames")

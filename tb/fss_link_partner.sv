@@ -544,8 +544,11 @@ module fss_link_partner #(
     end
     link_resend_request[HEAD] = 0;
 
+    // ready and answers stay low until the first reset
     #1;
-    if (!lrst_n)
+    if (!link_armed)
+      lnk_ready = 0;
+    else if (!lrst_n)
       lnk_ready = random_below(2) == 1;
     else if (release_cycles > 0 || $realtime - reset_rise_ns < 40.0)
       lnk_ready = 1;
@@ -562,13 +565,15 @@ module fss_link_partner #(
 
     lnk_ack_valid = 0;
     lnk_ack_nak = 0;
-    if (!lrst_n) begin
+    if (!link_armed)
+      ;
+    else if (!lrst_n) begin
       // answers during the link reset must be ignored
-      lnk_ack_valid = link_armed && random_below(2) == 1;
+      lnk_ack_valid = random_below(2) == 1;
       lnk_ack_nak = random_below(2) == 1;
       lnk_ack_seq = 8'(random_below(256));
     end else if (release_cycles == 2) begin
-      lnk_ack_valid = link_armed;
+      lnk_ack_valid = 1;
       lnk_ack_seq = 8'd0;
     end else if (answer_count > 0 && answer_due[answer_head] <= cycle) begin
       lnk_ack_valid = 1;
@@ -577,7 +582,7 @@ module fss_link_partner #(
       window_low = answer_nak[answer_head] ? answer_seq[answer_head] : answer_seq[answer_head] + 1;
       answer_head = (answer_head + 1) % ANSWER_MAX;
       answer_count--;
-    end else if (link_armed && link_stray_permille[HEAD] > 0 && random_below(1000) < link_stray_permille[HEAD]) begin
+    end else if (link_stray_permille[HEAD] > 0 && random_below(1000) < link_stray_permille[HEAD]) begin
       // an answer outside the window, behind it or well ahead of anything sent
       lnk_ack_valid = 1;
       lnk_ack_nak = random_below(2) == 1;

@@ -198,6 +198,13 @@ module fss_tb;
     $fclose(file);
   endtask
 
+  // crc of every whole tile by frame and tile count, within one pass of the case
+  logic [31:0] tile_crc [int];
+
+  function automatic int tile_key(int frame, int count);
+    return frame * 4096 + count;
+  endfunction
+
   // frame starts, geometry and windows as the configuration beats set them
   task automatic read_stim();
     int tiles_x;
@@ -209,6 +216,9 @@ module fss_tb;
     int x1 [4];
     int y1 [4];
     int head;
+    int count;
+    int tile_beats;
+    logic [31:0] crc;
     logic [47:0] word;
     stim[0] = '1;
     $readmemh({case_dir, "/stim.hex"}, stim);
@@ -251,21 +261,46 @@ module fss_tb;
           end
           default: ;
         endcase
-      end else if (stim[index][48]) begin
-        tiles_x = next_x;
-        tiles_y = next_y;
-        frame_beat.push_back(index);
-        frame_tiles_x.push_back(tiles_x);
-        frame_tiles_y.push_back(tiles_y);
-        window_x0.push_back(x0);
-        window_y0.push_back(y0);
-        window_x1.push_back(x1);
-        window_y1.push_back(y1);
+      end else begin
+        if (stim[index][48]) begin
+          tiles_x = next_x;
+          tiles_y = next_y;
+          frame_beat.push_back(index);
+          frame_tiles_x.push_back(tiles_x);
+          frame_tiles_y.push_back(tiles_y);
+          window_x0.push_back(x0);
+          window_y0.push_back(y0);
+          window_x1.push_back(x1);
+          window_y1.push_back(y1);
+          count = 0;
+          tile_beats = 0;
+          crc = '1;
+        end
+        if (frame_beat.size() > 0) begin
+          for (int part = 0; part < 3; part++)
+            crc = crc_word(crc, word[16*part +: 16]);
+          tile_beats++;
+          if (stim[index][49]) begin
+            if (tile_beats == 512)
+              tile_crc[tile_key(frame_beat.size() - 1, count)] = crc;
+            count++;
+            tile_beats = 0;
+            crc = '1;
+          end
+        end
       end
     end
     if (frame_beat.size() != info_value("frames"))
       bench_fail($sformatf("stim.hex has %0d frames and info.txt says %0d", frame_beat.size(), info_value("frames")));
   endtask
+
+  // frames in progress at each event that can clear hashes
+  int clear_frames [$];
+
+  function automatic void note_clear();
+    clear_frames.push_back(frames_started_before($realtime) - 1);
+    step($sformatf("hashes may be cleared in frame %0d", clear_frames[$]));
+  endfunction
 
   // tile input on mclk
 
@@ -295,8 +330,9 @@ module fss_tb;
     tin_data = stim[beat_index % beats][47:0];
   endfunction
 
+  // nothing is presented before the first reset, because a beat taken from the power-up state is lost to it
   function automatic void drive_tin();
-    if (tin_in_reset())
+    if (!armed || tin_in_reset())
       tin_valid = 0;
     else if (tin_valid && !tin_taken)
       ;
@@ -325,6 +361,8 @@ module fss_tb;
         first_beat_cycle = core_cycle;
       if (tin_first && !tin_cfg)
         frame_start_ns.push_back($realtime);
+      if (tin_cfg && (tin_data[47:44] == 4'h1 || tin_data[47:44] == 4'h3 || tin_data[47:44] == 4'h5))
+        note_clear();
       if (tin_cfg && tin_data[47:44] == 4'h3) begin
         link_window_change_ns[tin_data[41:40]] = $realtime;
         if (test == "refresh" && frame_start_ns.size() > 0)
@@ -498,6 +536,7 @@ module fss_tb;
     if (core || tile_input)
       tin_valid = 0;
     disturb(core || link ? 4'hF : 4'h0);
+    note_clear();
     #(reset_ns);
     rst_n = 1;
     mrst_n = 1;
@@ -535,8 +574,10 @@ module fss_tb;
     settle_demands(int'(changed & ~value), 1);
     head_en = value;
     disturb(int'(changed));
-    if ((changed & value) != 0)
+    if ((changed & value) != 0) begin
       demand_window(int'(changed & value), "switch-on");
+      note_clear();
+    end
   endtask
 
   function automatic bit any_link_valid();
@@ -820,9 +861,9 @@ module fss_tb;
     settle_and_check_muxes("after head 3 was switched on");
     tin_hold = 0;
 
-    // a head joins once the ring has filled behind a stalled link, then the stalled head leaves
+    // two heads join once the ring has filled behind a stalled link, then the stalled head leaves
     wait_beat(beat_in_frame(1, 0.5));
-    set_heads(4'b1011);
+    set_heads(4'b0011);
     #2000;
     step("link 1 stalled");
     link_stall[1] = 1;
@@ -831,7 +872,7 @@ module fss_tb;
     if (ring_filled)
       step("ring full, tile input stopped");
     set_heads(4'b1111);
-    settle_and_check_muxes("after head 2 was switched on");
+    settle_and_check_muxes("after heads 2 and 3 were switched on");
     set_heads(4'b1101);
     wait_tin_moving(50000.0, "the stalled head was switched off");
     settle_and_check_muxes("after the stalled head 1 was switched off");
@@ -848,7 +889,7 @@ module fss_tb;
     rate_lo = 0;
     settle_and_check_muxes("after rate_lo fell");
 
-    // every head off, then on, and one whole frame after
+    // every head off, then on, and five whole frames after
     wait_beat(beat_in_frame(frame + 1, 0.4));
     set_heads(4'b0000);
     settle_and_check_muxes("after every head was switched off");
@@ -856,7 +897,7 @@ module fss_tb;
     wait_beat(beat_in_frame(frame + 1, 0.75));
     set_heads(4'b1111);
     settle_and_check_muxes("after every head was switched on");
-    input_end = frame_end_beat(frame + 2);
+    input_end = frame_end_beat(frame + 6);
   endtask
 
   // watchdog
@@ -889,6 +930,60 @@ module fss_tb;
     end
   end
 
+  // A tile that is the same as in the frame before is skipped, unless a clear came between. A clear
+  // lets each tile be coded once more, and against lookups it is order free, so it is counted for its
+  // own frame and the two after it.
+  bit clear_used [int];
+
+  function automatic bit may_code(int frame, int count);
+    int pass_frame;
+    int previous;
+    if (frame == 0)
+      return 1;
+    pass_frame = frame % frame_beat.size();
+    previous = (frame - 1) % frame_beat.size();
+    if (!tile_crc.exists(tile_key(pass_frame, count)) || !tile_crc.exists(tile_key(previous, count)) ||
+        tile_crc[tile_key(pass_frame, count)] != tile_crc[tile_key(previous, count)])
+      return 1;
+    foreach (clear_frames[index])
+      if (clear_frames[index] >= frame - 2 && clear_frames[index] <= frame &&
+          !clear_used.exists(tile_key(index, count))) begin
+        clear_used[tile_key(index, count)] = 1;
+        return 1;
+      end
+    return 0;
+  endfunction
+
+  // a head delivers in stream order, so each tile is matched to the first frame after the last match
+  function automatic void check_skips(int head, int x [$], int y [$], real when [$]);
+    int last_frame;
+    int pass_frame;
+    int count;
+    int matched_frame;
+    int matched_count;
+    bit found;
+    clear_used.delete();
+    matched_frame = 0;
+    matched_count = -1;
+    foreach (x[index]) begin
+      last_frame = frames_started_before(when[index]) - 1;
+      found = 0;
+      for (int frame = matched_frame; frame <= last_frame && !found; frame++) begin
+        pass_frame = frame % frame_beat.size();
+        count = (y[index] + window_y0[pass_frame][head]) * frame_tiles_x[pass_frame] + x[index] +
+                window_x0[pass_frame][head];
+        if ((frame > matched_frame || count > matched_count) && may_code(frame, count)) begin
+          matched_frame = frame;
+          matched_count = count;
+          found = 1;
+        end
+      end
+      if (!found)
+        bench_fail($sformatf("lnk%0d: tile (%0d,%0d) at %0.0f ns is unchanged since the frame before and was not cleared",
+                             head, x[index], y[index], when[index]));
+    end
+  endfunction
+
   // end of run
 
   task automatic finish_run();
@@ -910,6 +1005,12 @@ module fss_tb;
     if (beat_index != input_end)
       bench_fail($sformatf("%0d of %0d beats were taken", beat_index, input_end));
     check_demands();
+    if ((link_compare & COMPARE_LIBRARY) != 0) begin
+      check_skips(0, u_partner0.delivered_x, u_partner0.delivered_y, u_partner0.delivered_ns);
+      check_skips(1, u_partner1.delivered_x, u_partner1.delivered_y, u_partner1.delivered_ns);
+      check_skips(2, u_partner2.delivered_x, u_partner2.delivered_y, u_partner2.delivered_ns);
+      check_skips(3, u_partner3.delivered_x, u_partner3.delivered_y, u_partner3.delivered_ns);
+    end
     check_clock_muxes("at the end of the run");
     u_partner0.report();
     u_partner1.report();

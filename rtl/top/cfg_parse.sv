@@ -93,11 +93,20 @@ module cfg_parse
           CFG_BASE_STEP: begin
             base_step <= step;
           end
+          // one fixed slot a head, so that every write has a constant select
           CFG_WINDOW: begin
-            windows[24*head +: 24] <= rect;
+            for (int slot = 0; slot < 4; slot++) begin
+              if (head == 2'(slot)) begin
+                windows[24*slot +: 24] <= rect;
+              end
+            end
           end
           CFG_RATE_STEP: begin
-            rate_steps[4*head +: 4] <= beat_data[3:0];
+            for (int slot = 0; slot < 4; slot++) begin
+              if (head == 2'(slot)) begin
+                rate_steps[4*slot +: 4] <= beat_data[3:0];
+              end
+            end
           end
           default: begin
           end

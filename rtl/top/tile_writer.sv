@@ -145,7 +145,11 @@ module tile_writer
       if (count_next == 3'd4) begin
         over_next = 1'b1;
       end else begin
-        list_next[24*count_next[1:0] +: 24] = left;
+        for (int slot = 0; slot < 4; slot++) begin
+          if (count_next[1:0] == 2'(slot)) begin
+            list_next[24*slot +: 24] = left;
+          end
+        end
         count_next = count_next + 3'd1;
       end
     end
@@ -153,7 +157,11 @@ module tile_writer
       if (count_next == 3'd4) begin
         over_next = 1'b1;
       end else begin
-        list_next[24*count_next[1:0] +: 24] = right;
+        for (int slot = 0; slot < 4; slot++) begin
+          if (count_next[1:0] == 2'(slot)) begin
+            list_next[24*slot +: 24] = right;
+          end
+        end
         count_next = count_next + 3'd1;
       end
     end

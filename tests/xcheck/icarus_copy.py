@@ -44,6 +44,8 @@ EDITS = {
          "                  last: rd_block == 4'd15 && rd_channel == 2'd2};",
          "'{dct_issue, rd_part, rd_channel, cur_step,\n"
          "                  rd_block == 4'd15 && rd_channel == 2'd2};"),
+        ("'{valid: tag_q2.valid, part: tag_q2.part, step: tag_q2.step, last: tag_q2.last};",
+         "'{tag_q2.valid, tag_q2.part, tag_q2.step, tag_q2.last};"),
     ],
     "rtl/top/hash_ctl.sv": [
         ("  logic [SLOTS-1:0][10:0] slot_index;\n", "  logic [10:0]            slot_index [SLOTS];\n"),
