@@ -10,49 +10,74 @@ console's rate step, and sends them as packets with CRC-32 and go-back-N
 replay on a 16-bit link. The head (fss_head) is hardened once and placed four
 times in the top (fss_top).
 
+![fss_top at detailed placement: SRAM row A along the north edge, the coder channel, SRAM row B, the ring channel and the four heads along the south edge](runs/fss_top_placed.png)
+
 This repository is the block as its owner hands it to chip integration: RTL,
 testbench, reference and protocol models, per-mode constraints, a make-driven
 Tcl flow, sign-off configuration, documents and run records.
 
-**State: trial netlist in progress. Nothing here is signed off.**
+**Nothing here is signed off.** Both levels are placed; the clock trees,
+scan stitching, routing, GDS and `signoff run` on layouts are not done yet.
 
 ## Targets and measured results
 
-| target | limit | measured | run |
-|---|---|---|---|
-| clk_hi period, slow corner | 7.142 ns | not yet measured | |
-| throughput | 1,024 core cycles a tile | not yet measured | |
-| top cells (synthesis) | about 15,000 | not yet measured | |
-| head cells (synthesis) | about 17,000 | not yet measured | |
-| skew within each clock | 0.6 ns | not built | |
-| insertion delay | 5.1 ns | not built | |
-| static IR drop | 2% top, 1% head | not built | |
+Figures are from commit a81f822 (placement, 8 threads) and the commits after
+it for the bench; each names its run record in runs/.
+
+| target | limit | measured | state | from |
+|---|---|---|---|---|
+| setup at the slow corner, clk_hi 7.142 ns | WNS 0 at sign-off; within 0.36 ns at placement | top -0.07 ns, head +0.10 ns at detailed placement, ideal clocks | placement only | runs fss_top_place_2, fss_head_place_1 |
+| hold at slow and fast | 0 | -0.67 ns before any hold repair | not repaired | same |
+| throughput | 1,024 core cycles a tile | 919 (workload run) | met in RTL simulation | bench run test=workload |
+| top cells | about 15,000 planned | 27,451 at synthesis | over plan, cause in the specification's size estimate | synthesis stat |
+| head cells | about 17,000 planned | 9,676 at synthesis | under plan, same | synthesis stat |
+| mode switch: no mux pulse under half a clk_hi period, no lost tile | requirement 11 | shortest phase 3.571 ns, half of clk_hi's own period; streams exact | met in RTL simulation | tb/clock_monitor.sh, bench run test=mode_switch |
+| skew within each clock | 0.6 ns | not built | open | |
+| insertion delay, port to sink | 5.1 ns | not built | open | |
+| static IR drop | 2% top, 1% head | not analysed | open | |
+| scan chains within 10% | requirement 10 | not stitched | open | |
 
 ## Tools
 
-The project needs the installed `signoff` command (sign-off is its verdict,
-and only SIGNOFF PASS is signed off), Yosys with read_slang, OpenROAD and
-OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3 and rumur (Debian
-package, for `make model` only).
+The project needs the installed `signoff` command: sign-off is its verdict,
+and only SIGNOFF PASS is signed off. The flow and checks also use Yosys with
+read_slang, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog 13, KLayout,
+Python 3 with numpy, and rumur (Debian package, for `make model` only).
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the continuous-integration checks, ending with a line `N passed, N failed` |
+| `bash .ci/run` | the test command: sign-off's function and early checks, the own checks and the head's flow through global placement; it ends with a line `ci: N passed, N failed` |
+| `make place-top` | synthesis, floorplan, scan replacement, power grid and placement of the head and then the top |
+| `make ci-flow`, `make check-floorplan` | the head through global placement with its checks, and the floorplan and scan target check |
+| `make xcheck` | the four-state reset check in Icarus |
+| `bash tb/clock_monitor.sh` | the mode-switch runs with the pulse checker bound into every glitch-free mux |
 | `make model` | the protocol models (rumur), outside CI |
 | `python3 model/gen_cases.py` | regenerates the test cases in tests/cases |
 
+build/ holds every result and is never committed; `make` rebuilds it from the
+committed files.
+
 ## Documents
 
-- doc/specification.rst: the specification, with floorplan and clocking
-- doc/interface.rst: ports, formats and the outcome where requests meet
+- doc/specification.rst: the specification, with floorplan, clocking and the size estimate
+- doc/interface.rst: ports, formats and the outcome wherever requests meet
 - doc/design_review.rst: review findings, fixes and the runs that cover them
 - doc/protocol_models.rst: the Murphi models of the ring and the link
+- doc/flow.rst: the flow, its stages and derived budgets
 - tb/README.rst: the test plan
-- runs/: run records
+- runs/README.rst: the run table and the records of deciding runs
 
-## Open
+## Closed and open
 
-Everything after the trial netlist: scan stitching, clock trees, routing,
-GDS and sign-off at every level.
+Closed: the specification and interface, the reference model and twelve
+test cases, the RTL of every unit at full size with all 17 SRAMs, the
+testbench (all twelve runs pass from zero, random and all-ones starts), the
+per-mode constraints of both levels (early sign-off PARTIAL with every
+constraint item passing), and placement of both levels within 5% of the
+clk_hi period.
+
+Open: the mutant bars (see tb/pending), clock trees, scan stitching, hold
+repair, routing, GDS, the head's abstract from a routed layout, sign-off of
+both levels in every mode, coverage and RTL freeze.
