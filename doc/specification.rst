@@ -149,6 +149,10 @@ head's latest window and rate step, and the hashes of its window are cleared
 so that its console gets a whole picture. With no head enabled, reclaim
 follows the commit pointers.
 
+A change under traffic must never put a pulse shorter than half a clk_hi
+period (3.571 ns) on any of the five glitch-free mux outputs, and must never
+lose, repeat or reorder a tile on any link.
+
 After rst_n the sequencer applies head_en and rate_lo directly: the heads
 that head_en names are on and the core runs in the mode that rate_lo gives,
 without a quiesce sequence.

@@ -31,11 +31,11 @@ it for the bench; each names its run record in runs/.
 | throughput | 1,024 core cycles a tile | 919 (workload run) | met in RTL simulation | bench run test=workload |
 | top cells | about 15,000 planned | 27,451 at synthesis | over plan, cause in the specification's size estimate | synthesis stat |
 | head cells | about 17,000 planned | 9,676 at synthesis | under plan, same | synthesis stat |
-| mode switch: no mux pulse under half a clk_hi period, no lost tile | requirement 11 | shortest phase 3.571 ns, half of clk_hi's own period; streams exact | met in RTL simulation | tb/clock_monitor.sh, bench run test=mode_switch |
+| mode switch: no mux pulse under half a clk_hi period, no lost tile | specification, Mode sequencer | shortest phase 3.571 ns, half of clk_hi's own period; streams exact | met in RTL simulation | tb/clock_monitor.sh, bench run test=mode_switch |
 | skew within each clock | 0.6 ns | not built | open | |
 | insertion delay, port to sink | 5.1 ns | not built | open | |
 | static IR drop | 2% top, 1% head | not analysed | open | |
-| scan chains within 10% | requirement 10 | not stitched | open | |
+| scan chains within 10% | specification, Test | not stitched | open | |
 
 ## Tools
 
