@@ -1,13 +1,17 @@
 -- ring writer, heads, reclaim, hash control and mode sequencer as messages
+--
+-- Ring pointers are held as distances behind the commit pointers, so that
+-- states that differ only by where the ring starts are one state.  A
+-- committed descriptor at distance d is the d-th newest, and a payload word
+-- at distance e is the e-th newest committed word.
 
 const
   NH : 2;
   RW : 4;
-  RD : 3;
+  RD : 2;
   LMAX : 2;
   CRED : 2;
   WALK : 2;
-  NSER : 4;
 
   -- planted faults for make model-faults, 0 in the checked model
   FAULT : 0;
@@ -19,64 +23,43 @@ const
   F_RECLAIM_PASSES : 6;
   F_JOIN_AT_ONCE : 7;
   F_COMMIT_IN_SWITCH : 8;
+  F_TWO_PHASE : 9;
+  F_CFG_NOT_FIRST : 10;
 
 type
-  head_t : 0..NH-1;
-  pptr_t : 0..2*RW-1;
-  dptr_t : 0..2*RD-1;
+  head_t : scalarset(NH);
+  pdist_t : 0..2*RW;
+  ddist_t : 0..2*RD;
   len_t : 0..LMAX;
-  ser_t : 0..NSER-1;
   color_t : 0..1;
   hval_t : 0..2;
-  mask_t : 0..3;
   kind_t : enum { K_TILE, K_CFG };
 
-  word_t : record
-    gen : pptr_t;
-    ser : ser_t;
-  end;
-
   dsc_t : record
-    idx : dptr_t;
     kind : kind_t;
     len : len_t;
     owner : head_t;
-    ser : ser_t;
   end;
 
+  -- a walked descriptor; configuration and skipped tiles have fetch false
   walk_t : record
-    kind : kind_t;
     len : len_t;
     fetch : boolean;
-    ser : ser_t;
     issued : len_t;
     returned : len_t;
   end;
 
-  preq_t : record
-    addr : pptr_t;
-    served : boolean;
-    gen : pptr_t;
-    ser : ser_t;
-  end;
-
   hstate_t : enum { H_OFF, H_RST, H_RUN };
-  dreq_t : enum { D_NONE, D_REQ, D_SERVED };
 
   head_rec : record
     hs : hstate_t;
     q : boolean;
     cfg_ok : boolean;
-    cv_dsc : dptr_t;
-    cv_pay : pptr_t;
-    base_dsc : dptr_t;
-    base_pay : pptr_t;
+    bd : ddist_t;
+    bp : pdist_t;
     walk : array [0..WALK-1] of walk_t;
     nwalk : 0..WALK;
-    dreq : dreq_t;
-    ddata : dsc_t;
-    preq : array [0..CRED-1] of preq_t;
-    npreq : 0..CRED;
+    dreq : boolean;
   end;
 
   tstate_t : enum { T_OFF, T_JOIN, T_ON };
@@ -88,22 +71,18 @@ var
 
   ts : array [head_t] of tstate_t;
   tv_idle : array [head_t] of boolean;
-  tv_pdsc : array [head_t] of dptr_t;
-  tv_ppay : array [head_t] of pptr_t;
+  stale : array [head_t] of pdist_t;
   q_s : boolean;
   q_fwd : boolean;
   tidle : boolean;
 
-  commit_dsc : dptr_t;
-  commit_pay : pptr_t;
-  pay : array [0..RW-1] of word_t;
-  dsc : array [0..RD-1] of dsc_t;
+  dwin : array [0..RD-1] of dsc_t;
+  ndv : 0..RD;
+  npc : 0..RW;
 
   wph : wstate_t;
   wlen : len_t;
   wdone : len_t;
-  wser : ser_t;
-  nser : ser_t;
   cfg_need : array [head_t] of boolean;
 
   cq : boolean;
@@ -118,56 +97,36 @@ var
   sst : sstate_t;
   sq : boolean;
   sidle : boolean;
-  target : array [head_t] of boolean;
 
--- pointer arithmetic
+-- head state
 
-function padd(a : pptr_t; n : 0..2*RW) : pptr_t;
+function lens_before(h : head_t; k : 0..WALK) : 0..WALK*LMAX;
+var n : 0..WALK*LMAX;
 begin
-  return (a + n) % (2*RW);
-end;
-
-function pdist(a : pptr_t; b : pptr_t) : pptr_t;
-begin
-  return (a + 2*RW - b) % (2*RW);
-end;
-
-function dadd(a : dptr_t; n : 0..2*RD) : dptr_t;
-begin
-  return (a + n) % (2*RD);
-end;
-
-function ddist(a : dptr_t; b : dptr_t) : dptr_t;
-begin
-  return (a + 2*RD - b) % (2*RD);
-end;
-
-function bit(m : mask_t; h : head_t) : boolean;
-begin
-  if h = 0 then
-    return m % 2 = 1;
-  else
-    return m / 2 = 1;
+  n := 0;
+  for i : 0..WALK-1 do
+    if i < k then
+      n := n + head[h].walk[i].len;
+    end;
   end;
+  return n;
 end;
 
--- head outputs
+function outstanding(h : head_t) : 0..WALK*LMAX;
+var n : 0..WALK*LMAX;
+begin
+  n := 0;
+  for i : 0..WALK-1 do
+    if i < head[h].nwalk then
+      n := n + head[h].walk[i].issued - head[h].walk[i].returned;
+    end;
+  end;
+  return n;
+end;
 
 function head_idle(h : head_t) : boolean;
 begin
-  return head[h].hs = H_RUN & head[h].q & head[h].dreq = D_NONE & head[h].npreq = 0;
-end;
-
-function walk_start(h : head_t; k : 0..WALK) : pptr_t;
-var p : pptr_t;
-begin
-  p := head[h].base_pay;
-  for i : 0..WALK-1 do
-    if i < k then
-      p := padd(p, head[h].walk[i].len);
-    end;
-  end;
-  return p;
+  return head[h].hs = H_RUN & head[h].q & !head[h].dreq & outstanding(h) = 0;
 end;
 
 function walk_done(h : head_t; i : 0..WALK-1) : boolean;
@@ -177,14 +136,11 @@ begin
        | (FAULT = F_PASS_ON_ISSUE & head[h].walk[i].issued = head[h].walk[i].len);
 end;
 
--- passed pointers: end of the oldest run of finished entries
-function passed_dsc(h : head_t) : dptr_t;
+-- number of walked entries that the passed pointers cover
+function passed_n(h : head_t) : 0..WALK;
 var n : 0..WALK;
     stop : boolean;
 begin
-  if head[h].hs != H_RUN then
-    return 0;
-  end;
   n := 0;
   stop := false;
   for i : 0..WALK-1 do
@@ -201,70 +157,86 @@ begin
       end;
     end;
   end;
-  return dadd(head[h].base_dsc, n);
+  return n;
 end;
 
-function passed_pay(h : head_t) : pptr_t;
-var n : 0..WALK;
-    stop : boolean;
-begin
-  if head[h].hs != H_RUN then
-    return 0;
-  end;
-  n := 0;
-  stop := false;
-  for i : 0..WALK-1 do
-    if i < head[h].nwalk & !stop then
-      if walk_done(h, i) then
-        n := i + 1;
-      else
-        stop := true;
-      end;
-    end;
-    if FAULT = F_SKIP_ORDER & i < head[h].nwalk then
-      if !head[h].walk[i].fetch & i + 1 > n then
-        n := i + 1;
-      end;
-    end;
-  end;
-  return walk_start(h, n);
-end;
+-- reclaim: the oldest passed pointers of the heads that count
 
--- reclaim: oldest passed pointers of the heads that count
+-- the planted fault counts a joining head from the drop of quiesce, before
+-- it may have left reset
 function counts(h : head_t) : boolean;
 begin
-  if FAULT = F_RECLAIM_PASSES & h = 1 then
-    return false;
-  end;
-  return ts[h] = T_ON | (FAULT = F_JOIN_AT_ONCE & ts[h] = T_JOIN);
+  return ts[h] = T_ON | (FAULT = F_JOIN_AT_ONCE & ts[h] = T_JOIN & !sq);
 end;
 
-function reclaim_pay() : pptr_t;
-var d : pptr_t;
+function passed_pay(h : head_t) : pdist_t;
 begin
-  d := 0;
-  for h : head_t do
-    if counts(h) then
-      if pdist(commit_pay, tv_ppay[h]) > d then
-        d := pdist(commit_pay, tv_ppay[h]);
-      end;
-    end;
+  if head[h].hs = H_RST then
+    return stale[h];
   end;
-  return pdist(commit_pay, d);
+  return head[h].bp - lens_before(h, passed_n(h));
 end;
 
-function reclaim_dsc() : dptr_t;
-var d : dptr_t;
+function passed_dsc(h : head_t) : ddist_t;
+begin
+  if head[h].hs = H_RST then
+    return 0;
+  end;
+  return head[h].bd - passed_n(h);
+end;
+
+function better(d : 0..2*RW; e : 0..2*RW; first : boolean) : boolean;
+begin
+  if first then
+    return true;
+  elsif FAULT = F_RECLAIM_PASSES then
+    return e < d;
+  else
+    return e > d;
+  end;
+end;
+
+function reclaim_pay() : pdist_t;
+var d : pdist_t;
+    first : boolean;
 begin
   d := 0;
+  first := true;
   for h : head_t do
     if counts(h) then
-      if ddist(commit_dsc, tv_pdsc[h]) > d then
-        d := ddist(commit_dsc, tv_pdsc[h]);
+      if better(d, passed_pay(h), first) then
+        d := passed_pay(h);
       end;
+      first := false;
     end;
   end;
-  return ddist(commit_dsc, d);
+  return d;
+end;
+
+function reclaim_dsc() : ddist_t;
+var d : ddist_t;
+    first : boolean;
+begin
+  d := 0;
+  first := true;
+  for h : head_t do
+    if counts(h) then
+      if better(d, passed_dsc(h), first) then
+        d := passed_dsc(h);
+      end;
+      first := false;
+    end;
+  end;
+  return d;
+end;
+
+-- payload words written ahead of the commit pointer
+function ahead() : len_t;
+begin
+  if wph = W_IDLE then
+    return 0;
+  end;
+  return wdone;
 end;
 
 function publishing() : boolean;
@@ -277,55 +249,93 @@ end;
 
 function dsc_space() : boolean;
 begin
-  return ddist(commit_dsc, reclaim_dsc()) < RD;
+  return reclaim_dsc() < RD;
 end;
 
 function reads_in_flight() : boolean;
 begin
   return exists h : head_t do
-    head[h].hs = H_RUN & (head[h].dreq != D_NONE | head[h].npreq > 0)
+    head[h].hs = H_RUN & (head[h].dreq | outstanding(h) > 0)
   end;
 end;
 
-procedure clear_head(h : head_t);
+-- finished entries at the front of the walk leave at once
+procedure retire(h : head_t);
 begin
-  undefine head[h];
-  head[h].hs := H_OFF;
+  while head[h].nwalk > 0
+      & (!head[h].walk[0].fetch | head[h].walk[0].returned = head[h].walk[0].len) do
+    head[h].bd := head[h].bd - 1;
+    head[h].bp := head[h].bp - head[h].walk[0].len;
+    for k : 0..WALK-2 do
+      if k + 1 < head[h].nwalk then
+        head[h].walk[k] := head[h].walk[k + 1];
+      end;
+    end;
+    head[h].nwalk := head[h].nwalk - 1;
+    undefine head[h].walk[head[h].nwalk];
+  end;
+end;
+
+-- commit of one descriptor and its payload
+procedure commit(k : kind_t; l : len_t; o : head_t);
+begin
+  for i : 0..RD-1 do
+    if RD - 1 - i > 0 then
+      dwin[RD - 1 - i] := dwin[RD - 2 - i];
+    end;
+  end;
+  dwin[0].kind := k;
+  dwin[0].len := l;
+  if k = K_CFG then
+    dwin[0].owner := o;
+  else
+    undefine dwin[0].owner;
+  end;
+  if ndv < RD then
+    ndv := ndv + 1;
+  end;
+  if npc + l > RW then
+    npc := RW;
+  else
+    npc := npc + l;
+  end;
+  for h : head_t do
+    if head[h].hs = H_RUN then
+      if head[h].bd + 1 > 2*RD | head[h].bp + l > 2*RW then
+        error "head fell a whole ring behind";
+      end;
+      head[h].bd := head[h].bd + 1;
+      head[h].bp := head[h].bp + l;
+    end;
+  end;
 end;
 
 startstate "reset"
 begin
-  -- heads on after rst_n are named by head_en, here both
+  -- both heads are named by head_en at rst_n
   for h : head_t do
     undefine head[h];
     head[h].hs := H_RUN;
     head[h].q := true;
     head[h].cfg_ok := true;
-    head[h].cv_dsc := 0;
-    head[h].cv_pay := 0;
-    head[h].base_dsc := 0;
-    head[h].base_pay := 0;
+    head[h].bd := 0;
+    head[h].bp := 0;
     head[h].nwalk := 0;
-    head[h].dreq := D_NONE;
-    head[h].npreq := 0;
+    head[h].dreq := false;
     ts[h] := T_ON;
     tv_idle[h] := false;
-    tv_pdsc[h] := 0;
-    tv_ppay[h] := 0;
     cfg_need[h] := false;
   end;
+  undefine stale;
   q_s := false;
   q_fwd := false;
   tidle := false;
-  commit_dsc := 0;
-  commit_pay := 0;
-  undefine pay;
-  undefine dsc;
+  undefine dwin;
+  ndv := 0;
+  npc := 0;
   wph := W_IDLE;
   undefine wlen;
   undefine wdone;
-  undefine wser;
-  nser := 0;
   cq := false;
   hv := 0;
   hw_pend := false;
@@ -337,7 +347,6 @@ begin
   sst := S_RUN;
   sq := false;
   sidle := false;
-  undefine target;
 end;
 
 -- tile input and hash control
@@ -360,8 +369,10 @@ ruleset c : color_t do
   end;
 end;
 
+-- a request that meets no pending write is cleared before the next lookup
+-- in every order, so only requests that meet one are modelled
 rule "refresh request"
-  !clr_req
+  !clr_req & hw_pend
 ==>
 begin
   clr_req := true;
@@ -396,21 +407,16 @@ ruleset l : 1..LMAX do
     wph := W_PAY;
     wlen := l;
     wdone := 0;
-    wser := nser;
-    nser := (nser + 1) % NSER;
     cq := false;
   end;
 end;
 
+-- the writer compares with the wrap bit, as the RTL does
 rule "writer word"
   wph = W_PAY & wdone < wlen
-  & pdist(padd(commit_pay, wdone), reclaim_pay()) < RW
+  & (wdone + reclaim_pay()) % (2*RW) < RW
 ==>
-var a : pptr_t;
 begin
-  a := padd(commit_pay, wdone);
-  pay[a % RW].gen := a;
-  pay[a % RW].ser := wser;
   wdone := wdone + 1;
 end;
 
@@ -419,84 +425,97 @@ ruleset h : head_t do
     cfg_need[h] & publishing() & dsc_space()
   ==>
   begin
-    dsc[commit_dsc % RD].idx := commit_dsc;
-    dsc[commit_dsc % RD].kind := K_CFG;
-    dsc[commit_dsc % RD].len := 0;
-    dsc[commit_dsc % RD].owner := h;
-    undefine dsc[commit_dsc % RD].ser;
-    commit_dsc := dadd(commit_dsc, 1);
+    commit(K_CFG, 0, h);
     cfg_need[h] := false;
   end;
 end;
 
 rule "writer commit"
   wph = W_PAY & wdone = wlen & publishing() & dsc_space()
-  & forall h : head_t do !cfg_need[h] end
+  & (FAULT = F_CFG_NOT_FIRST | forall h : head_t do !cfg_need[h] end)
 ==>
+var o : head_t;
 begin
-  dsc[commit_dsc % RD].idx := commit_dsc;
-  dsc[commit_dsc % RD].kind := K_TILE;
-  dsc[commit_dsc % RD].len := wlen;
-  undefine dsc[commit_dsc % RD].owner;
-  dsc[commit_dsc % RD].ser := wser;
-  commit_dsc := dadd(commit_dsc, 1);
-  commit_pay := padd(commit_pay, wlen);
+  undefine o;
+  commit(K_TILE, wlen, o);
   wph := W_IDLE;
   undefine wlen;
   undefine wdone;
-  undefine wser;
   hw_ready := true;
 end;
 
--- top side of the ring ports
+-- ring ports; a read is served and returned in one step here, and the
+-- pipeline between is in the cycle model
 
 ruleset h : head_t do
-  rule "top samples head outputs"
-    ts[h] != T_OFF
-    & (tv_idle[h] != head_idle(h) | tv_pdsc[h] != passed_dsc(h) | tv_ppay[h] != passed_pay(h))
+  rule "top samples head idle"
+    ts[h] != T_OFF & tv_idle[h] != head_idle(h)
   ==>
   begin
     tv_idle[h] := head_idle(h);
-    tv_pdsc[h] := passed_dsc(h);
-    tv_ppay[h] := passed_pay(h);
     if ts[h] = T_JOIN & tv_idle[h] then
       ts[h] := T_ON;
+      undefine stale[h];
     end;
   end;
 
-  rule "top serves descriptor read"
-    head[h].hs = H_RUN & head[h].dreq = D_REQ
-  ==>
-  var i : dptr_t;
-  begin
-    i := dadd(head[h].base_dsc, head[h].nwalk);
-    assert ddist(commit_dsc, i) >= 1 & ddist(commit_dsc, i) <= RD "descriptor read above commit";
-    assert dsc[i % RD].idx = i "descriptor read after overwrite";
-    head[h].ddata := dsc[i % RD];
-    head[h].dreq := D_SERVED;
+  ruleset win : boolean do
+    rule "descriptor read returns"
+      head[h].hs = H_RUN & head[h].dreq
+    ==>
+    var n : 0..WALK-1;
+        d : ddist_t;
+        s : 0..RD*LMAX;
+    begin
+      n := head[h].nwalk;
+      d := head[h].bd - n;
+      assert d >= 1 "descriptor read above commit";
+      assert d <= ndv & d <= RD "descriptor read after overwrite";
+      s := 0;
+      for j : 0..RD-1 do
+        if j < d then
+          s := s + dwin[j].len;
+        end;
+      end;
+      assert s = head[h].bp - lens_before(h, n) "implied payload start is wrong";
+      if dwin[d - 1].kind = K_TILE then
+        assert head[h].cfg_ok "tile before configuration";
+        head[h].walk[n].len := dwin[d - 1].len;
+        head[h].walk[n].fetch := win;
+      else
+        if dwin[d - 1].owner = h then
+          head[h].cfg_ok := true;
+        end;
+        head[h].walk[n].len := 0;
+        head[h].walk[n].fetch := false;
+      end;
+      head[h].walk[n].issued := 0;
+      head[h].walk[n].returned := 0;
+      head[h].nwalk := n + 1;
+      head[h].dreq := false;
+      retire(h);
+    end;
   end;
 
-  rule "top serves payload read"
-    head[h].hs = H_RUN & head[h].npreq > 0
-    & exists k : 0..CRED-1 do k < head[h].npreq & !head[h].preq[k].served end
+  rule "payload read returns"
+    head[h].hs = H_RUN & outstanding(h) > 0
   ==>
-  var k : 0..CRED;
-      a : pptr_t;
+  var i : 0..WALK;
+      e : 0..2*RW;
   begin
-    k := 0;
-    while head[h].preq[k].served do
-      k := k + 1;
+    i := 0;
+    while !(head[h].walk[i].fetch & head[h].walk[i].returned < head[h].walk[i].issued) do
+      i := i + 1;
     end;
-    a := head[h].preq[k].addr;
-    assert pdist(commit_pay, a) >= 1 & pdist(commit_pay, a) <= RW "payload read above commit";
-    assert pay[a % RW].gen = a "payload read after overwrite";
-    head[h].preq[k].served := true;
-    head[h].preq[k].gen := pay[a % RW].gen;
-    head[h].preq[k].ser := pay[a % RW].ser;
+    e := head[h].bp - lens_before(h, i) - head[h].walk[i].returned;
+    assert e >= 1 "payload read above commit";
+    assert e <= npc & e <= RW - ahead() "payload read after overwrite";
+    head[h].walk[i].returned := head[h].walk[i].returned + 1;
+    retire(h);
   end;
 end;
 
--- quiesce and idle between the top and the heads (four-phase)
+-- quiesce and idle between the top and the heads, a four-phase handshake
 
 -- the top's idle register is cleared in the cycle that its synchronised quiesce falls
 rule "top synchronises quiesce"
@@ -511,7 +530,8 @@ begin
 end;
 
 rule "top raises quiesce to heads"
-  q_s & !q_fwd & forall h : head_t do ts[h] = T_OFF | !tv_idle[h] end
+  q_s & !q_fwd
+  & (FAULT = F_TWO_PHASE | forall h : head_t do ts[h] = T_OFF | !tv_idle[h] end)
 ==>
 begin
   q_fwd := true;
@@ -536,14 +556,6 @@ ruleset h : head_t do
     head[h].q := q_fwd;
   end;
 
-  rule "head samples commit pointers"
-    head[h].hs = H_RUN & (head[h].cv_dsc != commit_dsc | head[h].cv_pay != commit_pay)
-  ==>
-  begin
-    head[h].cv_dsc := commit_dsc;
-    head[h].cv_pay := commit_pay;
-  end;
-
   rule "head leaves reset"
     head[h].hs = H_RST
   ==>
@@ -551,129 +563,44 @@ ruleset h : head_t do
     head[h].hs := H_RUN;
     head[h].q := true;
     head[h].cfg_ok := false;
-    head[h].cv_dsc := commit_dsc;
-    head[h].cv_pay := commit_pay;
-    head[h].base_dsc := commit_dsc;
-    head[h].base_pay := commit_pay;
+    head[h].bd := 0;
+    head[h].bp := 0;
     head[h].nwalk := 0;
-    head[h].dreq := D_NONE;
-    head[h].npreq := 0;
+    head[h].dreq := false;
   end;
 
   rule "head requests descriptor"
-    head[h].hs = H_RUN & !head[h].q & head[h].dreq = D_NONE
-    & head[h].nwalk < WALK
-    & dadd(head[h].base_dsc, head[h].nwalk) != head[h].cv_dsc
+    head[h].hs = H_RUN & !head[h].q & !head[h].dreq
+    & head[h].nwalk < WALK & head[h].bd > head[h].nwalk
   ==>
   begin
-    head[h].dreq := D_REQ;
-  end;
-
-  ruleset win : boolean do
-    rule "head takes descriptor"
-      head[h].hs = H_RUN & head[h].dreq = D_SERVED
-      & (head[h].ddata.kind = K_TILE | !win)
-    ==>
-    var n : 0..WALK-1;
-    begin
-      n := head[h].nwalk;
-      assert head[h].ddata.idx = dadd(head[h].base_dsc, n) "descriptor out of order";
-      if head[h].ddata.kind = K_TILE then
-        assert head[h].cfg_ok "tile before configuration";
-        head[h].walk[n].kind := K_TILE;
-        head[h].walk[n].len := head[h].ddata.len;
-        head[h].walk[n].fetch := win;
-        head[h].walk[n].ser := head[h].ddata.ser;
-      else
-        if head[h].ddata.owner = h then
-          head[h].cfg_ok := true;
-        end;
-        head[h].walk[n].kind := K_CFG;
-        head[h].walk[n].len := 0;
-        head[h].walk[n].fetch := false;
-        undefine head[h].walk[n].ser;
-      end;
-      head[h].walk[n].issued := 0;
-      head[h].walk[n].returned := 0;
-      head[h].nwalk := n + 1;
-      head[h].dreq := D_NONE;
-      undefine head[h].ddata;
-    end;
+    head[h].dreq := true;
   end;
 
   rule "head requests payload word"
-    head[h].hs = H_RUN & !head[h].q & head[h].npreq < CRED
+    head[h].hs = H_RUN & !head[h].q & outstanding(h) < CRED
     & exists i : 0..WALK-1 do
         i < head[h].nwalk & head[h].walk[i].fetch & head[h].walk[i].issued < head[h].walk[i].len
       end
   ==>
   var i : 0..WALK;
-      n : 0..CRED-1;
   begin
     i := 0;
     while !(head[h].walk[i].fetch & head[h].walk[i].issued < head[h].walk[i].len) do
       i := i + 1;
     end;
-    n := head[h].npreq;
-    head[h].preq[n].addr := padd(walk_start(h, i), head[h].walk[i].issued);
-    head[h].preq[n].served := false;
-    undefine head[h].preq[n].gen;
-    undefine head[h].preq[n].ser;
     head[h].walk[i].issued := head[h].walk[i].issued + 1;
-    head[h].npreq := n + 1;
-  end;
-
-  rule "head takes payload word"
-    head[h].hs = H_RUN & head[h].npreq > 0 & head[h].preq[0].served
-  ==>
-  var i : 0..WALK;
-  begin
-    i := 0;
-    while !(head[h].walk[i].fetch & head[h].walk[i].returned < head[h].walk[i].issued) do
-      i := i + 1;
-    end;
-    assert head[h].preq[0].gen = padd(walk_start(h, i), head[h].walk[i].returned) "word for another address";
-    assert head[h].preq[0].ser = head[h].walk[i].ser "word of another tile";
-    head[h].walk[i].returned := head[h].walk[i].returned + 1;
-    for k : 0..CRED-2 do
-      if k + 1 < head[h].npreq then
-        head[h].preq[k] := head[h].preq[k + 1];
-      end;
-    end;
-    head[h].npreq := head[h].npreq - 1;
-    undefine head[h].preq[head[h].npreq];
-  end;
-
-  rule "head retires oldest descriptor"
-    head[h].hs = H_RUN & head[h].nwalk > 0
-    & (!head[h].walk[0].fetch | head[h].walk[0].returned = head[h].walk[0].len)
-  ==>
-  begin
-    head[h].base_dsc := dadd(head[h].base_dsc, 1);
-    head[h].base_pay := padd(head[h].base_pay, head[h].walk[0].len);
-    for k : 0..WALK-2 do
-      if k + 1 < head[h].nwalk then
-        head[h].walk[k] := head[h].walk[k + 1];
-      end;
-    end;
-    head[h].nwalk := head[h].nwalk - 1;
-    undefine head[h].walk[head[h].nwalk];
   end;
 end;
 
 -- mode sequencer
 
-ruleset m : mask_t do
-  rule "sequencer starts change"
-    sst = S_RUN & (!sidle | FAULT = F_STALE_IDLE)
-  ==>
-  begin
-    sq := true;
-    sst := S_RAISE;
-    for h : head_t do
-      target[h] := bit(m, h);
-    end;
-  end;
+rule "sequencer starts change"
+  sst = S_RUN & (!sidle | FAULT = F_STALE_IDLE)
+==>
+begin
+  sq := true;
+  sst := S_RAISE;
 end;
 
 rule "sequencer synchronises idle"
@@ -683,30 +610,48 @@ begin
   sidle := tidle;
 end;
 
-rule "sequencer switches clocks"
+procedure toggle(h : head_t; sv : pdist_t);
+begin
+  if ts[h] = T_OFF then
+    ts[h] := T_JOIN;
+    head[h].hs := H_RST;
+    tv_idle[h] := false;
+    cfg_need[h] := true;
+    clr_req := true;
+    if FAULT = F_JOIN_AT_ONCE then
+      stale[h] := sv;
+    end;
+  else
+    ts[h] := T_OFF;
+    undefine head[h];
+    head[h].hs := H_OFF;
+    undefine tv_idle[h];
+    cfg_need[h] := false;
+  end;
+end;
+
+-- the head_en pins are sampled at the switch; a and b equal toggles one head,
+-- and a joining head's passed outputs are its reset value, any distance
+-- behind the commit pointers (used only by the planted fault)
+ruleset a : head_t; b : head_t; sv : pdist_t do
+  rule "sequencer switches clocks"
+    sst = S_RAISE & sidle & (FAULT = F_JOIN_AT_ONCE | sv = 0)
+  ==>
+  begin
+    assert !reads_in_flight() "mode change with a read in flight";
+    toggle(a, sv);
+    if b != a then
+      toggle(b, sv);
+    end;
+    sst := S_WAIT;
+  end;
+end;
+
+rule "sequencer switches rate only"
   sst = S_RAISE & sidle
 ==>
 begin
   assert !reads_in_flight() "mode change with a read in flight";
-  for h : head_t do
-    if target[h] & ts[h] = T_OFF then
-      ts[h] := T_JOIN;
-      head[h].hs := H_RST;
-      tv_idle[h] := false;
-      tv_pdsc[h] := 0;
-      tv_ppay[h] := 0;
-      cfg_need[h] := true;
-      clr_req := true;
-    elsif !target[h] & ts[h] != T_OFF then
-      ts[h] := T_OFF;
-      clear_head(h);
-      undefine tv_idle[h];
-      undefine tv_pdsc[h];
-      undefine tv_ppay[h];
-      cfg_need[h] := false;
-    end;
-  end;
-  undefine target;
   sst := S_WAIT;
 end;
 
