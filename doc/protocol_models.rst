@@ -348,5 +348,5 @@ link_gbn   11,792,964   88,209,442     105 s    126 bits
 ========== ============ ============== ======== ===================
 
 ``make model`` takes 7 min 48 s with the builds. Every planted fault of
-``make model-faults`` is caught, all 21 together in 2 min 29 s. pipe_bound_4_per_read takes longest, 38 s and 2,246,947
-states.
+``make model-faults`` is caught, all 21 together in 2 min 29 s. The longest,
+pipe_bound_4_per_read, explores 2,246,947 states in 38 s.
