@@ -230,6 +230,10 @@ nak during a retransmission  as any nak: the packet on the pins is finished
 answer during lrst_n         ignored
 ============================ ================================================
 
+The link partner must be reset together with lrst_n. An answer from before
+the reset that arrived after it would otherwise acknowledge a packet that was
+never received under that sequence number.
+
 The replay buffer holds 1,024 link words. A head starts a new packet only
 when 260 words are free beside the window, so the window always holds at
 least three whole packets. There is no retransmission timer: the link partner
