@@ -132,7 +132,9 @@ by the top core. A change of either pin is applied in four steps.
 Idle falls whenever quiesce is low, in the heads and in the top. Without that
 rule and the wait in step 4, a second change could be started on the idle
 report left over from the first while the heads, having seen quiesce low for
-a cycle, were issuing reads.
+a cycle, were issuing reads. Quiesce and each head's idle form the same
+four-phase handshake, so the top takes a head's idle as the answer to quiesce
+only if it has seen that idle low since quiesce last fell.
 
 From step 2 to step 4 no register between the top and a head changes, so the
 few cycles in which the five core clocks differ carry no transfer. A head's
@@ -143,11 +145,14 @@ A head that is switched off has its mux stopped and is held in core reset
 until its clock runs again. The top ignores its requests, and it no longer
 counts for reclaim. A head that is switched on leaves reset at the commit
 pointers held during the switch, starts both its read and passed pointers
-there, and counts for reclaim from the drop of quiesce. The first descriptor
-it reads is its configuration, which the top writes from its copy of that
-head's latest window and rate step, and the hashes of its window are cleared
-so that its console gets a whole picture. With no head enabled, reclaim
-follows the commit pointers.
+there, and then raises idle. The top counts it for reclaim and publishes new
+commit pointers only once it has seen that idle, and the sequencer keeps
+quiesce high past its 16 lclk cycles until the top's idle shows it, however
+long the head takes to start. The first descriptor it reads is its
+configuration, which the top writes from its copy of that head's latest window
+and rate step, and the hashes of its window are cleared so that its console
+gets a whole picture. With no head enabled, reclaim follows the commit
+pointers.
 
 A change under traffic must never put a pulse shorter than half a clk_hi
 period (3.571 ns) on any of the five glitch-free mux outputs, and must never

@@ -68,8 +68,11 @@ module mode_seq (
           end
         end
         SEQ_SETTLE: begin
-          wait_count <= wait_count + 4'd1;
-          if (wait_count == 4'(SETTLE_CYCLES - 1)) begin
+          // a head switched on must have loaded its pointers, seen as the top's idle,
+          // before quiesce falls, however long its clock and reset take to start
+          if (wait_count != 4'(SETTLE_CYCLES - 1)) begin
+            wait_count <= wait_count + 4'd1;
+          end else if (idle_seen) begin
             quiesce <= 1'b0;
             state   <= SEQ_RESUME;
           end

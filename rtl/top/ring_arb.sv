@@ -72,6 +72,7 @@ module ring_arb
   logic [HEADS-1:0]       dsc_read;
 
   logic [HEADS-1:0]       idle_seen;
+  logic [HEADS-1:0]       idle_fresh;
   logic [HEADS-1:0]       restart_seen;
   logic                   settled;
 
@@ -261,7 +262,19 @@ module ring_arb
 
   assign link_restart = restart_seen & head_on;
 
-  // top idle: every read served and the commit pointers published
+  // Quiesce and each head's idle form a four-phase handshake. A head's idle
+  // answers a quiesce only if it has been seen low since quiesce last fell, so
+  // that an idle left over from the previous change is never taken as the answer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_fresh <= '0;
+    end else begin
+      idle_fresh <= ~idle_seen | (idle_fresh & {HEADS{quiesce}});
+    end
+  end
+
+  // top idle: every read served, the commit pointers published and every enabled
+  // head idle, a head switched on only once it has loaded its pointers after reset
   assign settled = (&pay_empty) & (&dsc_empty)
                  & (pay_issued == '0) & (pay_read == '0) & (head_pay_rvalid == '0)
                  & (dsc_issued == '0) & (dsc_read == '0) & (head_dsc_rvalid == '0)
@@ -271,7 +284,7 @@ module ring_arb
     if (!rst_n) begin
       top_idle <= 1'b0;
     end else begin
-      top_idle <= quiesce & settled & (&(idle_seen | ~head_on));
+      top_idle <= quiesce & settled & (&((idle_seen & idle_fresh) | ~head_on));
     end
   end
 

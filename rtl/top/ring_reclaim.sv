@@ -27,7 +27,8 @@ module ring_reclaim (
   logic             pay_granted;
   logic             dsc_granted;
 
-  // a joining head counts from the drop of quiesce, a head switched off leaves at once
+  // a joining head counts from the drop of quiesce, which waits for its idle,
+  // and a head switched off leaves at once
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       counted <= '0;
