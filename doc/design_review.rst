@@ -197,3 +197,55 @@ each fix is now in the specification.
        clears the hashes of that head's window. After a window change's
        descriptor is queued, the hashes of the new window are cleared.
      - runs reset_alone and refresh
+
+Protocol model findings
+-----------------------
+
+The Murphi models of the rings and the link (the protocol models chapter) found
+these cases after the two reviews. Each fix is in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - P1
+     - high
+     - A head switched on was counted for reclaim, and commits resumed, at the
+       drop of quiesce. A head still in reset then showed its reset value as
+       its passed pointers, which can open the whole ring to the writer, and
+       it could start past its own configuration descriptor. The design held
+       only because a head starts within the 16-lclk wait (about 11 lclk in
+       func_lo).
+     - The sequencer holds quiesce after the wait until the top is idle, and
+       the top's idle needs every enabled head's idle, which a joining head
+       raises only after loading its pointers.
+     - run head_switch; the same run with the head's start delayed past the
+       wait, outside the committed bench
+   * - P2
+     - medium
+     - The top took a head's idle as the answer to a new quiesce without
+       having seen it fall since the last one, so a stale idle could end a
+       second change early. It held by latency alone.
+     - A four-phase handshake: the top takes a head's idle only after seeing
+       it low since quiesce last fell.
+     - the ring message model; run mode_switch
+   * - P3
+     - medium
+     - The plan's contention bound of 4 cycles for each read ahead is too low:
+       the read ahead also takes a grant cycle, so the bound is 10 + 5k for a
+       read with k reads ahead.
+     - The specification gives 10 + 5k; the credits and the link pacing were
+       already sized to 5 cycles a word.
+     - the ring pipeline model; run contention
+   * - P4
+     - low
+     - An answer from before lrst_n that reaches the head after it
+       acknowledges a packet that was never received under that number.
+     - The link partner is reset with lrst_n, as the interface chapter now
+       states.
+     - the link model
