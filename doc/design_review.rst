@@ -233,7 +233,8 @@ these cases after the two reviews. Each fix is in the specification.
        second change early. It held by latency alone.
      - A four-phase handshake: the top takes a head's idle only after seeing
        it low since quiesce last fell.
-     - the ring message model; run mode_switch
+     - the ring message model, which is built on the four-phase rule; no
+       bench run has been seen to fail without it
    * - P3
      - medium
      - The plan's contention bound of 4 cycles for each read ahead is too low:
