@@ -272,8 +272,20 @@ def reset_alone():
     stream = Stream("reset_alone", 303, library=True)
     kinds = ["bands", 60, "glyphs", "gradient", 45, "stripes", "checker", 70,
              "gradient", "flat", 55, "glyphs3", 40, "bands5", "stripes3", 65]
-    windows = [(0, 0, 7, 1), (0, 0, 7, 1), (0, 0, 3, 1), (4, 0, 7, 1)]
-    static_frames(stream, (8, 2), windows, [0, 10, 0, 9], kinds, 5)
+    windows = [(2, 0, 7, 1), (2, 0, 7, 1), (4, 0, 7, 1), (0, 0, 3, 1)]
+    tiles = stream.content(kinds)
+    for index in range(4):
+        if index:
+            stream.events[f"reset_until_{index - 1}"] = len(stream.beats)
+        stream.setup(8, 2, 8, windows, [0, 10, 0, 9])
+        stream.config(model.refresh_word(0, 0, 7, 1))
+        stream.events[f"reset_from_{index}"] = len(stream.beats) + RESET_MARGIN
+        stream.frame(tiles)
+    stream.events["reset_until_3"] = len(stream.beats)
+
+    # no configuration and no refresh, so after a link reset in frame 3 only the clear of each
+    # head's window sends the tiles again
+    stream.frame(tiles)
     return stream
 
 
@@ -289,7 +301,7 @@ def contention():
     stream = Stream("contention", 505)
     kinds = [220, 300, 180, 260, 240, 200, 320, 280]
     whole = [(0, 0, 3, 1)] * 4
-    stream.setup(4, 2, 8, whole, [10] * 4)
+    stream.setup(4, 2, 8, whole, [0] * 4)
     tiles = stream.content(kinds)
     stream.frame(tiles)
     for _ in range(2):

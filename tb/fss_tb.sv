@@ -712,10 +712,37 @@ module fss_tb;
     end
   endtask
 
+  // A mode change stops every head's reads and releases them in the same cycle. The heads send the
+  // same stream, so they resume at the same word and their first reads meet on one bank. Link 2 is
+  // stalled for two cycles first, so that head 2 trails the others and its whole burst waits in its
+  // queue behind them.
+  task automatic run_contention();
+    wait_link(2, 20000);
+    repeat (200)
+      @(posedge lclk);
+    step("link 2 stalled for two cycles");
+    link_stall[2] = 1;
+    repeat (2)
+      @(posedge lclk);
+    link_stall[2] = 0;
+
+    // rate_lo toggled every 100 to 150 lclk cycles until the links fall quiet
+    forever begin
+      repeat (100 + random_below(50))
+        @(posedge lclk);
+      if (beat_index >= input_end && !any_link_valid())
+        break;
+      rate_lo = ~rate_lo;
+    end
+    rate_lo = 0;
+    settle_and_check_muxes("after the last change under contention");
+  endtask
+
   // rst_n only between reset_from_N and reset_until_N of some frame N, so that the library holds
   function automatic int core_reset_frame(int margin);
     for (int frame = 0; frame < frame_beat.size(); frame++)
-      if (beat_index > info_value($sformatf("reset_from_%0d", frame)) &&
+      if (info.exists($sformatf("reset_from_%0d", frame)) &&
+          beat_index > info_value($sformatf("reset_from_%0d", frame)) &&
           beat_index + margin <= info_value($sformatf("reset_until_%0d", frame)))
         return frame;
     return -1;
@@ -1120,6 +1147,7 @@ module fss_tb;
 
     case (test)
       "mode_switch": run_mode_switch();
+      "contention": run_contention();
       "reset_alone": run_reset_alone();
       "reset_sweep": run_reset_sweep();
       "head_switch": run_head_switch();
