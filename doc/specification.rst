@@ -509,7 +509,7 @@ ties included.
 ======= ======== ================ ================ ====================================
 level   planned  first synthesis  current RTL      cause of the difference
 ======= ======== ================ ================ ====================================
-top     15,000   29,973 (7,023    27,598 (7,207    the coder's storage, and the tile
+top     15,000   29,973 (7,023    27,202 (7,211    the coder's storage, and the tile
                  registers)       registers)       writer, hash control and ring
                                                    arbiter at about 11,000 together
 head    17,000   8,881 (2,199     9,676 (2,557     the replay buffer is one SRAM, and

@@ -29,7 +29,7 @@ it for the bench; each names its run record in runs/.
 | setup at the slow corner, clk_hi 7.142 ns | WNS 0 at sign-off; within 0.36 ns at placement | top -0.07 ns, head +0.10 ns at detailed placement, ideal clocks | placement only | runs fss_top_place_2, fss_head_place_1 |
 | hold at slow and fast | 0 | -0.67 ns before any hold repair | not repaired | same |
 | throughput | 1,024 core cycles a tile | 919 (workload run) | met in RTL simulation | bench run test=workload |
-| top cells | about 15,000 planned | 27,451 at synthesis | over plan, cause in the specification's size estimate | synthesis stat |
+| top cells | about 15,000 planned | 27,202 at synthesis | over plan, cause in the specification's size estimate | synthesis stat |
 | head cells | about 17,000 planned | 9,676 at synthesis | under plan, same | synthesis stat |
 | mode switch: no mux pulse under half a clk_hi period, no lost tile | specification, Mode sequencer | shortest phase 3.571 ns, half of clk_hi's own period; streams exact | met in RTL simulation | tb/clock_monitor.sh, bench run test=mode_switch |
 | skew within each clock | 0.6 ns | not built | open | |
@@ -78,6 +78,9 @@ per-mode constraints of both levels (early sign-off PARTIAL with every
 constraint item passing), and placement of both levels within 5% of the
 clk_hi period.
 
-Open: the mutant bars (see tb/pending), clock trees, scan stitching, hold
+Mutants: the top catches 26 of 30 over all modules and 19 of 20 in control
+logic, and the head passes both bars.
+
+Open: clock trees, scan stitching, hold
 repair, routing, GDS, the head's abstract from a routed layout, sign-off of
 both levels in every mode, coverage and RTL freeze.
