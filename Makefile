@@ -8,7 +8,8 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 -include model/murphi/model.mk
 -include tests/xcheck/xcheck.mk
 
-.PHONY: all synth-head floorplan-head global-head place-head abstract-head synth-top floorplan-top global-top place-top \
+.PHONY: all synth-head floorplan-head global-head place-head scan-head cts-head global-route-head route-head final-head \
+	abstract-head synth-top floorplan-top global-top place-top \
 	ci-flow ci-flow-fault check-floorplan check-floorplan-top check-floorplan-fault early early-head early-top \
 	runs-images clean-flow FORCE
 
@@ -101,11 +102,52 @@ endef
 $(eval $(call level_rules,fss_head,head,))
 $(eval $(call level_rules,fss_top,top,$(head_views)))
 
-# head views for the top: abstract from the placed database, Liberty in one session a corner
-build/fss_head/abstract/inputs.sha: build/fss_head/place/detail.sha FORCE
+# head from detailed placement to the GDS
+head_common := $(call flow_common,fss_head) flow/lib/roots.tcl
+
+build/fss_head/stitch/inputs.sha: build/fss_head/place/detail.sha FORCE
+	$(call stamp,$< $(head_common) flow/lib/scan_stitch.tcl,threads=$(THREADS))
+
+build/fss_head/stitch/stitch.odb: build/fss_head/stitch/inputs.sha | build/fss_head/place/detail.odb
+	BLOCK=fss_head $(call run_stage,$(@D)/stitch.log,flow/lib/scan_stitch.tcl)
+
+build/fss_head/cts/inputs.sha: build/fss_head/stitch/inputs.sha FORCE
+	$(call stamp,$< $(head_common) flow/lib/clock.tcl flow/lib/clock_repair.tcl,threads=$(THREADS))
+
+build/fss_head/cts/cts.odb: build/fss_head/cts/inputs.sha | build/fss_head/stitch/stitch.odb
+	BLOCK=fss_head $(call run_stage,$(@D)/tree.log,flow/lib/clock.tcl)
+	BLOCK=fss_head $(call run_stage,$(@D)/cts.log,flow/lib/clock_repair.tcl)
+
+build/fss_head/route/global.sha: build/fss_head/cts/inputs.sha FORCE
+	$(call stamp,$< $(head_common) flow/lib/global_route.tcl,threads=$(THREADS))
+
+build/fss_head/route/global.odb: build/fss_head/route/global.sha | build/fss_head/cts/cts.odb
+	BLOCK=fss_head $(call run_stage,$(@D)/global.log,flow/lib/global_route.tcl)
+
+build/fss_head/route/detail.sha: build/fss_head/route/global.sha FORCE
+	$(call stamp,$< $(head_common) flow/lib/detail_route.tcl flow/lib/route_image.py,threads=$(THREADS))
+
+build/fss_head/route/detail.odb: build/fss_head/route/detail.sha | build/fss_head/route/global.odb
+	BLOCK=fss_head $(call run_stage,$(@D)/detail.log,flow/lib/detail_route.tcl)
+
+build/fss_head/final/inputs.sha: build/fss_head/route/detail.sha FORCE
+	$(call stamp,$< $(head_common) flow/lib/final.tcl flow/lib/stream.py $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt \
+		$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp,threads=$(THREADS))
+
+build/fss_head/final/final.odb build/fss_head/final/final.gds &: build/fss_head/final/inputs.sha | build/fss_head/route/detail.odb
+	BLOCK=fss_head $(call run_stage,build/fss_head/final/final.log,flow/lib/final.tcl)
+
+scan-head: build/fss_head/stitch/stitch.odb
+cts-head: build/fss_head/cts/cts.odb
+global-route-head: build/fss_head/route/global.odb
+route-head: build/fss_head/route/detail.odb
+final-head: build/fss_head/final/final.gds
+
+# head views for the top: abstract from the final database, Liberty in one session a corner
+build/fss_head/abstract/inputs.sha: build/fss_head/final/inputs.sha FORCE
 	$(call stamp,$< $(call flow_common,fss_head) flow/lib/abstract.tcl,threads=$(THREADS))
 
-$(head_views) &: build/fss_head/abstract/inputs.sha | build/fss_head/place/detail.odb
+$(head_views) &: build/fss_head/abstract/inputs.sha | build/fss_head/final/final.odb
 	for corner in slow typ fast; do \
 		BLOCK=fss_head CORNERS=$$corner $(call run_stage,build/fss_head/abstract/$$corner.log,flow/lib/abstract.tcl); \
 	done
@@ -146,6 +188,7 @@ early-top: build/fss_top/synth/synth.v
 # pictures of the placed levels for the run records
 runs-images: build/fss_head/place/detail.odb build/fss_top/place/detail.odb
 	cp build/fss_head/place/detail.png runs/fss_head_placed.png
+	if [ -f build/fss_head/route/detail_routed.png ]; then cp build/fss_head/route/detail_routed.png runs/fss_head_routed.png; fi
 	cp build/fss_top/place/detail.png runs/fss_top_placed.png
 
 clean-flow:

@@ -23,7 +23,12 @@ target                    does
 ``floorplan-head``        head outline, macro, pins, scan flops and power grid
 ``global-head``           head global placement
 ``place-head``            head electrical repair and detailed placement
-``abstract-head``         head LEF and Liberty for the top
+``scan-head``             head scan chains stitched
+``cts-head``              head clock tree, link root delay, timing and hold repair
+``global-route-head``     head global routing, repair and antenna repair
+``route-head``            head fill cells and detailed routing
+``final-head``            head final database and GDS
+``abstract-head``         head LEF and Liberty for the top, from the final database
 ``synth-top`` and so on   the same stages for the top, which needs ``abstract-head``
 ``ci-flow``               the head through global placement, with the checks below
 ``ci-flow-fault``         plants a fault for each check of ``ci-flow`` and expects it caught
@@ -31,7 +36,8 @@ target                    does
 ``check-floorplan-top``   the same on the top's detailed placement
 ``check-floorplan-fault`` plants each fault of the floorplan check and expects it caught
 ``early``                 early sign-off of both levels' constraints
-``runs-images``           copies the placed pictures of both levels into runs/
+``runs-images``           copies the placed pictures of both levels, and the head's routed
+                          picture, into runs/
 ========================= ===========================================================
 
 ``CHECK_LEVEL`` and ``CHECK_DATABASE`` point ``check-floorplan`` at another level
@@ -51,11 +57,19 @@ grid       build/LEVEL/pdn/pdn.odb              power grid, checked with check_p
 global     build/LEVEL/place/global.odb         port buffers, pins placed again,
                                                 timing-driven global placement
 detail     build/LEVEL/place/detail.odb         repair_design, detailed placement
+stitch     build/fss_head/stitch/stitch.odb     scan chains, lockup latch, scan port
+                                                buffers
+cts        build/fss_head/cts/tree.odb,         clock trees and link root delay, then
+           cts.odb                              timing and hold repair
+groute     build/fss_head/route/global.odb      global routes, repair, antenna diodes
+droute     build/fss_head/route/detail.odb      fill cells, detailed routes
+final      build/fss_head/final/final.odb       final database, final.gds, final.def,
+                                                final.v
 abstract   build/fss_head/abstract/             fss_head.lef, fss_head_slow.lib,
                                                 fss_head_typ.lib, fss_head_fast.lib
 ========== ==================================== ========================================
 
-Each placement stage writes STAGE.setup.rpt (the 20 worst paths of every path
+Each stage from global placement onwards writes STAGE.setup.rpt (the 20 worst paths of every path
 group at the slow corner), STAGE.hold.rpt (the same for hold at every corner),
 STAGE.electrical.rpt, STAGE.summary (WNS, TNS, hold WNS, cells, areas,
 utilisation) and STAGE.png beside its database. A database is written under a
@@ -110,7 +124,8 @@ top lnkN_*                          lclk       6.4 ns
 head ring ports                     core clock 5.4 ns
 head lnk_*                          lclk       6.1 ns
 head hsel, head_id                  lclk, core 40% of the period
-scan_in, scan_out, both levels      scan_clk   16.0 ns (40%), in every mode
+head scan_in, scan_out              core clock 40% of the period
+top scan_in, scan_out               scan_clk   16.0 ns (40%), in every mode
 data ports in scan_shift            scan_clk   16.0 ns
 =================================== ========== ==========================================
 
@@ -121,6 +136,14 @@ outside its ring pins in func_hi and func_lo alike. The link ports lose 0.3 ns o
 the block's 6.4 ns to the port channel buffers. Minimum delays are 0. Every
 input is driven by sg13g2_buf_4 and every output loaded with 20 fF. The head's
 budgets stand as [[timing.port]] entries in signoff/fss_head.toml.
+
+The head's scan ports are timed against the core clock, which is scan_clk in
+scan_shift. Once the chains are stitched, scan_in reaches a scan flop's SCD and
+scan_out leaves one, and the Liberty's SCD checks hold whatever scan_en is. A
+scan_clk budget in a functional mode would therefore time a crossing from
+scan_clk into clk_hi that never carries data (16 ns of input delay against a
+7.142 ns capture). Against the core clock the link end of chain 1 is a clk_hi to
+lclk crossing in func_hi, which the 7.0 ns bound covers.
 
 Exceptions
 ~~~~~~~~~~
@@ -301,8 +324,26 @@ inside each glitch-free mux held by dont_touch so that they stay unscanned, and
 moves the test enable of every scan flop and clock gate onto scan_en. The
 global and detailed placement stages release the case analysis on scan_en
 while they buffer, since repair leaves constant nets alone, and so give scan_en
-its tree. The chains are stitched by location after global placement; that
-step is not written yet.
+its tree.
+
+The head's chains are stitched after detailed placement by
+flow/lib/scan_stitch.tcl (execute_dft_plan adds no lockup latch and mixes
+clocks). Each scan flop is given the root that its clock pin traces back to
+through clock gates and buffers, the core root behind u_core_scan or the link
+root behind u_link_scan. The flops of each root are ordered in a serpentine of
+40 um bands from south to north. Chain 1 takes every link flop and then the
+south of the core, chain 0 the rest of the core, so each chain crosses roots at
+most once. Where it does, a sg13g2_dllrq_1 with RESET_B tied high and GATE_N on
+the link flop's clock holds the bit for half a cycle. A chain whose last flop
+is a synchroniser's first stage (``*.meta``) has it swapped with the flop before.
+Each scan port gets a sg13g2_buf_1, and the tie that drove scan_out is removed.
+
+===== ========================================== =========================
+chain from                                       length
+===== ========================================== =========================
+0     scan_in[0], core flops                     1,273 flops
+1     scan_in[1], link flops, lockup, core flops 1,274 flops and the latch
+===== ========================================== =========================
 
 Placement
 ---------
@@ -357,12 +398,61 @@ turned, the keep-outs removed, a scan flop's test enable cut, TopMetal1 in the
 signal layers, a band that the head cannot meet) and fails unless the clean
 database passes and every fault fails its own check.
 
+Head clock tree
+---------------
+
+The seven root cells from the RTL (the mux's two gates and OR gate, the link
+root's gate and OR gate, and both scan muxes) are fixed before the tree is
+built, each scan mux beside its OR gate. Left free, the muxes were moved to the
+middle of their trees and the sg13g2_or2_1 ahead of them drove the trunk, with
+a slew of 0.96 ns at the slow corner.
+
+clock_tree_synthesis builds one tree below each scan mux, which serves every
+mode, with sg13g2_buf_2, _4 and _8, leaf clusters of 8 sinks at most within
+60 um (the kit's fanout limit of 8 binds clock nets too) and a buffer every
+100 um. The tree is built with func_lo's constraints, in which lclk reaches
+both roots. In func_hi the lclk leg of the mux is stopped, and the tree builder
+took it for an empty branch and balanced it against the link tree with 36
+buffers (4 ns), which broke hold between core and link in func_lo (run record
+fss_head_route_1). The clocks are then propagated.
+
+Before timing repair the link root is delayed towards the core's mean latency,
+as the specification's clock structure asks. flow/lib/roots.tcl measures the
+mean latency of the registers behind each root at every corner, and inserts
+delay cells (sg13g2_dlygate4sd3_1, _sd2_1, _sd1_1, then sg13g2_buf_2) one at a
+time after u_link_scan, keeping each only while it lowers the larger of the two
+differences at the slow and the fast corner, measured in func_lo. The means
+before and after are written to build/fss_head/cts/latency.rpt.
+
+The tree is written to build/fss_head/cts/tree.odb. A second session
+(flow/lib/clock_repair.tcl) reads it, sources the main mode's SDC with
+``::clock_tree_built`` set, so that the port budgets count from the tree, and
+repairs setup, then hold with a margin of 0.05 ns, at every
+corner.
+
+Head routing
+------------
+
+Global routing uses the kit's tracks (0.48 um in x, 0.42 um in y on Metal1 to
+Metal5, made at the floorplan), signal layers Metal2 to Metal5 and an
+adjustment of 0.3 on every layer. Timing and hold are repaired again on the
+global routes, incrementally, before antenna repair (sg13g2_antennanp, up to
+five rounds, with a ratio margin of 30%, since at 10% two nets were left at
+ratios of 206 and 208). Fill cells (sg13g2_fill_8 down to _1, no decap cells) are placed
+before detailed routing. The routed database is written before extraction,
+and the stage's reports use the kit's OpenRCX rules.
+
+The final stage writes final.odb, final.def and final.v, and streams
+final.gds with KLayout from run-time copies of the kit's sg13g2.lyt, sg13g2.lyp
+and sg13g2.map in build/fss_head/final, with the kit's cell and memory GDS for
+every master. A master without a layout stops the stage.
+
+The head's abstract is written from final.odb, with the clocks propagated
+through the built tree and parasitics extracted, in one session a corner.
+
 Not yet in the flow
 -------------------
 
-The flow ends at detailed placement. The clock tree with its trunks and tap
-delays, chain stitching, timing repair, routing, static drop, the ECO scripts
-and the hand-off views (GDS, SPEF, final netlist) are still to be written, and
-flow/LEVEL/clock.tcl and flow/LEVEL/eco.tcl with them. Every slack in runs/
-therefore rests on ideal clocks and wires estimated from placement, and the
-top's slack rests on the head's views of a placed head.
+The top's clock trunks and tap delays, the top from scan stitching onwards,
+static drop, the ECO scripts and SPEF are still to be written. The top's slack
+rests on ideal clocks and on the head's views.

@@ -4,7 +4,9 @@ Run records
 Runs that decided something, newest last. Setup slack is at the slow corner and
 hold slack at the worst corner, both with ideal clocks and wires estimated from
 placement. Overflow is global placement's routing estimate, which the top runs
-without. No run has been routed yet, so there is no DRC count. Area is the
+without. From fss_head_cts_1 on, clocks are propagated, and the routed rows give
+sign-off's figures (setup at the slow corner, hold at the worst corner and
+mode) and the router's markers. Area is the
 standard-cell area.
 
 ================================ ===================================== ============== ========= ========== ========== ========================== ====== ============
@@ -20,9 +22,14 @@ fss_top_synth_1, kept            same RTL, dct and rl_coder kept       global   
 fss_head, flow as it stands      head at 2,557 registers               detailed       +0.10     0          -0.67      0.87% of tiles             none   250,540
 fss_top, flow as it stands       top at 7,207 registers                detailed       -0.11     -0.40      -0.46      not estimated              none   746,720
 fss_top, coder paths shortened   commit a81f822, 8 threads             detailed       -0.07     -0.21      -0.67      not estimated              none   746,856
+fss_head_scan_1                  chains stitched, 6 threads            stitch         +0.055    0          -0.63      not estimated              none   251,117
+fss_head_cts_1                   tree built in func_hi                 tree           -2.96     -3.16      +0.053     not estimated              none   282,593
+fss_head_route_1, pass 1         tree built in func_hi                 GDS            -2.87     -2.87      -3.11      0                          0      282,531
+fss_head_route_1, pass 2         tree built in func_lo                 GDS            -3.41     -3.41      -0.47      0                          0      283,656
 ================================ ===================================== ============== ========= ========== ========== ========================== ====== ============
 
 The top's RTL changed between fss_top_synth_1 and the last top row.
 
 The pictures of the last placement of each level, written by the flow, are
-fss_head_placed.png and fss_top_placed.png.
+fss_head_placed.png and fss_top_placed.png, and of the routed head
+fss_head_routed.png.

@@ -1,7 +1,11 @@
 source flow/lib/setup.tcl
-load_database $build/place/detail.odb
+load_database $build/final/final.odb
 read_constraints views
-estimate_parasitics -placement
+
+# arcs carry the built tree's latency at this corner
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 set corner [lindex $corners 0]
 file mkdir $build/abstract

@@ -1,0 +1,33 @@
+source flow/lib/setup.tcl
+source flow/lib/checks.tcl
+source flow/lib/report.tcl
+load_database $build/cts/cts.odb
+set_dont_use $dont_use
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints $main_mode
+
+# a flat adjustment of 0.3 on the kit's tracks; the routability report marks every overflowed tile
+set_global_routing_layer_adjustment Metal2-Metal5 0.3
+global_route -congestion_iterations 50 -congestion_report_file $build/route/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# repair what routed wires cost, with the routes kept up to date
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
+detailed_placement -max_displacement $legal_displacement
+global_route -end_incremental -congestion_report_file $build/route/congestion_repair.rpt
+
+# antenna diodes, placed and routed in the same pass
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+global_connect
+check_placement -verbose
+check_supplies $build/route
+
+estimate_parasitics -global_routing
+report_stage $build/route global
+write_stage $build/route/global.odb
