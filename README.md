@@ -16,13 +16,20 @@ This repository is the block as its owner hands it to chip integration: RTL,
 testbench, reference and protocol models, per-mode constraints, a make-driven
 Tcl flow, sign-off configuration, documents and run records.
 
-**Nothing here is signed off.** Both levels are placed; the clock trees,
-scan stitching, routing, GDS and `signoff run` on layouts are not done yet.
+**Nothing here is signed off.** Both levels are placed. The head is also
+stitched, clock-tree built, routed with no DRC marker and streamed to GDS,
+and `signoff run --only timing,layout` on it passes 13 checks and fails
+slack (setup -3.4 ns on the hsel bound into the core mux, whose input delay
+counts from the link tree's latency; small hold misses) and antenna (one net
+at ratio 208.5 against 200), as run record fss_head_route_1 gives. The top's
+clock tree, routing and GDS are not done.
 
 ## Targets and measured results
 
-Figures are from commit a81f822 (placement, 8 threads) and the commits after
-it for the bench; each names its run record in runs/.
+Placement figures are from commit a81f822 at 8 threads; the RTL changed
+after it only in the join handshake of the top and in two slot writes coded
+with constant selects. Bench and mutant figures are from the last commit.
+Each figure names its run record in runs/.
 
 | target | limit | measured | state | from |
 |---|---|---|---|---|
@@ -81,6 +88,7 @@ clk_hi period.
 Mutants: the top catches 26 of 30 over all modules and 19 of 20 in control
 logic, and the head passes both bars.
 
-Open: clock trees, scan stitching, hold
+Open: the head's hsel budget, post-route hold repair in func_lo and
+scan_shift, its last antenna net, the top's clock trees, scan stitching, hold
 repair, routing, GDS, the head's abstract from a routed layout, sign-off of
 both levels in every mode, coverage and RTL freeze.
