@@ -239,6 +239,17 @@ module xcheck_tb;
   // clock roots, the core ones at the period of the mode
   assign core_ns = rate_lo ? 16.0 : 7.142;
 
+`ifdef NETLIST
+  // a netlist keeps the scan mux cells by name, but not every clock net behind them
+  xcheck_clock #(.NAME("core_clk"))         c_core  (.clk(dut.\u_core_scan_mux.u_cell .X),         .armed(armed), .period_ns(core_ns), .watch_ns(u_drive.watch_ns));
+  xcheck_clock #(.NAME("seq_clk"))          c_seq   (.clk(dut.\u_seq_scan_mux.u_cell .X),          .armed(armed), .period_ns(16.0),    .watch_ns(u_drive.watch_ns));
+  xcheck_clock #(.NAME("mclk_root"))        c_mclk  (.clk(dut.\u_mclk_scan_mux.u_cell .X),         .armed(armed), .period_ns(10.0),    .watch_ns(u_drive.watch_ns));
+  xcheck_clock #(.NAME("u_head0.core_clk")) c_head0 (.clk(dut.u_head0.\u_core_scan.u_cell .X), .armed(armed), .period_ns(core_ns), .watch_ns(u_drive.watch_ns));
+  xcheck_clock #(.NAME("u_head1.core_clk")) c_head1 (.clk(dut.u_head1.\u_core_scan.u_cell .X), .armed(armed), .period_ns(core_ns), .watch_ns(u_drive.watch_ns));
+  xcheck_clock #(.NAME("u_head2.core_clk")) c_head2 (.clk(dut.u_head2.\u_core_scan.u_cell .X), .armed(armed), .period_ns(core_ns), .watch_ns(u_drive.watch_ns));
+  xcheck_clock #(.NAME("u_head3.core_clk")) c_head3 (.clk(dut.u_head3.\u_core_scan.u_cell .X), .armed(armed), .period_ns(core_ns), .watch_ns(u_drive.watch_ns));
+  xcheck_clock #(.NAME("u_head0.link_clk")) c_link0 (.clk(dut.u_head0.\u_link_scan.u_cell .X), .armed(armed), .period_ns(16.0),    .watch_ns(u_drive.watch_ns));
+`else
   xcheck_clock #(.NAME("core_clk"))         c_core  (.clk(dut.core_clk),         .armed(armed), .period_ns(core_ns), .watch_ns(u_drive.watch_ns));
   xcheck_clock #(.NAME("seq_clk"))          c_seq   (.clk(dut.seq_clk),          .armed(armed), .period_ns(16.0),    .watch_ns(u_drive.watch_ns));
   xcheck_clock #(.NAME("mclk_root"))        c_mclk  (.clk(dut.mclk_root),        .armed(armed), .period_ns(10.0),    .watch_ns(u_drive.watch_ns));
@@ -247,6 +258,7 @@ module xcheck_tb;
   xcheck_clock #(.NAME("u_head2.core_clk")) c_head2 (.clk(dut.u_head2.core_clk), .armed(armed), .period_ns(core_ns), .watch_ns(u_drive.watch_ns));
   xcheck_clock #(.NAME("u_head3.core_clk")) c_head3 (.clk(dut.u_head3.core_clk), .armed(armed), .period_ns(core_ns), .watch_ns(u_drive.watch_ns));
   xcheck_clock #(.NAME("u_head0.link_clk")) c_link0 (.clk(dut.u_head0.link_clk), .armed(armed), .period_ns(16.0),    .watch_ns(u_drive.watch_ns));
+`endif
 
   // reset synchronisers, each head's fifo resets covering its core reset
   xcheck_reset #(.NAME("core_rst_n"))     r_core     (.rst_n(dut.core_rst_n));
@@ -378,8 +390,13 @@ module xcheck_head_tb;
   // clock roots and resets
   assign core_ns = rate_lo ? 16.0 : 7.142;
 
+`ifdef NETLIST
+  xcheck_clock #(.NAME("core_clk")) c_core (.clk(dut.\u_core_scan.u_cell .X), .armed(armed), .period_ns(core_ns), .watch_ns(u_drive.watch_ns));
+  xcheck_clock #(.NAME("link_clk")) c_link (.clk(dut.\u_link_scan.u_cell .X), .armed(armed), .period_ns(16.0),    .watch_ns(u_drive.watch_ns));
+`else
   xcheck_clock #(.NAME("core_clk")) c_core (.clk(dut.core_clk), .armed(armed), .period_ns(core_ns), .watch_ns(u_drive.watch_ns));
   xcheck_clock #(.NAME("link_clk")) c_link (.clk(dut.link_clk), .armed(armed), .period_ns(16.0),    .watch_ns(u_drive.watch_ns));
+`endif
 
   xcheck_reset #(.NAME("core_fifo_rst_n")) r_core_fifo (.rst_n(dut.core_fifo_rst_n));
   xcheck_reset #(.NAME("link_rst_n"))      r_link      (.rst_n(dut.link_rst_n));
