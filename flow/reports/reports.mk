@@ -1,0 +1,60 @@
+.PHONY: spef-head spef-top flat-timing clock-report clock-report-head flat-timing-fault clock-report-fault
+
+HEAD_FINAL ?= build/fss_head/final
+TOP_FINAL ?= build/fss_top/final
+REPORT_JOBS ?= 4
+FAULT_LEVEL ?= fss_head
+REPORT_TIMEOUT ?= 3600
+
+spef_corners := slow typ fast
+report_modes := func_hi func_lo scan_shift
+report_corners := slow fast
+report_openroad := timeout $(REPORT_TIMEOUT) openroad -no_init -exit -threads 1
+report_sta := timeout $(REPORT_TIMEOUT) sta -no_splash -exit -threads 1
+
+# parasitics, one session a corner
+$(HEAD_FINAL)/fss_head_%.spef: $(HEAD_FINAL)/final.odb flow/lib/spef.tcl
+	BLOCK=fss_head CORNER=$* FINAL_DIR=$(HEAD_FINAL) $(report_openroad) flow/lib/spef.tcl > $(HEAD_FINAL)/spef_$*.log 2>&1 \
+		|| { tail -20 $(HEAD_FINAL)/spef_$*.log; exit 1; }
+
+$(TOP_FINAL)/fss_top_%.spef: $(TOP_FINAL)/final.odb flow/lib/spef.tcl
+	BLOCK=fss_top CORNER=$* FINAL_DIR=$(TOP_FINAL) $(report_openroad) flow/lib/spef.tcl > $(TOP_FINAL)/spef_$*.log 2>&1 \
+		|| { tail -20 $(TOP_FINAL)/spef_$*.log; exit 1; }
+
+spef-head: $(foreach corner,$(spef_corners),$(HEAD_FINAL)/fss_head_$(corner).spef)
+spef-top: $(foreach corner,$(spef_corners),$(TOP_FINAL)/fss_top_$(corner).spef)
+
+head_report_inputs := $(HEAD_FINAL)/final.v $(foreach corner,$(report_corners),$(HEAD_FINAL)/fss_head_$(corner).spef)
+flat_report_inputs := $(head_report_inputs) $(TOP_FINAL)/final.v \
+	$(foreach corner,$(report_corners),$(TOP_FINAL)/fss_top_$(corner).spef)
+
+# one sta session for each mode and corner, REPORT_JOBS at a time, each with its log beside its report;
+# $(1) level, $(2) script, $(3) report folder
+report_files = $(foreach mode,$(report_modes),$(foreach corner,$(report_corners),$(3)/$(mode)_$(corner).rpt))
+define report_sessions
+	rm -f $(3)/*.rpt
+	mkdir -p $(3)
+	printf '%s\n' $(foreach mode,$(report_modes),$(foreach corner,$(report_corners),$(mode)_$(corner))) \
+		| xargs -P $(REPORT_JOBS) -I{} sh -c 'LEVEL=$(1) MODE=$${0%_*} CORNER=$${0##*_} HEAD_FINAL=$(HEAD_FINAL) \
+			TOP_FINAL=$(TOP_FINAL) REPORT_DIR=$(3) $(report_sta) $(2) > $(3)/$$0.log 2>&1 \
+			|| { tail -20 $(3)/$$0.log; exit 1; }' {}
+	tclsh flow/reports/summary.tcl $(3)/summary.rpt $(report_files)
+endef
+
+flat-timing: $(flat_report_inputs)
+	$(call report_sessions,fss_top,flow/reports/flat_timing.tcl,build/reports/flat)
+
+clock-report: $(flat_report_inputs)
+	$(call report_sessions,fss_top,flow/reports/clock_report.tcl,build/reports/clock)
+
+clock-report-head: $(head_report_inputs)
+	$(call report_sessions,fss_head,flow/reports/clock_report.tcl,build/reports/clock_head)
+
+# each check of the sessions must fail on a fault planted in a copy of their inputs
+fault_inputs := $(if $(filter fss_top,$(FAULT_LEVEL)),$(flat_report_inputs),$(head_report_inputs))
+
+flat-timing-fault: $(fault_inputs)
+	KIND=timing LEVEL=$(FAULT_LEVEL) HEAD_FINAL=$(HEAD_FINAL) TOP_FINAL=$(TOP_FINAL) tclsh flow/reports/fault.tcl
+
+clock-report-fault: $(fault_inputs)
+	KIND=clock LEVEL=$(FAULT_LEVEL) HEAD_FINAL=$(HEAD_FINAL) TOP_FINAL=$(TOP_FINAL) tclsh flow/reports/fault.tcl
