@@ -1,4 +1,5 @@
-THREADS ?= 4
+# results repeat exactly only at one thread count, and every figure in runs/ comes from 8
+THREADS ?= 8
 PDK_ROOT ?= /opt/pdk
 export PDK_ROOT
 
@@ -7,9 +8,10 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 -include model/murphi/model.mk
 -include tests/xcheck/xcheck.mk
+-include tests/scan/scan.mk
 
-.PHONY: all synth-head floorplan-head global-head place-head scan-head cts-head global-route-head route-head final-head \
-	abstract-head synth-top floorplan-top global-top place-top \
+.PHONY: all synth-head floorplan-head global-head place-head scan-head cts-head global-route-head route-head eco-head final-head \
+	abstract-head synth-top floorplan-top global-top place-top scan-top cts-top global-route-top route-top \
 	ci-flow ci-flow-fault check-floorplan check-floorplan-top check-floorplan-fault early early-head early-top \
 	runs-images clean-flow FORCE
 
@@ -37,7 +39,7 @@ sram_views = $(foreach macro,$(filter-out $(blackbox_$(1)),$(call json_files,$(d
 	$(KIT)/sg13g2_sram/lef/$(macro).lef \
 	$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(KIT)/sg13g2_sram/lib/$(macro)_$(corner).lib))
 head_views := build/fss_head/abstract/fss_head.lef \
-	$(foreach corner,slow typ fast,build/fss_head/abstract/fss_head_$(corner).lib)
+	$(foreach corner,slow typ fast,build/fss_head/abstract/fss_head_$(corner).lib build/fss_head/abstract/latency_$(corner).rpt)
 
 # a stage reruns only when the content of its inputs changes: its stamp holds their hashes and the
 # settings, and is rewritten only when they differ from the last run
@@ -116,7 +118,12 @@ build/fss_head/cts/inputs.sha: build/fss_head/stitch/inputs.sha FORCE
 
 build/fss_head/cts/cts.odb: build/fss_head/cts/inputs.sha | build/fss_head/stitch/stitch.odb
 	BLOCK=fss_head $(call run_stage,$(@D)/tree.log,flow/lib/clock.tcl)
-	BLOCK=fss_head $(call run_stage,$(@D)/cts.log,flow/lib/clock_repair.tcl)
+	BLOCK=fss_head MODE=func_lo INPUT=$(@D)/tree.odb OUTPUT=$(@D)/func_lo.odb \
+		$(call run_stage,$(@D)/repair_func_lo.log,flow/lib/clock_repair.tcl)
+	BLOCK=fss_head MODE=scan_shift INPUT=$(@D)/func_lo.odb OUTPUT=$(@D)/scan_shift.odb \
+		$(call run_stage,$(@D)/repair_scan_shift.log,flow/lib/clock_repair.tcl)
+	BLOCK=fss_head MODE=func_hi INPUT=$(@D)/scan_shift.odb OUTPUT=$@ \
+		$(call run_stage,$(@D)/repair_func_hi.log,flow/lib/clock_repair.tcl)
 
 build/fss_head/route/global.sha: build/fss_head/cts/inputs.sha FORCE
 	$(call stamp,$< $(head_common) flow/lib/global_route.tcl,threads=$(THREADS))
@@ -130,6 +137,19 @@ build/fss_head/route/detail.sha: build/fss_head/route/global.sha FORCE
 build/fss_head/route/detail.odb: build/fss_head/route/detail.sha | build/fss_head/route/global.odb
 	BLOCK=fss_head $(call run_stage,$(@D)/detail.log,flow/lib/detail_route.tcl)
 
+# post-route repair with extracted wires, one mode a session and the main mode last; not yet in
+# the chain to the GDS, since its detailed routing stops with DRT-0206
+build/fss_head/eco/inputs.sha: build/fss_head/route/detail.sha FORCE
+	$(call stamp,$< $(head_common) flow/lib/eco.tcl,threads=$(THREADS))
+
+build/fss_head/eco/eco.odb: build/fss_head/eco/inputs.sha | build/fss_head/route/detail.odb
+	BLOCK=fss_head MODE=func_lo INPUT=build/fss_head/route/detail.odb OUTPUT=$(@D)/func_lo.odb \
+		$(call run_stage,$(@D)/func_lo.log,flow/lib/eco.tcl)
+	BLOCK=fss_head MODE=scan_shift INPUT=$(@D)/func_lo.odb OUTPUT=$(@D)/scan_shift.odb \
+		$(call run_stage,$(@D)/scan_shift.log,flow/lib/eco.tcl)
+	BLOCK=fss_head MODE=func_hi INPUT=$(@D)/scan_shift.odb OUTPUT=$@ \
+		$(call run_stage,$(@D)/func_hi.log,flow/lib/eco.tcl)
+
 build/fss_head/final/inputs.sha: build/fss_head/route/detail.sha FORCE
 	$(call stamp,$< $(head_common) flow/lib/final.tcl flow/lib/stream.py $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt \
 		$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp,threads=$(THREADS))
@@ -141,7 +161,48 @@ scan-head: build/fss_head/stitch/stitch.odb
 cts-head: build/fss_head/cts/cts.odb
 global-route-head: build/fss_head/route/global.odb
 route-head: build/fss_head/route/detail.odb
+eco-head: build/fss_head/eco/eco.odb
 final-head: build/fss_head/final/final.gds
+
+# top from detailed placement to the GDS: chains balanced with the heads' own, trees below the
+# roots, then the trunks to every root and head
+top_common := $(call flow_common,fss_top) flow/fss_top/roots.tcl
+
+build/fss_top/stitch/inputs.sha: build/fss_top/place/detail.sha FORCE
+	$(call stamp,$< $(top_common) flow/fss_top/stitch.tcl build/fss_head/stitch/chains.rpt,threads=$(THREADS))
+
+build/fss_top/stitch/stitch.odb: build/fss_top/stitch/inputs.sha | build/fss_top/place/detail.odb
+	BLOCK=fss_top $(call run_stage,$(@D)/stitch.log,flow/fss_top/stitch.tcl)
+
+build/fss_top/cts/inputs.sha: build/fss_top/stitch/inputs.sha FORCE
+	$(call stamp,$< $(top_common) flow/fss_top/clock.tcl flow/fss_top/trunk.tcl flow/lib/clock_repair.tcl,threads=$(THREADS))
+
+build/fss_top/cts/cts.odb: build/fss_top/cts/inputs.sha | build/fss_top/stitch/stitch.odb
+	BLOCK=fss_top $(call run_stage,$(@D)/below.log,flow/fss_top/clock.tcl)
+	BLOCK=fss_top $(call run_stage,$(@D)/trunk.log,flow/fss_top/trunk.tcl)
+	BLOCK=fss_top MODE=func_lo INPUT=$(@D)/tree.odb OUTPUT=$(@D)/func_lo.odb \
+		$(call run_stage,$(@D)/repair_func_lo.log,flow/lib/clock_repair.tcl)
+	BLOCK=fss_top MODE=scan_shift INPUT=$(@D)/func_lo.odb OUTPUT=$(@D)/scan_shift.odb \
+		$(call run_stage,$(@D)/repair_scan_shift.log,flow/lib/clock_repair.tcl)
+	BLOCK=fss_top MODE=func_hi INPUT=$(@D)/scan_shift.odb OUTPUT=$@ \
+		$(call run_stage,$(@D)/repair_func_hi.log,flow/lib/clock_repair.tcl)
+
+build/fss_top/route/global.sha: build/fss_top/cts/inputs.sha FORCE
+	$(call stamp,$< $(top_common) flow/lib/global_route.tcl,threads=$(THREADS))
+
+build/fss_top/route/global.odb: build/fss_top/route/global.sha | build/fss_top/cts/cts.odb
+	BLOCK=fss_top $(call run_stage,$(@D)/global.log,flow/lib/global_route.tcl)
+
+build/fss_top/route/detail.sha: build/fss_top/route/global.sha FORCE
+	$(call stamp,$< $(top_common) flow/lib/detail_route.tcl flow/lib/route_image.py,threads=$(THREADS))
+
+build/fss_top/route/detail.odb: build/fss_top/route/detail.sha | build/fss_top/route/global.odb
+	BLOCK=fss_top $(call run_stage,$(@D)/detail.log,flow/lib/detail_route.tcl)
+
+scan-top: build/fss_top/stitch/stitch.odb
+cts-top: build/fss_top/cts/cts.odb
+global-route-top: build/fss_top/route/global.odb
+route-top: build/fss_top/route/detail.odb
 
 # head views for the top: abstract from the final database, Liberty in one session a corner
 build/fss_head/abstract/inputs.sha: build/fss_head/final/inputs.sha FORCE
@@ -195,3 +256,5 @@ clean-flow:
 	rm -rf build/fss_head build/fss_top build/signoff-early
 
 FORCE:
+
+-include flow/reports/reports.mk

@@ -22,8 +22,10 @@ set_output_delay {*}[at_mean_arrival $core_clock] -min 0.0 $ring_outputs
 set_input_delay {*}[at_mean_arrival $core_clock] -max [expr {0.4 * [get_property [get_clocks $core_clock] period]}] [get_ports {head_id[*]}]
 set_input_delay {*}[at_mean_arrival $core_clock] -min 0.0 [get_ports {head_id[*]}]
 
-# core clock select, registered on lclk and synchronised into each leg of the core mux
-set_input_delay {*}[at_mean_arrival $link_clock] -max [expr {0.4 * [get_property [get_clocks $link_clock] period]}] [get_ports {hsel[*]}]
+# core clock select, registered on lclk and synchronised into each leg of the core mux. The
+# clk_hi leg is a crossing, whose 7.0 ns bound counts from the link clock's mean arrival, so the
+# top gets 2.4 ns for its register and wire, leaving the head about 1 ns to its synchroniser.
+set_input_delay {*}[at_mean_arrival $link_clock] -max 2.4 [get_ports {hsel[*]}]
 set_input_delay {*}[at_mean_arrival $link_clock] -min 0.0 [get_ports {hsel[*]}]
 
 # console link, south edge

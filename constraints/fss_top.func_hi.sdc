@@ -9,6 +9,7 @@ set_case_analysis 0 [get_pins u_head*/scan_clk]
 # functional mode: scan clock deselected at every root, chains not shifting
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
+set core_clock clk_hi
 set tile_clock mclk
 set tile_delay 4.5
 set link_clock lclk

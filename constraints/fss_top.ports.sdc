@@ -19,11 +19,14 @@ set_input_delay {*}[at_mean_arrival $link_clock] -min 0.0 $link_inputs
 set_output_delay {*}[at_mean_arrival $link_clock] -max $link_delay $link_outputs
 set_output_delay {*}[at_mean_arrival $link_clock] -min 0.0 $link_outputs
 
-# scan ports, against scan_clk in every mode
-set_input_delay {*}[at_mean_arrival scan_clk] -max 16.0 [get_ports {scan_in[*]}]
-set_input_delay {*}[at_mean_arrival scan_clk] -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}[at_mean_arrival scan_clk] -max 16.0 [get_ports {scan_out[*]}]
-set_output_delay {*}[at_mean_arrival scan_clk] -min 0.0 [get_ports {scan_out[*]}]
+# scan ports, against the core clock: once stitched, scan_in reaches scan flops' SCD pins, whose
+# checks in the kit hold whatever scan_en is, so a scan_clk budget in a functional mode would time
+# a crossing into the core that never carries data
+set scan_delay [expr {0.4 * [get_property [get_clocks $core_clock] period]}]
+set_input_delay {*}[at_mean_arrival $core_clock] -max $scan_delay [get_ports {scan_in[*]}]
+set_input_delay {*}[at_mean_arrival $core_clock] -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}[at_mean_arrival $core_clock] -max $scan_delay [get_ports {scan_out[*]}]
+set_output_delay {*}[at_mean_arrival $core_clock] -min 0.0 [get_ports {scan_out[*]}]
 
 # resets, the rate pin and the head enables are asynchronous, each into its own synchroniser
 set_max_delay 7.0 -ignore_clock_latency -from [get_ports {rst_n mrst_n lrst_n rate_lo head_en[*]}]

@@ -6,6 +6,7 @@ set_case_analysis 1 [get_ports {test_mode scan_en}]
 # the head views carry every mode's arcs; in shift every head register runs on scan_clk
 set_case_analysis 0 [get_pins {u_head*/clk_hi u_head*/lclk}]
 
+set core_clock scan_clk
 set tile_clock scan_clk
 set tile_delay 16.0
 set link_clock scan_clk

@@ -13,3 +13,7 @@ set place_routability 0
 
 # legalisation reach in microns, x and y
 set legal_displacement {1200 400}
+
+# scan chains: each head's own, each with a top segment in front, and the top's own
+set head_chain_count 2
+set top_chain_count 4

@@ -18,12 +18,13 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 20
 detailed_placement -max_displacement $legal_displacement
 global_route -end_incremental -congestion_report_file $build/route/congestion_repair.rpt
 
-# antenna diodes, placed and routed in the same pass
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+# antenna diodes, placed and routed in the same pass; sign-off's antenna check found a net at a
+# ratio of 208 that a margin of 30% left alone
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 50
 global_connect
 check_placement -verbose
 check_supplies $build/route

@@ -74,6 +74,7 @@ foreach name {sg13g2_buf_1 sg13g2_dllrq_1 sg13g2_tiehi} {
     dict set masters $name [[ord::get_db] findMaster $name]
 }
 set lockups 0
+set report [open $build/stitch/chains.rpt w]
 foreach index {0 1} {
     set chain [lindex $chains $index]
 
@@ -133,7 +134,9 @@ foreach index {0 1} {
     place_between $buffer $previous $previous
 
     puts "chain $index: [llength $chain] scan flops from [[lindex $chain 0] getName] to [$previous getName]"
+    puts $report "$index [llength $chain]"
 }
+close $report
 puts "lockup latches: $lockups"
 
 # new cells on the supplies and in legal rows, long scan wires buffered

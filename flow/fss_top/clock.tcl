@@ -1,0 +1,53 @@
+source flow/lib/setup.tcl
+source flow/lib/checks.tcl
+load_database $build/stitch/stitch.odb
+
+# the trees are built in func_lo, where lclk reaches the core through the mux, as in the head
+read_constraints func_lo
+set_dont_use $dont_use
+estimate_parasitics -placement
+
+# each scan mux is fixed beside its OR gate, so that the OR gate drives one short net
+set design [ord::get_db_block]
+foreach {mux join} {u_core_scan_mux.u_cell u_core_mux.u_join u_seq_scan_mux.u_cell u_seq_root.u_join} {
+    set mux [$design findInst $mux]
+    set join [$design findInst $join]
+    lassign [$join getLocation] x y
+    $mux setLocation [expr {$x + [[$join getMaster] getWidth]}] $y
+    $mux setPlacementStatus PLACED
+}
+detailed_placement -max_displacement $legal_displacement
+foreach name {u_core_mux.u_gate_hi u_core_mux.u_gate_lo u_core_mux.u_join u_core_scan_mux.u_cell
+        u_seq_root.u_gate u_seq_root.u_join u_seq_scan_mux.u_cell u_mclk_scan_mux.u_cell} {
+    [$design findInst $name] setPlacementStatus FIRM
+}
+
+# one tree below each scan mux and below each of the top's clock gates; the port nets to the
+# muxes and the heads are the trunks, which a later step builds
+set tree_nets {}
+foreach name {u_core_scan_mux.u_cell u_seq_scan_mux.u_cell u_mclk_scan_mux.u_cell} {
+    lappend tree_nets [[[$design findInst $name] findITerm X] getNet]
+}
+foreach inst [$design getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        lappend tree_nets [[$inst findITerm GCLK] getNet]
+    }
+}
+set names {}
+foreach net $tree_nets {
+    lappend names [$net getName]
+}
+puts "trees on [llength $names] nets"
+
+# the kit's fanout limit of 8 binds clock nets too: leaves are clustered by 8, buffers every 100 um
+clock_tree_synthesis -clk_nets $names -root_buf sg13g2_buf_8 \
+    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -distance_between_buffers 100 -repair_clock_nets -apply_ndr none
+detailed_placement -max_displacement $legal_displacement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_cts -out_file $build/cts/cts.rpt
+
+check_placement -verbose
+write_stage $build/cts/below.odb
