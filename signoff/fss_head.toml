@@ -35,6 +35,12 @@ modes = ["func_hi", "func_lo"]
 input_ns = [0.0, 6.1]
 output_ns = [0.0, 6.1]
 
+# the clock select enters the core mux's clk_hi synchroniser under the 7.0 ns crossing bound,
+# which also counts the link clock's latency of about 3.4 ns
+[[timing.port]]
+name = ["hsel*"]
+input_ns = [0.0, 2.4]
+
 # every other port, shift included, and drive and load for all
 [[timing.port]]
 name = ["*"]
@@ -57,3 +63,13 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[coverage.exclude]]
+module = "link_tx"
+text = ["if (acc_mask == 3'd0 || wb_free) begin"]
+reason = "the flush meets a full write buffer only if replay reads hold the port for three cycles in a row after the last full word was loaded, and reads take it for at most two in a row (the pair at a packet start)"
+
+[[coverage.exclude]]
+module = "link_tx"
+text = ["end else if (cur_done) begin"]
+reason = "a word takes four link cycles on the pins and its successor's read returns in three, so the next word is always waiting when the current one is done and cur_done always comes with load_cur"

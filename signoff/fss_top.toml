@@ -40,3 +40,30 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan is inserted in the layout flow, after synthesis"
+
+# head switching with clk_hi at 30 ns, so that a switched-on head takes longer to start than the
+# sequencer's 16 lclk cycles and quiesce is held until the top's idle shows it
+[[extra_bench]]
+top = "fss_tb"
+files = ["tb/fss_tb_pkg.sv", "tb/fss_link_partner.sv", "tb/fss_tb.sv"]
+plusargs = ["+test=head_switch +clk_hi_ns=30"]
+
+[[coverage.exclude]]
+module = "link_tx"
+text = ["if (acc_mask == 3'd0 || wb_free) begin"]
+reason = "the flush meets a full write buffer only if replay reads hold the port for three cycles in a row after the last full word was loaded, and reads take it for at most two in a row (the pair at a packet start)"
+
+[[coverage.exclude]]
+module = "link_tx"
+text = ["end else if (cur_done) begin"]
+reason = "a word takes four link cycles on the pins and its successor's read returns in three, so the next word is always waiting when the current one is done and cur_done always comes with load_cur"
+
+[[coverage.exclude]]
+module = "hash_ctl"
+text = ["default: begin"]
+reason = "look_state and rect_state are reset asynchronously and only ever assigned their enumerated codes, so the case defaults for the unused codes are never reached"
+
+[[coverage.exclude]]
+module = "mode_seq"
+text = ["default: begin"]
+reason = "state is reset asynchronously and only ever assigned its five enumerated codes, so the case default for the unused codes is never reached"

@@ -49,10 +49,14 @@ module fss_link_partner #(
   logic [7:0]  dropped_high;
   bit          resend_active = 0;
   logic [7:0]  resend_low;
+  bit          skip_queued = 0;
+  bit          skip_sent = 0;
+  int          copies_after_skip = 0;
   bit          ack_deferred = 0;
   logic [31:0] sent_crc [256];
   longint      answer_due [ANSWER_MAX];
   bit          answer_nak [ANSWER_MAX];
+  bit          answer_skip [ANSWER_MAX];
   logic [7:0]  answer_seq [ANSWER_MAX];
   int          answer_head = 0;
   int          answer_count = 0;
@@ -87,6 +91,7 @@ module fss_link_partner #(
   int          copies_removed = 0;
   int          naks_sent = 0;
   int          strays_sent = 0;
+  int          skips_sent = 0;
   int          tiles_cut = 0;
 
   function automatic int random_below(int limit);
@@ -188,6 +193,8 @@ module fss_link_partner #(
     nak_pending = 0;
     dropped_valid = 0;
     resend_active = 0;
+    skip_queued = 0;
+    skip_sent = 0;
     ack_deferred = 0;
     answer_count = 0;
   endfunction
@@ -209,6 +216,7 @@ module fss_link_partner #(
     slot = (answer_head + answer_count) % ANSWER_MAX;
     answer_due[slot] = cycle + longint'(random_below(link_ack_delay_max[HEAD] + 1));
     answer_nak[slot] = nak;
+    answer_skip[slot] = 0;
     answer_seq[slot] = seq;
     answer_count++;
     acked_upto = nak ? seq : seq + 1;
@@ -413,6 +421,12 @@ module fss_link_partner #(
                            HEAD, seq, packet[packet_length + 5], packet[packet_length + 4], crc));
     ahead = seq_ahead(seq, expected_seq);
     if (ahead == 0) begin
+      // the first new packet after an acknowledge that skipped the rest of a retransmission
+      if (skip_queued) begin
+        resend_active = 0;
+        skip_queued = 0;
+        skip_sent = 0;
+      end
       retransmitted = dropped_valid && seq_ahead(seq, dropped_high) >= 128;
       if (dropped_valid && !retransmitted)
         dropped_valid = 0;
@@ -449,8 +463,25 @@ module fss_link_partner #(
       if (sent_crc[seq] != crc)
         bench_fail($sformatf("lnk%0d: the copy of packet seq %0d differs from its first transmission", HEAD, seq));
       copies_removed++;
+
+      // The sender may finish the copy on the pins and start one more before the acknowledge reaches
+      // it, so two copies are accepted after it and a third is a fault.
+      if (skip_sent) begin
+        copies_after_skip++;
+        if (copies_after_skip > 2)
+          bench_fail($sformatf("lnk%0d: packet seq %0d sent again after seq %0d was acknowledged",
+                               HEAD, seq, expected_seq - 1));
+      end else if (!skip_queued && link_skip_permille[HEAD] > 0 && seq_ahead(expected_seq, seq) > 3 &&
+                   random_below(1000) < link_skip_permille[HEAD]) begin
+        queue_answer(0, expected_seq - 1);
+        answer_skip[(answer_head + answer_count - 1) % ANSWER_MAX] = 1;
+        skip_queued = 1;
+        skips_sent++;
+      end
       if (seq == expected_seq - 1) begin
         resend_active = 0;
+        skip_queued = 0;
+        skip_sent = 0;
         ack_deferred = ack_deferred || acked_upto != expected_seq;
       end
     end
@@ -495,7 +526,7 @@ module fss_link_partner #(
     if (tile_open && tile_disturb == link_disturb[HEAD])
       bench_fail($sformatf("lnk%0d: the run ended inside tile (%0d,%0d) after packet index %0d",
                            HEAD, tile_head1[15:10], tile_head1[9:4], tile_next_index - 1));
-    if (nak_pending || resend_active)
+    if (nak_pending || (resend_active && !skip_queued))
       bench_fail($sformatf("lnk%0d: a retransmission that was asked for never came", HEAD));
     if (answer_count != 0)
       bench_fail($sformatf("lnk%0d: %0d answers were never sent", HEAD, answer_count));
@@ -504,9 +535,9 @@ module fss_link_partner #(
   endfunction
 
   function automatic void report();
-    $display("lnk%0d: %0d words, %0d packets, %0d tiles, %0d cut, %0d naks, %0d answers outside the window, %0d dropped, %0d copies removed",
+    $display("lnk%0d: %0d words, %0d packets, %0d tiles, %0d cut, %0d naks, %0d answers outside the window, %0d acknowledges ahead of a retransmission, %0d dropped, %0d copies removed",
              HEAD, words_taken, packets_accepted, delivered_x.size(), tiles_cut, naks_sent, strays_sent,
-             packets_dropped, copies_removed);
+             skips_sent, packets_dropped, copies_removed);
   endfunction
 
   // link clock
@@ -580,6 +611,10 @@ module fss_link_partner #(
       lnk_ack_nak = answer_nak[answer_head];
       lnk_ack_seq = answer_seq[answer_head];
       window_low = answer_nak[answer_head] ? answer_seq[answer_head] : answer_seq[answer_head] + 1;
+      if (answer_skip[answer_head]) begin
+        skip_sent = 1;
+        copies_after_skip = 0;
+      end
       answer_head = (answer_head + 1) % ANSWER_MAX;
       answer_count--;
     end else if (link_stray_permille[HEAD] > 0 && random_below(1000) < link_stray_permille[HEAD]) begin

@@ -124,6 +124,8 @@ module fss_tb;
   // clocks, each from a random phase
   initial begin
     void'($value$plusargs("period_ns=%f", clk_hi_ns));
+    // a slower clk_hi makes a switched-on head take longer to start than the sequencer's wait
+    void'($value$plusargs("clk_hi_ns=%f", clk_hi_ns));
     #($urandom_range(0, 7000) / 1000.0);
     forever begin
       clk_hi = 1;
@@ -198,8 +200,9 @@ module fss_tb;
     $fclose(file);
   endtask
 
-  // crc of every whole tile by frame and tile count, within one pass of the case
+  // crc and last beat of every whole tile by frame and tile count, within one pass of the case
   logic [31:0] tile_crc [int];
+  int          tile_last_beat [int];
 
   function automatic int tile_key(int frame, int count);
     return frame * 4096 + count;
@@ -281,8 +284,10 @@ module fss_tb;
             crc = crc_word(crc, word[16*part +: 16]);
           tile_beats++;
           if (stim[index][49]) begin
-            if (tile_beats == 512)
+            if (tile_beats == 512) begin
               tile_crc[tile_key(frame_beat.size() - 1, count)] = crc;
+              tile_last_beat[tile_key(frame_beat.size() - 1, count)] = index;
+            end
             count++;
             tile_beats = 0;
             crc = '1;
@@ -321,13 +326,25 @@ module fss_tb;
     return !rst_n || !mrst_n;
   endfunction
 
+  // edits of the case's stream: beats presented ahead of a case beat, and a tile cut short
+  int          insert_index [$];
+  logic [51:0] insert_beat [$];
+  bit          inserting = 0;
+  int          cut_at = -1;
+  int          cut_resume = -1;
+
   // head_switch sends its case more than once, so the beat index wraps
   function automatic void present_beat();
+    logic [51:0] beat;
+    inserting = insert_index.size() > 0 && insert_index[0] == beat_index;
+    beat = inserting ? insert_beat[0] : stim[beat_index % beats];
+    if (!inserting && beat_index == cut_at)
+      beat[49] = 1;
     tin_valid = 1;
-    tin_cfg = stim[beat_index % beats][50];
-    tin_last = stim[beat_index % beats][49];
-    tin_first = stim[beat_index % beats][48];
-    tin_data = stim[beat_index % beats][47:0];
+    tin_cfg = beat[50];
+    tin_last = beat[49];
+    tin_first = beat[48];
+    tin_data = beat[47:0];
   endfunction
 
   // nothing is presented before the first reset, because a beat taken from the power-up state is lost to it
@@ -369,7 +386,14 @@ module fss_tb;
           demand_window(1 << tin_data[41:40], "window move");
       end
       last_beat_ns = $realtime;
-      beat_index++;
+      if (inserting) begin
+        void'(insert_index.pop_front());
+        void'(insert_beat.pop_front());
+        inserting = 0;
+      end else if (beat_index == cut_at)
+        beat_index = cut_resume;
+      else
+        beat_index++;
     end
 
     // the beat presented at a reset release must be taken within the limit
@@ -712,6 +736,77 @@ module fss_tb;
     end
   endtask
 
+  // stream rules that leave every link unchanged
+
+  function automatic logic [51:0] config_beat(logic [3:0] opcode, logic [43:0] fields);
+    return {2'b01, 2'b00, opcode, fields};
+  endfunction
+
+  function automatic logic [51:0] refresh_beat(int x0, int y0, int x1, int y1);
+    return config_beat(4'h5, {20'd0, 6'(y1), 6'(x1), 6'(y0), 6'(x0)});
+  endfunction
+
+  // the first tile from a count on that repeats the frame before, with a changed tile after it
+  function automatic int repeated_tile(int frame, int from);
+    int tiles;
+    tiles = frame_tiles_x[frame] * frame_tiles_y[frame];
+    for (int count = from; count < tiles; count++) begin
+      if (!tile_crc.exists(tile_key(frame, count)) || !tile_crc.exists(tile_key(frame - 1, count)) ||
+          tile_crc[tile_key(frame, count)] != tile_crc[tile_key(frame - 1, count)])
+        continue;
+      for (int later = count + 1; later < tiles; later++)
+        if (tile_crc.exists(tile_key(frame, later)) &&
+            (!tile_crc.exists(tile_key(frame - 1, later)) ||
+             tile_crc[tile_key(frame, later)] != tile_crc[tile_key(frame - 1, later)]))
+          return count;
+    end
+    bench_fail($sformatf("frame %0d has no repeated tile ahead of a changed one from tile %0d", frame, from));
+    return -1;
+  endfunction
+
+  // A discarded tile leaves its hash entry alone, so a tile that the hash store would skip can be
+  // lengthened or cut without changing the links. Its beats are changed in mid-tile, so that a
+  // writer that took the first 512 beats, or coded a short tile, would send a tile that the link
+  // files do not hold. The changed tile after it shows that the count still moved on by one.
+  function automatic void plan_stream_rules();
+    int long_count;
+    int long_last;
+    int short_last;
+    for (int index = frame_beat[0]; index < beats; index++)
+      if (stim[index][50] && stim[index][47:44] inside {4'h1, 4'h3, 4'h5})
+        bench_fail("the case clears hashes after its first frame, so a discarded tile could change the links");
+
+    // refreshes that hold no tile and unknown opcodes, ahead of frame 1
+    insert_index.push_back(frame_beat[1]);
+    insert_beat.push_back(refresh_beat(3, 0, 1, 1));
+    insert_index.push_back(frame_beat[1]);
+    insert_beat.push_back(refresh_beat(0, 1, 3, 0));
+    insert_index.push_back(frame_beat[1]);
+    insert_beat.push_back(refresh_beat(frame_tiles_x[1], 0, frame_tiles_x[1] + 1, 0));
+    insert_index.push_back(frame_beat[1]);
+    insert_beat.push_back(refresh_beat(0, frame_tiles_y[1], 3, frame_tiles_y[1] + 1));
+    for (int opcode = 6; opcode < 16; opcode++) begin
+      insert_index.push_back(frame_beat[1]);
+      insert_beat.push_back(config_beat(4'(opcode), {4'(opcode), 40'hA5_5A5A_A55A}));
+    end
+    insert_index.push_back(frame_beat[1]);
+    insert_beat.push_back(config_beat(4'h0, 44'hFFF_FFFF_FFFF));
+
+    // a tile of 514 beats, two beats longer after its 101st, and later one of 301 beats
+    long_count = repeated_tile(1, 0);
+    long_last = tile_last_beat[tile_key(1, long_count)];
+    for (int copy = 0; copy < 2; copy++) begin
+      insert_index.push_back(long_last - 410);
+      insert_beat.push_back({4'b0000, ~stim[long_last - 411][47:0]});
+    end
+
+    short_last = tile_last_beat[tile_key(1, repeated_tile(1, long_count + 1))];
+    cut_at = short_last - 211;
+    cut_resume = short_last + 1;
+    step($sformatf("stream rules at beats %0d, %0d and %0d to %0d", frame_beat[1], long_last - 410, cut_at,
+                   short_last));
+  endfunction
+
   // A mode change stops every head's reads and releases them in the same cycle. The heads send the
   // same stream, so they resume at the same word and their first reads meet on one bank. Link 2 is
   // stalled for two cycles first, so that head 2 trails the others and its whole burst waits in its
@@ -736,6 +831,29 @@ module fss_tb;
     end
     rate_lo = 0;
     settle_and_check_muxes("after the last change under contention");
+  endtask
+
+  // Each link holds its acknowledges for a while and then asks for its whole window again, so that
+  // retransmissions run long enough for the partner to acknowledge ahead of them.
+  task automatic run_retransmit();
+    for (int round = 0; round < 3; round++) begin
+      wait_beat(beats * (10 + 30 * round) / 100);
+      wait_traffic();
+      step("acknowledges held");
+      for (int head = 0; head < 4; head++)
+        link_hold_acks[head] = 1;
+      #(35000 + random_below(10000));
+
+      step("whole windows asked for again");
+      repeat (8) begin
+        @(posedge lclk);
+        #1;
+        for (int head = 0; head < 4; head++)
+          link_resend_request[head] = 1;
+      end
+      for (int head = 0; head < 4; head++)
+        link_hold_acks[head] = 0;
+    end
   endtask
 
   // rst_n only between reset_from_N and reset_until_N of some frame N, so that the library holds
@@ -1021,6 +1139,7 @@ module fss_tb;
       link_nak_permille[head] = 0;
       link_renak_permille[head] = 0;
       link_stray_permille[head] = 0;
+      link_skip_permille[head] = 0;
       link_ack_delay_max[head] = 0;
     end
     wait_links_quiet(rate_lo ? 40000.0 : 20000.0);
@@ -1133,6 +1252,7 @@ module fss_tb;
           link_nak_permille[head] = 60;
           link_renak_permille[head] = 30;
           link_stray_permille[head] = 20;
+          link_skip_permille[head] = 500;
         end
       default: ;
     endcase
@@ -1146,17 +1266,27 @@ module fss_tb;
     last_progress_ns = $realtime;
 
     case (test)
-      "mode_switch": run_mode_switch();
+      "mode_switch": begin
+        plan_stream_rules();
+        run_mode_switch();
+      end
       "contention": run_contention();
       "reset_alone": run_reset_alone();
       "reset_sweep": run_reset_sweep();
       "head_switch": run_head_switch();
+      "retransmit": run_retransmit();
       default: ;
     endcase
     wait_beat(input_end);
     finish_run();
     if (test == "reset_sweep")
       check_sweep();
+    if (insert_index.size() > 0 || (cut_at >= 0 && beat_index <= cut_at))
+      bench_fail($sformatf("%0d inserted beats and the cut at beat %0d were not all presented", insert_index.size(),
+                           cut_at));
+    if (test == "retransmit" && u_partner0.skips_sent + u_partner1.skips_sent + u_partner2.skips_sent +
+        u_partner3.skips_sent == 0)
+      bench_fail("retransmit: no retransmission was long enough to be acknowledged ahead");
     if (test == "head_switch" && !ring_filled)
       bench_fail("head_switch: the tile input never stalled behind the stalled link, so no head was switched on with a full ring");
     if (test == "workload")

@@ -60,6 +60,7 @@ package fss_tb_pkg;
   int  link_nak_permille [4] = '{default: 0};
   int  link_renak_permille [4] = '{default: 0};
   int  link_stray_permille [4] = '{default: 0};
+  int  link_skip_permille [4] = '{default: 0};
   int  link_disturb [4] = '{default: 0};
   bit  link_hold_acks [4] = '{default: 0};
   bit  link_resend_request [4] = '{default: 0};
