@@ -112,9 +112,8 @@ Port budgets
 ~~~~~~~~~~~~
 
 Budgets count from the mean clock arrival at the registers (at_mean_arrival),
-which is the clock edge itself until the tree is built. The clock tree stage,
-which is not written yet, must source each SDC again with
-``::clock_tree_built`` set before timing repair.
+which is the clock edge itself until the tree is built. The repair sessions
+after the tree source each SDC again with ``::clock_tree_built`` set.
 
 =================================== ========== ==========================================
 ports                               clock      input and output delay (max)
@@ -123,9 +122,10 @@ top tin_*                           mclk       4.5 ns
 top lnkN_*                          lclk       6.4 ns
 head ring ports                     core clock 5.4 ns
 head lnk_*                          lclk       6.1 ns
-head hsel, head_id                  lclk, core 40% of the period
+head hsel                           lclk       2.4 ns
+head head_id                        core clock 40% of the period
 head scan_in, scan_out              core clock 40% of the period
-top scan_in, scan_out               scan_clk   16.0 ns (40%), in every mode
+top scan_in, scan_out               core clock 40% of the period
 data ports in scan_shift            scan_clk   16.0 ns
 =================================== ========== ==========================================
 
@@ -137,7 +137,15 @@ the block's 6.4 ns to the port channel buffers. Minimum delays are 0. Every
 input is driven by sg13g2_buf_4 and every output loaded with 20 fF. The head's
 budgets stand as [[timing.port]] entries in signoff/fss_head.toml.
 
-The head's scan ports are timed against the core clock, which is scan_clk in
+The hsel input is registered on lclk at the top and enters the head's core
+mux twice: the lclk leg and the head_on register take it as a synchronous
+lclk signal, and the clk_hi leg's synchroniser takes it under the 7.0 ns
+crossing bound. That bound counts from the link clock's mean arrival, about
+3.4 ns after the edge at the slow corner, so the port's 2.4 ns leaves the head
+about 1.2 ns to its synchroniser. The top's register and wire must arrive
+within 2.4 ns of the mean lclk arrival at the heads.
+
+The scan ports of both levels are timed against the core clock, which is scan_clk in
 scan_shift. Once the chains are stitched, scan_in reaches a scan flop's SCD and
 scan_out leaves one, and the Liberty's SCD checks hold whatever scan_en is. A
 scan_clk budget in a functional mode would therefore time a crossing from
@@ -345,6 +353,19 @@ chain from                                       length
 1     scan_in[1], link flops, lockup, core flops 1,274 flops and the latch
 ===== ========================================== =========================
 
+The top stitches twelve chains of one length at its ports by
+flow/fss_top/stitch.tcl. The total of the top's scan flops and the heads'
+chains (build/fss_head/stitch/chains.rpt) is divided by twelve. Each head chain
+gets a segment of top flops in front of it, so that scan_in[2k+i] runs through
+a top segment and a sg13g2_dllrq_1 into u_headk's scan_in[i], and scan_out[2k+i]
+is the head's own scan_out[i]. Ports 8 to 11 carry the top's own chains. The
+core root's flops are ordered in north-south columns of 100 um from west to
+east and cut in that order into the pieces of head 0, own chain 8, head 1 and
+so on, so that each segment lies north of its head. The 427 mclk flops and the
+38 sequencer flops join the own chain nearest to them, each behind a lockup
+latch. On the RTL of the last top placement every chain held 1,448 or 1,449
+flops with 10 lockup latches.
+
 Placement
 ---------
 
@@ -424,11 +445,19 @@ time after u_link_scan, keeping each only while it lowers the larger of the two
 differences at the slow and the fast corner, measured in func_lo. The means
 before and after are written to build/fss_head/cts/latency.rpt.
 
-The tree is written to build/fss_head/cts/tree.odb. A second session
-(flow/lib/clock_repair.tcl) reads it, sources the main mode's SDC with
-``::clock_tree_built`` set, so that the port budgets count from the tree, and
-repairs setup, then hold with a margin of 0.05 ns, at every
-corner.
+The tree is written to build/fss_head/cts/tree.odb. Three sessions of
+flow/lib/clock_repair.tcl then read it in turn, func_lo, scan_shift and last
+the main mode, each sourcing its mode's SDC with ``::clock_tree_built`` set, so
+that the port budgets count from the tree, and each repairs setup, then hold
+with a margin of 0.1 ns, at every corner. One session holds one set of
+constraints, so repair in one mode alone left hold misses of up to 0.47 ns in
+scan_shift (run record fss_head_route_1).
+
+flow/lib/roots.tcl collects the latencies of each root with ``dict lappend``
+on a two-level key, which keeps only the last register of each root and corner
+instead of the mean. The link root's delay was therefore trimmed against two
+single registers. The mean latencies of the routed head are in the clock
+report (section Parasitics and flat timing).
 
 Head routing
 ------------
@@ -437,8 +466,9 @@ Global routing uses the kit's tracks (0.48 um in x, 0.42 um in y on Metal1 to
 Metal5, made at the floorplan), signal layers Metal2 to Metal5 and an
 adjustment of 0.3 on every layer. Timing and hold are repaired again on the
 global routes, incrementally, before antenna repair (sg13g2_antennanp, up to
-five rounds, with a ratio margin of 30%, since at 10% two nets were left at
-ratios of 206 and 208). Fill cells (sg13g2_fill_8 down to _1, no decap cells) are placed
+five rounds, with a ratio margin of 50%, since at 10% two nets were left at
+ratios of 206 and 208, and at 30% one at 208.5). Hold is repaired there with a
+margin of 0.1 ns. Fill cells (sg13g2_fill_8 down to _1, no decap cells) are placed
 before detailed routing. The routed database is written before extraction,
 and the stage's reports use the kit's OpenRCX rules.
 
@@ -450,9 +480,108 @@ every master. A master without a layout stops the stage.
 The head's abstract is written from final.odb, with the clocks propagated
 through the built tree and parasitics extracted, in one session a corner.
 
+Top clock tree
+--------------
+
+flow/fss_top/clock.tcl fixes the top's root cells, each scan mux beside its OR
+gate, and builds a tree below each of the three scan muxes and below every
+clock gate (clock_tree_synthesis -clk_nets), with the head's settings. The port
+nets of clk_hi, lclk and scan_clk are left to the trunks.
+
+flow/fss_top/trunk.tcl reads the clocks alone (constraints/fss_top.clocks.sdc),
+so that each clock reaches every tap and every leg of every mux. Each port net
+is cleared of placement buffers, and a spine of sg13g2_buf_16 500 um apart is
+placed along the ring channel (clk_hi at 50 um into the channel, lclk at 75,
+scan_clk at 100), westward and eastward from the port's entry. Each tap, that
+is the top's mux, the sequencer root, a scan mux or one head's clock pin, gets
+its own sg13g2_buf_8 beside its pins, fed from the nearest spine buffer. The
+latency below each tap is the mean latency of the top's registers behind that
+root less the arrival at the tap, or for a head the mean from the head's
+latency report (build/fss_head/abstract/latency_CORNER.rpt). Delay cells then
+go in after each tap driver, the largest first, each kept only while it brings
+the tap's total closer to the latest tap's total at both the slow and the fast
+corner. The totals before and after are written to build/fss_top/cts/trunk.rpt.
+
+The spine's wires are not held to Metal5: the router takes the layer.
+
+Post-route repair
+-----------------
+
+flow/lib/eco.tcl repairs one mode a session on the routed database with
+extracted wires: setup where it misses, hold with a margin of 0.05 ns, only new
+and resized cells legalised, and the nets whose pins changed or moved routed
+again incrementally. The router cannot read back some of its own wires at port
+and macro pins (DRT-1010), so those nets are routed again too. Its detailed
+routing then stops with DRT-0206 (a connectivity error) on the head, so the
+stage (make eco-head) is not yet in the chain to the GDS.
+
+Parasitics and flat timing
+--------------------------
+
+flow/lib/spef.tcl extracts a level's final database with the kit's OpenRCX
+rules, one session a corner, into build/LEVEL/final/LEVEL_CORNER.spef. The
+rules are the kit's nominal corner and model no vias, so the slow and fast
+corners scale the nominal extraction, and every cut is given its corner's
+resistance in place of the database's.
+
+====== ========== =========== ========================================
+corner resistance capacitance cut resistance, Via1 to Via4 (TopVia1,
+                              TopVia2)
+====== ========== =========== ========================================
+slow   x 1.17     x 1.11      20 ohm (4.0, 2.2)
+typ    x 1.0      x 1.0       9 ohm (2.2, 1.1)
+fast   x 0.83     x 0.89      5 ohm (1.0, 0.5)
+====== ========== =========== ========================================
+
+The capacitance factors are the spread of the total capacitance of a Metal2 to
+Metal5 wire in the kit's max and min rules, and the resistance factors that of
+its sheet resistance (103 and 73 against 88 mohm a square). The cut resistances
+are the nominal, high and low values of the kit's Magic extraction.
+
+The top is timed flat in OpenSTA. A session reads the kit's and the memories'
+Liberty for one corner, the final.v of both levels, links fss_top with the head
+as a module under u_head0 to u_head3, and reads the top's SPEF and the head's
+under each copy (read_spef -path). It then reads the top's mode SDC with
+``::clock_tree_built`` set and propagates the clocks. The top's SDC stops only
+its own glitch-free mux, since the heads are timing views there, so the session
+applies the pin case analysis of the head's mode SDC in every copy. A session
+fails on a missing file, on any warning from reading a netlist, a SPEF or an
+SDC, and on a driver with loads that no SPEF annotates.
+
+===================== =============================== ==========================================
+target                writes                          fails when
+===================== =============================== ==========================================
+spef-head, spef-top   LEVEL_slow, _typ, _fast.spef    a session fails
+                      beside final.odb
+flat-timing           build/reports/flat/             a session fails, or a setup or hold slack
+                      MODE_CORNER.rpt, summary.rpt    is negative
+clock-report          build/reports/clock/            a session fails, or in func_hi or func_lo
+                                                      an insertion delay is over 5.1 ns or a
+                                                      skew over 0.6 ns
+clock-report-head     build/reports/clock_head/       the same, on the head alone with its own
+                                                      SDC
+flat-timing-fault,    build/reports/fault/            a planted fault is not caught with its own
+clock-report-fault                                    message
+===================== =============================== ==========================================
+
+A clock report gives, for each clock and for the top and each head, the number
+of registers and the least, mean and greatest latency. Latency is the arrival
+of the clock's rising edge at a register's clock pin, midway between early and
+late arrival, so the 5% derates are left out. Insertion delay is the greatest
+latency of a clock, and skew the spread of its latencies over the top and all
+heads. The registers of the glitch-free muxes run on the raw clocks ahead of
+every tree, so they are listed apart and count in neither. scan_shift is
+reported and not judged. The SDC sets no set_max_transition on clock paths, so
+no clock-path slew script is needed.
+
+The scan shift simulation (tests/scan, make scan-sim-head, scan-sim-top) and
+the netlist mode of the four-state check (make xcheck-netlist-head,
+xcheck-netlist-top) run on the final netlists.
+
 Not yet in the flow
 -------------------
 
-The top's clock trunks and tap delays, the top from scan stitching onwards,
-static drop, the ECO scripts and SPEF are still to be written. The top's slack
-rests on ideal clocks and on the head's views.
+The top from the tree onwards has not run to the GDS, and make signoff, which
+is to rebuild every level and run the sign-off command and the scripts above,
+is not written. The head's abstract is extracted with the database's own via
+values at every corner, which differs from the SPEF above.

@@ -578,8 +578,10 @@ the raw clocks. The clock gates are sg13g2_slgcp_1 with their test enable on
 scan_en. A lockup latch (sg13g2_dllrq_1) joins two clock roots on one chain.
 Each level stitches its own chains by location after placement, and no chain
 ends on a synchroniser's first stage. Each head has two chains, which reach
-top ports through the head's scan ports, and the top has four of its own. The
-chains at the top ports are within 10% of each other in length.
+top ports through the head's scan ports, each behind a segment of top
+registers, and the top has four chains of its own. The segments are sized so
+that the twelve chains at the top ports have one length, within 10% of each
+other.
 
 Power
 -----

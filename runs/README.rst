@@ -26,10 +26,16 @@ fss_head_scan_1                  chains stitched, 6 threads            stitch   
 fss_head_cts_1                   tree built in func_hi                 tree           -2.96     -3.16      +0.053     not estimated              none   282,593
 fss_head_route_1, pass 1         tree built in func_hi                 GDS            -2.87     -2.87      -3.11      0                          0      282,531
 fss_head_route_1, pass 2         tree built in func_lo                 GDS            -3.41     -3.41      -0.47      0                          0      283,656
+fss_head_route_2                 every mode repaired after the tree,   GDS            -0.075    -0.075     -0.059     0                          0      289,502
+                                 hsel budget 2.4 ns, 8 threads
+fss_top_cts_1                    top stitched into 12 chains, trees    tree           -4.21     -12.87     +0.100     not estimated              none   848,167
+                                 and trunks, 8 threads
 ================================ ===================================== ============== ========= ========== ========== ========================== ====== ============
 
 The top's RTL changed between fss_top_synth_1 and the last top row.
 
 The pictures of the last placement of each level, written by the flow, are
 fss_head_placed.png and fss_top_placed.png, and of the routed head
-fss_head_routed.png.
+fss_head_routed.png (run fss_head_route_2). The top's rows from
+fss_top_cts_1 on are at estimated wires with propagated clocks; its setup
+figure there is set by scan port paths (see the record).

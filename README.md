@@ -16,33 +16,35 @@ This repository is the block as its owner hands it to chip integration: RTL,
 testbench, reference and protocol models, per-mode constraints, a make-driven
 Tcl flow, sign-off configuration, documents and run records.
 
-**Nothing here is signed off.** Both levels are placed. The head is also
-stitched, clock-tree built, routed with no DRC marker and streamed to GDS,
-and `signoff run --only timing,layout` on it passes 13 checks and fails
-slack (setup -3.4 ns on the hsel bound into the core mux, whose input delay
-counts from the link tree's latency; small hold misses) and antenna (one net
-at ratio 208.5 against 200), as run record fss_head_route_1 gives. The top's
-clock tree, routing and GDS are not done.
+**Nothing here is signed off.** The head is placed, stitched, clock-tree
+built, routed with no DRC marker and streamed to GDS, and its abstract is
+written; `signoff run --only timing,layout` on it passes 14 of 15 checks and
+fails slack on five items of 0.075 ns or less, all listed in signoff/pending
+(run record fss_head_route_2). The top is placed, stitched into twelve chains
+of equal length and given its trees and trunks (run record fss_top_cts_1);
+its routing, GDS and sign-off have not run, and its own clock tree is too slow
+for the 5.1 ns insertion limit.
 
 ## Targets and measured results
 
-Placement figures are from commit a81f822 at 8 threads; the RTL changed
-after it only in the join handshake of the top and in two slot writes coded
-with constant selects. Bench and mutant figures are from the last commit.
-Each figure names its run record in runs/.
+Head figures are from commit e4d586a at 8 threads (run fss_head_route_2), top
+placement and tree figures from the same commit (run fss_top_cts_1). Bench,
+coverage and mutant figures are from the last commit.
 
 | target | limit | measured | state | from |
 |---|---|---|---|---|
-| setup at the slow corner, clk_hi 7.142 ns | WNS 0 at sign-off; within 0.36 ns at placement | top -0.07 ns, head +0.10 ns at detailed placement, ideal clocks | placement only | runs fss_top_place_2, fss_head_place_1 |
-| hold at slow and fast | 0 | -0.67 ns before any hold repair | not repaired | same |
+| setup at the slow corner, every mode | WNS 0 at sign-off | head -0.075 ns (scan_shift, hsel); top -4.21 ns after the tree, on scan port paths | open | runs fss_head_route_2, fss_top_cts_1 |
+| hold at slow and fast, every mode | 0 at sign-off | head -0.059 ns (scan_shift, scan_in); top +0.100 ns at estimated wires | open | same |
 | throughput | 1,024 core cycles a tile | 919 (workload run) | met in RTL simulation | bench run test=workload |
 | top cells | about 15,000 planned | 27,202 at synthesis | over plan, cause in the specification's size estimate | synthesis stat |
 | head cells | about 17,000 planned | 9,676 at synthesis | under plan, same | synthesis stat |
 | mode switch: no mux pulse under half a clk_hi period, no lost tile | specification, Mode sequencer | shortest phase 3.571 ns, half of clk_hi's own period; streams exact | met in RTL simulation | tb/clock_monitor.sh, bench run test=mode_switch |
-| skew within each clock | 0.6 ns | not built | open | |
-| insertion delay, port to sink | 5.1 ns | not built | open | |
-| static IR drop | 2% top, 1% head | not analysed | open | |
-| scan chains within 10% | specification, Test | not stitched | open | |
+| skew within each clock | 0.6 ns | head alone 0.536 ns (func_lo, slow), insertion 3.78 ns; top trunk taps within 0.33 ns of each other at the mean | head met alone, not measured flat | make clock-report-head; fss_top_cts_1 |
+| insertion delay, port to sink | 5.1 ns | top core tree's mean register 5.5 ns after clk_hi | missed | fss_top_cts_1 |
+| static IR drop | 2% top, 1% head | head 0.068% | head met | fss_head_route_2 sign-off |
+| scan chains within 10% | specification, Test | twelve chains of 1,449 or 1,450 flops | met at the stitch stage | fss_top_cts_1 |
+| coverage | 90% lines and branches | top 100% / 99.7%, head 100% / 100% | met | signoff --only coverage |
+| outline at 52% utilisation | specification, Floorplan | 3.457 mm2 of cells and SRAMs gives a 5,157 x 1,289 um core, 5,217 x 1,349 um die (7.04 mm2) | reported, the top's tree not final | fss_top_cts_1, fss_head_route_2 |
 
 ## Tools
 
@@ -59,6 +61,9 @@ Python 3 with numpy, and rumur (Debian package, for `make model` only).
 | `make place-top` | synthesis, floorplan, scan replacement, power grid and placement of the head and then the top |
 | `make ci-flow`, `make check-floorplan` | the head through global placement with its checks, and the floorplan and scan target check |
 | `make xcheck` | the four-state reset check in Icarus |
+| `make abstract-head`, `make cts-top`, `make global-route-top` | the head to its GDS and views; the top through its tree and global route |
+| `make scan-sim-head`, `make xcheck-netlist-head` | scan shift through every chain and the four-state check, on the head's final netlist (`-top` for the top) |
+| `make spef-head`, `make clock-report-head`, `make flat-timing`, `make clock-report` | per-corner SPEF, the insertion and skew report, flat timing of the top in sta |
 | `bash tb/clock_monitor.sh` | the mode-switch runs with the pulse checker bound into every glitch-free mux |
 | `make model` | the protocol models (rumur), outside CI |
 | `python3 model/gen_cases.py` | regenerates the test cases in tests/cases |
@@ -80,15 +85,20 @@ committed files.
 
 Closed: the specification and interface, the reference model and twelve
 test cases, the RTL of every unit at full size with all 17 SRAMs, the
-testbench (all twelve runs pass from zero, random and all-ones starts), the
-per-mode constraints of both levels (early sign-off PARTIAL with every
-constraint item passing), and placement of both levels within 5% of the
-clk_hi period.
+testbench (all twelve runs pass, with coverage at 100% of lines at both
+levels), the per-mode constraints of both levels, the head from synthesis to
+GDS and its abstract, the top's scan chains, and the project's own scripts for
+scan shift, four-state netlist simulation, per-corner SPEF, flat timing and the
+insertion and skew report, each seen to fail on a planted fault.
 
 Mutants: the top catches 26 of 30 over all modules and 19 of 20 in control
-logic, and the head passes both bars.
+logic, and the head 26 of 30 and 17 of 20; the survivors and their reasons are
+in the test plan.
 
-Open: the head's hsel budget, post-route hold repair in func_lo and
-scan_shift, its last antenna net, the top's clock trees, scan stitching, hold
-repair, routing, GDS, the head's abstract from a routed layout, sign-off of
-both levels in every mode, coverage and RTL freeze.
+Open: the head's five slack items in signoff/pending, which the post-route
+repair stage would address once its detailed routing stops failing
+(DRT-0206); the top's core tree latency (5.5 ns) and the scan port paths that
+it pushes past the 7.0 ns crossing bound; the top's routing, GDS and sign-off;
+flat timing and the clock report on the routed top; make signoff; the spine
+wires on Metal5; RTL freeze. The head's link root was trimmed against single
+registers instead of the means (doc/flow.rst, Head clock tree).
