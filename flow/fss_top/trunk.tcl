@@ -186,6 +186,7 @@ foreach corner {slow fast} {
 
 # clock arrival in ns at a pin, at one corner
 proc arrival {pin clock corner} {
+    sta::worst_slack_cmd max
     set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
     if {![dict exists $times $clock $corner]} {
         error "no $clock arrival at $pin at the $corner corner"
@@ -228,67 +229,95 @@ dict for {clock taps} $spines {
     }
 }
 
-proc mismatch {clock tap targets} {
-    set worst 0.0
-    foreach corner {slow fast} {
-        set worst [expr {max($worst, abs([dict get $targets $corner] - [tap_total $clock $tap $corner]))}]
+# a delay cell in front of a tap's pins, and its removal
+proc add_delay {cell pins name} {
+    set feed [[lindex $pins 0] getNet]
+    lassign [[[$feed getFirstOutput] getInst] getLocation] x y
+    set inst [odb::dbInst_create $::design [master $cell] $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $feed
+    set out [odb::dbNet_create $::design ${name}_net]
+    [$inst findITerm X] connect $out
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect $out
     }
-    return $worst
+    return [list $inst $feed $out]
 }
 
-# each tap delayed toward the latest tap's total at both corners, the largest delay cell first,
-# each kept only while it brings the tap closer
+proc remove_delay {added pins} {
+    lassign $added inst feed out
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect $feed
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+}
+
+# each delay cell's delay at both corners, measured once in front of the first head's clk_hi pin;
+# a full timing update for every trial cell took minutes at this size
+set delays {}
+set probe_pins [lindex [dict get $spines clk_hi u_head0] 1]
+set probe_before {}
+foreach corner {slow fast} {
+    dict set probe_before $corner [tap_total clk_hi u_head0 $corner]
+}
+foreach cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
+    set added [add_delay $cell $probe_pins probe_$cell]
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        dict set delays $cell $corner [expr {[tap_total clk_hi u_head0 $corner] - [dict get $probe_before $corner]}]
+    }
+    remove_delay $added $probe_pins
+    puts "delay of $cell: [dict get $delays $cell]"
+}
+estimate_parasitics -placement
+
+# each tap delayed toward the latest tap's total at both corners, the largest cell first, each
+# cell kept only while it brings the tap closer at the slow and the fast corner together
 set report [open $build/cts/trunk.rpt w]
 puts $report [format "%-9s %-9s %10s %10s %10s %10s %6s" clock tap "slow ns" "fast ns" "slow after" "fast after" cells]
+set counts {}
+set targets {}
+set before {}
 dict for {clock taps} $spines {
-    set targets {}
-    set before {}
     foreach corner {slow fast} {
         set latest 0.0
         dict for {tap entry} $taps {
             set total [tap_total $clock $tap $corner]
-            dict set before $tap $corner $total
+            dict set before $clock $tap $corner $total
             set latest [expr {max($latest, $total)}]
         }
-        dict set targets $corner $latest
+        dict set targets $clock $corner $latest
     }
     dict for {tap entry} $taps {
         lassign $entry tap_net pins
+        set slow [expr {[dict get $targets $clock slow] - [dict get $before $clock $tap slow]}]
+        set fast [expr {[dict get $targets $clock fast] - [dict get $before $clock $tap fast]}]
         set count 0
-        set error [mismatch $clock $tap $targets]
         foreach cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
-            while {$count < 20} {
-                set name ${clock}_delay_[string map {. _} $tap]_$count
-                insert_buffer -buffer_cell $cell -net [get_nets [$tap_net getName]] -buffer_name $name -net_name ${name}_net
-                estimate_parasitics -placement
-                set trial [mismatch $clock $tap $targets]
-                if {$trial >= $error} {
-                    set inst [$design findInst $name]
-                    set output [[$inst findITerm X] getNet]
-                    set loads {}
-                    foreach pin [$output getITerms] {
-                        if {[$pin getInst] ne $inst} {
-                            lappend loads $pin
-                        }
-                    }
-                    odb::dbInst_destroy $inst
-                    foreach pin $loads {
-                        $pin disconnect
-                        $pin connect $tap_net
-                    }
-                    odb::dbNet_destroy $output
-                    estimate_parasitics -placement
-                    break
-                }
-                set error $trial
+            set step_slow [dict get $delays $cell slow]
+            set step_fast [dict get $delays $cell fast]
+            while {$count < 40 && max(abs($slow - $step_slow), abs($fast - $step_fast)) < max(abs($slow), abs($fast))} {
+                add_delay $cell $pins ${clock}_delay_[string map {. _} $tap]_$count
+                set slow [expr {$slow - $step_slow}]
+                set fast [expr {$fast - $step_fast}]
                 incr count
             }
         }
-        puts $report [format "%-9s %-9s %10.3f %10.3f %10.3f %10.3f %6d" $clock $tap \
-            [dict get $before $tap slow] [dict get $before $tap fast] \
-            [tap_total $clock $tap slow] [tap_total $clock $tap fast] $count]
+        dict set counts $clock $tap $count
     }
-    puts $report [format "%-9s %-9s %10.3f %10.3f" $clock target [dict get $targets slow] [dict get $targets fast]]
+}
+estimate_parasitics -placement
+dict for {clock taps} $spines {
+    dict for {tap entry} $taps {
+        puts $report [format "%-9s %-9s %10.3f %10.3f %10.3f %10.3f %6d" $clock $tap \
+            [dict get $before $clock $tap slow] [dict get $before $clock $tap fast] \
+            [tap_total $clock $tap slow] [tap_total $clock $tap fast] [dict get $counts $clock $tap]]
+    }
+    puts $report [format "%-9s %-9s %10.3f %10.3f" $clock target [dict get $targets $clock slow] [dict get $targets $clock fast]]
 }
 close $report
 puts [read [open $build/cts/trunk.rpt]]
