@@ -66,3 +66,27 @@ utilisation of the core          0.838        0.854
 
 The spine wires are not held to Metal5. Routing, GDS and sign-off of the top
 have not run.
+
+Global route
+------------
+
+The flow's global route stage (50 congestion iterations) was still removing
+overflow when this record was written. A probe on the same cts.odb, with the
+stage's 0.3 adjustment on Metal2 to Metal5 and five congestion iterations
+(``global_route -congestion_iterations 5 -allow_congestion``, 4 threads),
+ended with this overflow::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          393292        117112           29.78%             1 /  4 / 1686
+   Metal3          481355        271419           56.39%             4 /  1 / 5905
+   Metal4          399052         65191           16.34%             2 /  5 / 8016
+   Metal5          467788        223186           47.71%             5 /  1 / 2101
+   Total          1741487        676908           38.87%            12 / 11 / 17708
+
+Of the 13,500 overflowed tiles in its report, 8,900 lie between x = 1,000 and
+3,000 um and 7,000 between y = 900 and 1,100 um, that is in the ring channel's
+north half, SRAM row B and the coder channel west of the middle, where the
+read-data buses of head_pay_rdata cross the channel (design review R9).
+Another 1,267 lie at y = 300 to 400 um, over the heads. The top's cells sit
+mostly in the western four fifths of the strip (fss_top_tree.png), so the
+channel's east end is nearly empty while its middle overflows.
