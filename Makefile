@@ -11,9 +11,9 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 -include tests/scan/scan.mk
 
 .PHONY: all synth-head floorplan-head global-head place-head scan-head cts-head global-route-head route-head eco-head final-head \
-	abstract-head synth-top floorplan-top global-top place-top scan-top cts-top global-route-top route-top \
+	abstract-head synth-top floorplan-top global-top place-top scan-top cts-top global-route-top route-top final-top \
 	ci-flow ci-flow-fault check-floorplan check-floorplan-top check-floorplan-fault early early-head early-top \
-	runs-images clean-flow FORCE
+	runs-images clean-flow signoff FORCE
 
 all: place-top
 
@@ -188,10 +188,10 @@ build/fss_top/cts/cts.odb: build/fss_top/cts/inputs.sha | build/fss_top/stitch/s
 		$(call run_stage,$(@D)/repair_func_hi.log,flow/lib/clock_repair.tcl)
 
 build/fss_top/route/global.sha: build/fss_top/cts/inputs.sha FORCE
-	$(call stamp,$< $(top_common) flow/lib/global_route.tcl,threads=$(THREADS))
+	$(call stamp,$< $(top_common) flow/fss_top/global_route.tcl,threads=$(THREADS))
 
 build/fss_top/route/global.odb: build/fss_top/route/global.sha | build/fss_top/cts/cts.odb
-	BLOCK=fss_top $(call run_stage,$(@D)/global.log,flow/lib/global_route.tcl)
+	BLOCK=fss_top $(call run_stage,$(@D)/global.log,flow/fss_top/global_route.tcl)
 
 build/fss_top/route/detail.sha: build/fss_top/route/global.sha FORCE
 	$(call stamp,$< $(top_common) flow/lib/detail_route.tcl flow/lib/route_image.py,threads=$(THREADS))
@@ -199,10 +199,18 @@ build/fss_top/route/detail.sha: build/fss_top/route/global.sha FORCE
 build/fss_top/route/detail.odb: build/fss_top/route/detail.sha | build/fss_top/route/global.odb
 	BLOCK=fss_top $(call run_stage,$(@D)/detail.log,flow/lib/detail_route.tcl)
 
+build/fss_top/final/inputs.sha: build/fss_top/route/detail.sha FORCE
+	$(call stamp,$< $(top_common) flow/fss_top/final.tcl flow/lib/stream.py build/fss_head/final/final.gds \
+		$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp,threads=$(THREADS))
+
+build/fss_top/final/final.odb build/fss_top/final/final.gds &: build/fss_top/final/inputs.sha | build/fss_top/route/detail.odb
+	BLOCK=fss_top $(call run_stage,build/fss_top/final/final.log,flow/fss_top/final.tcl)
+
 scan-top: build/fss_top/stitch/stitch.odb
 cts-top: build/fss_top/cts/cts.odb
 global-route-top: build/fss_top/route/global.odb
 route-top: build/fss_top/route/detail.odb
+final-top: build/fss_top/final/final.gds
 
 # head views for the top: abstract from the final database, Liberty in one session a corner
 build/fss_head/abstract/inputs.sha: build/fss_head/final/inputs.sha FORCE
@@ -247,6 +255,21 @@ early-top: build/fss_top/synth/synth.v
 	signoff run signoff/fss_top.toml --early $< --out build/signoff-early/fss_top -j $(THREADS)
 
 # pictures of the placed levels for the run records
+# sign-off: every level built to its GDS from the committed files, then the sign-off command on
+# each level and the project's own scripts (scan shift, four-state check, flat timing, insertion
+# and skew per mode); every step runs, and the target fails if any step failed
+SIGNOFF_JOBS ?= 6
+signoff: build/fss_head/final/final.gds $(head_views) build/fss_top/final/final.gds
+	@failed=""; \
+	for step in "signoff run signoff/fss_head.toml --out build/signoff/fss_head -j $(SIGNOFF_JOBS)" \
+			"signoff run signoff/fss_top.toml --out build/signoff/fss_top -j $(SIGNOFF_JOBS)" \
+			"$(MAKE) scan-sim-head" "$(MAKE) scan-sim-top" "$(MAKE) xcheck-netlist-head" \
+			"$(MAKE) xcheck-netlist-top" "$(MAKE) flat-timing" "$(MAKE) clock-report"; do \
+		echo "== $$step"; $$step || failed="$$failed; $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
 runs-images: build/fss_head/place/detail.odb build/fss_top/place/detail.odb
 	cp build/fss_head/place/detail.png runs/fss_head_placed.png
 	if [ -f build/fss_head/route/detail_routed.png ]; then cp build/fss_head/route/detail_routed.png runs/fss_head_routed.png; fi

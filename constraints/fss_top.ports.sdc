@@ -19,14 +19,25 @@ set_input_delay {*}[at_mean_arrival $link_clock] -min 0.0 $link_inputs
 set_output_delay {*}[at_mean_arrival $link_clock] -max $link_delay $link_outputs
 set_output_delay {*}[at_mean_arrival $link_clock] -min 0.0 $link_outputs
 
-# scan ports, against the core clock: once stitched, scan_in reaches scan flops' SCD pins, whose
-# checks in the kit hold whatever scan_en is, so a scan_clk budget in a functional mode would time
-# a crossing into the core that never carries data
-set scan_delay [expr {0.4 * [get_property [get_clocks $core_clock] period]}]
-set_input_delay {*}[at_mean_arrival $core_clock] -max $scan_delay [get_ports {scan_in[*]}]
-set_input_delay {*}[at_mean_arrival $core_clock] -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}[at_mean_arrival $core_clock] -max $scan_delay [get_ports {scan_out[*]}]
-set_output_delay {*}[at_mean_arrival $core_clock] -min 0.0 [get_ports {scan_out[*]}]
+# scan ports: in shift they are timed against scan_clk. In a functional mode scan_en is held low,
+# so every scan flop takes its D input and nothing samples scan_in or the chain ends at scan_out;
+# there they are bounded like the asynchronous pins (7.0 ns, no hold check) instead of budgeted
+# against the core clock, whose mean arrival of about 5 ns plus a 40% budget would exceed that
+# bound on every path from a scan_in to a register of another clock
+if {$core_clock eq "scan_clk"} {
+    set scan_delay [expr {0.4 * [get_property [get_clocks $core_clock] period]}]
+    set_input_delay {*}[at_mean_arrival $core_clock] -max $scan_delay [get_ports {scan_in[*]}]
+    set_input_delay {*}[at_mean_arrival $core_clock] -min 0.0 [get_ports {scan_in[*]}]
+    set_output_delay {*}[at_mean_arrival $core_clock] -max $scan_delay [get_ports {scan_out[*]}]
+    set_output_delay {*}[at_mean_arrival $core_clock] -min 0.0 [get_ports {scan_out[*]}]
+} else {
+    # scan_en is 0 by case analysis in this mode: scan_in reaches only SCD pins that are not selected
+    set_max_delay 7.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+    set_false_path -hold -from [get_ports {scan_in[*]}]
+    # same mode: scan_out is the last chain register's Q, which no receiver samples outside shift
+    set_max_delay 7.0 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+    set_false_path -hold -to [get_ports {scan_out[*]}]
+}
 
 # resets, the rate pin and the head enables are asynchronous, each into its own synchroniser
 set_max_delay 7.0 -ignore_clock_latency -from [get_ports {rst_n mrst_n lrst_n rate_lo head_en[*]}]

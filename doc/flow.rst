@@ -125,7 +125,7 @@ head lnk_*                          lclk       6.1 ns
 head hsel                           lclk       2.4 ns
 head head_id                        core clock 40% of the period
 head scan_in, scan_out              core clock 40% of the period
-top scan_in, scan_out               core clock 40% of the period
+top scan_in, scan_out               scan_clk   40% of the period, scan_shift only
 data ports in scan_shift            scan_clk   16.0 ns
 =================================== ========== ==========================================
 
@@ -153,6 +153,13 @@ scan_clk into clk_hi that never carries data (16 ns of input delay against a
 7.142 ns capture). Against the core clock the link end of chain 1 is a clk_hi to
 lclk crossing in func_hi, which the 7.0 ns bound covers.
 
+The top's scan ports are not budgeted in func_hi and func_lo. Its core clock
+arrives about 4.3 ns after clk_hi at the slow corner, and a 40% budget on top
+of that exceeds the 7.0 ns bound on every path from a scan_in into a register
+of another clock (setup -4.2 ns after the first tree, run fss_top_cts_1).
+scan_en is held low in both modes, so no scan flop selects SCD and no receiver
+samples scan_out. The top bounds these ports like its asynchronous pins.
+
 Exceptions
 ~~~~~~~~~~
 
@@ -169,6 +176,8 @@ head_en (top), rst_n, lrst_n, quiesce (head)
 7.0 ns between mclk and the core clock       tile input FIFO pointers and words
 7.0 ns from scan_clk to clk_hi and lclk,     the mux selects, which come from the sequencer or hsel,
 scan_shift only                              still enter the synchronisers on the raw clocks
+7.0 ns from scan_in and to scan_out (top),   scan_en is low, so scan_in reaches only SCD pins that
+func_hi and func_lo                          are not selected and scan_out is not sampled
 ============================================ ======================================================
 
 Each bound is a set_max_delay with -ignore_clock_latency and a set_false_path
@@ -265,8 +274,8 @@ placement, within their edges, so that each lands near its logic.
 Top floorplan
 -------------
 
-The die is 5,400 by 1,350 um and the core 30 um inside it, (30.24, 30.24) to
-(5369.76, 1319.22) on the row grid. The bands run from south to north.
+The die is 5,400 by 1,480 um and the core 30 um inside it, (30.24, 30.24) to
+(5369.76, 1449.06) on the row grid. The bands run from south to north.
 
 =============== ========= ================ ==================================================
 band            height um y, um            contents
@@ -274,17 +283,25 @@ band            height um y, um            contents
 port channel    20        30 to 50         link port buffers
 heads           760       50 to 810        u_head0 to u_head3 at x = 58, 1386, 2714, 4042,
                                            R0, 28 um apart
-ring channel    150       810 to 960       queues, arbiters, port and return registers, top
+ring channel    230       810 to 1040      queues, arbiters, port and return registers, top
                                            mux, mode sequencer, trunks
-SRAM row B      119       960 to 1079      payload banks 0 and 1, descriptor bank centred at
-                                           x = 2700, payload banks 2 and 3, 40 um apart, R0
-                                           (pins south); hash bank 3 at the east end, MX
-                                           (pins north)
-coder channel   122       1079 to 1200     tile input, hash control, coder, ring writer
-SRAM row A      119       1200 to 1319     tile buffer banks 0 to 3 from the west, hash banks
+SRAM row B      119       1040 to 1159     from the east end: hash bank 3 (MX, pins north),
+                                           payload banks 3 and 2, the descriptor bank,
+                                           payload banks 1 and 0 (R0, pins south), 150 um
+                                           apart; the west end is open from x = 30 to 281
+coder channel   170       1159 to 1329     tile input, hash control, coder, ring writer
+SRAM row A      119       1329 to 1448     tile buffer banks 0 to 3 from the west, hash banks
                                            0 to 2 from the east, 40 um apart, R0 (pins
                                            south); the 400 um between them for the tile input
 =============== ========= ================ ==================================================
+
+The first placement used a ring channel of 150 um, a coder channel of 122 um
+and 40 um gaps in row B, on the plan's 24 um2 a cell. The top came out at
+39,000 placed cells, and about 850 nets cross every north-south cut through
+the middle of the strip. Its global route overflowed by 17,708 (run
+fss_top_cts_1), in the ring channel below row B, in row B's gaps and in the
+coder channel. With the channels at 230 and 170 um and five gaps of 150 um,
+the same netlist routes globally with no overflow (run fss_top_route_1).
 
 Memories are found by their owner's instance name and master (u_ring_arb,
 u_hash_ctl, u_coder.u_tile_buf) and placed in bank order. Keep-outs are hard
@@ -485,8 +502,13 @@ Top clock tree
 
 flow/fss_top/clock.tcl fixes the top's root cells, each scan mux beside its OR
 gate, and builds a tree below each of the three scan muxes and below every
-clock gate (clock_tree_synthesis -clk_nets), with the head's settings. The port
-nets of clk_hi, lclk and scan_clk are left to the trunks.
+clock gate (clock_tree_synthesis -clk_nets). Leaves are clustered by 8 as in
+the head, but the tree is buffered with sg13g2_buf_16 every 300 um. With the
+head's buf_8 every 100 um, the core tree ran in strings of single buffers
+across the strip and its mean register sat 5.5 ns after clk_hi at the slow
+corner (run fss_top_cts_1); with the longer spacing it is 4.26 ns (run
+fss_top_route_1). The port nets of clk_hi, lclk and scan_clk are left to the
+trunks.
 
 flow/fss_top/trunk.tcl reads the clocks alone (constraints/fss_top.clocks.sdc),
 so that each clock reaches every tap and every leg of every mux. Each port net

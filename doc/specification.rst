@@ -531,7 +531,7 @@ block to the north and the link MACs to the south. From south to north the
 core holds a port channel for the link buffers, the four heads (west to east,
 all R0), the ring channel with the request queues, arbiters, port and return
 registers, the top mux, the mode sequencer and the clock trunks, SRAM row B
-with the four payload banks, the descriptor bank at the middle and one hash
+with the four payload banks, the descriptor bank between them and one hash
 bank, the coder channel with the tile input, hash control, coder and ring
 writer, and SRAM row A with the four tile buffer banks and three hash banks
 along the north edge.
@@ -550,7 +550,9 @@ west          clk_hi, scan_clk, rst_n, rate_lo, head_en, test_mode,
 Signals route on Metal1 to Metal5. The power grid uses Metal5 and TopMetal1.
 TopMetal2 belongs to the chip. The starting utilisation is 52%. Signals cross
 a row of SRAMs only through its gaps, because the macros block Metal1 to
-Metal4.
+Metal4. The wires that cross the middle of the strip, not the utilisation,
+set the channels' heights, so the laid-out die of 5,400 by 1,480 um is larger
+than the outline that 52% gives (Implementation flow, Top floorplan).
 
 Inside a head the replay SRAM lies along the south edge with its pins facing
 north, the link pins beside it, and the ring pins on the north edge. A head's

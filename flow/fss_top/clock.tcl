@@ -39,11 +39,13 @@ foreach net $tree_nets {
 }
 puts "trees on [llength $names] nets"
 
-# the kit's fanout limit of 8 binds clock nets too: leaves are clustered by 8, buffers every 100 um
-clock_tree_synthesis -clk_nets $names -root_buf sg13g2_buf_8 \
-    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+# the kit's fanout limit of 8 binds clock nets too: leaves are clustered by 8. Across the 5.4 mm
+# strip, buffers every 100 um strung the core tree into chains of buf_8 (latest register 6.35 ns
+# after lclk before the trunks); buf_16 every 300 um gave 5.13 ns, and every 600 um 5.46 ns
+clock_tree_synthesis -clk_nets $names -root_buf sg13g2_buf_16 \
+    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 100 -repair_clock_nets -apply_ndr none
+    -distance_between_buffers 300 -repair_clock_nets -apply_ndr none
 detailed_placement -max_displacement $legal_displacement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -1,5 +1,6 @@
-# outline: a 4:1 strip with the core 30 um inside
-initialize_floorplan -site CoreSite -die_area {0 0 5400 1350} -core_area {30 30 5370 1320}
+# outline: a strip with the core 30 um inside; the channels are sized for the wires that cross the
+# middle of the strip (about 850 nets at the first placement), which filled 150 and 122 um
+initialize_floorplan -site CoreSite -die_area {0 0 5400 1480} -core_area {30 30 5370 1450}
 make_kit_tracks
 
 set block [ord::get_db_block]
@@ -51,26 +52,22 @@ foreach inst $heads {
 }
 set ring_y [expr {$head_y + 760.0}]
 
-# row B above the ring channel: descriptor bank at the middle, payload banks two each side,
-# pins facing south to the arbiters; one hash bank at the east end, pins facing north
-set row_b [expr {$ring_y + 150.0}]
+# row B above the ring channel of 230 um: from the east end, hash bank 3 (pins facing north), then
+# payload banks 3 and 2, the descriptor bank and payload banks 1 and 0 (pins facing south to the
+# arbiters), 150 um apart, so that the nets between the coder channel and the ring channel have
+# five gaps besides the open west end
+set row_b [expr {$ring_y + 230.0}]
 set descriptor [macros_of u_ring_arb.* *256x32*]
 set payload [macros_of u_ring_arb.* *256x64*]
-set gap 40.0
-set x [expr {$middle - [width_of $descriptor] / 2.0}]
-place_at $descriptor $x $row_b R0
-set west $x
-set east [expr {$x + [width_of $descriptor]}]
-foreach inst [lreverse [lrange $payload 0 1]] {
-    set west [expr {$west - $gap - [width_of $inst]}]
-    place_at $inst $west $row_b R0
-}
-foreach inst [lrange $payload 2 3] {
-    place_at $inst [expr {$east + $gap}] $row_b R0
-    set east [expr {$east + $gap + [width_of $inst]}]
-}
 set hash [macros_of u_hash_ctl.*]
-place_at [lindex $hash 3] [expr {$x1 - [width_of [lindex $hash 3]]}] $row_b MX
+set gap 150.0
+set x [expr {$x1 - [width_of [lindex $hash 3]]}]
+place_at [lindex $hash 3] $x $row_b MX
+foreach inst [list [lindex $payload 3] [lindex $payload 2] $descriptor [lindex $payload 1] [lindex $payload 0]] {
+    set x [expr {$x - $gap - [width_of $inst]}]
+    place_at $inst $x $row_b R0
+}
+set gap 40.0
 foreach inst [concat $descriptor $payload] {
     keep_out $inst 14 10 14 10
 }

@@ -5,7 +5,7 @@ set main_mode func_hi
 # floorplan targets held by the floorplan check
 set utilisation_band {0.40 0.65}
 set signal_layers Metal2-Metal5
-set place_density 0.65
+set place_density 0.55
 
 # the estimate counts every net across a head against the head's blocked layers, and inflated the
 # cells until the coder channel could not be legalised
