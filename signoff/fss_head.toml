@@ -73,3 +73,76 @@ reason = "the flush meets a full write buffer only if replay reads hold the port
 module = "link_tx"
 text = ["end else if (cur_done) begin"]
 reason = "a word takes four link cycles on the pins and its successor's read returns in three, so the next word is always waiting when the current one is done and cur_done always comes with load_cur"
+
+# resets into their synchronisers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_core_pin.meta", "u_rst_core_pin.released", "u_rst_on.meta", "u_rst_on.released"]
+reason = "rst_n is released into the core clock through u_rst_core_pin and into the link clock through u_rst_on"
+
+[[crossing]]
+scheme = "reset"
+from = ["lrst_n"]
+reason = "lrst_n is released through u_rst_link, and as part of the FIFO reset through u_rst_core_fifo and u_rst_link_fifo"
+
+[[crossing]]
+scheme = "reset"
+from = ["head_on"]
+reason = "head_on, registered on lclk, clears the core through u_rst_core and both FIFO sides through u_rst_core_fifo and u_rst_link_fifo"
+
+# core mux
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_mux.u_*.meta", "u_core_mux.req_hi_sync", "u_core_mux.req_lo_sync", "u_core_mux.lo_on_at_hi", "u_core_mux.hi_on_at_lo"]
+reason = "the core mux runs on the raw clocks ahead of every reset synchroniser, so rst_n clears its four two-flop chains directly"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core_mux.hi_on", "u_core_mux.lo_on"]
+reason = "rst_n clears the leg enables directly, as it does the mux's chains. Each enable's input is its leg's request chain output masked by the other leg's enable, and the request chain holds 0 until a clock edge after the release, so neither enable changes at the release."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["hsel"]
+to = ["u_core_mux.u_req_hi.meta"]
+gated_by = ["hsel[1]"]
+reason = "the clk_hi leg's request is hsel[0] masked by hsel[1]. The sequencer registers hsel on lclk and moves it only among 0, 1 and 2, so in every change both inputs of the mask move the same way and the request cannot glitch."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_mux.hi_on", "u_core_mux.lo_on"]
+to = ["u_core_mux.u_hi_on.meta", "u_core_mux.u_lo_on.meta"]
+reason = "each leg's enable is synchronised into the other leg's clock"
+
+# quiesce and link state
+[[crossing]]
+scheme = "synchroniser"
+from = ["quiesce"]
+to = ["u_quiesce.meta"]
+reason = "the sequencer's quiesce, asynchronous at the head"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["link_alive"]
+to = ["u_link_up.meta"]
+reason = "a single lclk register behind the link reset, taken into the core clock as link_up"
+
+# link fifo
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_fifo.g_sync[*].u_rd_gray.d", "u_link_fifo.g_sync[*].u_wr_gray.d"]
+reason = "Gray-coded read and write pointers, one bit to each chain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link_fifo.store"]
+reason = "FIFO words, which link_tx takes only under fifo_valid, and fifo_valid compares the read pointer with the write pointer synchronised through u_wr_gray"
+
+# scan
+[[allow]]
+what = "latch"
+names = ["scan_lockup_1"]
+reason = "lockup latch (sg13g2_dllrq_1) inserted where a scan chain passes from one clock root to the other"
