@@ -177,7 +177,11 @@ lrst_n   link side of every head     link output, replay buffer, sequence number
 ======== =========================== ==================================================
 
 Each reset is asserted asynchronously and released through a reset
-synchroniser (rst_sync) in every clock that it reaches. In test_mode every
+synchroniser (rst_sync) in every clock that it reaches. The glitch-free clock
+muxes are the exception: their request and enable chains run on the raw
+clocks ahead of every reset synchroniser and take rst_n directly. Every
+register of a mux holds 0 at the release until its request chain passes a
+new select, so no chain changes on the release edge. In test_mode every
 reset is held released, so scan owns every register.
 
 An asynchronous FIFO is emptied when either of its sides is reset. The side
