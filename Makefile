@@ -129,7 +129,12 @@ build/fss_head/route/global.sha: build/fss_head/cts/inputs.sha FORCE
 	$(call stamp,$< $(head_common) flow/lib/global_route.tcl,threads=$(THREADS))
 
 build/fss_head/route/global.odb: build/fss_head/route/global.sha | build/fss_head/cts/cts.odb
-	BLOCK=fss_head $(call run_stage,$(@D)/global.log,flow/lib/global_route.tcl)
+	BLOCK=fss_head MODE=func_lo INPUT=build/fss_head/cts/cts.odb OUTPUT=$(@D)/func_lo.odb \
+		$(call run_stage,$(@D)/repair_func_lo.log,flow/lib/global_route.tcl)
+	BLOCK=fss_head MODE=scan_shift INPUT=$(@D)/func_lo.odb OUTPUT=$(@D)/scan_shift.odb \
+		$(call run_stage,$(@D)/repair_scan_shift.log,flow/lib/global_route.tcl)
+	BLOCK=fss_head MODE=func_hi INPUT=$(@D)/scan_shift.odb OUTPUT=$@ \
+		$(call run_stage,$(@D)/global.log,flow/lib/global_route.tcl)
 
 build/fss_head/route/detail.sha: build/fss_head/route/global.sha FORCE
 	$(call stamp,$< $(head_common) flow/lib/detail_route.tcl flow/lib/route_image.py,threads=$(THREADS))
@@ -175,10 +180,11 @@ build/fss_top/stitch/stitch.odb: build/fss_top/stitch/inputs.sha | build/fss_top
 	BLOCK=fss_top $(call run_stage,$(@D)/stitch.log,flow/fss_top/stitch.tcl)
 
 build/fss_top/cts/inputs.sha: build/fss_top/stitch/inputs.sha FORCE
-	$(call stamp,$< $(top_common) flow/fss_top/clock.tcl flow/fss_top/trunk.tcl flow/lib/clock_repair.tcl,threads=$(THREADS))
+	$(call stamp,$< $(top_common) flow/fss_top/clock.tcl flow/fss_top/clock_gated.tcl flow/fss_top/trunk.tcl flow/lib/clock_repair.tcl,threads=$(THREADS))
 
 build/fss_top/cts/cts.odb: build/fss_top/cts/inputs.sha | build/fss_top/stitch/stitch.odb
-	BLOCK=fss_top $(call run_stage,$(@D)/below.log,flow/fss_top/clock.tcl)
+	BLOCK=fss_top $(call run_stage,$(@D)/roots.log,flow/fss_top/clock.tcl)
+	BLOCK=fss_top $(call run_stage,$(@D)/below.log,flow/fss_top/clock_gated.tcl)
 	BLOCK=fss_top $(call run_stage,$(@D)/trunk.log,flow/fss_top/trunk.tcl)
 	BLOCK=fss_top MODE=func_lo INPUT=$(@D)/tree.odb OUTPUT=$(@D)/func_lo.odb \
 		$(call run_stage,$(@D)/repair_func_lo.log,flow/lib/clock_repair.tcl)
@@ -188,10 +194,15 @@ build/fss_top/cts/cts.odb: build/fss_top/cts/inputs.sha | build/fss_top/stitch/s
 		$(call run_stage,$(@D)/repair_func_hi.log,flow/lib/clock_repair.tcl)
 
 build/fss_top/route/global.sha: build/fss_top/cts/inputs.sha FORCE
-	$(call stamp,$< $(top_common) flow/fss_top/global_route.tcl,threads=$(THREADS))
+	$(call stamp,$< $(top_common) flow/lib/global_route.tcl,threads=$(THREADS))
 
 build/fss_top/route/global.odb: build/fss_top/route/global.sha | build/fss_top/cts/cts.odb
-	BLOCK=fss_top $(call run_stage,$(@D)/global.log,flow/fss_top/global_route.tcl)
+	BLOCK=fss_top MODE=func_lo INPUT=build/fss_top/cts/cts.odb OUTPUT=$(@D)/func_lo.odb \
+		$(call run_stage,$(@D)/repair_func_lo.log,flow/lib/global_route.tcl)
+	BLOCK=fss_top MODE=scan_shift INPUT=$(@D)/func_lo.odb OUTPUT=$(@D)/scan_shift.odb \
+		$(call run_stage,$(@D)/repair_scan_shift.log,flow/lib/global_route.tcl)
+	BLOCK=fss_top MODE=func_hi INPUT=$(@D)/scan_shift.odb OUTPUT=$@ \
+		$(call run_stage,$(@D)/global.log,flow/lib/global_route.tcl)
 
 build/fss_top/route/detail.sha: build/fss_top/route/global.sha FORCE
 	$(call stamp,$< $(top_common) flow/lib/detail_route.tcl flow/lib/route_image.py,threads=$(THREADS))

@@ -36,14 +36,23 @@ set_input_delay {*}[at_mean_arrival $link_clock] -min 0.0 $link_inputs
 set_output_delay {*}[at_mean_arrival $link_clock] -max $link_delay $link_outputs
 set_output_delay {*}[at_mean_arrival $link_clock] -min 0.0 $link_outputs
 
-# scan ports, against the core clock: the stitched chains start and end on core and link registers,
-# which scan_clk clocks only in shift, so a scan_clk budget in a functional mode times a crossing
-# that never carries data
-set scan_delay [expr {0.4 * [get_property [get_clocks $core_clock] period]}]
-set_input_delay {*}[at_mean_arrival $core_clock] -max $scan_delay [get_ports {scan_in[*]}]
-set_input_delay {*}[at_mean_arrival $core_clock] -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}[at_mean_arrival $core_clock] -max $scan_delay [get_ports {scan_out[*]}]
-set_output_delay {*}[at_mean_arrival $core_clock] -min 0.0 [get_ports {scan_out[*]}]
+# scan ports: in shift they are timed against scan_clk. In a functional mode scan_en is held low,
+# so no scan flop selects SCD and nothing samples scan_out; there they are bounded like the
+# asynchronous pins (7.0 ns, no hold check), as at the top
+if {$core_clock eq "scan_clk"} {
+    set scan_delay [expr {0.4 * [get_property [get_clocks $core_clock] period]}]
+    set_input_delay {*}[at_mean_arrival $core_clock] -max $scan_delay [get_ports {scan_in[*]}]
+    set_input_delay {*}[at_mean_arrival $core_clock] -min 0.0 [get_ports {scan_in[*]}]
+    set_output_delay {*}[at_mean_arrival $core_clock] -max $scan_delay [get_ports {scan_out[*]}]
+    set_output_delay {*}[at_mean_arrival $core_clock] -min 0.0 [get_ports {scan_out[*]}]
+} else {
+    # scan_en is 0 by case analysis in this mode: scan_in reaches only SCD pins that are not selected
+    set_max_delay 7.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+    set_false_path -hold -from [get_ports {scan_in[*]}]
+    # same mode: scan_out is the last chain register's Q, which no receiver samples outside shift
+    set_max_delay 7.0 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+    set_false_path -hold -to [get_ports {scan_out[*]}]
+}
 
 # resets and quiesce are asynchronous, each into its own synchroniser
 set_max_delay 7.0 -ignore_clock_latency -from [get_ports {rst_n lrst_n quiesce}]

@@ -12,7 +12,7 @@ power grid (grid.tcl).
 Running the flow
 ----------------
 
-Every command runs from the project's root. ``THREADS`` (default 4) is passed to
+Every command runs from the project's root. ``THREADS`` (default 8) is passed to
 every OpenROAD session, and since placement depends on the thread count, the
 count is one of each stage's inputs.
 
@@ -29,7 +29,10 @@ target                    does
 ``route-head``            head fill cells and detailed routing
 ``final-head``            head final database and GDS
 ``abstract-head``         head LEF and Liberty for the top, from the final database
-``synth-top`` and so on   the same stages for the top, which needs ``abstract-head``
+``synth-top`` and so on   the same stages for the top, which needs ``abstract-head``,
+                          up to ``final-top``
+``signoff``               every level to its GDS, then the sign-off command on each
+                          level and the scripts below; fails if any step fails
 ``ci-flow``               the head through global placement, with the checks below
 ``ci-flow-fault``         plants a fault for each check of ``ci-flow`` and expects it caught
 ``check-floorplan``       floorplan and scan targets on the head's global placement
@@ -124,7 +127,7 @@ head ring ports                     core clock 5.4 ns
 head lnk_*                          lclk       6.1 ns
 head hsel                           lclk       2.4 ns
 head head_id                        core clock 40% of the period
-head scan_in, scan_out              core clock 40% of the period
+head scan_in, scan_out              scan_clk   40% of the period, scan_shift only
 top scan_in, scan_out               scan_clk   40% of the period, scan_shift only
 data ports in scan_shift            scan_clk   16.0 ns
 =================================== ========== ==========================================
@@ -145,20 +148,18 @@ crossing bound. That bound counts from the link clock's mean arrival, about
 about 1.2 ns to its synchroniser. The top's register and wire must arrive
 within 2.4 ns of the mean lclk arrival at the heads.
 
-The scan ports of both levels are timed against the core clock, which is scan_clk in
-scan_shift. Once the chains are stitched, scan_in reaches a scan flop's SCD and
-scan_out leaves one, and the Liberty's SCD checks hold whatever scan_en is. A
-scan_clk budget in a functional mode would therefore time a crossing from
-scan_clk into clk_hi that never carries data (16 ns of input delay against a
-7.142 ns capture). Against the core clock the link end of chain 1 is a clk_hi to
-lclk crossing in func_hi, which the 7.0 ns bound covers.
-
-The top's scan ports are not budgeted in func_hi and func_lo. Its core clock
-arrives about 4.3 ns after clk_hi at the slow corner, and a 40% budget on top
-of that exceeds the 7.0 ns bound on every path from a scan_in into a register
-of another clock (setup -4.2 ns after the first tree, run fss_top_cts_1).
-scan_en is held low in both modes, so no scan flop selects SCD and no receiver
-samples scan_out. The top bounds these ports like its asynchronous pins.
+The scan ports of both levels are timed against scan_clk in scan_shift and are
+not budgeted in func_hi and func_lo. Once the chains are stitched, scan_in
+reaches a scan flop's SCD and scan_out leaves one, and the Liberty's SCD checks
+hold whatever scan_en is. A budget against the core clock in a functional mode
+failed at the top, whose core clock arrives about 4.3 ns after clk_hi at the
+slow corner: a 40% budget on top of that exceeds the 7.0 ns bound on every path
+from a scan_in into a register of another clock (setup -4.2 ns after the first
+tree, run fss_top_cts_1). scan_en is held low in both functional modes, so no
+scan flop selects SCD and no receiver samples scan_out, and both levels bound
+these ports like their asynchronous pins. At the head this also removes a hold
+check of -0.031 ns from scan_in[0] to a link FIFO register's SCD in func_lo
+(run fss_head_route_2).
 
 Exceptions
 ~~~~~~~~~~
@@ -176,7 +177,7 @@ head_en (top), rst_n, lrst_n, quiesce (head)
 7.0 ns between mclk and the core clock       tile input FIFO pointers and words
 7.0 ns from scan_clk to clk_hi and lclk,     the mux selects, which come from the sequencer or hsel,
 scan_shift only                              still enter the synchronisers on the raw clocks
-7.0 ns from scan_in and to scan_out (top),   scan_en is low, so scan_in reaches only SCD pins that
+7.0 ns from scan_in and to scan_out,         scan_en is low, so scan_in reaches only SCD pins that
 func_hi and func_lo                          are not selected and scan_out is not sampled
 ============================================ ======================================================
 
@@ -373,9 +374,14 @@ chain from                                       length
 The top stitches twelve chains of one length at its ports by
 flow/fss_top/stitch.tcl. The total of the top's scan flops and the heads'
 chains (build/fss_head/stitch/chains.rpt) is divided by twelve. Each head chain
-gets a segment of top flops in front of it, so that scan_in[2k+i] runs through
-a top segment and a sg13g2_dllrq_1 into u_headk's scan_in[i], and scan_out[2k+i]
-is the head's own scan_out[i]. Ports 8 to 11 carry the top's own chains. The
+gets a segment of top flops behind it. scan_in[2k+i] reaches u_headk's
+scan_in[i] directly, as in the RTL, and the head's scan_out[i] enters the top
+segment through a sg13g2_dllrq_1 that is open while the segment's clock is low.
+The segment's last flop drives scan_out[2k+i] through a buffer. With the
+segment in front of the head, as first built, the head's scan_in was driven by
+a top register in functional mode, where the RTL has the port, so sign-off's
+equivalence checks failed on the eight head inputs. Ports 8 to 11 carry the
+top's own chains. The
 core root's flops are ordered in north-south columns of 100 um from west to
 east and cut in that order into the pieces of head 0, own chain 8, head 1 and
 so on, so that each segment lies north of its head. The 427 mclk flops and the
@@ -470,22 +476,28 @@ with a margin of 0.1 ns, at every corner. One session holds one set of
 constraints, so repair in one mode alone left hold misses of up to 0.47 ns in
 scan_shift (run record fss_head_route_1).
 
-flow/lib/roots.tcl collects the latencies of each root with ``dict lappend``
-on a two-level key, which keeps only the last register of each root and corner
-instead of the mean. The link root's delay was therefore trimmed against two
-single registers. The mean latencies of the routed head are in the clock
-report (section Parasitics and flat timing).
+Up to run fss_head_route_2, flow/lib/roots.tcl collected the latencies with
+``dict lappend`` on a two-level key, which kept only the last register of each
+root and corner, so the link root was trimmed against two single registers.
+The latencies are now keyed by root and corner together and the trim uses the
+means.
 
 Head routing
 ------------
 
 Global routing uses the kit's tracks (0.48 um in x, 0.42 um in y on Metal1 to
 Metal5, made at the floorplan), signal layers Metal2 to Metal5 and an
-adjustment of 0.3 on every layer. Timing and hold are repaired again on the
-global routes, incrementally, before antenna repair (sg13g2_antennanp, up to
+adjustment of 0.3 on every layer (route_adjustments in the level's settings).
+flow/lib/global_route.tcl routes and repairs one mode a session, func_lo,
+scan_shift and then the main mode, each on a new global route, as the tree
+stage does. repair_design runs with slew and capacitance margins of 30% and
+with the case analysis on scan_en lifted, since scan_en is constant in every
+mode and its tree would otherwise be left alone. Setup is repaired with a
+margin of 0.3 ns and hold with 0.15 ns. In run fss_head_route_2, which
+repaired hold only in func_hi after routing, scan_shift kept hold misses of
+0.059 ns. Antenna repair follows in the main mode (sg13g2_antennanp, up to
 five rounds, with a ratio margin of 50%, since at 10% two nets were left at
-ratios of 206 and 208, and at 30% one at 208.5). Hold is repaired there with a
-margin of 0.1 ns. Fill cells (sg13g2_fill_8 down to _1, no decap cells) are placed
+ratios of 206 and 208, and at 30% one at 208.5). Fill cells (sg13g2_fill_8 down to _1, no decap cells) are placed
 before detailed routing. The routed database is written before extraction,
 and the stage's reports use the kit's OpenRCX rules.
 
@@ -501,13 +513,17 @@ Top clock tree
 --------------
 
 flow/fss_top/clock.tcl fixes the top's root cells, each scan mux beside its OR
-gate, and builds a tree below each of the three scan muxes and below every
-clock gate (clock_tree_synthesis -clk_nets). Leaves are clustered by 8 as in
-the head, but the tree is buffered with sg13g2_buf_16 every 300 um. With the
-head's buf_8 every 100 um, the core tree ran in strings of single buffers
-across the strip and its mean register sat 5.5 ns after clk_hi at the slow
-corner (run fss_top_cts_1); with the longer spacing it is 4.26 ns (run
-fss_top_route_1). The port nets of clk_hi, lclk and scan_clk are left to the
+gate, and builds a tree below each of the three scan muxes
+(clock_tree_synthesis -clk_nets). Leaves are clustered by 8 as in the head, but
+these trees are buffered with sg13g2_buf_16 every 300 um. With the head's buf_8
+every 100 um, the core tree ran in strings of single buffers across the strip
+and its mean register sat 5.5 ns after clk_hi at the slow corner (run
+fss_top_cts_1). With the longer spacing it is 4.26 ns (run fss_top_route_1).
+flow/fss_top/clock_gated.tcl then builds a tree below every clock gate in a
+session of its own, with the head's buf_8 every 100 um. Built in one call with
+the root trees at 300 um, each gate's root drove 16 buffers against the kit's
+fanout limit of 8, and a second clock_tree_synthesis in the same session stops
+with CTS-0065. The port nets of clk_hi, lclk and scan_clk are left to the
 trunks.
 
 flow/fss_top/trunk.tcl reads the clocks alone (constraints/fss_top.clocks.sdc),
@@ -525,6 +541,30 @@ the tap's total closer to the latest tap's total at both the slow and the fast
 corner. The totals before and after are written to build/fss_top/cts/trunk.rpt.
 
 The spine's wires are not held to Metal5: the router takes the layer.
+
+Top routing
+-----------
+
+The top runs the same global route stage with adjustments of 0.5 on Metal2,
+0.3 on Metal3 and 0.15 on Metal4 and Metal5, because the strip's east-west
+buses need the upper layers. The first routed top (run fss_top_route_1) was
+repaired in func_hi alone and without margins, and missed setup by 1.19 ns and
+hold in scan_shift by 0.35 ns at sign-off.
+
+Both levels' detailed route has a second round: after the first detailed
+route, the fill is removed, antenna diodes are placed with a ratio margin of
+20%, the fill is placed again and the router runs once more over the changed
+nets. In the first routed top the long buses had broken the antenna rule on 23
+nets (ratios up to 241 against 200) that the global route's estimate met, and
+the head's third pass had three such nets.
+
+The stage's own slack after extraction (the route summary) is read with one
+extraction corner and is not sign-off's; run fss_top_route_1 reported +1.19 ns
+there where sign-off found -1.19 ns.
+
+flow/fss_top/final.tcl is the head's final stage with each head's own GDS
+streamed in for the fss_head cell. KLayout writes the GDS without time stamps,
+so that the same layout always gives the same file.
 
 Post-route repair
 -----------------

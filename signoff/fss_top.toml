@@ -1,10 +1,14 @@
 include = "signoff/fss_top.limits.toml"
 design = "design.json"
 
+# the final layout's folder; a copy can be judged by -D final=FOLDER
+[vars]
+final = "build/fss_top/final"
+
 [files]
 synth = "build/fss_top/synth/synth.v"
-odb = "build/fss_top/final/final.odb"
-gds = "build/fss_top/final/final.gds"
+odb = "$final/final.odb"
+gds = "$final/final.gds"
 
 [[mode]]
 name = "func_hi"
@@ -67,3 +71,109 @@ reason = "look_state and rect_state are reset asynchronously and only ever assig
 module = "mode_seq"
 text = ["default: begin"]
 reason = "state is reset asynchronously and only ever assigned its five enumerated codes, so the case default for the unused codes is never reached"
+
+# resets into their synchronisers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_rst.meta", "u_core_rst.released", "u_seq_rst.meta", "u_seq_rst.released", "u_tin_core_rst.meta", "u_tin_core_rst.released", "u_tin_mclk_rst.meta", "u_tin_mclk_rst.released"]
+reason = "rst_n is released into the core clock through u_core_rst and into the sequencer's clock through u_seq_rst, and as part of the tile input FIFO reset through u_tin_core_rst and u_tin_mclk_rst"
+
+[[crossing]]
+scheme = "reset"
+from = ["mrst_n"]
+to = ["u_tin_core_rst.meta", "u_tin_core_rst.released", "u_tin_mclk_rst.meta", "u_tin_mclk_rst.released"]
+reason = "mrst_n empties the tile input FIFO on both sides through u_tin_core_rst and u_tin_mclk_rst"
+
+# the heads' synchronisers are inside the hardened block and are checked at its own level
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "lrst_n"]
+to = ["u_head*.rst_n", "u_head*.lrst_n"]
+reason = "each head releases rst_n and lrst_n through its own reset synchronisers, u_rst_core_pin, u_rst_on, u_rst_link and the two FIFO resets"
+
+# core mux
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_mux.u_*.meta", "u_core_mux.req_hi_sync", "u_core_mux.req_lo_sync", "u_core_mux.lo_on_at_hi", "u_core_mux.hi_on_at_lo"]
+reason = "the core mux runs on the raw clocks ahead of every reset synchroniser, so rst_n clears its four two-flop chains directly"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core_mux.hi_on", "u_core_mux.lo_on"]
+reason = "rst_n clears the leg enables directly, as it does the mux's chains. Each enable's input is its leg's request chain output masked by the other leg's enable, and the request chain holds 0 until a clock edge after the release, so neither enable changes at the release."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["top_req_hi"]
+to = ["u_core_mux.u_req_hi.meta"]
+reason = "the sequencer's lclk request for the clk_hi leg"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_mux.hi_on", "u_core_mux.lo_on"]
+to = ["u_core_mux.u_hi_on.meta", "u_core_mux.u_lo_on.meta"]
+reason = "each leg's enable is synchronised into the other leg's clock"
+
+# mode sequencer
+[[crossing]]
+scheme = "synchroniser"
+from = ["rate_lo", "head_en"]
+to = ["u_mode_seq.u_rate_sync.meta", "u_mode_seq.g_enable_sync[*].u_sync.meta"]
+reason = "asynchronous pins, one bit to each chain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["top_idle"]
+to = ["u_mode_seq.u_idle_sync.meta"]
+reason = "the top's idle, a single core register, taken into the sequencer's clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["quiesce", "g_head_on_sync[*].u_sync.d"]
+to = ["u_quiesce_sync.meta", "g_head_on_sync[*].u_sync.meta"]
+reason = "the sequencer's quiesce and head enables, one bit to each chain in the top core"
+
+[[crossing]]
+scheme = "other"
+from = ["quiesce"]
+to = ["u_head*.quiesce"]
+reason = "each head takes quiesce into its core clock through its own synchroniser u_quiesce"
+
+[[crossing]]
+scheme = "other"
+from = ["hsel"]
+to = ["u_head*.hsel"]
+reason = "each head takes its two select bits into the request chains of its core mux and, on lclk, into head_on"
+
+# tile input fifo
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tin_fifo.g_rgray_sync[*].u_sync.d", "u_tin_fifo.g_wgray_sync[*].u_sync.d"]
+reason = "Gray-coded read and write pointers, one bit to each chain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tin_fifo.mem"]
+to = ["beat_cfg", "beat_data", "beat_first", "beat_last"]
+reason = "FIFO words, which the beat register takes only under load, and load compares the read pointer with the write pointer synchronised through g_wgray_sync"
+
+# ring ports of the heads
+[[crossing]]
+scheme = "other"
+from = ["head_commit_pay", "head_commit_dsc", "head_pay_rvalid", "head_pay_rdata", "head_dsc_rvalid", "head_dsc_rdata", "u_head*.pay_req", "u_head*.pay_addr", "u_head*.dsc_req", "u_head*.dsc_addr", "u_head*.passed_pay", "u_head*.passed_dsc", "u_head*.idle", "u_head*.link_restart"]
+reason = "the ring registers of the top and of every head run on the same core clock in each mode, clk_hi in func_hi and lclk in func_lo. The head's views carry the arcs of both modes, so in func_hi its ring pins also show lclk arcs that no running register uses. While quiesce is high during a switch the heads issue no reads, and the top counts a joining head's passed pointers only once quiesce has fallen."
+
+# scan
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*"]
+to = ["u_head*.scan_in"]
+reason = "scan_en is held at 0 in the functional modes, so the head's scan flops take their D inputs and nothing samples scan_in"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (sg13g2_dllrq_1) inserted where a scan chain passes from one clock root to another"

@@ -10,3 +10,9 @@ set place_routability 1
 
 # legalisation reach in microns, x and y
 set legal_displacement {200 100}
+
+# global route: a flat adjustment on the kit's tracks
+set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3}
+# setup margin at global route; the ring inputs' 5.4 ns leaves the head little room, and a
+# larger margin there undid func_lo's hold repair on pay_rdata
+set route_setup_margin 0.1

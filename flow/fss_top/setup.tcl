@@ -17,3 +17,9 @@ set legal_displacement {1200 400}
 # scan chains: each head's own, each with a top segment in front, and the top's own
 set head_chain_count 2
 set top_chain_count 4
+
+# global route: the strip's east-west buses run on Metal3 and Metal5 in the channels and cross
+# the SRAM rows on Metal5 only, so the upper layers keep most of their tracks; Metal2, which the
+# cells' pins crowd, keeps half
+set route_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+set route_setup_margin 0.3

@@ -76,6 +76,17 @@ dict for {index length} $head_chains {
 set own_total [expr {$top_flops - $segment_total}]
 puts "chain target [format %.1f $target], top segments [dict values $segment], own chains $own_total flops"
 
+# a run of one root never ends on a synchroniser's first stage, whose output would then reach a
+# lockup latch or a port
+proc meta_inside {run} {
+    for {set index [expr {[llength $run] - 1}]} {$index >= 0} {incr index -1} {
+        if {![string match {*.meta$_DFF_*} [[lindex $run $index] getName]]} {
+            return [concat [lreplace $run $index $index] [list [lindex $run $index]]]
+        }
+    }
+    return $run
+}
+
 # the small roots join the own chain nearest to them, each behind a lockup latch
 set core [columns [dict get $roots core]]
 set own_sizes {}
@@ -90,7 +101,7 @@ foreach root {mclk seq} {
         continue
     }
     set chain [expr {min($top_chain_count - 1, int([mean_x $insts] / $core_width * $top_chain_count))}]
-    lset extra $chain [concat [lindex $extra $chain] [columns $insts]]
+    lset extra $chain [concat [lindex $extra $chain] [meta_inside [columns $insts]]]
 }
 
 # pieces along the strip: each head's segments, then one own chain, head by head from the west
@@ -113,15 +124,9 @@ if {$position != [llength $core]} {
     error "chain pieces take $position of [llength $core] core flops"
 }
 
-# a piece never ends on a synchroniser's first stage
-set synchroniser_first {*.meta$_DFF_*}
 set ordered {}
 foreach piece $pieces {
-    set chain [lindex $piece 3]
-    while {[string match $synchroniser_first [[lindex $chain end] getName]]} {
-        set chain [linsert [lrange $chain 0 end-1] end-1 [lindex $chain end]]
-    }
-    lappend ordered [lreplace $piece 3 3 $chain]
+    lappend ordered [lreplace $piece 3 3 [meta_inside [lindex $piece 3]]]
 }
 set pieces $ordered
 
@@ -148,11 +153,12 @@ foreach name {sg13g2_buf_1 sg13g2_dllrq_1 sg13g2_tiehi} {
 }
 set lockups 0
 proc lockup {net launch capture} {
+    set clock_net [[$launch findITerm CLK] getNet]
     set name scan_lockup_$::lockups
     set latch [odb::dbInst_create $::design [dict get $::masters sg13g2_dllrq_1] $name]
     set tie [odb::dbInst_create $::design [dict get $::masters sg13g2_tiehi] ${name}_tie]
     [$latch findITerm D] connect $net
-    [$latch findITerm GATE_N] connect [[$launch findITerm CLK] getNet]
+    [$latch findITerm GATE_N] connect $clock_net
     set tie_net [odb::dbNet_create $::design ${name}_reset]
     [$tie findITerm L_HI] connect $tie_net
     [$latch findITerm RESET_B] connect $tie_net
@@ -184,7 +190,8 @@ proc free_output {bterm} {
             odb::dbInst_destroy $cell
             if {$source ne "NULL"} {
                 set tie [$source getFirstOutput]
-                if {[llength [$source getITerms]] == 1 && $tie ne "NULL"} {
+                if {[llength [$source getITerms]] == 1 && $tie ne "NULL"
+                        && [[[$tie getInst] getMaster] getName] eq "sg13g2_tielo"} {
                     odb::dbInst_destroy [$tie getInst]
                     odb::dbNet_destroy $source
                 }
@@ -198,20 +205,27 @@ set report [open $build/stitch/chains.rpt w]
 foreach piece $pieces {
     lassign $piece port head index chain
     set first [lindex $chain 0]
+    set out_net [free_output [$design findBTerm scan_out\[$port\]]]
 
-    # scan input: a buffer from the port, which a head chain no longer takes directly
-    set port_in [$design findBTerm scan_in\[$port\]]
-    set in_net [$port_in getNet]
+    # a head's chain keeps its scan_in port, as in the RTL, and its scan_out enters the segment
+    # through a latch open while the segment's clock is low, since the head's tree is another root
     if {$head ne ""} {
-        set head_pin [[$design findInst $head] findITerm scan_in\[$index\]]
-        $head_pin disconnect
+        set head_pin [[$design findInst $head] findITerm scan_out\[$index\]]
+        set net [$head_pin getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $design scan_${head}_out_$index]
+            $head_pin connect $net
+        }
+        set net [lockup $net $first $first]
+        [$first findITerm SCD] connect $net
+    } else {
+        set buffer [odb::dbInst_create $design [dict get $masters sg13g2_buf_1] scan_in_buffer_$port]
+        [$buffer findITerm A] connect [[$design findBTerm scan_in\[$port\]] getNet]
+        set net [odb::dbNet_create $design scan_in_net_$port]
+        [$buffer findITerm X] connect $net
+        [$first findITerm SCD] connect $net
+        place_between $buffer $first $first
     }
-    set buffer [odb::dbInst_create $design [dict get $masters sg13g2_buf_1] scan_in_buffer_$port]
-    [$buffer findITerm A] connect $in_net
-    set net [odb::dbNet_create $design scan_in_net_$port]
-    [$buffer findITerm X] connect $net
-    [$first findITerm SCD] connect $net
-    place_between $buffer $first $first
 
     set previous $first
     foreach inst [lrange $chain 1 end] {
@@ -223,20 +237,14 @@ foreach piece $pieces {
         set previous $inst
     }
 
-    # a segment enters its head's chain behind a latch, since the head's tree is another root;
-    # an own chain leaves through a buffer in place of its tie
-    set net [output_net $previous]
+    # every chain leaves through a buffer in place of the port's driver
+    set buffer [odb::dbInst_create $design [dict get $masters sg13g2_buf_1] scan_out_buffer_$port]
+    [$buffer findITerm A] connect [output_net $previous]
+    [$buffer findITerm X] connect $out_net
+    place_between $buffer $previous $previous
+    set length [llength $chain]
     if {$head ne ""} {
-        set net [lockup $net $previous $previous]
-        $head_pin connect $net
-        set length [expr {[llength $chain] + [dict get $head_chains $index]}]
-    } else {
-        set out_net [free_output [$design findBTerm scan_out\[$port\]]]
-        set buffer [odb::dbInst_create $design [dict get $masters sg13g2_buf_1] scan_out_buffer_$port]
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $out_net
-        place_between $buffer $previous $previous
-        set length [llength $chain]
+        set length [expr {$length + [dict get $head_chains $index]}]
     }
     puts "chain $port: [llength $chain] top flops from [$first getName] to [$previous getName], $length in all"
     puts $report "$port [llength $chain] $length $head"

@@ -12,6 +12,18 @@ check_placement -verbose
 
 detailed_route -droute_end_iter 64 \
     -output_drc $build/route/drc.rpt -verbose 1
+
+# the routed wires of the long buses break antenna rules that the global route's estimate met
+# (23 nets at ratios up to 241 in the first routed top): diodes where the fill makes room, then
+# a second pass of the router over the changed nets
+check_antennas -report_file $build/route/antenna_first.rpt
+remove_fillers
+repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+detailed_route -droute_end_iter 64 \
+    -output_drc $build/route/drc.rpt -verbose 1
 check_antennas -report_file $build/route/antenna.rpt
 check_supplies $build/route
 

@@ -1,26 +1,48 @@
 source flow/lib/setup.tcl
 source flow/lib/checks.tcl
 source flow/lib/report.tcl
-load_database $build/cts/cts.odb
+load_database $::env(INPUT)
 set_dont_use $dont_use
 estimate_parasitics -placement
-set ::clock_tree_built 1
-read_constraints $main_mode
 
-# a flat adjustment of 0.3 on the kit's tracks; the routability report marks every overflowed tile
-set_global_routing_layer_adjustment Metal2-Metal5 0.3
-global_route -congestion_iterations 50 -congestion_report_file $build/route/congestion.rpt -verbose
+# one mode a session, as at the tree stage, with the main mode last; each session routes the
+# design again, so that its repairs see routed wires
+set mode $::env(MODE)
+set ::clock_tree_built 1
+read_constraints $mode
+
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50 -congestion_report_file $build/route/congestion_$mode.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# repair what routed wires cost, with the routes kept up to date
+# repair with the routes kept up to date. scan_en is held by case analysis in every mode, so
+# its tree is repaired with the case lifted. The margins cover the detours of detailed routing
+# and the extraction corners: the first routed top had weak drivers on 100 to 190 fF and missed
+# setup by 1.2 ns at sign-off against -0.11 ns here. Setup repair keeps the buffers that an
+# earlier mode put in for hold, and clones no gate, since a cloned clock gate has no partner in
+# the equivalence checks
 global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin 0.1 -max_buffer_percent 20
+set scan_enable [expr {$mode eq "scan_shift" ? 1 : 0}]
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 30 -cap_margin 30
+set_case_analysis $scan_enable [get_ports scan_en]
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -max_passes 10 \
+    -skip_buffer_removal -skip_gate_cloning
+repair_timing -hold -hold_margin 0.15 -max_buffer_percent 20
 detailed_placement -max_displacement $legal_displacement
-global_route -end_incremental -congestion_report_file $build/route/congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $build/route/congestion_repair_$mode.rpt
+check_placement -verbose
+
+if {$mode ne $main_mode} {
+    estimate_parasitics -global_routing
+    report_stage $build/route repair_$mode
+    write_stage $::env(OUTPUT)
+    exit
+}
 
 # antenna diodes, placed and routed in the same pass; sign-off's antenna check found a net at a
 # ratio of 208 that a margin of 30% left alone
@@ -31,4 +53,4 @@ check_supplies $build/route
 
 estimate_parasitics -global_routing
 report_stage $build/route global
-write_stage $build/route/global.odb
+write_stage $::env(OUTPUT)

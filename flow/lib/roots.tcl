@@ -39,15 +39,14 @@ proc root_means {} {
                 continue
             }
             dict for {corner time} $corners {
-                dict lappend sums $root $corner $time
+                dict lappend sums [list $root $corner] $time
             }
         }
     }
     set means {}
-    dict for {root corners} $sums {
-        dict for {corner times} $corners {
-            dict set means $root $corner [expr {1e9 * [tcl::mathop::+ {*}$times] / [llength $times]}]
-        }
+    dict for {key times} $sums {
+        lassign $key root corner
+        dict set means $root $corner [expr {1e9 * [tcl::mathop::+ {*}$times] / [llength $times]}]
     }
     return $means
 }

@@ -36,19 +36,21 @@ set core [serpentine [dict get $roots core]]
 set link [serpentine [dict get $roots link]]
 puts "scan flops: [llength $core] on the core root, [llength $link] on the link root"
 
+# a run of one root never ends on a synchroniser's first stage, whose output would then reach the
+# lockup latch or the scan port
+proc meta_inside {run} {
+    for {set index [expr {[llength $run] - 1}]} {$index >= 0} {incr index -1} {
+        if {![string match {*.meta$_DFF_*} [[lindex $run $index] getName]]} {
+            return [concat [lreplace $run $index $index] [list [lindex $run $index]]]
+        }
+    }
+    return $run
+}
+
 # chain 1 takes the link registers first and then the south of the core, chain 0 the rest of the core
 set split [expr {([llength $core] + [llength $link] + 1) / 2 - [llength $link]}]
-set chains [list [lrange $core $split end] [concat $link [lrange $core 0 [expr {$split - 1}]]]]
-
-# a chain never ends on a synchroniser's first stage
-set synchroniser_first {*.meta$_DFF_*}
-foreach index {0 1} {
-    set chain [lindex $chains $index]
-    while {[string match $synchroniser_first [[lindex $chain end] getName]]} {
-        set chain [linsert [lrange $chain 0 end-1] end-1 [lindex $chain end]]
-    }
-    lset chains $index $chain
-}
+set chains [list [meta_inside [lrange $core $split end]] \
+    [concat [meta_inside $link] [meta_inside [lrange $core 0 [expr {$split - 1}]]]]]
 
 proc place_between {inst first second} {
     lassign [$first getLocation] x1 y1

@@ -22,5 +22,7 @@ if missing:
 # written under a temporary name, so the format is named
 save = pya.SaveLayoutOptions()
 save.format = "GDS2"
+# no time stamps, so that the same layout always streams to the same file
+save.gds2_write_timestamps = False
 layout.write(out, save)
 print("wrote %s, top cell %s, %d cells" % (out, top.name, layout.cells()))
