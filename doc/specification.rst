@@ -527,6 +527,15 @@ together are about 66,000 cells against the 83,000 planned, so the floorplan's
 sizes, which rest on the estimate, are set again from these counts at RTL
 freeze.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 8be81ed, the last commit that changed rtl/ or
+design.json. A later RTL change needs a reason from a report, a review or a
+failing test, given in its commit message.
+
+OUTLINE_PLACEHOLDER
+
 Floorplan
 ---------
 
@@ -584,7 +593,7 @@ the raw clocks. The clock gates are sg13g2_slgcp_1 with their test enable on
 scan_en. A lockup latch (sg13g2_dllrq_1) joins two clock roots on one chain.
 Each level stitches its own chains by location after placement, and no chain
 ends on a synchroniser's first stage. Each head has two chains, which reach
-top ports through the head's scan ports, each behind a segment of top
+top ports through the head's scan ports, each followed by a segment of top
 registers, and the top has four chains of its own. The segments are sized so
 that the twelve chains at the top ports have one length, within 10% of each
 other.

@@ -30,6 +30,8 @@ fss_head_route_2                 every mode repaired after the tree,   GDS      
                                  hsel budget 2.4 ns, 8 threads
 fss_top_cts_1                    top stitched into 12 chains, trees    tree           -4.21     -12.87     +0.100     not estimated              none   848,167
                                  and trunks, 8 threads
+fss_top_route_1                  channels widened, tree buffers 300    GDS            -1.19     -23.1      -0.352     0                          0      878,941
+                                 um apart, 8 threads
 ================================ ===================================== ============== ========= ========== ========== ========================== ====== ============
 
 The top's RTL changed between fss_top_synth_1 and the last top row.

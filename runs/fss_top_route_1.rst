@@ -26,7 +26,9 @@ Sign-off
 
 ``signoff run signoff/fss_top.toml`` was run in three parts (timing and
 layout, logic, decks). placement, grid, routing, macros, power, parasitics,
-corners, ir, sdc, constrained, exceptions, size and lvs passed. These failed:
+corners, ir, sdc, constrained, exceptions, size, lvs and drc passed (the
+kit's deck took 66 minutes; sign-off notes that density was not checked and
+that the heads and SRAMs are black boxes there). These failed:
 
 ============ ==================================================================
 check        first item and cause

@@ -5,6 +5,13 @@ load_database $build/route/detail.odb
 set ::clock_tree_built 1
 read_constraints $main_mode
 
+# the global route stage holds its hold buffers with dont_touch, which global_connect passes by:
+# release them and tie every cell to the supplies before writing
+foreach inst [[ord::get_db_block] getInsts] {
+    $inst setDoNotTouch 0
+}
+global_connect
+
 file mkdir $build/final
 write_def $build/final/final.def
 write_verilog $build/final/final.v

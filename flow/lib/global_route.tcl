@@ -26,13 +26,28 @@ report_worst_slack -min
 # earlier mode put in for hold, and clones no gate, since a cloned clock gate has no partner in
 # the equivalence checks
 global_route -start_incremental
+proc hold_buffers_fixed {fixed} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match {hold[0-9]*} [$inst getName]]} {
+            $inst setDoNotTouch $fixed
+        }
+    }
+}
 set scan_enable [expr {$mode eq "scan_shift" ? 1 : 0}]
+hold_buffers_fixed 0
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 30 -cap_margin 30
 set_case_analysis $scan_enable [get_ports scan_en]
+
+# hold buffers of earlier modes are held through setup repair, which swapped them for faster
+# cells and undid func_lo's hold on the head's ring inputs (pay_rdata, -0.055 ns at sign-off);
+# hold repair itself must be free to buffer their nets
+hold_buffers_fixed 1
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -max_passes 10 \
     -skip_buffer_removal -skip_gate_cloning
+hold_buffers_fixed 0
 repair_timing -hold -hold_margin 0.15 -max_buffer_percent 20
+hold_buffers_fixed 1
 detailed_placement -max_displacement $legal_displacement
 global_route -end_incremental -congestion_report_file $build/route/congestion_repair_$mode.rpt
 check_placement -verbose
