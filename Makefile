@@ -180,11 +180,10 @@ build/fss_top/stitch/stitch.odb: build/fss_top/stitch/inputs.sha | build/fss_top
 	BLOCK=fss_top $(call run_stage,$(@D)/stitch.log,flow/fss_top/stitch.tcl)
 
 build/fss_top/cts/inputs.sha: build/fss_top/stitch/inputs.sha FORCE
-	$(call stamp,$< $(top_common) flow/fss_top/clock.tcl flow/fss_top/clock_gated.tcl flow/fss_top/trunk.tcl flow/lib/clock_repair.tcl,threads=$(THREADS))
+	$(call stamp,$< $(top_common) flow/fss_top/clock.tcl flow/fss_top/trunk.tcl flow/lib/clock_repair.tcl,threads=$(THREADS))
 
 build/fss_top/cts/cts.odb: build/fss_top/cts/inputs.sha | build/fss_top/stitch/stitch.odb
-	BLOCK=fss_top $(call run_stage,$(@D)/roots.log,flow/fss_top/clock.tcl)
-	BLOCK=fss_top $(call run_stage,$(@D)/below.log,flow/fss_top/clock_gated.tcl)
+	BLOCK=fss_top $(call run_stage,$(@D)/below.log,flow/fss_top/clock.tcl)
 	BLOCK=fss_top $(call run_stage,$(@D)/trunk.log,flow/fss_top/trunk.tcl)
 	BLOCK=fss_top MODE=func_lo INPUT=$(@D)/tree.odb OUTPUT=$(@D)/func_lo.odb \
 		$(call run_stage,$(@D)/repair_func_lo.log,flow/lib/clock_repair.tcl)

@@ -493,7 +493,10 @@ scan_shift and then the main mode, each on a new global route, as the tree
 stage does. repair_design runs with slew and capacitance margins of 30% and
 with the case analysis on scan_en lifted, since scan_en is constant in every
 mode and its tree would otherwise be left alone. Setup is repaired with a
-margin of 0.3 ns and hold with 0.15 ns. In run fss_head_route_2, which
+margin (0.1 ns in the head, 0.3 ns at the top) and hold with 0.15 ns. The
+head holds the hold buffers of earlier modes with dont_touch through setup
+repair (route_hold_buffers_held), the top does not; the final stage releases
+them and ties every cell to the supplies. In run fss_head_route_2, which
 repaired hold only in func_hi after routing, scan_shift kept hold misses of
 0.059 ns. Antenna repair follows in the main mode (sg13g2_antennanp, up to
 five rounds, with a ratio margin of 50%, since at 10% two nets were left at
@@ -513,18 +516,19 @@ Top clock tree
 --------------
 
 flow/fss_top/clock.tcl fixes the top's root cells, each scan mux beside its OR
-gate, and builds a tree below each of the three scan muxes
-(clock_tree_synthesis -clk_nets). Leaves are clustered by 8 as in the head, but
-these trees are buffered with sg13g2_buf_16 every 300 um. With the head's buf_8
-every 100 um, the core tree ran in strings of single buffers across the strip
-and its mean register sat 5.5 ns after clk_hi at the slow corner (run
-fss_top_cts_1). With the longer spacing it is 4.26 ns (run fss_top_route_1).
-flow/fss_top/clock_gated.tcl then builds a tree below every clock gate in a
-session of its own, with the head's buf_8 every 100 um. Built in one call with
-the root trees at 300 um, each gate's root drove 16 buffers against the kit's
-fanout limit of 8, and a second clock_tree_synthesis in the same session stops
-with CTS-0065. The port nets of clk_hi, lclk and scan_clk are left to the
-trunks.
+gate, and builds a tree below each of the three scan muxes and below every
+clock gate (clock_tree_synthesis -clk_nets) in one call. Leaves are clustered
+by 8 as in the head, but the trees are buffered with sg13g2_buf_16 every
+300 um. With the head's buf_8 every 100 um, the core tree ran in strings of
+single buffers across the strip and its mean register sat 5.5 ns after clk_hi
+at the slow corner (run fss_top_cts_1). With the longer spacing it is 4.26 ns
+(run fss_top_route_1). At that spacing 14 clock gates' roots drive 16 buffers,
+over the kit's fanout limit of 8, and 49 clock pins see more than 150 ps of
+slew at the typical corner. Building the gates' trees in a second session at
+100 um avoided that, but those trees were not balanced against the root trees:
+the core's skew then took up to ten hold buffers on a register path and setup
+missed by 2.98 ns at global route, so the single call stands. The port nets of
+clk_hi, lclk and scan_clk are left to the trunks.
 
 flow/fss_top/trunk.tcl reads the clocks alone (constraints/fss_top.clocks.sdc),
 so that each clock reaches every tap and every leg of every mux. Each port net

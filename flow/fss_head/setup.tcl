@@ -16,3 +16,5 @@ set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3}
 # setup margin at global route; the ring inputs' 5.4 ns leaves the head little room, and a
 # larger margin there undid func_lo's hold repair on pay_rdata
 set route_setup_margin 0.1
+# hold buffers held through later modes' setup repair at global route
+set route_hold_buffers_held 1

@@ -22,18 +22,26 @@ foreach name {u_core_mux.u_gate_hi u_core_mux.u_gate_lo u_core_mux.u_join u_core
     [$design findInst $name] setPlacementStatus FIRM
 }
 
-# one tree below each scan mux; the port nets to the muxes and the heads are the trunks, which a
-# later step builds
-set names {}
+# one tree below each scan mux and below each of the top's clock gates; the port nets to the
+# muxes and the heads are the trunks, which a later step builds
+set tree_nets {}
 foreach name {u_core_scan_mux.u_cell u_seq_scan_mux.u_cell u_mclk_scan_mux.u_cell} {
-    lappend names [[[[$design findInst $name] findITerm X] getNet] getName]
+    lappend tree_nets [[[$design findInst $name] findITerm X] getNet]
 }
+foreach inst [$design getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        lappend tree_nets [[$inst findITerm GCLK] getNet]
+    }
+}
+set names {}
+foreach net $tree_nets {
+    lappend names [$net getName]
+}
+puts "trees on [llength $names] nets"
 
 # the kit's fanout limit of 8 binds clock nets too: leaves are clustered by 8. Across the 5.4 mm
-# strip, buffers every 100 um strung the root trees into chains of buf_8 (latest register 6.35 ns
-# after lclk before the trunks); buf_16 every 300 um gave 5.13 ns, and every 600 um 5.46 ns.
-# The clock gates' trees follow in a session of their own (a second clock_tree_synthesis in one
-# session stops with CTS-0065)
+# strip, buffers every 100 um strung the core tree into chains of buf_8 (latest register 6.35 ns
+# after lclk before the trunks); buf_16 every 300 um gave 5.13 ns, and every 600 um 5.46 ns
 clock_tree_synthesis -clk_nets $names -root_buf sg13g2_buf_16 \
     -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
@@ -41,7 +49,7 @@ clock_tree_synthesis -clk_nets $names -root_buf sg13g2_buf_16 \
 detailed_placement -max_displacement $legal_displacement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-report_cts -out_file $build/cts/roots.rpt
+report_cts -out_file $build/cts/cts.rpt
 
 check_placement -verbose
-write_stage $build/cts/roots.odb
+write_stage $build/cts/below.odb

@@ -11,6 +11,27 @@ set mode $::env(MODE)
 set ::clock_tree_built 1
 read_constraints $mode
 
+if {![info exists route_hold_buffers_held]} {
+    set route_hold_buffers_held 0
+}
+proc hold_buffers_fixed {fixed} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match {hold[0-9]*} [$inst getName]]} {
+            $inst setDoNotTouch $fixed
+        }
+    }
+}
+hold_buffers_fixed 0
+
+# electrical repair first, on placement estimates, since repair_design inside an incremental
+# global route stopped with GRT-0183 on the scan_en tree. scan_en is held by case analysis in
+# every mode, so its tree is repaired with the case lifted
+set scan_enable [expr {$mode eq "scan_shift" ? 1 : 0}]
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 30 -cap_margin 30
+set_case_analysis $scan_enable [get_ports scan_en]
+detailed_placement -max_displacement $legal_displacement
+
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -19,35 +40,22 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# repair with the routes kept up to date. scan_en is held by case analysis in every mode, so
-# its tree is repaired with the case lifted. The margins cover the detours of detailed routing
+# timing repair with the routes kept up to date. The margins cover the detours of detailed routing
 # and the extraction corners: the first routed top had weak drivers on 100 to 190 fF and missed
 # setup by 1.2 ns at sign-off against -0.11 ns here. Setup repair keeps the buffers that an
 # earlier mode put in for hold, and clones no gate, since a cloned clock gate has no partner in
 # the equivalence checks
 global_route -start_incremental
-proc hold_buffers_fixed {fixed} {
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match {hold[0-9]*} [$inst getName]]} {
-            $inst setDoNotTouch $fixed
-        }
-    }
-}
-set scan_enable [expr {$mode eq "scan_shift" ? 1 : 0}]
-hold_buffers_fixed 0
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 30 -cap_margin 30
-set_case_analysis $scan_enable [get_ports scan_en]
 
-# hold buffers of earlier modes are held through setup repair, which swapped them for faster
-# cells and undid func_lo's hold on the head's ring inputs (pay_rdata, -0.055 ns at sign-off);
-# hold repair itself must be free to buffer their nets
-hold_buffers_fixed 1
+# where the level asks for it, hold buffers of earlier modes are held through setup repair,
+# which swapped them for faster cells and undid func_lo's hold on the head's ring inputs
+# (pay_rdata, -0.055 ns at sign-off); hold repair itself must be free to buffer their nets
+hold_buffers_fixed $route_hold_buffers_held
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -max_passes 10 \
     -skip_buffer_removal -skip_gate_cloning
 hold_buffers_fixed 0
 repair_timing -hold -hold_margin 0.15 -max_buffer_percent 20
-hold_buffers_fixed 1
+hold_buffers_fixed $route_hold_buffers_held
 detailed_placement -max_displacement $legal_displacement
 global_route -end_incremental -congestion_report_file $build/route/congestion_repair_$mode.rpt
 check_placement -verbose
