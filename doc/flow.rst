@@ -647,7 +647,9 @@ xcheck-netlist-top) run on the final netlists.
 Not yet in the flow
 -------------------
 
-The top from the tree onwards has not run to the GDS, and make signoff, which
-is to rebuild every level and run the sign-off command and the scripts above,
-is not written. The head's abstract is extracted with the database's own via
-values at every corner, which differs from the SPEF above.
+make signoff is written but has not been run from a clean checkout. The
+post-route repair stage stops in detailed routing and is not in the chain to
+the GDS. The head's abstract is extracted with the database's own via values
+at every corner, which differs from the SPEF above. No antenna diodes are
+placed beside the heads' pins at the top, and the spine wires are not held to
+Metal5.

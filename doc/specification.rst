@@ -534,7 +534,13 @@ The RTL is frozen at commit 8be81ed, the last commit that changed rtl/ or
 design.json. A later RTL change needs a reason from a report, a review or a
 failing test, given in its commit message.
 
-OUTLINE_PLACEHOLDER
+After scan and the clock trees, the routed levels hold 3.584 mm2 of cells
+and SRAMs together: the top's 917,860 um2 of cells and 1.078 mm2 of SRAMs
+(run fss_top_route_2), and four heads of 303,696 um2 of cells and one
+93,183 um2 SRAM each (run fss_head_route_3). At 52% utilisation that is a core
+of 6.892 mm2, which in the 4:1 strip is 5,250 by 1,313 um, and with the core
+30 um inside the die a die of 5,310 by 1,373 um (7.29 mm2). The laid-out die
+is 5,400 by 1,480 um, because the channels are sized by their wires.
 
 Floorplan
 ---------

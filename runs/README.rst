@@ -32,12 +32,18 @@ fss_top_cts_1                    top stitched into 12 chains, trees    tree     
                                  and trunks, 8 threads
 fss_top_route_1                  channels widened, tree buffers 300    GDS            -1.19     -23.1      -0.352     0                          0      878,941
                                  um apart, 8 threads
+fss_head_route_3                 every mode repaired after global      GDS            -0.481    -22.0      +0.119     0                          0      303,696
+                                 route, means trimmed, 8 threads
+fss_top_route_2                  every mode repaired after global      GDS            -1.21     -11.4      +0.026     0                          0      917,860
+                                 route, antenna round, 8 threads
 ================================ ===================================== ============== ========= ========== ========== ========================== ====== ============
 
 The top's RTL changed between fss_top_synth_1 and the last top row.
 
 The pictures of the last placement of each level, written by the flow, are
-fss_head_placed.png and fss_top_placed.png, and of the routed head
-fss_head_routed.png (run fss_head_route_2). The top's rows from
-fss_top_cts_1 on are at estimated wires with propagated clocks; its setup
-figure there is set by scan port paths (see the record).
+fss_head_placed.png and fss_top_placed.png (run fss_top_route_2, after
+global route), and of the routed levels fss_head_routed.png (run
+fss_head_route_3) and fss_top_routed.png (run fss_top_route_2). The
+fss_top_cts_1 row is at estimated wires with propagated clocks; its setup
+figure there is set by scan port paths (see the record). The routed rows'
+TNS is sign-off's sum over the endpoints that miss in func_hi at slow.

@@ -46,3 +46,15 @@ first build, hold buffers free) had the opposite result: setup met and hold
 in func_lo at -0.055 ns on pay_rdata. A hold repair that takes the func_hi
 setup slack into account (one session with both modes' constraints, or a
 post-route repair on extracted wires) is still to be done.
+
+After this run the global route stage was changed for the top (repair_design
+ahead of each session's global route, commit c8362a8). The head has not been
+rebuilt with that change, so its figures here are those of commit 8d46f31's
+stage.
+
+The project's own scripts on this head's final netlist all passed: make
+clock-report-head (worst insertion 3.552 ns and skew 0.340 ns, func_lo at the
+slow corner, against 5.1 and 0.6 ns; scan_clk is reported for information,
+skew 1.192 ns in scan_shift at slow), make scan-sim-head (chain 0 of 1,273
+registers and chain 1 of 1,274 with its lockup latch, 10 clock mux registers
+unscanned) and make xcheck-netlist-head (func_hi and func_lo).

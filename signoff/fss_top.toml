@@ -169,9 +169,15 @@ reason = "the ring registers of the top and of every head run on the same core c
 # scan
 [[crossing]]
 scheme = "other"
-from = ["scan_lockup_*"]
+from = ["scan_in"]
 to = ["u_head*.scan_in"]
-reason = "scan_en is held at 0 in the functional modes, so the head's scan flops take their D inputs and nothing samples scan_in"
+reason = "scan_en is held at 0 in the functional modes, so the head's first scan flops take their D inputs and nothing samples scan_in"
+
+[[crossing]]
+scheme = "other"
+from = ["u_head*.scan_out"]
+to = ["scan_lockup_*"]
+reason = "scan_en is held at 0 in the functional modes, so the top segment's first scan flop takes its D input and the lockup latch's output is not sampled"
 
 [[allow]]
 what = "latch"

@@ -353,10 +353,13 @@ def trace_chains(design, chains):
             found.append(("port", outputs[net], inverted))
         for index, pin in loads.get(net, []):
             path, master, pins = design.cells[index]
+            # a buffer whose output drives nothing (a dummy clock load, a dead repair buffer) ends there
             if BUFFER.match(master) and pin == "A":
-                found += successors(pins["X"][0], inverted, seen)
+                if "X" in pins:
+                    found += successors(pins["X"][0], inverted, seen)
             elif INVERTER.match(master) and pin == "A":
-                found += successors(pins["Y"][0], not inverted, seen)
+                if "Y" in pins:
+                    found += successors(pins["Y"][0], not inverted, seen)
             elif SCAN_FLOP.match(master) and pin == "SCD":
                 found.append(("flop", index, inverted))
             elif master == LOCKUP and pin == "D":
