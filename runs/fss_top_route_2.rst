@@ -63,5 +63,7 @@ the skew within each clock across the top and the heads at up to 1.959 ns in
 func_hi and 2.266 ns in func_lo, over 0.6 ns. The trunk taps agree at their
 means (build/fss_top/cts/trunk.rpt), so the spread is inside the top's trees
 and between the top and the heads. The four-state netlist check (make
-xcheck-netlist-top) passes in func_hi and func_lo. The scan shift simulation of
-the top (make scan-sim-top) had not finished when this record was written.
+xcheck-netlist-top) passes in func_hi and func_lo. The scan shift simulation
+(make scan-sim-top, about 17 minutes in Icarus) shifts a pattern through all twelve
+chains clean: 1,449 or 1,450 registers each, 17,389 in all with the heads',
+14 lockup latches, and 50 clock mux registers in 5 muxes unscanned.

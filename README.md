@@ -10,7 +10,7 @@ console's rate step, and sends them as packets with CRC-32 and go-back-N
 replay on a 16-bit link. The head (fss_head) is hardened once and placed four
 times in the top (fss_top).
 
-![fss_top at detailed placement: SRAM row A along the north edge, the coder channel, SRAM row B, the ring channel and the four heads along the south edge](runs/fss_top_placed.png)
+![fss_top after global route: SRAM row A along the north edge, the coder channel, SRAM row B, the ring channel and the four heads along the south edge](runs/fss_top_placed.png)
 
 This repository is the block as its owner hands it to chip integration: RTL,
 testbench, reference and protocol models, per-mode constraints, a make-driven
@@ -50,8 +50,8 @@ from the last commit.
 | skew within each clock | 0.6 ns | head alone 0.340 ns; across the top and heads 1.959 ns (clk_hi, func_hi) and 2.266 ns (lclk, func_lo) at slow | met in the head alone, missed at the top | make clock-report |
 | insertion delay, port to sink | 5.1 ns | head alone 3.552 ns; clk_hi 5.559 ns and lclk 5.548 ns at slow through the top | met in the head alone, missed at the top | make clock-report |
 | static IR drop | 2% top, 1% head | head 0.053%; top 0.086% | met | sign-off ir |
-| scan chains within 10% | specification, Test | twelve chains of 1,449 or 1,450 flops | met at the stitch stage; make scan-sim-top not finished on the routed top | stitch report |
-| coverage | 90% lines and branches | top 100% / 99.7%, head 100% / 100% | met | signoff --only coverage |
+| scan chains within 10% | specification, Test | twelve chains of 1,449 or 1,450 flops | met; every chain shifts clean in the routed netlists | make scan-sim-top on fss_top_route_2 |
+| coverage | 90% lines and branches | top 100% / 99.6%, head 100% / 100% | met | signoff --only coverage |
 | outline at 52% utilisation | specification, RTL freeze | 3.584 mm2 of cells and SRAMs after scan and trees gives a 5,250 x 1,313 um core and a 5,310 x 1,373 um die (7.29 mm2); the layout's die is 5,400 x 1,480 um, sized by the channels' wires | reported | fss_top_route_2, fss_head_route_3 |
 
 ## Tools
