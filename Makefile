@@ -52,7 +52,7 @@ endef
 # a stage's log goes to its folder, and its last lines to the terminal when it fails
 run_stage = $(OPENROAD) $(2) > $(1) 2>&1 || { tail -25 $(1); exit 1; }
 
-flow_common = flow/lib/setup.tcl flow/lib/checks.tcl flow/lib/report.tcl flow/lib/image.py flow/$(1)/setup.tcl \
+flow_common = flow/lib/setup.tcl flow/lib/corner_rc.tcl flow/lib/checks.tcl flow/lib/report.tcl flow/lib/image.py flow/$(1)/setup.tcl \
 	$(wildcard constraints/$(1).*.sdc) $(kit_lefs) $(cell_views) $(call sram_views,$(1))
 
 define level_rules
@@ -180,7 +180,7 @@ build/fss_top/stitch/stitch.odb: build/fss_top/stitch/inputs.sha | build/fss_top
 	BLOCK=fss_top $(call run_stage,$(@D)/stitch.log,flow/fss_top/stitch.tcl)
 
 build/fss_top/cts/inputs.sha: build/fss_top/stitch/inputs.sha FORCE
-	$(call stamp,$< $(top_common) flow/fss_top/clock.tcl flow/fss_top/trunk.tcl flow/lib/clock_repair.tcl,threads=$(THREADS))
+	$(call stamp,$< $(top_common) flow/fss_top/clock.tcl flow/fss_top/balance.tcl flow/fss_top/trunk.tcl flow/lib/clock_repair.tcl,threads=$(THREADS))
 
 build/fss_top/cts/cts.odb: build/fss_top/cts/inputs.sha | build/fss_top/stitch/stitch.odb
 	BLOCK=fss_top $(call run_stage,$(@D)/below.log,flow/fss_top/clock.tcl)

@@ -18,3 +18,10 @@ set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3}
 set route_setup_margin 0.1
 # hold buffers held through later modes' setup repair at global route
 set route_hold_buffers_held 1
+# hold repair at global route: each mode's session adds its own delay cells on the ring inputs, and
+# with a 0.15 ns margin and the coarsest delay cell (sg13g2_dlygate4sd3_1, 0.24 ns fast and 0.65 ns
+# slow) func_lo and scan_shift stacked two on a 5.4 ns input, which then missed func_hi setup by
+# 0.48 ns at sign-off while func_lo hold stood 0.36 ns over. A 0.1 ns margin (sign-off's hold was
+# +0.12 ns with 0.15) and the finer delay cells alone let one repair reach its target closely
+set route_hold_margin 0.1
+set route_hold_dont_use {sg13g2_dlygate4sd3_1}

@@ -1,5 +1,7 @@
 source flow/lib/setup.tcl
 source flow/lib/checks.tcl
+source flow/fss_top/roots.tcl
+source flow/fss_top/balance.tcl
 load_database $build/stitch/stitch.odb
 
 # the trees are built in func_lo, where lclk reaches the core through the mux, as in the head
@@ -50,6 +52,13 @@ detailed_placement -max_displacement $legal_displacement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_cts -out_file $build/cts/cts.rpt
+
+# the core root's leaves lifted to its late registers (balance.tcl): the 90th percentile of their
+# latency at slow, within 0.1 ns
+set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+balance_leaves 0.9 0.1 sg13g2_buf_4 {sg13g2_dlygate4sd3_1 0.7 sg13g2_dlygate4sd2_1 0.5 sg13g2_dlygate4sd1_1 0.35} 5
+estimate_parasitics -placement
 
 check_placement -verbose
 write_stage $build/cts/below.odb

@@ -15,7 +15,7 @@ proc clock_root {inst} {
         set master [[$cell getMaster] getName]
         if {[string match *lgcp* $master]} {
             set pin [$cell findITerm CLK]
-        } elseif {[string match sg13g2_buf* $master]} {
+        } elseif {[string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master]} {
             set pin [$cell findITerm A]
         } else {
             error "[$inst getName]: clock traced to [$cell getName] ($master)"

@@ -1,14 +1,19 @@
 source flow/lib/setup.tcl
+source flow/lib/corner_rc.tcl
 load_database $build/final/final.odb
 read_constraints views
 source /opt/signoff/sdc.tcl
 
-# arcs carry the built tree's latency at this corner
+# arcs carry the built tree's latency at this corner, on the corner's wires as in the per-corner
+# SPEF (corner_rc.tcl). Written with extract_parasitics alone, the views had no wires at all: the
+# slow view put the head's clk_hi registers 0.85 ns earlier than flat timing on the SPEF found
+# them (1.94 against 2.79 ns mean), and the top's trunk was balanced to that
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-
 set corner [lindex $corners 0]
+if {[llength $corners] != 1} {
+    error "a timing view is written in a session of one corner, not $corners"
+}
+annotate_corners $build/abstract
 file mkdir $build/abstract
 write_timing_model -library_name ${block}_$corner -cell_name $block $build/abstract/${block}_$corner.lib
 if {$corner eq "slow"} {

@@ -30,8 +30,9 @@ check_supplies $build/route
 # the database before extraction, which drops the router's patches
 write_stage $build/route/detail.odb
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# the summary on extracted wires at every corner, as in the per-corner SPEF
+source flow/lib/corner_rc.tcl
+annotate_corners $build/route/spef
 read_constraints $main_mode
 report_stage $build/route detail
 

@@ -1,13 +1,13 @@
 source flow/lib/setup.tcl
 source flow/lib/checks.tcl
 source flow/lib/report.tcl
+source flow/lib/corner_rc.tcl
 load_database $::env(INPUT)
 set_dont_use $dont_use
 set ::clock_tree_built 1
 
 # extracted wires, then one mode's constraints; each mode is a session of its own
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+annotate_corners $build/eco/spef_$::env(MODE)
 set mode $::env(MODE)
 read_constraints $mode
 report_worst_slack -max
@@ -126,5 +126,5 @@ check_antennas -report_file $build/eco/antenna_$mode.rpt
 check_supplies $build/eco
 write_stage $::env(OUTPUT)
 
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+annotate_corners $build/eco/spef_$mode
 report_stage $build/eco $mode

@@ -14,6 +14,12 @@ read_constraints $mode
 if {![info exists route_hold_buffers_held]} {
     set route_hold_buffers_held 0
 }
+if {![info exists route_hold_margin]} {
+    set route_hold_margin 0.15
+}
+if {![info exists route_hold_dont_use]} {
+    set route_hold_dont_use {}
+}
 proc hold_buffers_fixed {fixed} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {[string match {hold[0-9]*} [$inst getName]]} {
@@ -54,7 +60,13 @@ hold_buffers_fixed $route_hold_buffers_held
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -max_passes 10 \
     -skip_buffer_removal -skip_gate_cloning
 hold_buffers_fixed 0
-repair_timing -hold -hold_margin 0.15 -max_buffer_percent 20
+if {[llength $route_hold_dont_use]} {
+    set_dont_use $route_hold_dont_use
+}
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 20
+if {[llength $route_hold_dont_use]} {
+    unset_dont_use $route_hold_dont_use
+}
 hold_buffers_fixed $route_hold_buffers_held
 detailed_placement -max_displacement $legal_displacement
 global_route -end_incremental -congestion_report_file $build/route/congestion_repair_$mode.rpt

@@ -35,21 +35,32 @@ proc lef_files {} {
     return $files
 }
 
-# wire parasitics, from the platform's correlation
+# wire parasitics for the estimates, from the platform's correlation at the typical corner and
+# scaled at slow and fast as the extraction is (corner_rc.tcl): wires by its resistance and
+# capacitance factors, cuts by its cut values over the typical ones. With the typical values at
+# every corner, global route's estimate met setup at slow where the extracted top missed it by 1.2 ns
+source flow/lib/corner_rc.tcl
 proc set_wires {} {
-    set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
-    set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
-    set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
-    set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
-    set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
-    set_layer_rc -via Via1 -resistance 2.0E-3
-    set_layer_rc -via Via2 -resistance 2.0E-3
-    set_layer_rc -via Via3 -resistance 2.0E-3
-    set_layer_rc -via Via4 -resistance 2.0E-3
-    set_layer_rc -via TopVia1 -resistance 0.4E-3
-    set_layer_rc -via TopVia2 -resistance 0.22E-3
-    set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
-    set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
+    set layers {
+        Metal1 8.54576E-03 1e-10
+        Metal2 2.53519E-03 1.69121E-04
+        Metal3 1.54329E-03 1.82832E-04
+        Metal4 6.31424E-04 1.66454E-04
+        Metal5 6.84051E-04 8.57431E-05
+    }
+    set cuts {Via1 2.0E-3 Via2 2.0E-3 Via3 2.0E-3 Via4 2.0E-3 TopVia1 0.4E-3 TopVia2 0.22E-3}
+    foreach corner $::corners {
+        lassign [dict get $::corner_rc_factors $corner] rf cf
+        foreach {layer r c} $layers {
+            set_layer_rc -corner $corner -layer $layer -resistance [expr {$r * $rf}] -capacitance [expr {$c * $cf}]
+        }
+        foreach {cut r} $cuts {
+            set ratio [expr {[dict get $::corner_cut_ohms $corner $cut] / [dict get $::corner_cut_ohms typ $cut]}]
+            set_layer_rc -corner $corner -via $cut -resistance [expr {$r * $ratio}]
+        }
+        set_wire_rc -corner $corner -signal -resistance [expr {2.07259E-03 * $rf}] -capacitance [expr {1.73072E-04 * $cf}]
+        set_wire_rc -corner $corner -clock -resistance [expr {2.48603E-03 * $rf}] -capacitance [expr {1.44812E-04 * $cf}]
+    }
 }
 
 proc load_netlist {} {

@@ -13,11 +13,11 @@ report_openroad := timeout $(REPORT_TIMEOUT) openroad -no_init -exit -threads 1
 report_sta := timeout $(REPORT_TIMEOUT) sta -no_splash -exit -threads 1
 
 # parasitics, one session a corner
-$(HEAD_FINAL)/fss_head_%.spef: $(HEAD_FINAL)/final.odb flow/lib/spef.tcl
+$(HEAD_FINAL)/fss_head_%.spef: $(HEAD_FINAL)/final.odb flow/lib/spef.tcl flow/lib/corner_rc.tcl
 	BLOCK=fss_head CORNER=$* FINAL_DIR=$(HEAD_FINAL) $(report_openroad) flow/lib/spef.tcl > $(HEAD_FINAL)/spef_$*.log 2>&1 \
 		|| { tail -20 $(HEAD_FINAL)/spef_$*.log; exit 1; }
 
-$(TOP_FINAL)/fss_top_%.spef: $(TOP_FINAL)/final.odb flow/lib/spef.tcl
+$(TOP_FINAL)/fss_top_%.spef: $(TOP_FINAL)/final.odb flow/lib/spef.tcl flow/lib/corner_rc.tcl
 	BLOCK=fss_top CORNER=$* FINAL_DIR=$(TOP_FINAL) $(report_openroad) flow/lib/spef.tcl > $(TOP_FINAL)/spef_$*.log 2>&1 \
 		|| { tail -20 $(TOP_FINAL)/spef_$*.log; exit 1; }
 
