@@ -67,3 +67,15 @@ xcheck-netlist-top) passes in func_hi and func_lo. The scan shift simulation
 (make scan-sim-top, about 17 minutes in Icarus) shifts a pattern through all twelve
 chains clean: 1,449 or 1,450 registers each, 17,389 in all with the heads',
 14 lockup latches, and 50 clock mux registers in 5 muxes unscanned.
+
+Whole sign-off run
+------------------
+
+A whole ``signoff run signoff/fss_top.toml --record`` was then made on this
+layout, with the head of run fss_head_route_3. It ended SIGNOFF OPEN with 25
+checks passed, drc among them (4,014 s), and gatesim, mutants, coverage, lvs
+and macros. antenna, slack, clocks and electrical are open with the items of
+signoff/pending, and levels is open because the head's run is open. Its
+figures were the top's first row in runs/signoff.csv. The wrong head views
+(pin loads only, run fss_head_route_4) explain why flat timing and sign-off
+disagree on this layout.
