@@ -10,7 +10,7 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 -include tests/xcheck/xcheck.mk
 -include tests/scan/scan.mk
 
-.PHONY: all synth-head floorplan-head global-head place-head scan-head cts-head global-route-head route-head eco-head final-head \
+.PHONY: all synth-head floorplan-head global-head place-head scan-head cts-head global-route-head route-head eco-head final-head eco-top \
 	abstract-head synth-top floorplan-top global-top place-top scan-top cts-top global-route-top route-top final-top \
 	ci-flow ci-flow-fault check-floorplan check-floorplan-top check-floorplan-fault early early-head early-top \
 	runs-images clean-flow signoff FORCE
@@ -142,10 +142,10 @@ build/fss_head/route/detail.sha: build/fss_head/route/global.sha FORCE
 build/fss_head/route/detail.odb: build/fss_head/route/detail.sha | build/fss_head/route/global.odb
 	BLOCK=fss_head $(call run_stage,$(@D)/detail.log,flow/lib/detail_route.tcl)
 
-# post-route repair with extracted wires, one mode a session and the main mode last; not yet in
-# the chain to the GDS, since its detailed routing stops with DRT-0206
+# post-route repair with extracted wires, one mode a session and the main mode last; in the
+# head's chain to the GDS once a head has been run with it
 build/fss_head/eco/inputs.sha: build/fss_head/route/detail.sha FORCE
-	$(call stamp,$< $(head_common) flow/lib/eco.tcl,threads=$(THREADS))
+	$(call stamp,$< $(head_common) flow/lib/eco.tcl flow/lib/extract.tcl,threads=$(THREADS))
 
 build/fss_head/eco/eco.odb: build/fss_head/eco/inputs.sha | build/fss_head/route/detail.odb
 	BLOCK=fss_head MODE=func_lo INPUT=build/fss_head/route/detail.odb OUTPUT=$(@D)/func_lo.odb \
@@ -209,17 +209,30 @@ build/fss_top/route/detail.sha: build/fss_top/route/global.sha FORCE
 build/fss_top/route/detail.odb: build/fss_top/route/detail.sha | build/fss_top/route/global.odb
 	BLOCK=fss_top $(call run_stage,$(@D)/detail.log,flow/lib/detail_route.tcl)
 
-build/fss_top/final/inputs.sha: build/fss_top/route/detail.sha FORCE
+# post-route repair with extracted wires, one mode a session and the main mode last
+build/fss_top/eco/inputs.sha: build/fss_top/route/detail.sha FORCE
+	$(call stamp,$< $(top_common) flow/lib/eco.tcl flow/lib/extract.tcl,threads=$(THREADS))
+
+build/fss_top/eco/eco.odb: build/fss_top/eco/inputs.sha | build/fss_top/route/detail.odb
+	BLOCK=fss_top MODE=func_lo INPUT=build/fss_top/route/detail.odb OUTPUT=$(@D)/func_lo.odb \
+		$(call run_stage,$(@D)/func_lo.log,flow/lib/eco.tcl)
+	BLOCK=fss_top MODE=scan_shift INPUT=$(@D)/func_lo.odb OUTPUT=$(@D)/scan_shift.odb \
+		$(call run_stage,$(@D)/scan_shift.log,flow/lib/eco.tcl)
+	BLOCK=fss_top MODE=func_hi INPUT=$(@D)/scan_shift.odb OUTPUT=$@ \
+		$(call run_stage,$(@D)/func_hi.log,flow/lib/eco.tcl)
+
+build/fss_top/final/inputs.sha: build/fss_top/eco/inputs.sha FORCE
 	$(call stamp,$< $(top_common) flow/fss_top/final.tcl flow/lib/stream.py build/fss_head/final/final.gds \
 		$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp,threads=$(THREADS))
 
-build/fss_top/final/final.odb build/fss_top/final/final.gds &: build/fss_top/final/inputs.sha | build/fss_top/route/detail.odb
+build/fss_top/final/final.odb build/fss_top/final/final.gds &: build/fss_top/final/inputs.sha | build/fss_top/eco/eco.odb
 	BLOCK=fss_top $(call run_stage,build/fss_top/final/final.log,flow/fss_top/final.tcl)
 
 scan-top: build/fss_top/stitch/stitch.odb
 cts-top: build/fss_top/cts/cts.odb
 global-route-top: build/fss_top/route/global.odb
 route-top: build/fss_top/route/detail.odb
+eco-top: build/fss_top/eco/eco.odb
 final-top: build/fss_top/final/final.gds
 
 # head views for the top: abstract from the final database, Liberty in one session a corner

@@ -1,130 +1,266 @@
 source flow/lib/setup.tcl
 source flow/lib/checks.tcl
 source flow/lib/report.tcl
-source flow/lib/corner_rc.tcl
 load_database $::env(INPUT)
 set_dont_use $dont_use
 set ::clock_tree_built 1
-
-# extracted wires, then one mode's constraints; each mode is a session of its own
-annotate_corners $build/eco/spef_$::env(MODE)
 set mode $::env(MODE)
+set design [ord::get_db_block]
+set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set hold_margin 0.02
+set setup_margin 0.05
+
+# extraction re-encodes the database's wires, which the router then cannot read back (DRT-1010 at
+# port and macro pins, then DRT-0206), so the input is extracted in a session of its own and only
+# its SPEF is read here
+set ::env(SPEF_DIR) $build/eco/spef_input_$mode
+set ::env(CORNERS) $corners
+file mkdir $build/eco
+exec openroad -no_init -exit -threads [ord::thread_count] flow/lib/extract.tcl >& $build/eco/extract_$mode.log
+foreach corner $corners {
+    read_spef -corner $corner $::env(SPEF_DIR)/$corner.spef
+}
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    error "parasitic annotation: unparsed report '$annotation'"
+}
+if {$unannotated > 0.02 * [llength [$design getInsts]]} {
+    error "parasitic annotation: $unannotated drivers unannotated"
+}
 read_constraints $mode
 report_worst_slack -max
 report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
 
-# cells as they stand, to find what the repair adds, resizes or moves
-set design [ord::get_db_block]
-set before {}
-foreach inst [$design getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-set setup_misses [expr {[worst_slack -max] < 0}]
-set hold_misses [expr {[worst_slack -min] < 0.05}]
-if {!$setup_misses && !$hold_misses} {
-    puts "eco $mode: nothing to repair"
+if {$mode ne $main_mode && [worst_slack -min] >= $hold_margin} {
+    puts "eco $mode: hold met, nothing to repair"
     write_stage $::env(OUTPUT)
+    report_stage $build/eco $mode
     exit
 }
 
-remove_fillers
-global_route -start_incremental
-if {$setup_misses} {
-    repair_timing -setup -repair_tns 100 -max_passes 10
+# cells and net connections as they stand, to find what the repair adds, resizes or rewires
+proc cell_masters {} {
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
 }
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
-
-# only new and resized cells move in legalisation
-set changed {}
-foreach inst [$design getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
+proc net_pins {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
         }
-    } else {
-        lappend changed $inst
+        set pins {}
+        foreach pin [$net getITerms] {
+            set inst [$pin getInst]
+            lappend pins "[$inst getName]/[[$pin getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+        }
+        foreach port [$net getBTerms] {
+            lappend pins [$port getName]
+        }
+        dict set nets [$net getName] [lsort $pins]
     }
+    return $nets
 }
-detailed_placement -max_displacement $legal_displacement
-foreach inst [$design getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-        $inst setPlacementStatus PLACED
+proc hold_buffers {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match {hold[0-9]*} [$inst getName]]} {
+            lappend names [$inst getName]
+        }
     }
+    return $names
 }
+remove_fillers
+set masters_before [cell_masters]
+set nets_before [net_pins]
+set hold_count [llength [hold_buffers]]
 
-# nets whose pins changed or moved are routed again
-set nets {}
-foreach inst [$design getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+# clock nets stay as the tree left them
+set clock_nets {}
+foreach net [$design getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend clock_nets [$net getName]
+    }
+}
+puts "eco $mode: [llength $clock_nets] clock nets held, $hold_count hold buffers"
+
+# untouched nets keep their extracted parasitics, and the nets that the repair changes are
+# estimated from placement
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+est::set_parasitics_src placement
+
+# hold buffers of earlier stages are held through setup repair, which would size them down, and
+# freed again for hold repair. Held through electrical repair too, they stop it where a long net
+# ends on one (RSZ-3006)
+proc hold_buffers_fixed {fixed} {
+    foreach name [hold_buffers] {
+        [[ord::get_db_block] findInst $name] setDoNotTouch $fixed
+    }
+}
+if {$mode eq $main_mode} {
+    # test_mode and scan_en are held by case analysis, and their nets are repaired with the case
+    # lifted: test_mode alone drives the scan muxes and the heads' diodes (5.2 ns of slew at slow)
+    unset_case_analysis [get_ports {test_mode scan_en}]
+    repair_design -slew_margin 20 -cap_margin 20
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+    hold_buffers_fixed 1
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 \
+        -skip_buffer_removal -skip_gate_cloning
+    hold_buffers_fixed 0
+
+    # a resized register or clock gate would take its clock net's wires with it, so those cells
+    # go back to their own masters
+    set restored 0
+    foreach inst [$design getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters_before $name] || [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+            continue
+        }
         foreach pin [$inst getITerms] {
-            set net [$pin getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set nets [$net getName] $net
+            if {[$pin getNet] ne "NULL" && [[$pin getNet] getName] in $clock_nets} {
+                $inst swapMaster [[ord::get_db] findMaster [dict get $masters_before $name]]
+                incr restored
+                break
             }
         }
     }
+    puts "eco $mode: $restored cells on clock nets kept at their own size"
 }
-foreach net [dict values $nets] {
-    set wire [$net getWire]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+report_worst_slack -max
+report_worst_slack -min
+
+# only new and resized cells move in legalisation
+set locked {}
+set changed 0
+foreach inst [$design getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    } else {
+        incr changed
+    }
+}
+detailed_placement -max_displacement $legal_displacement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# nets whose pins changed or moved lose their wires and are routed again
+set rerouted 0
+dict for {name pins} [net_pins] {
+    if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} {
+        continue
+    }
+    if {$name in $clock_nets} {
+        error "eco $mode: the repair changed clock net $name"
+    }
+    set wire [[$design findNet $name] getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
+    incr rerouted
 }
-puts "eco $mode: [llength $changed] cells added or resized, [dict size $nets] nets routed again"
-global_route -end_incremental -allow_congestion -congestion_report_file $build/eco/congestion_$mode.rpt
+foreach name $clock_nets {
+    [$design findNet $name] setDoNotTouch 0
+}
+if {[llength [hold_buffers]] < $hold_count} {
+    error "eco $mode: [expr {$hold_count - [llength [hold_buffers]]}] hold buffers removed"
+}
+puts "eco $mode: $changed cells added or resized, $rerouted nets routed again"
+global_route -end_incremental -congestion_report_file $build/eco/congestion_$mode.rpt
 
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# a pin that the router's first passes find no access to (DRT-1231) can lie on a net that the
+# repair did not touch; that net loses its wires and the router runs again
+proc route_clean {report} {
+    set block [ord::get_db_block]
+    for {set round 1} {1} {incr round} {
+        file delete -force $report
+        utl::teeStringBegin
+        set failed [catch {detailed_route -droute_end_iter 64 -output_drc $report -verbose 1} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} {
+            break
+        }
+        set nets {}
+        foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log] {
+            set slash [string last / $pin]
+            if {$slash < 0} {
+                set term [$block findBTerm $pin]
+            } else {
+                set term [[$block findInst [string range $pin 0 $slash-1]] findITerm [string range $pin $slash+1 end]]
+            }
+            lappend nets [[$term getNet] getName]
+        }
+        if {![llength $nets] || $round >= 3} {
+            error "detailed routing failed: $message"
+        }
+        foreach name [lsort -unique $nets] {
+            set wire [[$block findNet $name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        puts "[llength [lsort -unique $nets]] nets without pin access routed again"
+    }
+    if {![file exists $report]} {
+        error "detailed routing wrote no report $report"
+    }
+    set file [open $report]
+    set violations [regexp -all {violation type} [read $file]]
+    close $file
+    if {$violations} {
+        error "detailed routing left $violations violations, see $report"
+    }
+}
+
+proc antenna_nets {report} {
+    utl::teeStringBegin
+    check_antennas -report_file $report
+    set log [utl::teeStringEnd]
+    if {![regexp {Found (\d+) net violations} $log -> count]} {
+        error "check_antennas: no count of violating nets"
+    }
+    return $count
+}
+
+filler_placement $fillers
 global_connect
 check_placement -verbose
+if {$rerouted} {
+    route_clean $build/eco/drc_$mode.rpt
+}
 
-# the router cannot read back some of its own wires at port and macro pins (DRT-1010, a
-# non-orthogonal wire), so those nets lose their wires and are routed again, as is any other that
-# it names
-set edge_nets 0
-foreach net [$design getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-        continue
-    }
-    set edge [llength [$net getBTerms]]
-    foreach pin [$net getITerms] {
-        if {[[[$pin getInst] getMaster] isBlock]} {
-            set edge 1
-        }
-    }
-    if {$edge} {
-        odb::dbWire_destroy [$net getWire]
-        incr edge_nets
-    }
+# rerouted long nets can break antenna rules again: diodes where the fill makes room, and the
+# router over the changed nets. Each round costs a full pass of the router, so diodes go in only in
+# the main mode's session, the last one
+set rounds [expr {$mode eq $main_mode ? 2 : 0}]
+for {set round 1} {[set antennas [antenna_nets $build/eco/antenna_$mode.rpt]] && $round <= $rounds} {incr round} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+    filler_placement $fillers
+    global_connect
+    check_placement -verbose
+    route_clean $build/eco/drc_$mode.rpt
 }
-puts "eco $mode: $edge_nets nets at ports and macros routed again"
-for {set round 0} {1} {incr round} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -droute_end_iter 64 -output_drc $build/eco/drc_$mode.rpt -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    set names {}
-    foreach {line name} [regexp -all -inline -line {DRT-1010\].* on net (\S+)$} $log] {
-        lappend names $name
-    }
-    if {![llength $names] || $round >= 6} {
-        error "detailed routing failed: $message"
-    }
-    foreach name [lsort -unique $names] {
-        set wire [[$design findNet $name] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    puts "eco $mode: [llength [lsort -unique $names]] nets unrouted after DRT-1010, routing again"
-}
-check_antennas -report_file $build/eco/antenna_$mode.rpt
+puts "eco $mode: $antennas antenna nets left"
 check_supplies $build/eco
 write_stage $::env(OUTPUT)
 
+# the summary on the output's extracted wires, now that the database is written
 annotate_corners $build/eco/spef_$mode
 report_stage $build/eco $mode
