@@ -39,6 +39,8 @@ report_cts -out_file $build/cts/cts.rpt
 set ::clock_tree_built 1
 set means_before [root_means]
 delay_link_root {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+# lclk reaches every tree in this mode; clk_hi reaches only its mux registers here
+align_mux_registers lclk
 detailed_placement -max_displacement $legal_displacement
 estimate_parasitics -placement
 set means_after [root_means]

@@ -112,3 +112,71 @@ proc remove_delay_cell {pin} {
         odb::dbNet_destroy $output
     }
 }
+
+# The tree builder strings delay buffers on a clock port's net ahead of the glitch-free mux's
+# registers, balancing them against the trees as it estimated them before the link root was
+# trimmed. In run fss_head_route_4 that put the lclk synchroniser 0.53 ns after the mean of lclk's
+# registers at slow, over sign-off's port-skew limit of 0.5 ns, so buffers of that string are
+# taken out one at a time while the mux registers' mean stays later than the clock's mean.
+proc mux_register_means {clock} {
+    set mux {}
+    set all {}
+    dict for {name pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+        if {$name ne $clock} {
+            continue
+        }
+        dict for {pin corners} $pins {
+            set time [expr {1e9 * [dict get $corners slow]}]
+            if {[string match u_core_mux.* [get_full_name $pin]]} {
+                lappend mux $time
+            } else {
+                lappend all $time
+            }
+        }
+    }
+    if {![llength $mux] || ![llength $all]} {
+        error "$clock: no mux registers or no tree registers"
+    }
+    return [list [expr {[tcl::mathop::+ {*}$mux] / [llength $mux]}] [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]]
+}
+
+proc align_mux_registers {clock} {
+    set design [ord::get_db_block]
+    set removed 0
+    while {1} {
+        lassign [mux_register_means $clock] mux mean
+        puts [format "%s mux registers %.3f ns, registers %.3f ns at slow" $clock $mux $mean]
+        if {$mux - $mean < 0.1} {
+            break
+        }
+        # first delay buffer of the string, seen from a mux register on this clock
+        set buffer {}
+        foreach inst [$design getInsts] {
+            if {![string match u_core_mux.* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} {
+                continue
+            }
+            set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+            while {$driver ne "NULL"} {
+                set cell [$driver getInst]
+                if {[string match delaybuf_*_$clock [$cell getName]]} {
+                    set buffer $cell
+                    break
+                }
+                if {![string match sg13g2_buf* [[$cell getMaster] getName]]} {
+                    break
+                }
+                set driver [[[$cell findITerm A] getNet] getFirstOutput]
+            }
+            if {$buffer ne ""} {
+                break
+            }
+        }
+        if {$buffer eq "" || $removed >= 40} {
+            break
+        }
+        remove_delay_cell [$buffer findITerm A]
+        estimate_parasitics -placement
+        incr removed
+    }
+    return $removed
+}
