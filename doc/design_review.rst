@@ -132,23 +132,26 @@ Layout findings against the routed runs
 ========= ========================================================== ==========
 finding   result                                                     state
 ========= ========================================================== ==========
-R8        The trunk taps agree at their means within 0.33 ns         open
-          (build/fss_top/cts/trunk.rpt), but make clock-report on
-          fss_top_route_2 finds 5.56 ns of insertion and up to 2.27
-          ns of skew across the top and the heads at the slow
-          corner.
+R8        The trunk taps agree at their means (build/fss_top/cts/    open
+          trunk.rpt), and the core tree's leaves are balanced at
+          placement, but make clock-report on fss_top_route_3 finds
+          5.71 ns of insertion and up to 1.56 ns of skew across the
+          top and the heads at the slow corner (5.56 and 2.27 ns on
+          fss_top_route_2, whose trunk read head views without
+          wires).
 R9        With a 150 um ring channel and a 122 um coder channel the  settled
           top's global route overflowed by 17,708 (fss_top_cts_1).
           With 230 and 170 um and 150 um gaps in row B it routes
           with no overflow (fss_top_route_1 and fss_top_route_2).
-R10       The sequencer's root is a trunk tap with its own scan mux  open
+R10       The sequencer's root is a trunk tap with its own scan mux  settled
           (seq row of trunk.rpt). Hold in func_lo at the fast corner
-          is met at sign-off (+0.026 ns, fss_top_route_2) and missed
-          flat across the hierarchy (make flat-timing, -0.255 ns).
-R11       The link root is trimmed to the core's mean, 3.405 against settled
-          3.280 ns at slow and 1.494 against 1.415 ns at fast, and
-          the head alone meets hold in func_lo (+0.119 ns) and skew
-          (0.340 ns, make clock-report-head) in fss_head_route_3.
+          is met at sign-off (+0.011 ns, fss_top_route_3) and
+          flat across the hierarchy (make flat-timing, +0.059 ns,
+          against -0.255 ns on fss_top_route_2).
+R11       The link root is trimmed to the core's mean, 3.583 against settled
+          3.476 ns at slow and 1.428 against 1.422 ns at fast, and
+          the head alone meets hold in func_lo (+0.075 ns) and skew
+          (0.499 ns, make clock-report-head) in fss_head_route_4.
 ========= ========================================================== ==========
 
 Second review

@@ -468,6 +468,16 @@ time after u_link_scan, keeping each only while it lowers the larger of the two
 differences at the slow and the fast corner, measured in func_lo. The means
 before and after are written to build/fss_head/cts/latency.rpt.
 
+The tree builder also strings delay buffers (delaybuf_N_lclk) on the lclk port
+net ahead of the glitch-free mux's registers, balancing them against the link
+tree as it estimated it before the trim. In run fss_head_route_4 that put the
+mux's lclk synchroniser 0.53 ns after the mean of lclk's registers at slow,
+over sign-off's port-skew limit of 0.5 ns. After the trim, the buffers of that
+string are taken out one at a time, nearest the registers first, while the mux
+registers' mean stays more than 0.1 ns after the mean of the other lclk
+registers at slow. clk_hi reaches only its mux registers in func_lo, so its
+string is left as built.
+
 The tree is written to build/fss_head/cts/tree.odb. Three sessions of
 flow/lib/clock_repair.tcl then read it in turn, func_lo, scan_shift and last
 the main mode, each sourcing its mode's SDC with ``::clock_tree_built`` set, so
@@ -493,8 +503,13 @@ scan_shift and then the main mode, each on a new global route, as the tree
 stage does. repair_design runs with slew and capacitance margins of 30% and
 with the case analysis on scan_en lifted, since scan_en is constant in every
 mode and its tree would otherwise be left alone. Setup is repaired with a
-margin (0.1 ns in the head, 0.3 ns at the top) and hold with 0.15 ns. The
-head holds the hold buffers of earlier modes with dont_touch through setup
+margin (0.1 ns in the head, 0.3 ns at the top) and hold with 0.15 ns at the
+top and 0.1 ns in the head. The head's hold repair also leaves out the coarsest
+delay cell (sg13g2_dlygate4sd3_1, 0.24 ns at fast and 0.65 ns at slow). With
+0.15 ns and that cell, func_lo and scan_shift each put one on the same ring
+input, and two stood on a 5.4 ns input, so func_hi missed setup by 0.48 ns at
+sign-off (run fss_head_route_3) while func_lo's hold there was 0.36 ns over.
+The head holds the hold buffers of earlier modes with dont_touch through setup
 repair (route_hold_buffers_held), the top does not; the final stage releases
 them and ties every cell to the supplies. In run fss_head_route_2, which
 repaired hold only in func_hi after routing, scan_shift kept hold misses of
@@ -502,7 +517,7 @@ repaired hold only in func_hi after routing, scan_shift kept hold misses of
 five rounds, with a ratio margin of 50%, since at 10% two nets were left at
 ratios of 206 and 208, and at 30% one at 208.5). Fill cells (sg13g2_fill_8 down to _1, no decap cells) are placed
 before detailed routing. The routed database is written before extraction,
-and the stage's reports use the kit's OpenRCX rules.
+and the stage's summary reads each corner's extraction (Wire parasitics).
 
 The final stage writes final.odb, final.def and final.v, and streams
 final.gds with KLayout from run-time copies of the kit's sg13g2.lyt, sg13g2.lyp
@@ -510,7 +525,8 @@ and sg13g2.map in build/fss_head/final, with the kit's cell and memory GDS for
 every master. A master without a layout stops the stage.
 
 The head's abstract is written from final.odb, with the clocks propagated
-through the built tree and parasitics extracted, in one session a corner.
+through the built tree and the corner's parasitics read back as SPEF, in one
+session a corner.
 
 Top clock tree
 --------------
@@ -529,6 +545,26 @@ slew at the typical corner. Building the gates' trees in a second session at
 the core's skew then took up to ten hold buffers on a register path and setup
 missed by 2.98 ns at global route, so the single call stands. The port nets of
 clk_hi, lclk and scan_clk are left to the trunks.
+
+The tree builder balances the branches below the top's clock gates against the
+free ones only coarsely: the core root's registers spread from 3.28 to 4.96 ns
+at slow in run fss_top_route_2, the free leaves earliest. flow/fss_top/balance.tcl
+then lifts every leaf net of the core root (a net that drives register clock
+pins only) whose registers' mean lies more than 0.1 ns before the 90th
+percentile of all the core root's registers at slow. A leaf gets, a round, the
+largest delay cell whose estimated delay fits its gap, followed by an
+sg13g2_buf_4 that drives the registers, since a delay cell on the registers'
+net breaks the clock-pin slew limit. A gap below the smallest cell's takes the
+buffer alone. The estimates are updated from what each cell gained, and the
+rounds end when no leaf is early. On the tree of run fss_top_route_2 this took
+the core registers from 3.70 to 4.73 ns to 4.40 to 4.74 ns with 2,274 cells
+(placement estimates). In run fss_top_route_3 it added 1,360 cells and left
+4.16 to 4.50 ns at the tree stage, but once routed the top's lclk registers
+spread from 4.14 to 5.63 ns in func_lo at slow, and the heads' from 4.77 to
+5.71 ns (make clock-report), so the insertion delay (5.71 ns) and skew
+(1.56 ns) stay over their targets. The earliest are 178 registers on ungated
+leaves of the core root, between 4.14 and 4.96 ns, and the latest head is
+u_head3. Both the balance and the trunk work on placement estimates.
 
 flow/fss_top/trunk.tcl reads the clocks alone (constraints/fss_top.clocks.sdc),
 so that each clock reaches every tap and every leg of every mux. Each port net
@@ -562,9 +598,10 @@ nets. In the first routed top the long buses had broken the antenna rule on 23
 nets (ratios up to 241 against 200) that the global route's estimate met, and
 the head's third pass had three such nets.
 
-The stage's own slack after extraction (the route summary) is read with one
-extraction corner and is not sign-off's; run fss_top_route_1 reported +1.19 ns
-there where sign-off found -1.19 ns.
+Up to run fss_top_route_2 the stage's own slack after extraction (the route
+summary) was read with no wires at all, because extract_parasitics does not
+annotate the timer in this OpenROAD (Wire parasitics), which is why run
+fss_top_route_1 reported +1.19 ns there where sign-off found -1.19 ns.
 
 flow/fss_top/final.tcl is the head's final stage with each head's own GDS
 streamed in for the fss_head cell. KLayout writes the GDS without time stamps,
@@ -574,21 +611,64 @@ Post-route repair
 -----------------
 
 flow/lib/eco.tcl repairs one mode a session on the routed database with
-extracted wires: setup where it misses, hold with a margin of 0.05 ns, only new
-and resized cells legalised, and the nets whose pins changed or moved routed
-again incrementally. The router cannot read back some of its own wires at port
-and macro pins (DRT-1010), so those nets are routed again too. Its detailed
-routing then stops with DRT-0206 (a connectivity error) on the head, so the
-stage (make eco-head) is not yet in the chain to the GDS.
+extracted wires, with the main mode last. At the top it stands between detailed
+routing and the final stage (make eco-top). The head's chain does not run it
+yet (make eco-head builds it apart).
+
+The input is extracted at every corner in a session of its own
+(flow/lib/extract.tcl) and the stage reads only the SPEF. Extraction
+re-encodes the database's wires in place, and the router cannot read those
+wires back: the earlier stage stopped with DRT-1010 (a non-orthogonal wire) at
+port and macro pins, and with DRT-0206 once those nets had lost their wires.
+
+In the main mode the stage repairs slew and capacitance (test_mode and scan_en
+with their case analysis lifted, because test_mode alone drives the scan muxes
+and the heads' diodes) and then setup with a margin of 0.05 ns. Every mode then
+repairs hold with a margin of 0.02 ns. A side mode whose hold is met is written
+unchanged. Clock nets are held, hold buffers are held through setup repair, and
+a register or clock gate that setup repair resized is put back to its own
+master, so that no clock net changes. Only new and resized cells are
+legalised, and only nets whose pins changed or moved lose their wires. A pin
+without access (DRT-1231) makes its net lose its wires too, and any other
+router failure, or any violation left in the router's report, stops the
+stage. In the main mode, antenna diodes are placed at a ratio margin of 20%
+for up to two rounds, each with the router run again.
+
+On the routed top of run fss_top_route_2 the stage took sign-off's setup in
+func_hi from -1.21 ns (42 endpoints) to -0.275 ns (one endpoint), slew misses
+from 46 pins to 12 and capacitance misses from 45 pins to 15, with hold met
+(+0.058 ns). In the chain (run fss_top_route_3) it took setup from -0.560 ns
+(19 endpoints) to -0.183 ns (5), slew misses from 54 pins to 21 and antenna
+nets from 3 to 1, in about 50 minutes at 8 threads. It leaves the clock trees
+alone.
+
+Wire parasitics
+---------------
+
+Placement and global-route estimates use the platform's wire values at the
+typical corner, scaled at slow and fast by the extraction's factors below
+(wires by the resistance and capacitance factors, cuts by the ratio of the cut
+resistances). With the typical values at every corner, global route's
+estimate met setup at slow where the extracted top missed it by 1.2 ns.
+
+flow/lib/corner_rc.tcl extracts a database with the kit's OpenRCX rules at
+one corner. In this OpenROAD, extract_parasitics alone leaves the timer's nets
+unannotated, so every session that times extracted wires (the head's views,
+the detailed-route summary, the post-route repair) writes each corner as SPEF
+and reads it back, and fails where more than 2% of the drivers stay
+unannotated. Before this, the head's views had been written with pin loads
+only: the slow view's mean clk_hi latency was 1.94 ns against 2.79 ns on the
+SPEF, and lclk's 2.34 against 3.40 ns, so the top's trunk put the heads'
+registers about 1 ns after the top's (runs fss_top_route_1 and _2).
 
 Parasitics and flat timing
 --------------------------
 
-flow/lib/spef.tcl extracts a level's final database with the kit's OpenRCX
-rules, one session a corner, into build/LEVEL/final/LEVEL_CORNER.spef. The
-rules are the kit's nominal corner and model no vias, so the slow and fast
-corners scale the nominal extraction, and every cut is given its corner's
-resistance in place of the database's.
+flow/lib/spef.tcl extracts a level's final database with corner_rc.tcl, one
+session a corner, into build/LEVEL/final/LEVEL_CORNER.spef. The rules are the
+kit's nominal corner and model no vias, so the slow and fast corners scale the
+nominal extraction, and every cut is given its corner's resistance in place of
+the database's.
 
 ====== ========== =========== ========================================
 corner resistance capacitance cut resistance, Via1 to Via4 (TopVia1,
@@ -648,8 +728,6 @@ Not yet in the flow
 -------------------
 
 make signoff is written but has not been run from a clean checkout. The
-post-route repair stage stops in detailed routing and is not in the chain to
-the GDS. The head's abstract is extracted with the database's own via values
-at every corner, which differs from the SPEF above. No antenna diodes are
+head's chain does not run the post-route repair stage. No antenna diodes are
 placed beside the heads' pins at the top, and the spine wires are not held to
 Metal5.

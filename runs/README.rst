@@ -36,14 +36,20 @@ fss_head_route_3                 every mode repaired after global      GDS      
                                  route, means trimmed, 8 threads
 fss_top_route_2                  every mode repaired after global      GDS            -1.21     -11.4      +0.026     0                          0      917,860
                                  route, antenna round, 8 threads
+fss_head_route_4                 views on extracted wires, per-corner  GDS            -0.015    -0.028     +0.058     0                          0      288,787
+                                 estimates, finer hold repair
+fss_top_route_3, before repair   balanced core tree, trunk on true     GDS            -0.560    -3.99      -0.026     0                          0      946,803
+                                 head latency, 8 threads
+fss_top_route_3                  post-route repair on extracted wires  GDS            -0.183    -0.43      -0.022     0                          0      948,193
 ================================ ===================================== ============== ========= ========== ========== ========================== ====== ============
 
 The top's RTL changed between fss_top_synth_1 and the last top row.
 
 The pictures of the last placement of each level, written by the flow, are
-fss_head_placed.png and fss_top_placed.png (run fss_top_route_2, after
-global route), and of the routed levels fss_head_routed.png (run
-fss_head_route_3) and fss_top_routed.png (run fss_top_route_2). The
+fss_head_placed.png (run fss_head_route_4) and fss_top_placed.png (run
+fss_top_route_3, after global route), and of the routed levels
+fss_head_routed.png (run fss_head_route_4) and fss_top_routed.png (run
+fss_top_route_3, before the post-route repair). The
 fss_top_cts_1 row is at estimated wires with propagated clocks; its setup
 figure there is set by scan port paths (see the record). The routed rows'
 TNS is sign-off's sum over the endpoints that miss in func_hi at slow.
