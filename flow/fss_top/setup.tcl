@@ -44,3 +44,6 @@ set top_chain_count 4
 # those adjustments the worst hold in func_lo went from -1.25 to -0.43 ns
 set route_adjustments {Metal2 0.25 Metal3 0.15 Metal4 0.05 Metal5 0.05}
 set route_setup_margin 0.3
+# electrical repair again on the routed wires in the main mode's global-route session
+# (global_route.tcl)
+set route_redesign 1

@@ -46,6 +46,21 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+# where the level asks for it, the main mode's session repairs slew, capacitance and fanout again
+# on the routed wires and routes anew: the electrical repair above sees placement estimates, and on
+# the top the router takes a short net between two sides of an SRAM row round the row. Four such
+# nets of 200 um by placement came to 0.14 to 0.21 pF behind single a221oi_1 gates (slews up to
+# 4.1 ns) and were the four worst setup paths in func_hi at -0.82 ns, which timing repair did not
+# mend (fss_top_route_6)
+if {$mode eq $main_mode && [info exists route_redesign] && $route_redesign} {
+    repair_design -slew_margin 30 -cap_margin 30
+    detailed_placement -max_displacement $legal_displacement
+    global_route -congestion_iterations 50 -congestion_report_file $build/route/congestion_redesign.rpt -verbose
+    estimate_parasitics -global_routing
+    report_worst_slack -max
+    report_worst_slack -min
+}
+
 # timing repair with the routes kept up to date. The margins cover the detours of detailed routing
 # and the extraction corners: the first routed top had weak drivers on 100 to 190 fF and missed
 # setup by 1.2 ns at sign-off against -0.11 ns here. Setup repair keeps the buffers that an
