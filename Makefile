@@ -211,7 +211,7 @@ build/fss_top/route/detail.odb: build/fss_top/route/detail.sha | build/fss_top/r
 
 # post-route repair with extracted wires, one mode a session and the main mode last
 build/fss_top/eco/inputs.sha: build/fss_top/route/detail.sha FORCE
-	$(call stamp,$< $(top_common) flow/lib/eco.tcl flow/lib/extract.tcl,threads=$(THREADS))
+	$(call stamp,$< $(top_common) flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/strengthen.tcl,threads=$(THREADS))
 
 build/fss_top/eco/eco.odb: build/fss_top/eco/inputs.sha | build/fss_top/route/detail.odb
 	BLOCK=fss_top MODE=func_lo INPUT=build/fss_top/route/detail.odb OUTPUT=$(@D)/func_lo.odb \

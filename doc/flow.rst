@@ -710,7 +710,20 @@ segment carried 0.35 pF, an H-tree branch 0.38 pF and a leaf net 0.87 pF, and
 setup in func_hi ended the stage at -2.39 ns (run fss_top_route_4). On that
 run's tree stage, halving the adjustments brought hold in func_lo at global
 route from -1.25 to -0.43 ns, while holding the clock nets to Metal4 and
-Metal5 (-1.24 ns) or repeating them every 250 um (-2.95 ns) did not help. The first routed top (run fss_top_route_1) was
+Metal5 (-1.24 ns) or repeating them every 250 um (-2.95 ns) did not help.
+
+With the halved adjustments, func_hi's first route found setup at -3.94 ns
+and its timing repair ended at -0.82 ns (run fss_top_route_6). The four worst
+paths ran through nets of about 200 um by placement that join the two sides of
+a stretch of SRAM row B: the router takes them round the row, and each came to
+0.14 to 0.21 pF behind a single sg13g2_a221oi_1, with slews up to 4.1 ns, which
+the electrical repair on placement estimates had not seen and which timing
+repair left alone. The main mode's session therefore repairs slew,
+capacitance and fanout once more on the routed wires and routes again before
+its timing repair (route_redesign, top only): that put in 120 buffers, the
+first estimate went from -3.94 to -1.40 ns, and the stage ended at +0.066 ns
+with hold at +0.092 ns. The test_mode net, constant in every mode, is left to
+the post-route repair, which lifts its case analysis. The first routed top (run fss_top_route_1) was
 repaired in func_hi alone and without margins, and missed setup by 1.19 ns and
 hold in scan_shift by 0.35 ns at sign-off.
 

@@ -47,3 +47,11 @@ set route_setup_margin 0.3
 # electrical repair again on the routed wires in the main mode's global-route session
 # (global_route.tcl)
 set route_redesign 1
+# post-route repair (eco.tcl): in its first session (func_lo), buffers and inverters whose
+# extracted slew at slow is over 0.9 ns and other cells over 1.5 ns are made stronger
+# (strengthen.tcl; well-driven nets stay under 0.5 ns), and so are clock leaf buffers whose
+# registers see over 0.2 ns at slow (sign-off allows 150 ps at typical, about 0.23 ns at slow);
+# hold is repaired with 0.08 ns of margin, since sign-off found hold 0.05 ns worse than the
+# stage's own figure (fss_top_route_6)
+set eco_strengthen {func_lo 0.9 1.5 0.2}
+set eco_hold_margin 0.08

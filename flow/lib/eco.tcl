@@ -9,6 +9,11 @@ set design [ord::get_db_block]
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set hold_margin 0.02
 set setup_margin 0.05
+# a level may ask for more hold margin: sign-off's extraction found the top's hold up to 0.05 ns
+# worse than this stage's own (fss_top_route_6)
+if {[info exists eco_hold_margin]} {
+    set hold_margin $eco_hold_margin
+}
 
 # extraction re-encodes the database's wires, which the router then cannot read back (DRT-1010 at
 # port and macro pins, then DRT-0206), so the input is extracted in a session of its own and only
@@ -34,7 +39,10 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
-if {$mode ne $main_mode && [worst_slack -min] >= $hold_margin} {
+# a level may ask for stronger drivers (strengthen.tcl) in the first session, so that the sessions
+# after it read them routed and extracted: {mode slew_limit gate_slew_limit ?clock_slew_limit?}
+set strengthen_here [expr {[info exists eco_strengthen] && $mode eq [lindex $eco_strengthen 0]}]
+if {$mode ne $main_mode && [worst_slack -min] >= $hold_margin && !$strengthen_here} {
     puts "eco $mode: hold met, nothing to repair"
     write_stage $::env(OUTPUT)
     report_stage $build/eco $mode
@@ -97,6 +105,19 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+
+# stronger drivers for the nets whose extracted slew is over the level's limits, while the timer
+# still reads the extracted wires. The changed nets keep their old parasitics in this session (the
+# driver's net its long wire, the new buffer's net none); they are routed and extracted anew
+# before the next session reads them
+set resized_clock_nets {}
+if {$strengthen_here} {
+    source flow/lib/strengthen.tcl
+    strengthen_drivers {*}[lrange $eco_strengthen 1 2]
+    if {[llength $eco_strengthen] > 3} {
+        set resized_clock_nets [strengthen_clock_leaves [lindex $eco_strengthen 3]]
+    }
+}
 est::set_parasitics_src placement
 
 # hold buffers of earlier stages are held through setup repair, which would size them down, and
@@ -166,7 +187,7 @@ dict for {name pins} [net_pins] {
     if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} {
         continue
     }
-    if {$name in $clock_nets} {
+    if {$name in $clock_nets && $name ni $resized_clock_nets} {
         error "eco $mode: the repair changed clock net $name"
     }
     set wire [[$design findNet $name] getWire]
