@@ -776,7 +776,29 @@ from 46 pins to 12 and capacitance misses from 45 pins to 15, with hold met
 (+0.058 ns). In the chain (run fss_top_route_3) it took setup from -0.560 ns
 (19 endpoints) to -0.183 ns (5), slew misses from 54 pins to 21 and antenna
 nets from 3 to 1, in about 50 minutes at 8 threads. It leaves the clock trees
-alone.
+alone, except as below.
+
+The repair's own passes estimate every net that they change from placement,
+so a net that the router took round an SRAM row looks as short to them as its
+pins lie apart. On the 4:1 top (run fss_top_route_6) such nets, 200 um by
+placement and 0.1 to 0.3 pF as routed, stood behind sg13g2_buf_1 placement
+buffers and single gates with slews of 1.0 to 3.2 ns at slow; they carried the
+worst setup paths (-0.305 ns at sign-off) and every slew and capacitance miss,
+and the repair had left them. The clock leaves had the same fault: the balance
+buffers (sg13g2_buf_4 on up to eight registers) reached 0.6 ns at slow where
+their registers lie apart, and 439 clock pins missed sign-off's 150 ps at
+typical. The top's first session (func_lo) therefore makes drivers stronger
+on the extracted slews before it repairs (flow/lib/strengthen.tcl; the top's
+eco_strengthen): a buffer or inverter over 0.9 ns at slow takes a larger size,
+another cell over 1.5 ns gets an sg13g2_buf_4 beside it that drives the net,
+and a clock leaf buffer whose registers see over 0.2 ns at slow (about 0.13 ns
+at typical) takes sg13g2_buf_8, or sg13g2_buf_16 over 0.3 ns. In run
+fss_top_route_6 that was 229 cells resized, 57 buffers added and 119 clock
+leaf buffers resized; the nets are routed and extracted before the next
+session reads them. Hold is repaired at the top with a margin of 0.08 ns, since
+sign-off's hold there was 0.05 ns worse than the stage's own. The stage's own
+figures in func_hi went from -0.395 ns of setup and +0.033 ns of hold to
++0.010 and +0.080 ns.
 
 Wire parasitics
 ---------------
