@@ -51,6 +51,10 @@ fss_top_route_4                  4:1 top, taps within 0.11 ns, clock   global ro
                                  nets detoured, stopped (stage's own)
 fss_top_route_5                  route adjustments halved, global      global route   -3.94      not read  +0.01      0                          none   not read
                                  route of func_hi before repair        (stopped)
+fss_top_route_6, pass a          4:1 top routed to GDS, global route   GDS            -0.305    -1.18      -0.015     0                          0      961,247
+                                 repair on routed wires, 8 threads
+fss_top_route_6, pass c          stronger drivers of long nets and     GDS            +0.076    0          +0.010     0                          0      966,119
+                                 clock leaves, hold margin 0.08 ns
 ================================ ===================================== ============== ========= ========== ========== ========================== ====== ============
 
 The top's RTL changed between fss_top_synth_1 and the last top row.
@@ -59,8 +63,7 @@ The pictures of the last placement of each level, written by the flow, are
 fss_head_placed.png (run fss_head_route_5c) and fss_top_placed.png (run
 fss_top_route_4, after global route), and of the routed levels
 fss_head_routed.png (run fss_head_route_5c) and fss_top_routed.png (run
-fss_top_route_3, before the post-route repair, on the earlier outline of
-5,400 x 1,480 um). fss_top_tree.png is the tree stage of run
+fss_top_route_6, after detailed routing, before the post-route repair). fss_top_tree.png is the tree stage of run
 fss_top_route_4, and fss_top_cts_2.png that of the first trial of run
 fss_top_cts_2. The
 fss_top_cts_1 row is at estimated wires with propagated clocks; its setup

@@ -10,7 +10,7 @@ console's rate step, and sends them as packets with CRC-32 and go-back-N
 replay on a 16-bit link. The head (fss_head) is hardened once and placed four
 times in the top (fss_top).
 
-![fss_top of run fss_top_route_4 after global route, 5,400 x 1,350 um: SRAM row A along the north edge, the coder channel, SRAM row B, the ring channel and the four heads along the south edge](runs/fss_top_placed.png)
+![fss_top of run fss_top_route_6 after detailed routing, 5,400 x 1,350 um: SRAM row A along the north edge, the coder channel, SRAM row B, the ring channel and the four heads along the south edge](runs/fss_top_routed.png)
 
 This repository is the block as its owner hands it to chip integration: RTL,
 testbench, reference and protocol models, per-mode constraints, a make-driven
@@ -18,48 +18,45 @@ Tcl flow, sign-off configuration, documents and run records.
 
 **fss_head is signed off; fss_top is not, and this is not release 1.0.** The
 head (run record fss_head_route_5c, flow of commit a7d0e9d) ends SIGNOFF PASS
-with all its checks (29 in the last run) on its 1,300 x 630 um outline, and passes the project's
-own scan shift, four-state and clock reports (insertion 2.22 to 2.34 ns, skew
-0.16 to 0.39 ns at slow). The top on the 5,400 x 1,350 um outline (run record
-fss_top_route_4, flow of commit b8cdc50) met its clock budget at the tree
-stage, with every clock's taps within 0.11 ns at slow, but global routing
-routed its clock nets at several times their placed length, and it was
-stopped at global route with setup at -2.39 ns in func_hi. No 4:1 top has been
-routed to GDS or run through sign-off. The last top routed and signed off as
-far as SIGNOFF OPEN is run fss_top_route_3 on the earlier 5,400 x 1,480 um
-outline (runs/fss_top_routed.png is from it). The flow now halves the top's
-global-route adjustments, which in a trial on the tree stage of
-fss_top_route_4 brought hold in func_lo from -1.25 to -0.43 ns and lclk's
-registers within 3.74 to 4.30 ns (run record fss_top_route_4). The global
-route stage run with them met setup and hold after repair in func_lo and
-scan_shift, but its first route of func_hi found setup at -3.94 ns, whose
-paths were not read before the run was stopped (run record
-fss_top_route_5).
+with all its checks (29 in the last run) on its 1,300 x 630 um outline, and
+passes the project's own scan shift, four-state and clock reports (insertion
+2.22 to 2.34 ns, skew 0.16 to 0.39 ns at slow). The top on the 5,400 x
+1,350 um outline is routed to GDS (run record fss_top_route_6, pass c, flow of
+commit eda6f31). Its whole sign-off run ends SIGNOFF OPEN: every check
+passes (setup +0.076 ns and hold +0.010 ns in every mode, slew, capacitance,
+fanout, antennas, DRC, LVS, gate-level simulation, mutants, IR drop) except the
+clock slew, which stays open on 95 of 7,221 clock pins (up to 294 ps against
+150 ps at typical) at the ends of clock leaves whose registers lie far apart.
+Of the project's own scripts on it, flat timing across both levels, scan shift
+through all twelve chains and the four-state check pass; the insertion and
+skew report misses (5.188 ns of insertion and 2.010 ns of skew at slow: the
+top's SRAM clocks lie ahead of its flip-flops, and the flip-flops spread by
+0.87 ns), and so does the mode-switch run on the final layout (the top mux's
+shortest phase is 3.545 ns against the bound of 3.571 ns).
 
 The RTL is frozen at commit 8be81ed (specification, RTL freeze).
 
 ## Targets and measured results
 
 Head figures are from the flow of commit a7d0e9d at 8 threads (run
-fss_head_route_5c). Top figures are from run fss_top_route_4 (commit b8cdc50)
-where that run reached them, and otherwise from run fss_top_route_3 (commits
-fdfeed9 and c280289, the 5,400 x 1,480 um outline), as each row says. Bench,
-coverage and mutant figures are from the last commit.
+fss_head_route_5c). Top figures are from run fss_top_route_6, pass c (flow of
+commit eda6f31, sign-off from a checkout of commit af39aba). Bench, coverage
+and mutant figures are from the last commit.
 
 | target | limit | measured | state | from |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS on each level | head PASS (29 checks at the last commit of the tests); top not run on the 4:1 outline, OPEN on the earlier one | head met, top open | fss_head_route_5c; fss_top_route_3 |
+| sign-off | SIGNOFF PASS on each level | head PASS (29 checks at the last commit of the tests); top SIGNOFF OPEN, every check passing but clocks (clock slew) | head met, top open | fss_head_route_5c; fss_top_route_6 |
 | outline | die at most 7.30 mm2, 3.95 to 4.05 : 1 | top 5,400 x 1,350 um (7.29 mm2, 4.00 : 1); head 1,300 x 630 um | met in the floorplan | make check-floorplan, fss_top_route_4 |
-| setup at the slow corner, every mode | WNS 0 at sign-off | head +0.125 ns; top -2.386 ns at global route (func_hi); -0.183 ns at sign-off on fss_top_route_3 | met in the head, open at the top | fss_head_route_5c; fss_top_route_4; fss_top_route_3 |
-| hold at every corner, every mode | 0 at sign-off | head +0.088 ns; top -2.907 ns at global route (func_hi) | met in the head, open at the top | same |
-| insertion delay, port to sink | 5.1 ns | head alone 2.22 ns (clk_hi), 2.34 ns (lclk) at slow; top tree stage: taps at 4.26 ns (clk_hi) at slow on estimated wires; across the top and heads 5.59 ns (clk_hi) and 5.71 ns (lclk) on fss_top_route_3 | met in the head, open at the top | make clock-report-head; trunk.rpt; make clock-report |
-| skew within each clock | 0.6 ns | head alone 0.155 ns (clk_hi), 0.386 ns (lclk); top taps within 0.06 ns (clk_hi), 0.11 ns (lclk), 0.05 ns (scan_clk) at the tree stage; across the top and heads 1.48 ns and 1.56 ns on fss_top_route_3 | met in the head, open at the top | same |
+| setup at the slow corner, every mode | WNS 0 at sign-off | head +0.125 ns; top +0.076 ns (func_hi) | met | fss_head_route_5c; fss_top_route_6 |
+| hold at every corner, every mode | 0 at sign-off | head +0.088 ns; top +0.010 ns | met | same |
+| insertion delay, port to sink | 5.1 ns | head alone 2.22 ns (clk_hi), 2.34 ns (lclk) at slow; across the top and heads 5.188 ns (clk_hi, func_hi) and 4.538 ns (lclk) at slow | met in the head, open at the top | make clock-report-head; make clock-report on fss_top_route_6 |
+| skew within each clock | 0.6 ns | head alone 0.155 ns (clk_hi), 0.386 ns (lclk); across the top and heads 2.010 ns (clk_hi), 2.026 ns (lclk, func_lo), 2.010 ns (scan_clk) at slow and 0.759 ns at fast, the SRAM clocks 3.18 to 4.14 ns and the flip-flops 4.32 to 5.19 ns (clk_hi) | met in the head, open at the top | same |
 | throughput | 1,024 core cycles a tile | 919 (workload run) | met in RTL simulation | bench run test=workload |
-| top cells | about 15,000 planned | 27,185 at synthesis; 54,886 at global route of fss_top_route_4, with 3,400 hold cells put in against its detoured clocks | over plan | synthesis, fss_top_route_4 |
+| top cells | about 15,000 planned | 27,185 at synthesis; 51,262 in the final top, of them 4,574 hold cells, 8,114 repair cells and 4,465 tree cells | over plan | synthesis, make cell-kinds on fss_top_route_6 |
 | head cells | about 17,000 planned | 9,675 at synthesis | under plan | synthesis |
-| mode switch: no mux pulse under half a clk_hi period, no lost tile | specification, Mode sequencer | RTL: shortest phase 3.571 ns, streams exact; no run on a final top; on stand-ins the top mux's shortest phase is 3.485 ns at slow, from the clock path's rise and fall delays | met in RTL simulation, open on the layout | tb/clock_monitor.sh; runs/fss_top_mode_switch_layout.rst |
-| static IR drop | 2% top, 1% head | head sign-off pass; top 0.148% on fss_top_route_3 | met on the runs named | sign-off ir |
-| scan chains within 10% | specification, Test | head's two chains shift clean in its final netlist | met in the head | make scan-sim-head on fss_head_route_5c |
+| mode switch: no mux pulse under half a clk_hi period, no lost tile | specification, Mode sequencer | RTL: shortest phase 3.571 ns, streams exact; final layout at slow: top mux 3.545 ns, head 2's mux 3.507 ns, from the clock path's rise and fall delays; MARGIN_RESULT | met in RTL simulation, open on the layout | tb/clock_monitor.sh; runs/fss_top_mode_switch_layout.rst |
+| static IR drop | 2% top, 1% head | head sign-off pass; top 0.12% | met | sign-off ir, fss_top_route_6 |
+| scan chains within 10% | specification, Test | twelve chains of 1,449 or 1,450 registers shift clean in the final netlists; the head's two chains in its own | met | make scan-sim-top on fss_top_route_6; make scan-sim-head |
 | coverage | 90% lines and branches | top 100% / 99.6%, head 100% / 100% | met | signoff --only coverage (CI) |
 | mutants | survivors get better tests | top 26 of 30 (19 of 20 control); head 27 of 30 (18 of 20) with survivors 4, 9, 19, 100, 107 | top 5, 24 and 94 open, 14 and 27 proved equivalent | tb/README.rst, Mutants; fss_head_route_5c |
 
@@ -113,35 +110,35 @@ Closed: the specification and interface, the reference model and the test
 cases, the RTL of every unit at full size with all 17 SRAMs (frozen at
 8be81ed), the testbench (every run passes, in CI), the per-mode constraints
 of both levels, the head signed off on its 1,300 x 630 um outline with its
-scan shift, four-state and clock reports passing, the 4:1 top outline in the
-floorplan and its check, the top's clock tree to its latency budget at the
-tree stage, and the project's scripts for scan shift, four-state netlist
-simulation, per-corner SPEF, flat timing, the insertion and skew report, the
-hand-off views and power, each seen to fail on a planted fault. CI (`bash
-.ci/run`) passes: 14 steps.
+scan shift, four-state and clock reports passing, the 4:1 top outline, the
+top routed to GDS on it with every sign-off check but clock slew passing and
+flat timing met across both levels in every mode and corner, scan shift and
+the four-state check on the final top, the hand-off views, power and the
+integration tables from that layout, and the project's scripts for scan
+shift, four-state netlist simulation, per-corner SPEF, flat timing, the
+insertion and skew report, the hand-off views and power, each seen to fail on
+a planted fault. CI (`bash .ci/run`) passes: 14 steps.
 
 Open, each with its figure in signoff/pending or the run records:
-- the 4:1 top has not been routed: its global route sends clock nets round
-  the used-up horizontal tracks of the channels (run fss_top_route_4); the
-  flow's halved adjustments mend the clock routes in func_lo and scan_shift,
-  but func_hi's first route with them missed setup by 3.94 ns, cause not yet
-  read (run fss_top_route_5);
-- the top's sign-off items of run fss_top_route_3, which no later top has
-  been run against, stand in signoff/pending, as do the project's own misses
-  (insertion and skew across the top and heads, flat setup, the mode switch
-  on the layout) under keys without a colon;
-- the mode-switch run on the final layout has run on stand-ins only; there
-  the 3.571 ns pulse bound fails by the clock path's duty-cycle distortion
-  (90 to 120 ps at slow through the top), which the specification's bound
-  leaves no room for, and one link word differs on the stand-in top;
-- make handoff, the power report and the integration notes' tables come from
-  the layout of run fss_top_route_3, not from a 4:1 top;
+- clock slew at the top: 95 of 7,221 clock pins over 150 ps at typical
+  (worst 294.35 ps), at the ends of leaves whose registers lie 150 to
+  1,400 um apart; splitting those leaves after routing loaded the delay cells
+  ahead of them and broke hold by 0.41 ns, so the cure belongs in the tree
+  stage (run fss_top_route_6, pass d);
+- insertion and skew across the top and heads (make clock-report): the top
+  leaves its SRAM clocks out of its balance, so they lie up to 2 ns ahead of
+  its flip-flops, and the flip-flops themselves spread by 0.87 ns once
+  routed, against 0.11 ns at the tree stage;
+- the mode switch on the final layout: every mux's shortest phase falls
+  under the specification's bound of half a clk_hi period by the clock path's
+  rise and fall delays, which the bound leaves no room for (pending row
+  mode-switch-layout/pulse); MARGIN_OPEN
 - the top's mutants 5, 24 and 94 have no kill (tb/README.rst, Mutants), and
   the head's 104 is proved equivalent by the sign-off tool only when its proof
-  ends inside the tool's time limit (it did in the last head run, not in two
-  runs on a loaded machine);
-- no clock net carries a non-default rule, and the top's SRAM clocks are left
-  early, outside the balance of its registers;
+  ends inside the tool's time limit;
+- no clock net carries a non-default rule, and the spines are not held to
+  Metal5;
 - make signoff is written but has not been run whole from a clean checkout;
   the figures above come from the stage targets and sign-off runs named in
-  the run records.
+  the run records. The top's run reused stages built by earlier commits whose
+  scripts for those stages are unchanged (run record fss_top_route_6).
