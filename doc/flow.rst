@@ -690,6 +690,17 @@ fast. Taking the largest cell while it helped left u_head3 0.21 ns past the
 target (run fss_top_cts_2). The totals before and after are written to
 build/fss_top/cts/trunk.rpt.
 
+Routed, the top's trees no longer hold the tree stage's figures (run
+fss_top_route_6, make clock-report): the top's flip-flops spread from 4.32 to
+5.19 ns at slow on clk_hi, against taps within 0.11 ns on estimated wires, and
+the clock leaves whose registers lie far apart (150 to 1,400 um, some across
+SRAM row B) keep slews over sign-off's 150 ps at typical behind any driver.
+The tree builder's leaf clusters are bounded in size (8) but not in diameter;
+a limit on the leaf's extent at the tree stage, so that the balance and the
+trunk see the leaves as routed, is the open cure. Resizing the leaf buffers
+after routing (Post-route repair) took the misses from 439 pins to 95;
+splitting the leaves there loaded the balance's delay cells and broke hold.
+
 The top's clock nets may use Metal2 to Metal5, as its signal nets do. Held to
 Metal3 to Metal5, a clock net between the ring and coder channels could cross
 SRAM row B only on Metal4 in the gaps between the SRAMs, and global routing
