@@ -7,11 +7,51 @@ corner and annotated in Icarus 13 (tests/layout_sim/README.rst). The pulse check
 core_mux_clk in the top and in each head, and every phase must be at least half the clk_hi
 period, 3.571 ns, less the checker's 2 ps for rounding.
 
-The top's final layout was not written before this record was closed, so no run on the final top
-has been made and the exit criterion is open. The runs below are on stand-ins. The head is a
+Runs on the final layout of run fss_top_route_6 (pass c) with its heads of run
+fss_head_route_5c are in the first section below. The earlier runs, further below, were made on
+stand-ins before that layout existed. The head is a
 final layout of this rebuild with its extracted wires. The top is the netlist of its clock tree
 stage from an earlier iteration of the rebuild, timed on its cells alone, because that stage has
 no routed wires to extract.
+
+On the final layout
+-------------------
+
+``make mode-switch-layout`` on the final netlists of run fss_top_route_6 with SDF from their
+per-corner SPEF (the top's 51,262 cells and the four head copies), one thread a run:
+
+====================== ======= ======= ======= ======= ======= ======= ======= =====================
+run                    corner  bound   top     head0   head1   head2   head3   end
+====================== ======= ======= ======= ======= ======= ======= ======= =====================
+mode_switch            slow    3.569   3.545   3.693   3.691   3.635   3.629   phase fail at
+                                                                               315.2 ns, top mux
+head_switch            slow    3.569   none    none    none    3.507   none    phase fail at
+                                                                               316.4 ns, head 2 mux
+mode_switch, margin    slow    3.371   3.545   3.449   3.451   3.507   3.513   BENCH PASS, 522.9 us
+mode_switch, margin    fast    3.371   3.551   3.521   3.508   3.538   3.535   BENCH PASS, 522.8 us
+HEADSW_ROW
+====================== ======= ======= ======= ======= ======= ======= ======= =====================
+
+Each run keeps going after a phase failure and reports the first. With the bound lowered by
+0.2 ns (``LAYOUT_PULSE_MARGIN=0.2``), mode_switch ran to its end at slow and at fast: every link
+stream is exact (lnk0 to lnk3: 13, 17, 17 and 13 packets, no cut, no nak, nothing dropped), across the
+mode changes and the head enable changes of the test, with 71,613 to 71,618 rising edges at each
+mux and no phase under 3.449 ns at slow and 3.508 ns at fast. The lnk3 mismatch at 171.9 us of every stand-in run does not
+occur on the final layout, so it came from the stand-in top.
+
+Every run on the final layout also prints one SDF message and is therefore counted as failed by
+tests/layout_sim/run.py, which fails a run on any annotation message::
+
+   SDF ERROR: build/layout_sim/slow_margin_mode_switch/fss_top_slow.sdf:56134: Could not find intermodpath!
+
+It is the wire from scan_out_buffer_11/X to the port scan_out[11] (1.87 ns at slow), which
+Icarus cannot annotate on a bit of a port bus when the bit has other wires (Setup, below). No run
+of the bench drives or reads scan_out, and the message was left standing: the make target fails
+on these runs.
+
+The pulse bound itself fails at the first phases at every corner, as on the stand-ins: the top
+mux's phases differ by 0.05 ns at slow and head 2's by 0.13 ns, from the clock paths' rise and
+fall delays. That stays open in signoff/pending (mode-switch-layout/pulse).
 
 Inputs
 ------
@@ -170,16 +210,11 @@ two or three at a time.
 Not run or not passed
 ---------------------
 
-* Every run on the final top, at both corners: the top's final layout (final.odb, final.v and
-  its SPEF) did not exist before this record was closed. sdf-layout has therefore not run for
-  the top, and arrival.tcl has not run at all.
-* The pulse bound of half the clk_hi period fails on every layout run, slow and fast, at the
-  first phases after the checker is armed, because of the clock paths' duty-cycle distortion.
-* The link streams were not shown exact on any timed run: every margin run (eight of them) stopped
-  at 171.9 us on lnk3, cause not found. No timed run reached the end of mode_switch, and head_switch was run
-  timed only with the bound itself, which stops it at 316 ns.
-* head_switch at the fast corner was not run.
-* The planted glitch is shown only against the lowered bound, on the stand-in, at slow.
-* The wrapper's transport delays for top ports that meet a head were exercised only on the
-  stand-ins (test_mode there), and the folding of the top's wires into the heads' bus pins only
-  with wires under 0.5 ps, since the stand-in top has no extracted wires.
+* On the final layout: the pulse bound of half the clk_hi period fails in every run at the first
+  phases after the checker is armed (top mux 3.545 ns at slow), from the clock paths' duty-cycle
+  distortion; every run also counts as failed on the one SDF message above.
+* With the bound lowered by 0.2 ns, mode_switch passes at slow and at fast, streams exact; HEADSW_TEXT
+* head_switch at the fast corner was not run on the final layout.
+* The planted glitch was run on the stand-in only, at slow.
+* On the stand-ins, every margin run stopped at 171.9 us on lnk3 word 4; the final layout does not
+  show it.
