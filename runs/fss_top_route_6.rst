@@ -4,10 +4,11 @@ fss_top_route_6, the 4:1 top routed to GDS
 The top on the 5,400 x 1,350 um die, taken from the tree stage of run
 fss_top_route_4 through global route, detailed route, post-route repair and
 the final stage at 8 threads, on the head of run fss_head_route_5c. The stages
-up to the tree are those of commit b8cdc50, whose flow differs from the later
-commits at those stages only in settings that the stages do not read (the
-route adjustments and the post-route repair's settings), so make took them as
-built. The global route stage's func_lo and scan_shift sessions are those of
+up to the tree are those of commit b8cdc50. The later commits change, for
+those stages, only settings that they do not read (the route adjustments and
+the post-route repair's settings), and the stages' stamps were rewritten by
+hand after each such change so that make did not rebuild them; a build from
+an empty build folder runs them again. The global route stage's func_lo and scan_shift sessions are those of
 run fss_top_route_5 (the same flow); func_hi's session and everything after it
 ran here.
 
@@ -46,8 +47,8 @@ Detailed route
 --------------
 
 Five passes took the router from 22,153 markers at half of the first pass to
-none in about 43 minutes; its antenna round went from 86 nets to 5 and then to
-none by the router's check. The stage's own extracted figure in func_hi was
+none in about 43 minutes; its antenna round went from 86 nets to 5 by the
+router's check, and the post-route repair's diode rounds took those to none. The stage's own extracted figure in func_hi was
 setup -1.047 ns (a nand4_1 on 0.136 pF into an SRAM address), hold +0.012 ns,
 51,108 cells.
 
@@ -73,8 +74,8 @@ lvs, gatesim, mutants     pass               pass               not run
 
 Pass a is the post-route repair as committed before this run: repair_design
 and repair_timing on the extracted wires, hold with 0.02 ns of margin. Its
-slew, capacitance and setup misses were all nets that the router took round
-an SRAM row, behind sg13g2_buf_1 placement buffers (0.16 to 0.30 pF) or
+slew, capacitance and setup misses were all long routed nets, most of them
+joining the two sides of SRAM row B, behind sg13g2_buf_1 placement buffers (0.16 to 0.30 pF) or
 single gates (a nand4_1 on 0.10 pF into an SRAM address, slew 1.7 ns, and an
 o21ai_1 on a net with 3.2 ns of slew): the repair estimates a net it changes
 from placement, where those nets look short, and left them. Its hold miss was
@@ -90,6 +91,10 @@ sg13g2_buf_4 beside them, and 119 clock leaf buffers whose registers saw over
 0.08 ns of margin. Every timing and electrical check then passed; 95 clock pins
 stay over 150 ps at typical, behind sg13g2_buf_16 leaf buffers whose registers
 lie 150 to 1,400 um apart, where the wire and not the driver sets the slew.
+
+A pass b, the stronger drivers without the clock leaves, was stopped in its
+second session when the clock leaves were added; its first session had ended
+func_lo at +0.598 / +0.019 ns.
 
 Pass d also resized leaves down to 0.16 ns and split every leaf whose
 registers lie more than 100 um apart among copies of its buffer fed from the
