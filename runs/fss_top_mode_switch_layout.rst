@@ -29,12 +29,12 @@ head_switch            slow    3.569   none    none    none    3.507   none    p
                                                                                316.4 ns, head 2 mux
 mode_switch, margin    slow    3.371   3.545   3.449   3.451   3.507   3.513   BENCH PASS, 522.9 us
 mode_switch, margin    fast    3.371   3.551   3.521   3.508   3.538   3.535   BENCH PASS, 522.8 us
-head_switch, margin    slow    3.371   -       -       -       -       -       not finished when the
-                                                                               record was closed
+head_switch, margin    slow    3.371   3.545   3.449   3.451   3.507   3.513   BENCH PASS, 1,039.8 us
 ====================== ======= ======= ======= ======= ======= ======= ======= =====================
 
 Each run keeps going after a phase failure and reports the first. With the bound lowered by
-0.2 ns (``LAYOUT_PULSE_MARGIN=0.2``), mode_switch ran to its end at slow and at fast: every link
+0.2 ns (``LAYOUT_PULSE_MARGIN=0.2``), mode_switch ran to its end at slow and at fast, and
+head_switch at slow (lnk0 to lnk3: 103, 55, 56 and 51 packets, no cut, no nak): every link
 stream is exact (lnk0 to lnk3: 13, 17, 17 and 13 packets, no cut, no nak, nothing dropped), across the
 mode changes and the head enable changes of the test, with 71,613 to 71,618 rising edges at each
 mux and no phase under 3.449 ns at slow and 3.508 ns at fast. The lnk3 mismatch at 171.9 us of every stand-in run does not
@@ -214,9 +214,8 @@ Not run or not passed
 * On the final layout: the pulse bound of half the clk_hi period fails in every run at the first
   phases after the checker is armed (top mux 3.545 ns at slow), from the clock paths' duty-cycle
   distortion; every run also counts as failed on the one SDF message above.
-* With the bound lowered by 0.2 ns, mode_switch passes at slow and at fast with every stream
-  exact. head_switch with the lowered bound had not finished at slow when this record was closed
-  (over 70 minutes in), so head_switch's streams on the final layout are not shown exact.
+* With the bound lowered by 0.2 ns, mode_switch passes at slow and at fast and head_switch at
+  slow (1,039.8 us, 82 minutes), every stream exact.
 * head_switch at the fast corner was not run on the final layout.
 * The planted glitch was run on the stand-in only, at slow.
 * On the stand-ins, every margin run stopped at 171.9 us on lnk3 word 4; the final layout does not
