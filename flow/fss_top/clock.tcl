@@ -3,6 +3,7 @@ source flow/lib/checks.tcl
 source flow/fss_top/roots.tcl
 source flow/lib/balance.tcl
 source flow/lib/htree.tcl
+source flow/fss_top/leaves.tcl
 load_database $build/stitch/stitch.odb
 
 # the trees are built in func_lo, where lclk reaches the core through the mux, as in the head
@@ -112,6 +113,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_cts -out_file $build/cts/cts.rpt
 split_clock_fanout 8 sg13g2_buf_8
+split_wide_leaves 150 100 8 sg13g2_buf_4
 detailed_placement -max_displacement $legal_displacement
 estimate_parasitics -placement
 
@@ -120,6 +122,8 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
 balance_leaves core 0.9 0.1 sg13g2_buf_4 {sg13g2_dlygate4sd3_1 0.7 sg13g2_dlygate4sd2_1 0.5 sg13g2_dlygate4sd1_1 0.35} 5
+estimate_parasitics -placement
+lift_srams core 0.9 0.1 0.1 sg13g2_buf_4 {sg13g2_dlygate4sd3_1 0.7 sg13g2_dlygate4sd2_1 0.5 sg13g2_dlygate4sd1_1 0.35} 4
 estimate_parasitics -placement
 
 mark_clock_nets {clk_hi lclk scan_clk mclk}

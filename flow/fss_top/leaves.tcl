@@ -1,0 +1,161 @@
+# The tree builder clusters a net's registers only above 200 sinks, so below most of the top's
+# clock gates (about 100 registers spread along the strip) it hangs up to eight registers up to
+# 1.6 mm apart on one leaf. Routed, those leaves broke the clock-pin slew limit and spread the
+# registers' latency by 0.9 ns. Each such leaf's registers are grouped by place, and each group
+# gets a buffer at its centre, ahead of the balance step.
+
+proc leaf_groups {loads diameter size} {
+    set groups {}
+    set loads [lsort -real -index 0 $loads]
+    while {[llength $loads]} {
+        lassign [lindex $loads 0] seed_x seed_y
+        set near {}
+        set far {}
+        foreach load $loads {
+            lassign $load x y
+            if {$x - $seed_x <= $diameter && abs($y - $seed_y) <= $diameter / 2.0} {
+                lappend near [list [expr {abs($x - $seed_x) + abs($y - $seed_y)}] $load]
+            } else {
+                lappend far $load
+            }
+        }
+        set near [lsort -real -index 0 $near]
+        set group [lmap entry [lrange $near 0 [expr {$size - 1}]] {lindex $entry 1}]
+        foreach entry [lrange $near $size end] {
+            lappend far [lindex $entry 1]
+        }
+        lappend groups $group
+        set loads [lsort -real -index 0 $far]
+    }
+    return $groups
+}
+
+proc split_wide_leaves {extent diameter size buffer} {
+    set design [ord::get_db_block]
+    set dbu [$design getDbUnitsPerMicron]
+    set nets {}
+    foreach net [$design getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set loads {}
+        set leaf 1
+        foreach pin [$net getITerms] {
+            if {![$pin isInputSignal]} {
+                continue
+            }
+            set inst [$pin getInst]
+            set name [[$pin getMTerm] getName]
+            if {$name ne "CLK" || [string match *lgcp* [[$inst getMaster] getName]] \
+                    || [string match u_core_mux.* [$inst getName]]} {
+                set leaf 0
+                break
+            }
+            lassign [$pin getAvgXY] found x y
+            lappend loads [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$inst getName]/$name]
+        }
+        if {!$leaf || [llength $loads] < 2} {
+            continue
+        }
+        set xs [lmap load $loads {lindex $load 0}]
+        set ys [lmap load $loads {lindex $load 1}]
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$span > $extent} {
+            lappend nets [list [$net getName] $loads]
+        }
+    }
+
+    set added 0
+    foreach entry $nets {
+        lassign $entry name loads
+        foreach group [leaf_groups $loads $diameter $size] {
+            set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group])}]
+            set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group])}]
+            insert_buffer -buffer_cell $buffer -load_pins [get_pins [lmap load $group {lindex $load 2}]] \
+                -location [list $x $y] -buffer_name leaf_split_$added
+            incr added
+        }
+    }
+    puts "wide leaves: [llength $nets] nets over $extent um split among $added buffers"
+    return $added
+}
+
+# The top's SRAM clocks come out of the tree 0.2 to 1.2 ns ahead of the registers (3.18 to 4.33 ns
+# at slow on fss_top_route_6), which alone breaks the 0.6 ns skew target. Each is lifted by delay
+# cells to the balance step's target less a lead. The read paths keep 0.8 ns or more at slow
+# once the SRAM is clocked with its capture registers (tile buffer bank 3 on fss_top_route_6),
+# and the SRAM inputs' hold time of up to 1 ns at slow is left to hold repair.
+proc sram_latency {inst} {
+    set pin [get_pins [$inst getName]/A_CLK]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    set latest {}
+    dict for {clock corners} $times {
+        if {[dict exists $corners slow]} {
+            lappend latest [expr {1e9 * [dict get $corners slow]}]
+        }
+    }
+    if {![llength $latest]} {
+        error "[$inst getName]: no clock reaches A_CLK at slow"
+    }
+    return [tcl::mathfunc::max {*}$latest]
+}
+
+proc lift_srams {roots quantile lead tolerance buffer delays rounds} {
+    set design [ord::get_db_block]
+    set dbu [$design getDbUnitsPerMicron]
+    set srams {}
+    foreach inst [$design getInsts] {
+        if {[$inst findITerm A_CLK] ne "NULL"} {
+            lappend srams $inst
+        }
+    }
+    sta::worst_slack_cmd max
+    set all [lsort -real [concat {*}[dict values [root_leaves $roots]]]]
+    set target [expr {[lindex $all [expr {int($quantile * ([llength $all] - 1))}]] - $lead}]
+    set before {}
+    foreach inst $srams {
+        dict set before [$inst getName] [sram_latency $inst]
+    }
+
+    set added 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        set lifted 0
+        foreach inst $srams {
+            set gap [expr {$target - [sram_latency $inst]}]
+            if {$gap <= $tolerance} {
+                continue
+            }
+            set pick $buffer
+            dict for {cell delay} $delays {
+                if {$delay <= $gap} {
+                    set pick $cell
+                    break
+                }
+            }
+            lassign [[$inst findITerm A_CLK] getAvgXY] found x y
+            set at [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+            set pin [get_pins [$inst getName]/A_CLK]
+            insert_buffer -buffer_cell $pick -load_pins $pin -location $at -buffer_name sram_lift_${round}_$added
+            incr added
+            if {$pick ne $buffer} {
+                insert_buffer -buffer_cell $buffer -load_pins $pin -location $at -buffer_name sram_lift_${round}_$added
+                incr added
+            }
+            incr lifted
+        }
+        puts "sram lift round $round: $lifted clocks early"
+        if {!$lifted} {
+            break
+        }
+        detailed_placement -max_displacement $::legal_displacement
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+    }
+
+    puts [format "sram lift: target %.3f ns at slow, %d cells" $target $added]
+    foreach inst $srams {
+        puts [format "  %-45s %7.3f -> %7.3f ns" [$inst getName] [dict get $before [$inst getName]] [sram_latency $inst]]
+    }
+    return $added
+}
