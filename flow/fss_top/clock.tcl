@@ -123,8 +123,6 @@ set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
 balance_leaves core 0.9 0.1 sg13g2_buf_4 {sg13g2_dlygate4sd3_1 0.7 sg13g2_dlygate4sd2_1 0.5 sg13g2_dlygate4sd1_1 0.35} 5
 estimate_parasitics -placement
-lift_srams core 0.9 0.1 0.1 sg13g2_buf_4 {sg13g2_dlygate4sd3_1 0.7 sg13g2_dlygate4sd2_1 0.5 sg13g2_dlygate4sd1_1 0.35} 4
-estimate_parasitics -placement
 
 mark_clock_nets {clk_hi lclk scan_clk mclk}
 check_placement -verbose
