@@ -10,6 +10,7 @@ ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "test
 MAX_BEATS = 262143
 LINK_WORDS_PER_TILE = 456
 RESET_MARGIN = 16
+DESCRIPTOR_FILL = 254
 
 
 # tile content
@@ -490,8 +491,34 @@ def noise_case():
     return stream
 
 
+def queue_full():
+    stream = Stream("queue_full", 1313)
+    whole = [(0, 0, 3, 0)] * 4
+    stream.setup(4, 1, 8, whole, [0] * 4)
+    long_tile = sized(stream.rng, 580, 8)
+    after = sized(stream.rng, 99, 8)
+    small = [flat(stream.rng), flat(stream.rng)]
+    stream.mark("long_tile")
+    stream.tile(long_tile, first=True)
+    stream.tile(after)
+
+    # unchanged rate steps fill the descriptor ring behind the long tile, so the first small tile
+    # is not committed, and the last word of the second not written, until the heads finish it
+    stream.mark("descriptor_fill")
+    for _ in range(DESCRIPTOR_FILL):
+        stream.config(model.rate_step_word(3, 0))
+    stream.mark("parked")
+    stream.tile(small[0])
+    stream.tile(small[1])
+    stream.tile(sized(stream.rng, 40, 8), first=True)
+    stream.tile(after)
+    stream.tile(small[0])
+    stream.tile(small[1])
+    return stream
+
+
 CASES = [workload, mode_switch, reset_alone, reset_sweep, contention, ring_full,
-         steps, head_switch, retransmit, order, refresh, noise_case]
+         steps, head_switch, retransmit, order, refresh, noise_case, queue_full]
 
 
 # output

@@ -262,7 +262,7 @@ def read_library(path):
 
 def test_cases():
     names = sorted(name for name in os.listdir(CASES) if os.path.isdir(os.path.join(CASES, name)))
-    expected = ["contention", "head_switch", "mode_switch", "noise", "order", "refresh",
+    expected = ["contention", "head_switch", "mode_switch", "noise", "order", "queue_full", "refresh",
                 "reset_alone", "reset_sweep", "retransmit", "ring_full", "steps", "workload"]
     check("every case is generated", names == expected)
     for name in names:

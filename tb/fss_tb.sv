@@ -842,6 +842,41 @@ module fss_tb;
     settle_and_check_muxes("after the last change under contention");
   endtask
 
+  bit writer_parked = 0;
+
+  // The long tile of queue_full holds the descriptor ring full, so the writer waits with the last word
+  // of a small tile. Held acknowledges stop every head at the same word, and link 2 is released two
+  // cycles late, so that head 2 becomes the last served at each bank. The change pair begins three
+  // words before the end of the long tile, so the ring is freed during the second quiesce and the
+  // writer then bids where every head starts its next burst.
+  task automatic run_queue_full();
+    while (u_partner0.words_taken < 1500)
+      @(posedge lclk);
+    step("acknowledges held on every link");
+    for (int head = 0; head < 4; head++)
+      link_hold_acks[head] = 1;
+    wait_links_quiet(2000.0);
+    @(posedge lclk);
+    step("acknowledges released, link 2 two cycles later");
+    link_hold_acks[0] = 0;
+    link_hold_acks[1] = 0;
+    link_hold_acks[3] = 0;
+    repeat (2)
+      @(posedge lclk);
+    link_hold_acks[2] = 0;
+
+    // the heads are then three words short of the end of the long tile
+    repeat (234)
+      @(posedge lclk);
+    writer_parked = beat_index < input_end && $realtime - last_beat_ns > 2000.0;
+    step("rate_lo 1 and, 12 lclk cycles later, 0");
+    rate_lo = 1;
+    repeat (12)
+      @(posedge lclk);
+    rate_lo = 0;
+    settle_and_check_muxes("after the change pair");
+  endtask
+
   // Each link holds its acknowledges for a while and then asks for its whole window again, so that
   // retransmissions run long enough for the partner to acknowledge ahead of them.
   task automatic run_retransmit();
@@ -1264,7 +1299,7 @@ module fss_tb;
       link_ack_delay_max[head] = 8;
     end
     case (test)
-      "workload", "contention": begin
+      "workload", "contention", "queue_full": begin
         gap_permille = 0;
         for (int head = 0; head < 4; head++) begin
           link_stall_permille[head] = 0;
@@ -1305,6 +1340,7 @@ module fss_tb;
         run_mode_switch();
       end
       "contention": run_contention();
+      "queue_full": run_queue_full();
       "reset_alone": run_reset_alone();
       "reset_sweep": run_reset_sweep();
       "head_switch": run_head_switch();
@@ -1324,6 +1360,8 @@ module fss_tb;
       bench_fail("retransmit: no retransmission was long enough to be acknowledged ahead");
     if (test == "head_switch" && !ring_filled)
       bench_fail("head_switch: the tile input never stalled behind the stalled link, so no head was switched on with a full ring");
+    if (test == "queue_full" && !writer_parked)
+      bench_fail("queue_full: the tile input was not held behind the parked writer when the change pair began");
     if (test == "workload")
       report_throughput();
     run_complete = 1;

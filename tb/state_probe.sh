@@ -31,6 +31,7 @@ refresh:hash: refresh clear held by a pending write
 mode_switch:sequencer: next change waits for the idle of the last
 contention:queue: a fourth read arrives while three wait
 contention:reclaim: one counted head bounds the writer and another would not
+queue_full:queue: four reads held
 head_switch:writer: a head joins while a tile waits for commit
 retransmit:link: packet on the pins acknowledged
 retransmit:link: replay buffer full
