@@ -1,24 +1,131 @@
 fss_top, mode switch on the final layout
 ========================================
 
-The bench's mode_switch and head_switch runs are to be made on the final netlists, fss_top with
-its four fss_head copies, with SDF written from the extracted wires at the slow and the fast
-corner and annotated in Icarus 13 (tests/layout_sim/README.rst). The pulse checker watches
+The bench's mode_switch and head_switch runs are made on the final netlists, fss_top with its
+four fss_head copies, with SDF written from the extracted wires at the slow and the fast corner
+and annotated in Icarus 13 (tests/layout_sim/README.rst). The pulse checker watches
 core_mux_clk in the top and in each head, and every phase must be at least half the clk_hi
 period, 3.571 ns, less the checker's 2 ps for rounding.
 
-Runs on the final layout of run fss_top_route_6 (pass c) with its heads of run
+The runs on the final layout of run fss_top_route_6 (pass c) with its heads of run
 fss_head_route_5c are in the first section below. The earlier runs, further below, were made on
-stand-ins before that layout existed. The head is a
-final layout of this rebuild with its extracted wires. The top is the netlist of its clock tree
-stage from an earlier iteration of the rebuild, timed on its cells alone, because that stage has
-no routed wires to extract.
+stand-ins before that layout existed: a final head layout of this rebuild with its extracted
+wires, and the top's netlist of its clock tree stage from an earlier iteration, timed on its
+cells alone because that stage has no routed wires to extract.
 
 On the final layout
 -------------------
 
-``make mode-switch-layout`` on the final netlists of run fss_top_route_6 with SDF from their
-per-corner SPEF (the top's 51,262 cells and the four head copies), one thread a run:
+The runs below were made with ``make mode-switch-layout`` and ``make mode-switch-layout-fault``
+on the final netlists of run fss_top_route_6 (the top's 51,262 cells and the four head copies),
+with SDF from their per-corner SPEF, one thread a run. The netlist copy joins the top's port bit
+scan_out[11] to its buffer (SDF message on scan_out[11], below), and none of these runs prints
+an SDF message. Phases are in ns, and a margin run has the bound lowered by 0.2 ns
+(``LAYOUT_PULSE_MARGIN=0.2``).
+
+========================== ====== ===== ========== ======== ===== ===== ===== ===== ===== ======= ==========================
+run                        corner bound simulated  wall     top   head0 head1 head2 head3 verdict message
+========================== ====== ===== ========== ======== ===== ===== ===== ===== ===== ======= ==========================
+mode_switch                slow   3.569 315.2 ns   17.6 min 3.545 3.693 3.691 3.635 3.629 FAIL    top mux phase at 315.2 ns
+mode_switch                fast   3.569 317.0 ns   14.9 min 3.551 3.621 3.634 3.604 3.607 FAIL    top mux phase at 317.0 ns
+head_switch                slow   3.569 316.4 ns   25.9 min none  none  none  3.507 none  FAIL    head 2 mux phase at
+                                                                                                  316.4 ns
+head_switch                fast   3.569 317.0 ns   18.2 min 3.551 none  none  none  none  FAIL    top mux phase at 317.0 ns
+mode_switch, margin        slow   3.371 522.9 us   53.9 min 3.545 3.449 3.451 3.507 3.513 PASS    none
+mode_switch, margin        fast   3.371 522.8 us   45.5 min 3.551 3.521 3.508 3.538 3.535 PASS    none
+head_switch, margin        slow   3.371 1,039.8 us 87.5 min 3.545 3.449 3.451 3.507 3.513 PASS    none
+head_switch, margin        fast   3.371 1,039.8 us 67.9 min 3.551 3.521 3.508 3.538 3.535 PASS    none
+planted glitch, margin     slow   3.371 344.6 ns   16.3 min 1.005 3.449 3.451 3.507 3.513 PASS    caught at the top mux
+planted glitch, margin     fast   3.371 324.5 ns   21.0 min 0.408 3.521 3.508 3.538 3.535 PASS    caught at the top mux
+planted glitch, wrong name slow   3.371 344.6 ns   18.0 min 1.005 3.449 3.451 3.507 3.513 FAIL    caught, and one SDF
+                                                                                                  ERROR on the renamed cell
+========================== ====== ===== ========== ======== ===== ===== ===== ===== ===== ======= ==========================
+
+The bound is half the measured clk_hi period less 2 ps, or less 0.2 ns in a margin run. A run at
+the bound stops at its first phase failure, and "none" is a mux whose first phase after the
+checker was armed had not ended by then. Wall time covers the copies, the build, the annotation
+(14 to 25 minutes) and the simulation.
+
+================ ================================================ ==================
+input            file                                             sha256, first 16
+================ ================================================ ==================
+top netlist      build/fss_top/final/final.v                      8b3346d46e46f820
+head netlist     build/fss_head/final/final.v                     32b9c974371e7862
+top SDF          build/layout_sim/sdf/fss_top_slow.sdf, _fast     f5a48261233700fd,
+                                                                  53272c9340b7999f
+head SDF         build/layout_sim/sdf/fss_head_slow.sdf, _fast    59c6fb3f94c6ba85,
+                                                                  64e8a7b419acfa95
+clock arrivals   build/layout_sim/sdf/arrival_slow.txt, _fast     3cb2dabc18ec7a01,
+                                                                  8e9db8c051208a01
+================ ================================================ ==================
+
+At the bound itself every run fails on the first phases after the checker is armed, and no other
+message is printed. The rising and falling edges of clk_hi take different delays through the
+clock paths, as on the stand-ins (Results on the stand-ins, below), so a low phase ending at a
+rising edge is 3.545 ns at the top mux at slow, 3.551 ns at fast and 3.507 ns at head 2 at slow.
+That stays open in signoff/pending (mode-switch-layout/pulse).
+
+With the bound lowered by 0.2 ns, mode_switch and head_switch run to BENCH PASS at slow and at
+fast. Every link stream is exact, with no cut, nak or dropped packet (mode_switch: 13, 17, 17 and
+13 packets on lnk0 to lnk3, head_switch: 103, 55, 56 and 51), across the mode changes and the
+head enable changes of the tests. Each mux sees 71,604 to 71,618 rising edges in mode_switch,
+and no phase is shorter than 3.449 ns at slow or 3.508 ns at fast. The lnk3 mismatch at
+171.9 us of every stand-in run does not occur on the final layout, so it came from the stand-in
+top.
+
+The planted glitch, the top mux's clk_hi gate without its enable latch, is caught with the
+lowered bound. The top mux shows a phase of 1.005 ns ending at 344.627 ns at slow and of 0.408 ns
+ending at 324.494 ns at fast, where the good design never goes under 3.545 ns and 3.551 ns. The
+heads keep the phases of the good design.
+
+SDF message on scan_out[11]
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the netlist copy was changed, every run on the final layout printed one SDF message and
+was therefore counted as failed::
+
+   SDF ERROR: build/layout_sim/slow_margin_mode_switch/fss_top_slow.sdf:56134: Could not find intermodpath!
+
+The entry is the wire from scan_out_buffer_11/X to the output port bit scan_out[11], 1.870 ns
+rising and 1.840 ns falling at slow. Each of the top's 81 output port bits has exactly one wire
+in the SDF, from the pin that drives it: scan_out[0], [1], [7] and [11] from their
+scan_out_buffer cells, the other scan_out bits from wire buffers, and the link outputs and
+tin_ready from output buffers. No antenna diode or second load sits on any of them. Only
+scan_out[11] is written differently in final.v, through the only assign in either netlist::
+
+   sg13g2_buf_8 scan_out_buffer_11 (.A(\u_hash_ctl.bank_rdata[191] ),
+      .X(net168));
+   assign scan_out[11] = net168;
+
+Icarus finds the path of a wire by following the driver pin's fan-out to the port bit, and the
+continuous assignment between net168 and the port is not part of that search. A small case with
+two buffers into two bits of an output bus, one connected directly and one through an assign,
+gives the message for the assigned bit only, and annotates both once the assign's net is
+replaced by the port bit.
+
+tests/layout_sim/prepare.py now joins such a net to its port bit in the netlist copy. The assign
+and the net's declaration are left out, so scan_out_buffer_11 drives scan_out[11] directly, as
+scan_out_buffer_7 drives scan_out[7]. The SDF copy is unchanged and the port keeps its 1.87 ns.
+The copy stops on any other form of assign. The wires into the top's ports were not left out of
+the SDF copy instead, because Icarus applies such a wire at the port, where the wrapper and the
+bench see it (the small case shows it on the directly connected bit), and every output would
+lose its wire. Every other SDF message still fails a run.
+
+The planted-glitch verdict of tests/layout_sim/run.py used to pass whenever the glitch was
+caught. It now fails on any other problem of the run as well, such as an SDF message, an SDF
+file not annotated or a missing start state. To show that a bad input still fails, one cell was
+renamed in a copy of the slow SDF (_18927_ as _18927_x, build/layout_sim/sdf_wrong_name). The
+planted-glitch run on that copy caught the glitch at the same phase and failed on the message::
+
+   SDF ERROR: build/layout_sim/slow_margin_fault_wrong_name/fss_top_slow.sdf:74207: Unable to find _18927_x in scope fss_tb.dut.layout.
+   mode_switch, slow, planted glitch, pulse bound lowered by 0.200 ns: 1 SDF messages, the first: SDF ERROR: ...
+   layout sim: FAIL
+
+The planted-glitch run at slow in the table was judged before the verdict was changed. Its log
+has no SDF message, all five SDF files annotated and the start state applied, so it passes under
+either verdict.
+
+The runs before the change, each with the one SDF message and therefore failed:
 
 ====================== ======= ======= ======= ======= ======= ======= ======= =====================
 run                    corner  bound   top     head0   head1   head2   head3   end
@@ -32,30 +139,10 @@ mode_switch, margin    fast    3.371   3.551   3.521   3.508   3.538   3.535   B
 head_switch, margin    slow    3.371   3.545   3.449   3.451   3.507   3.513   BENCH PASS, 1,039.8 us
 ====================== ======= ======= ======= ======= ======= ======= ======= =====================
 
-Each run keeps going after a phase failure and reports the first. With the bound lowered by
-0.2 ns (``LAYOUT_PULSE_MARGIN=0.2``), mode_switch ran to its end at slow and at fast, and
-head_switch at slow (lnk0 to lnk3: 103, 55, 56 and 51 packets, no cut, no nak): every link
-stream is exact (lnk0 to lnk3: 13, 17, 17 and 13 packets, no cut, no nak, nothing dropped), across the
-mode changes and the head enable changes of the test, with 71,613 to 71,618 rising edges at each
-mux and no phase under 3.449 ns at slow and 3.508 ns at fast. The lnk3 mismatch at 171.9 us of every stand-in run does not
-occur on the final layout, so it came from the stand-in top.
+The phases of the runs after the change are the same to the picosecond.
 
-Every run on the final layout also prints one SDF message and is therefore counted as failed by
-tests/layout_sim/run.py, which fails a run on any annotation message::
-
-   SDF ERROR: build/layout_sim/slow_margin_mode_switch/fss_top_slow.sdf:56134: Could not find intermodpath!
-
-It is the wire from scan_out_buffer_11/X to the port scan_out[11] (1.87 ns at slow), which
-Icarus cannot annotate on a bit of a port bus when the bit has other wires (Setup, below). No run
-of the bench drives or reads scan_out, and the message was left standing: the make target fails
-on these runs.
-
-The pulse bound itself fails at the first phases at every corner, as on the stand-ins: the top
-mux's phases differ by 0.05 ns at slow and head 2's by 0.13 ns, from the clock paths' rise and
-fall delays. That stays open in signoff/pending (mode-switch-layout/pulse).
-
-Inputs
-------
+Stand-in inputs
+---------------
 
 ================ ============================================================= ==================
 input            file                                                          sha256, first 16
@@ -78,8 +165,8 @@ slow    3.075 ns  2.642   0.878
 fast    1.333 ns  1.140   0.375
 ======= ========= ======= =======
 
-Results
--------
+Results on the stand-ins
+------------------------
 
 Every phase at a mux output is a whole high or low phase of clk_hi or lclk, or one around a
 switch. The shortest phase of each mux, in ns, and how each run ended:
@@ -180,14 +267,14 @@ as tests/layout_sim/README.rst describes:
 Run times
 ---------
 
-One thread a run. A timed run spends its first 9 to 11 minutes in $sdf_annotate, about 7
-minutes for the top's 38,000 cells and 1 minute for each head copy, because Icarus searches its
-scope once for every cell and every wire. It then simulates 0.26 us a second at slow and 0.37 us
-at fast (171.9 us of mode_switch in 20.8 and 16 to 19.7 minutes of wall time, annotation
-included). mode_switch is 522.7 us long and head_switch about 1,040 us, so a whole timed
-mode_switch takes about 45 minutes and head_switch about 80. The runs at the bound itself took 8
-to 10 minutes each (the make target with both tests 19.4 minutes), nearly all of it annotation.
-The top's final netlist has about 49,000 cells and its wires, so its annotation will take longer.
+One thread a run. A timed run spends its first minutes in $sdf_annotate, because Icarus searches
+its scope once for every cell and every wire. On the stand-ins that took 9 to 11 minutes, about 7
+for the top's 38,000 cells and 1 for each head copy, and on the final layout 14 to 25 minutes.
+A run then simulates 0.26 us a second at slow and 0.37 us at fast on the stand-ins (171.9 us of
+mode_switch in 20.8 and 16 to 19.7 minutes of wall time, annotation included). On the final
+layout the whole of mode_switch (522.9 us) took 53.9 minutes at slow and 45.5 at fast, and
+head_switch (1,039.8 us) 87.5 minutes at slow and 67.9 at fast. A run at the bound itself
+is nearly all annotation.
 
 Commands
 --------
@@ -208,15 +295,29 @@ and the stand-in's SDF as they are::
 The last two forms were run through tests/layout_sim/run.py directly with the same arguments,
 two or three at a time.
 
+On the final layout, make took the databases and the SDF and arrival files of both corners as
+they are, and ran one test a target, at most three targets at a time::
+
+   make -o build/fss_head/final/final.odb -o build/fss_top/final/final.odb \
+        -o build/layout_sim/sdf/fss_top_slow.sdf -o build/layout_sim/sdf/fss_head_slow.sdf -o build/layout_sim/sdf/arrival_slow.txt \
+        -o build/layout_sim/sdf/fss_top_fast.sdf -o build/layout_sim/sdf/fss_head_fast.sdf -o build/layout_sim/sdf/arrival_fast.txt \
+        LAYOUT_CORNER=CORNER LAYOUT_TESTS=TEST mode-switch-layout
+   make (the same -o) LAYOUT_CORNER=CORNER LAYOUT_PULSE_MARGIN=0.2 LAYOUT_TESTS=TEST mode-switch-layout
+   make (the same -o) LAYOUT_CORNER=CORNER LAYOUT_PULSE_MARGIN=0.2 mode-switch-layout-fault
+   python3 tests/layout_sim/run.py --test mode_switch --corner slow --fault --pulse-margin 0.2 \
+        --sdf-dir build/layout_sim/sdf_wrong_name --out build/layout_sim/slow_margin_fault_wrong_name \
+        build/fss_top/final/final.v build/fss_head/final/final.v
+
 Not run or not passed
 ---------------------
 
-* On the final layout: the pulse bound of half the clk_hi period fails in every run at the first
-  phases after the checker is armed (top mux 3.545 ns at slow), from the clock paths' duty-cycle
-  distortion; every run also counts as failed on the one SDF message above.
-* With the bound lowered by 0.2 ns, mode_switch passes at slow and at fast and head_switch at
-  slow (1,039.8 us, 82 minutes), every stream exact.
-* head_switch at the fast corner was not run on the final layout.
-* The planted glitch was run on the stand-in only, at slow.
-* On the stand-ins, every margin run stopped at 171.9 us on lnk3 word 4; the final layout does not
-  show it.
+* At the bound of half the clk_hi period every run on the final layout fails at the first phases
+  after the checker is armed (top mux 3.545 ns at slow and 3.551 ns at fast, head 2 3.507 ns in
+  head_switch at slow), from the clock paths' duty-cycle distortion. Those runs stop at the
+  failure, so at the bound only the annotation and the first 0.32 us were checked.
+* mode_switch and head_switch were run to their end only with the bound lowered by 0.2 ns.
+* The planted glitch was run with the lowered bound only, because the good design fails the
+  bound itself.
+* The typical and the zero corner were not run on the final layout.
+* On the stand-ins, every margin run stopped at 171.9 us on lnk3 word 4. The final layout does
+  not show it, and the cause in the stand-in top was not found.

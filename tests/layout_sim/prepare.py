@@ -9,6 +9,9 @@ import sys
 # they have no pins, and there are more of them than of all other cells. So are the antenna diodes,
 # which have no function in the models: Icarus 13 annotates a wire at a bit of a module's bus port
 # only on the last load of that bit, so a diode behind a port's buffer takes the buffer's wire.
+# An output port bit that the netlist drives through an assign from an internal net is joined to
+# that net, because Icarus inserts a wire's delay only where the driver's pin reaches the port
+# directly and reports "Could not find intermodpath" for the wire through the assign.
 # usage: prepare.py netlist SOURCE TARGET MAP [--module NAME]
 #        prepare.py sdf SOURCE TARGET MAP [--drop-celltype NAME] [--design NAME] [--port-wires JSON]
 #                       [--netlist SOURCE] [--head-pins JSON [--copy INSTANCE]]
@@ -16,10 +19,31 @@ import sys
 INSTANCE = re.compile(r"^ (\w+) (\\\S+|\w+)( +\()", re.M)
 FILLER = re.compile(r"^ sg13g2_fill_\d+ \S+ \(\);\n", re.M)
 DIODE = re.compile(r"^ sg13g2_antennanp (\S+) +\(\.A\([^()]*\)\);\n", re.M)
+ASSIGN = re.compile(r"^ assign (\w+(?:\[\d+\])?) = (\w+);\n", re.M)
 
 
 def plain(name):
     return re.sub(r"[^A-Za-z0-9_]", "_", name)
+
+
+def join_assigns(source, text):
+    outputs = {match.group(2) for match in re.finditer(r"^ output (\[\d+:\d+\] )?(\w+);", text, re.M)}
+    joined = []
+    for match in ASSIGN.finditer(text):
+        port, net = match.groups()
+        if re.sub(r"\[\d+\]$", "", port) not in outputs:
+            sys.exit(f"{source}: assign to {port}, which is no output port")
+        text, declared = re.subn(r"^ wire " + net + r";\n", "", text, flags=re.M)
+        if declared != 1:
+            sys.exit(f"{source}: assign from {net}, which is no scalar wire of the module")
+        text = text.replace(match.group(0), "")
+        text, uses = re.subn(r"(?<=[({,\s])" + net + r"(?=[)},\s])", port, text)
+        if not uses:
+            sys.exit(f"{source}: assign from {net}, which no pin uses")
+        joined.append(port)
+    if re.search(r"^ assign ", text, re.M):
+        sys.exit(f"{source}: an assign in a form the copy does not take")
+    return text, joined
 
 
 def netlist(options):
@@ -28,6 +52,7 @@ def netlist(options):
     text, diodes = DIODE.subn("", text)
     if re.search(r"^ sg13g2_antennanp ", text, re.M):
         sys.exit(f"{options.source}: an antenna diode in a form the copy does not take")
+    text, joined = join_assigns(options.source, text)
     names = {}
     taken = {match.group(2) for match in INSTANCE.finditer(text) if not match.group(2).startswith("\\")}
 
@@ -52,7 +77,7 @@ def netlist(options):
     pathlib.Path(options.target).write_text(text)
     pathlib.Path(options.map).write_text(json.dumps(names))
     print(f"{options.target}: {instances} instances, {len(names)} renamed, {fillers} fillers and {diodes} antenna "
-          f"diodes left out")
+          f"diodes left out, {len(joined)} assigns joined to their ports {' '.join(joined)}")
 
 
 def unescape(name):

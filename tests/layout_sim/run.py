@@ -281,9 +281,13 @@ def main():
     print(f"{label}: simulated in {seconds:.0f} s; shortest phase {figures or 'not reported'}")
     if options.fault:
         caught = failures and re.search(r"u_top_mux: a phase of [\d.]+ ns", failures[0])
-        print(f"{label}: {'caught' if caught else 'missed'}, {problems[0] if problems else 'the run passed'}")
-        print(f"layout sim: {'PASS' if caught else 'FAIL'}")
-        sys.exit(0 if caught else 1)
+        print(f"{label}: {'caught' if caught else 'missed'}, {failures[0] if failures else 'the bench passed'}")
+        # a catch counts only on a run that is sound apart from the glitch, such as one whose SDF annotated cleanly
+        others = [problem for problem in problems if not caught or problem != failures[0]]
+        for problem in others:
+            print(f"{label}: {problem}")
+        print(f"layout sim: {'PASS' if caught and not others else 'FAIL'}")
+        sys.exit(0 if caught and not others else 1)
     for problem in problems:
         print(f"{label}: {problem}")
     print(f"{label}: {'fail' if problems else 'pass'}")
