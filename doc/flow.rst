@@ -690,16 +690,41 @@ fast. Taking the largest cell while it helped left u_head3 0.21 ns past the
 target (run fss_top_cts_2). The totals before and after are written to
 build/fss_top/cts/trunk.rpt.
 
-Routed, the top's trees no longer hold the tree stage's figures (run
-fss_top_route_6, make clock-report): the top's flip-flops spread from 4.32 to
-5.19 ns at slow on clk_hi, against taps within 0.11 ns on estimated wires, and
-the clock leaves whose registers lie far apart (150 to 1,400 um, some across
-SRAM row B) keep slews over sign-off's 150 ps at typical behind any driver.
-The tree builder's leaf clusters are bounded in size (8) but not in diameter;
-a limit on the leaf's extent at the tree stage, so that the balance and the
-trunk see the leaves as routed, is the open cure. Resizing the leaf buffers
-after routing (Post-route repair) took the misses from 439 pins to 95;
-splitting the leaves there loaded the balance's delay cells and broke hold.
+Below about 200 registers the tree builder does not cluster a net's sinks at
+all, so below most of the top's clock gates (about 100 registers each, spread
+along the strip) it hung up to eight registers up to 1.6 mm apart on one leaf
+buffer, and its dummy loads, which it adds to even out a level's loads, stood
+up to 200 um from the registers of their leaf. Routed, those leaves kept slews
+over sign-off's 150 ps at typical behind any driver, and the top's flip-flops
+spread from 4.32 to 5.19 ns at slow against 0.5 ns on estimated wires (run
+fss_top_route_6). Resizing the leaf buffers after routing took the slew misses
+from 439 pins to 95, and splitting the leaves there loaded the balance's delay
+cells and broke hold. The leaves are therefore bounded in extent at the tree
+stage, ahead of the balance (flow/fss_top/leaves.tcl). The dummy loads are
+removed, since the balance evens the leaves out. A leaf whose registers and
+driver span more than 150 um (width plus height) is split into groups of at
+most 8 registers within 100 um, each behind an sg13g2_buf_4 at its centre, fed
+from the old leaf buffer. The driver counts, because a driver far from its
+registers, or from a lone SRAM clock pin, gives the same slew as registers far
+apart. On the top of run fss_top_route_7 this split 693 leaves among 1,438
+buffers, and on globally routed wires no clock pin of the top was over 150 ps
+at typical (worst 78.6 ps), against 448 pins (worst 510.5 ps) for the tree of
+run fss_top_route_6. The registers' latency did not change: they spread from
+4.35 to 5.13 ns at slow, the latest behind a clock gate with four levels of
+buffers below it.
+
+The top's SRAM clocks stay out of the balance, and the tree builder gives
+them 0.2 to 1.2 ns less latency than the registers (3.18 to 4.33 ns at slow on
+run fss_top_route_6), which alone breaks the skew target. A trial lifted each
+by delay cells to the balance target less 0.1 ns (4.17 to 4.28 ns at the tree
+stage, against registers from 4.21 to 4.54 ns at the 1st and 99th percentile).
+Clocked with its capture registers, an SRAM's read path keeps about 0.8 ns at
+slow (tile buffer bank 3 on run fss_top_route_6, whose clock was already
+there), but the inputs' hold time of up to 1 ns at slow then needs delay on
+every SRAM input. The global route stage's first session found 2,760 hold
+endpoints (2,578 without the lift, the worst an SRAM input at -0.369 ns), put
+about 2,700 cells in, and its incremental route ended on congestion. The lift
+was dropped, and the SRAM clocks remain the open part of the skew target.
 
 The top's clock nets may use Metal2 to Metal5, as its signal nets do. Held to
 Metal3 to Metal5, a clock net between the ring and coder channels could cross

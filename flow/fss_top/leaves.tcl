@@ -33,20 +33,31 @@ proc leaf_groups {loads diameter size} {
 proc split_wide_leaves {extent diameter size buffer} {
     set design [ord::get_db_block]
     set dbu [$design getDbUnitsPerMicron]
+
+    # the tree builder's dummy loads go first: some stood 200 um from their leaf's registers, and
+    # their branch broke the registers' slew limit. The balance step evens the leaves out instead
+    set dummies 0
+    foreach inst [$design getInsts] {
+        if {[string match clkload* [$inst getName]]} {
+            odb::dbInst_destroy $inst
+            incr dummies
+        }
+    }
+
+    # a leaf's extent counts its driver too, since a driver far from its registers, or from a
+    # single SRAM clock pin, gives the same slew as registers far apart
     set nets {}
     foreach net [$design getNets] {
-        if {[$net getSigType] ne "CLOCK"} {
-            continue
-        }
         set loads {}
         set leaf 1
+        set driver [$net getFirstOutput]
         foreach pin [$net getITerms] {
             if {![$pin isInputSignal]} {
                 continue
             }
             set inst [$pin getInst]
             set name [[$pin getMTerm] getName]
-            if {$name ne "CLK" || [string match *lgcp* [[$inst getMaster] getName]] \
+            if {$name ni {CLK A_CLK GATE_N} || [string match *lgcp* [[$inst getMaster] getName]] \
                     || [string match u_core_mux.* [$inst getName]]} {
                 set leaf 0
                 break
@@ -54,11 +65,12 @@ proc split_wide_leaves {extent diameter size buffer} {
             lassign [$pin getAvgXY] found x y
             lappend loads [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$inst getName]/$name]
         }
-        if {!$leaf || [llength $loads] < 2} {
+        if {!$leaf || ![llength $loads] || $driver eq "NULL"} {
             continue
         }
-        set xs [lmap load $loads {lindex $load 0}]
-        set ys [lmap load $loads {lindex $load 1}]
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set xs [concat [lmap load $loads {lindex $load 0}] [expr {$driver_x / double($dbu)}]]
+        set ys [concat [lmap load $loads {lindex $load 1}] [expr {$driver_y / double($dbu)}]]
         set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
             + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
         if {$span > $extent} {
@@ -72,12 +84,21 @@ proc split_wide_leaves {extent diameter size buffer} {
         foreach group [leaf_groups $loads $diameter $size] {
             set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group])}]
             set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group])}]
-            insert_buffer -buffer_cell $buffer -load_pins [get_pins [lmap load $group {lindex $load 2}]] \
-                -location [list $x $y] -buffer_name leaf_split_$added
+            # one name at a time: get_pins given a list finds no name with escaped brackets
+            set pins {}
+            foreach load $group {
+                lappend pins [get_pins [lindex $load 2]]
+            }
+            set first [sta::sta_to_db_pin [lindex $pins 0]]
+            set before [[$first getNet] getName]
+            insert_buffer -buffer_cell $buffer -load_pins $pins -location [list $x $y] -buffer_name leaf_split_$added
+            if {[[$first getNet] getName] eq $before} {
+                error "leaf $name: no buffer went in ahead of [llength $pins] registers"
+            }
             incr added
         }
     }
-    puts "wide leaves: [llength $nets] nets over $extent um split among $added buffers"
+    puts "wide leaves: $dummies dummy loads removed, [llength $nets] nets over $extent um split among $added buffers"
     return $added
 }
 

@@ -1,0 +1,96 @@
+fss_top_route_7, clock leaves bounded at the tree stage
+======================================================
+
+The third attempt at the top's clock items. The top's tree stage of run
+fss_top_route_6 was built again at 8 threads, with the stages up to the scan
+stitch taken as they were (the same files and stamps), and a step added
+between the tree builder and the balance (flow/fss_top/leaves.tcl, doc/flow.rst,
+Top clock tree). The trees are judged by routing the tree stage's database
+globally in func_hi, as the global route stage does, and reading its
+parasitics: at slow for latency, at typical for sign-off's clock-pin slew limit
+of 150 ps. The same reading of fss_top_route_6's tree stage is the reference.
+The figures count the top's own registers and SRAM clocks only (the heads'
+registers are behind their timing views).
+
+Cause
+-----
+
+The tree builder clusters a net's sinks only above 200 sinks. Below the top's
+clock gates, whose 20 to 110 registers are spread along the strip, it gave
+each leaf buffer up to eight registers up to 1.6 mm apart (543 leaf nets over
+150 um on fss_top_route_6), and it added 563 dummy loads (sg13g2_inv_1), some
+200 um from the registers of their leaf. Its log shows the first::
+
+   [INFO CTS-0027] Generating H-Tree topology for net _11103_.
+   [INFO CTS-0023]  Original sink region: [(2674997, 878595), (4445237, 1309515)].
+   [INFO CTS-0100]  Leaf buffers 0
+   [INFO CTS-0101]  Average sink wire length 905.08 um
+
+Fix
+---
+
+After the tree builder, the dummy loads are removed and every leaf whose
+registers and driver span more than 150 um is split into groups of at most
+eight registers within 100 um, each behind an sg13g2_buf_4 at its centre. The
+balance then lifts the new leaves with the others. On this top 693 leaves
+were split among 1,438 buffers, and the balance put in 2,506 cells (1,865 on
+fss_top_route_6).
+
+The step took four tries on the same placement. The first passed its groups to
+get_pins as a list, which finds no name with escaped brackets, so 701 of 715
+buffers were not inserted, with only a warning (RSZ-3015). The step now fails
+when a buffer does not go in, and was seen to fail so on fss_top_route_6's
+tree stage database with each group's pins replaced by a name that matches
+nothing ("leaf clknet_5_30_0__16948_: no buffer went in ahead of 2 registers").
+The second try left out leaves that carried a dummy load, the third the
+lockup latches' GATE_N pins.
+
+========================================= ================= ================= ================
+global route of the tree stage, func_hi   fss_top_route_6   split, dummies    this run
+                                                            kept
+========================================= ================= ================= ================
+clock pins over 150 ps at typical         448 of 7,234      77                0
+worst clock-pin slew at typical           510.5 ps          286.2 ps          78.6 ps
+registers at slow, min / 1% / 99% / max   4.181 / 4.339 /   4.371 / 4.395 /   4.352 / 4.406 /
+(ns from clk_hi)                          4.887 / 5.143     4.906 / 5.166     4.948 / 5.133
+SRAM clocks at slow                       3.132 to 4.054    3.136 to 3.998    3.422 to 4.031
+registers at fast, min / max              1.784 / 2.210     not read          1.849 / 2.210
+SRAM clocks at fast                       1.356 to 1.751    not read          1.487 to 1.728
+========================================= ================= ================= ================
+
+On these wires no clock pin of the top is over sign-off's limit, against 95
+on fss_top_route_6 after its post-route repair had given 119 leaf buffers a
+larger size. The latency does not change. The top's registers still spread
+by 0.78 ns at slow, with the latest (5.13 ns) the 64 bank_rdata registers of
+u_ring_arb's bank behind clock gate _11121_, which the tree builder gives four
+levels of buffers, and the SRAM clocks stay 0.4 to 1.0 ns ahead of the
+registers. Insertion delay (5.1 ns) and skew (0.6 ns) across the top and the
+heads therefore stay open after this attempt.
+
+SRAM clock lift (trial, dropped)
+--------------------------------
+
+A trial in the same attempt also lifted each SRAM clock by delay cells to the
+balance target less 0.1 ns (commit 5dc0371, whose leaf split was the first,
+broken try above). At the tree stage the SRAM clocks came to 4.17 to 4.28 ns
+against registers from 4.21 to 4.54 ns (1st to 99th percentile, estimated
+wires). The global route stage's first session (func_lo) then found hold at
+-0.37 ns on 2,760 endpoints (-0.28 ns and 2,578 on fss_top_route_6), the worst
+an SRAM input (u_ring_arb.g_bank[2].u_sram.u_macro/A_DIN[60]), added about
+2,700 cells against 2,300, and its incremental route ended on congestion::
+
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The lift was dropped (commit 2d5739c). The SRAM inputs' hold time of up to
+1 ns at slow is what keeps the SRAM clocks early.
+
+Not run
+-------
+
+The top with this tree was started through global route, detailed route,
+post-route repair and the final stage at 8 threads, and had not finished when
+this record was written. No sign-off run, clock report or flat timing exists
+for it, and fss_top_route_6 stays the layout of record. The cell count of
+this tree (48,780 after the tree stage's repairs, against 47,159) and its
+setup at the tree stage (-1.171 ns in func_hi, against -1.034 ns) are from its
+own stage reports.

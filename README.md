@@ -32,9 +32,9 @@ through all twelve chains and the four-state check pass; the insertion and
 skew report misses (5.188 ns of insertion and 2.010 ns of skew at slow: the
 top's SRAM clocks lie ahead of its flip-flops, and the flip-flops spread by
 0.87 ns), and so does the mode-switch run on the final layout (the top mux's
-shortest phase is 3.545 ns against the bound of 3.571 ns; with the bound
-lowered by 0.2 ns, mode_switch runs to its end with every link stream exact
-at slow and fast).
+shortest phase is 3.545 ns against the bound of half a clk_hi period; with the
+bound lowered by 0.2 ns, mode_switch and head_switch run to their end with
+every link stream exact at slow and fast).
 
 The RTL is frozen at commit 8be81ed (specification, RTL freeze).
 
@@ -56,11 +56,11 @@ and mutant figures are from the last commit.
 | throughput | 1,024 core cycles a tile | 919 (workload run) | met in RTL simulation | bench run test=workload |
 | top cells | about 15,000 planned | 27,185 at synthesis; 51,262 in the final top, of them 4,574 hold cells, 8,114 repair cells and 4,465 tree cells | over plan | synthesis, make cell-kinds on fss_top_route_6 |
 | head cells | about 17,000 planned | 9,675 at synthesis | under plan | synthesis |
-| mode switch: no mux pulse under half a clk_hi period, no lost tile | specification, Mode sequencer | RTL: shortest phase 3.571 ns, streams exact; final layout at slow: top mux 3.545 ns (mode_switch), head 2's mux 3.507 ns (head_switch), from the clock paths' rise and fall delays; with the bound lowered by 0.2 ns mode_switch ends BENCH PASS at slow and fast and head_switch at slow, every link stream exact | met in RTL simulation, open on the layout | tb/clock_monitor.sh; runs/fss_top_mode_switch_layout.rst |
+| mode switch: no mux pulse under half a clk_hi period, no lost tile | specification, Mode sequencer | RTL: shortest phase 3.571 ns, streams exact; final layout at slow: top mux 3.545 ns (mode_switch), head 2's mux 3.507 ns (head_switch), from the clock paths' rise and fall delays; with the bound lowered by 0.2 ns mode_switch and head_switch end BENCH PASS at slow and fast, every link stream exact, and the planted glitch is caught | met in RTL simulation, open on the layout | tb/clock_monitor.sh; runs/fss_top_mode_switch_layout.rst |
 | static IR drop | 2% top, 1% head | head sign-off pass; top 0.12% | met | sign-off ir, fss_top_route_6 |
 | scan chains within 10% | specification, Test | twelve chains of 1,449 or 1,450 registers shift clean in the final netlists; the head's two chains in its own | met | make scan-sim-top on fss_top_route_6; make scan-sim-head |
 | coverage | 90% lines and branches | top 100% / 99.6%, head 100% / 100% | met | signoff --only coverage (CI) |
-| mutants | survivors get better tests | top 26 of 30 (19 of 20 control); head 27 of 30 (18 of 20) with survivors 4, 9, 19, 100, 107 | top 5, 24 and 94 open, 14 and 27 proved equivalent | tb/README.rst, Mutants; fss_head_route_5c |
+| mutants | survivors get better tests | top 27 of 30 (19 of 20 control), mutant 5 now killed by queue_full; head 27 of 30 (18 of 20) with survivors 4, 9, 19, 100, 107 | top 24 and 94 open, 14 and 27 proved equivalent | tb/README.rst, Mutants; fss_head_route_5c |
 
 ## Tools
 
@@ -124,22 +124,24 @@ a planted fault. CI (`bash .ci/run`) passes: 14 steps.
 Open, each with its figure in signoff/pending or the run records:
 - clock slew at the top: 95 of 7,221 clock pins over 150 ps at typical
   (worst 294.35 ps), at the ends of leaves whose registers lie 150 to
-  1,400 um apart; splitting those leaves after routing loaded the delay cells
-  ahead of them and broke hold by 0.41 ns, so the cure belongs in the tree
-  stage (run fss_top_route_6, pass d);
-- insertion and skew across the top and heads (make clock-report): the top
-  leaves its SRAM clocks out of its balance, so they lie up to 2 ns ahead of
-  its flip-flops, and the flip-flops themselves spread by 0.87 ns once
-  routed, against 0.11 ns at the tree stage;
+  1,400 um apart (run fss_top_route_6). The tree stage now bounds the leaves'
+  extent (run fss_top_route_7): on globally routed wires no clock pin of the
+  top is over 150 ps (worst 78.6 ps, against 448 pins on the tree of
+  fss_top_route_6), but that top is not yet routed or signed off;
+- insertion and skew across the top and heads (make clock-report), open
+  after three attempts (runs fss_top_route_3, fss_top_route_6 and
+  fss_top_route_7): the SRAM clocks stay 0.4 to 1 ns ahead of the flip-flops,
+  because lifting them left hold repair on every SRAM input and a global
+  route that ended on congestion, and the 64 bank_rdata registers of one
+  ring bank arrive last, four levels of buffers below their clock gate;
 - the mode switch on the final layout: every mux's shortest phase falls
   under the specification's bound of half a clk_hi period by the clock path's
-  rise and fall delays, which the bound leaves no room for (pending row
-  mode-switch-layout/pulse); with the bound lowered by 0.2 ns mode_switch
-  runs to its end with every stream exact at slow and fast, and every run
-  on the layout also counts as failed on one SDF message that Icarus gives
-  for the wire into the port bit scan_out[11] (runs/
-  fss_top_mode_switch_layout.rst);
-- the top's mutants 5, 24 and 94 have no kill (tb/README.rst, Mutants), and
+  rise and fall delays (3.545 ns at the top mux and 3.507 ns at head 2's at
+  slow), which the bound leaves no room for (pending row
+  mode-switch-layout/pulse); with the bound lowered by 0.2 ns mode_switch and
+  head_switch run to their end with every link stream exact at slow and fast,
+  and the planted glitch is caught (runs/fss_top_mode_switch_layout.rst);
+- the top's mutants 24 and 94 have no kill (tb/README.rst, Mutants), and
   the head's 104 is proved equivalent by the sign-off tool only when its proof
   ends inside the tool's time limit;
 - no clock net carries a non-default rule, and the spines are not held to
