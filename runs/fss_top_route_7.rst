@@ -61,10 +61,10 @@ SRAM clocks at fast                       1.356 to 1.751    not read          1.
 On these wires no clock pin of the top is over sign-off's limit, against 95
 on fss_top_route_6 after its post-route repair had given 119 leaf buffers a
 larger size. The latency does not change. The top's registers still spread
-by 0.78 ns at slow, with the latest (5.13 ns) the 64 bank_rdata registers of
-u_ring_arb's bank behind clock gate _11121_, which the tree builder gives four
-levels of buffers, and the SRAM clocks stay 0.4 to 1.0 ns ahead of the
-registers. Insertion delay (5.1 ns) and skew (0.6 ns) across the top and the
+by 0.78 ns at slow. The latest (5.09 to 5.13 ns) are u_ring_arb's
+bank_rdata registers, behind clock gate _11121_ and four levels of the tree
+builder's buffers, to which the split adds a fifth, and the SRAM clocks stay
+0.4 to 1.0 ns ahead of the registers. Insertion delay (5.1 ns) and skew (0.6 ns) across the top and the
 heads therefore stay open after this attempt.
 
 SRAM clock lift (trial, dropped)

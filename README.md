@@ -132,8 +132,8 @@ Open, each with its figure in signoff/pending or the run records:
   after three attempts (runs fss_top_route_3, fss_top_route_6 and
   fss_top_route_7): the SRAM clocks stay 0.4 to 1 ns ahead of the flip-flops,
   because lifting them left hold repair on every SRAM input and a global
-  route that ended on congestion, and the 64 bank_rdata registers of one
-  ring bank arrive last, four levels of buffers below their clock gate;
+  route that ended on congestion, and u_ring_arb's bank_rdata registers
+  arrive last, four levels of buffers below their clock gate;
 - the mode switch on the final layout: every mux's shortest phase falls
   under the specification's bound of half a clk_hi period by the clock path's
   rise and fall delays (3.545 ns at the top mux and 3.507 ns at head 2's at
