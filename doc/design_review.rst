@@ -190,7 +190,10 @@ R8        The trunk taps agree at their means (build/fss_top/cts/    open
           2.010 ns of skew across the top and heads at slow: the
           top's SRAM clocks, left out of its balance, lie at 3.18
           to 4.14 ns, and its flip-flops spread from 4.32 to
-          5.19 ns (5.71 and 1.56 ns on fss_top_route_3).
+          5.19 ns (5.71 and 1.56 ns on fss_top_route_3). On
+          fss_top_route_7's tree, routed globally, the flip-flops
+          spread from 4.35 to 5.13 ns; lifting the SRAM clocks to
+          them broke global route (runs/fss_top_route_7.rst).
 R9        With a 150 um ring channel and a 122 um coder channel the  settled
           top's global route overflowed by 17,708 (fss_top_cts_1).
           With 230 and 170 um and 150 um gaps in row B it routes
@@ -212,7 +215,9 @@ R12       scan_clk's trunk has a tap for each scan mux and each      open
           heads' scan_clk registers lie within 4.02 to 4.50 ns at
           slow, but skew across the top and heads is 2.010 ns at
           slow and 0.759 ns at fast, from the top's early SRAM
-          clocks and its flip-flops' spread, as in R8.
+          clocks and its flip-flops' spread, as in R8. The
+          bounded leaves of fss_top_route_7 leave both causes
+          in place at global route.
 R13       The ring split is 5.4 ns on the head's inputs and 5.7 ns   settled
           on its outputs. The head meets it at sign-off (+0.125 ns,
           fss_head_route_5c); at 5.7 ns on the inputs the head
