@@ -1,5 +1,5 @@
 fss_top_route_7, clock leaves bounded at the tree stage
-======================================================
+=======================================================
 
 The third attempt at the top's clock items. The top's tree stage of run
 fss_top_route_6 was built again at 8 threads, with the stages up to the scan
