@@ -67,6 +67,29 @@ builder's buffers, to which the split adds a fifth, and the SRAM clocks stay
 0.4 to 1.0 ns ahead of the registers. Insertion delay (5.1 ns) and skew (0.6 ns) across the top and the
 heads therefore stay open after this attempt.
 
+Global route
+------------
+
+The global route stage then ran its three sessions on this tree with no
+overflow. Read the same way at its end (after its repairs, the second route of
+func_hi and the antenna diodes), the top still has no clock pin over 150 ps at
+typical (worst 78.1 ps), and its registers lie from 4.383 to 5.190 ns at slow
+(4.419 and 4.989 ns at the 1st and 99th percentile) with the SRAM clocks at
+3.394 to 4.085 ns.
+
+============ =============== ================= =================== ==========
+session      first route ns  after the second  after repair,       cells
+                             route ns          setup / hold ns
+============ =============== ================= =================== ==========
+func_lo      +0.18 / -0.20   (not run)         +0.636 / +0.044     51,744
+scan_shift   +2.40 / -0.05   (not run)         +2.403 / +0.081     52,105
+func_hi      -4.07 / +0.09   -1.26 / -0.07     +0.125 / +0.117     52,806
+============ =============== ================= =================== ==========
+
+Against fss_top_route_6 (func_hi +0.066 / +0.092 ns, 50,977 cells) setup and
+hold are better and the top has 1,829 more cells, most of them the split's
+buffers and the larger balance.
+
 SRAM clock lift (trial, dropped)
 --------------------------------
 
@@ -87,9 +110,9 @@ The lift was dropped (commit 2d5739c). The SRAM inputs' hold time of up to
 Not run
 -------
 
-The top with this tree was started through global route, detailed route,
-post-route repair and the final stage at 8 threads, and had not finished when
-this record was written. No sign-off run, clock report or flat timing exists
+Detailed routing, the post-route repair and the final stage of this top were
+not run to their end: the detailed route was stopped when this record was
+written. No sign-off run, clock report or flat timing exists
 for it, and fss_top_route_6 stays the layout of record. The cell count of
 this tree (48,780 after the tree stage's repairs, against 47,159) and its
 setup at the tree stage (-1.171 ns in func_hi, against -1.034 ns) are from its

@@ -125,9 +125,10 @@ Open, each with its figure in signoff/pending or the run records:
 - clock slew at the top: 95 of 7,221 clock pins over 150 ps at typical
   (worst 294.35 ps), at the ends of leaves whose registers lie 150 to
   1,400 um apart (run fss_top_route_6). The tree stage now bounds the leaves'
-  extent (run fss_top_route_7): on globally routed wires no clock pin of the
-  top is over 150 ps (worst 78.6 ps, against 448 pins on the tree of
-  fss_top_route_6), but that top is not yet routed or signed off;
+  extent (run fss_top_route_7): at the end of its global route stage no
+  clock pin of the top is over 150 ps (worst 78.1 ps, against 448 pins on
+  the tree of fss_top_route_6 routed the same way), but that top has not
+  been routed in detail or signed off;
 - insertion and skew across the top and heads (make clock-report), open
   after three attempts (runs fss_top_route_3, fss_top_route_6 and
   fss_top_route_7): the SRAM clocks stay 0.4 to 1 ns ahead of the flip-flops,
