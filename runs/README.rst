@@ -55,8 +55,8 @@ fss_top_route_6, pass a          4:1 top routed to GDS, global route   GDS      
                                  repair on routed wires, 8 threads
 fss_top_route_6, pass c          stronger drivers of long nets and     GDS            +0.076    0          +0.010     0                          0      966,119
                                  clock leaves, hold margin 0.08 ns
-fss_top_route_7                  clock leaves bounded at the tree      tree           -1.171    -11.13     +0.100     not estimated              none   926,892
-                                 stage, judged at global route
+fss_top_route_7                  clock leaves bounded at the tree      global route   +0.125    0          +0.117     0                          none   991,698
+                                 stage, stopped in detailed route
 ================================ ===================================== ============== ========= ========== ========== ========================== ====== ============
 
 The top's RTL changed between fss_top_synth_1 and the last top row.
