@@ -698,6 +698,14 @@ module fss_tb;
                            when, rate_lo, head_en, running_lo, running_hi, stopped));
   endfunction
 
+  // the ring monitors are bound only in their own build
+  bit ring_monitor = 0;
+
+  function automatic void check_ring_monitors();
+    if (ring_monitor && ring_watched != 4)
+      bench_fail($sformatf("%0d heads have their ring ports monitored, expected 4", ring_watched));
+  endfunction
+
   task automatic settle_and_check_muxes(string when);
     repeat (200)
       @(posedge lclk);
@@ -1227,6 +1235,7 @@ module fss_tb;
       check_skips(3, u_partner3.delivered_x, u_partner3.delivered_y, u_partner3.delivered_ns);
     end
     check_clock_muxes("at the end of the run");
+    check_ring_monitors();
     u_partner0.report();
     u_partner1.report();
     u_partner2.report();
@@ -1258,6 +1267,7 @@ module fss_tb;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     clock_monitor = $test$plusargs("clock_monitor");
+    ring_monitor = $test$plusargs("ring_monitor");
     if (!$value$plusargs("cases=%s", case_dir))
       case_dir = "tests/cases";
     case_dir = {case_dir, "/", test};
@@ -1374,6 +1384,12 @@ module fss_tb;
                mux_shortest[index]);
     if (mux_count == 0)
       $display("clock muxes not watched in this build, tb/clock_monitor.sh binds the pulse checker");
+    for (int head = 0; head < 4 && ring_watched > 0; head++)
+      $display("ring ports of head %0d: %0d payload reads in %0d to %0d cycles, up to %0d held; %0d descriptor reads in %0d to %0d cycles, up to %0d held",
+               head, ring_reads[head][0], ring_latency_min[head][0], ring_latency_max[head][0], ring_held_max[head][0],
+               ring_reads[head][1], ring_latency_min[head][1], ring_latency_max[head][1], ring_held_max[head][1]);
+    if (ring_watched == 0)
+      $display("ring ports not watched in this build, tb/ring_monitor.sh binds the monitors");
     if (fail_count > 0)
       $display("BENCH FAIL: %0d failed checks", fail_count);
     else if (run_complete)
