@@ -209,16 +209,23 @@ build/fss_top/route/detail.sha: build/fss_top/route/global.sha FORCE
 build/fss_top/route/detail.odb: build/fss_top/route/detail.sha | build/fss_top/route/global.odb
 	BLOCK=fss_top $(call run_stage,$(@D)/detail.log,flow/lib/detail_route.tcl)
 
-# post-route repair with extracted wires, one mode a session and the main mode last
+# post-route repair with extracted wires, one mode a session and the main mode last. The main mode
+# gets a second session: nets that the first one adds or changes are estimated from placement until
+# they are routed, and on fss_top_route_7 a fanout buffer (buf_1) put in by its electrical repair
+# read 0.9 ns slower once routed
 build/fss_top/eco/inputs.sha: build/fss_top/route/detail.sha FORCE
-	$(call stamp,$< $(top_common) flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/strengthen.tcl,threads=$(THREADS))
+	$(call stamp,$< $(top_common) flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/strengthen.tcl,threads=$(THREADS) sessions=func_lo scan_shift func_hi func_hi)
 
 build/fss_top/eco/eco.odb: build/fss_top/eco/inputs.sha | build/fss_top/route/detail.odb
 	BLOCK=fss_top MODE=func_lo INPUT=build/fss_top/route/detail.odb OUTPUT=$(@D)/func_lo.odb \
 		$(call run_stage,$(@D)/func_lo.log,flow/lib/eco.tcl)
 	BLOCK=fss_top MODE=scan_shift INPUT=$(@D)/func_lo.odb OUTPUT=$(@D)/scan_shift.odb \
 		$(call run_stage,$(@D)/scan_shift.log,flow/lib/eco.tcl)
-	BLOCK=fss_top MODE=func_hi INPUT=$(@D)/scan_shift.odb OUTPUT=$@ \
+	BLOCK=fss_top MODE=func_hi INPUT=$(@D)/scan_shift.odb OUTPUT=$(@D)/func_hi.odb \
+		$(call run_stage,$(@D)/func_hi.log,flow/lib/eco.tcl)
+	mkdir -p $(@D)/func_hi_first
+	cp $(addprefix $(@D)/func_hi.,log summary setup.rpt hold.rpt electrical.rpt png) $(@D)/func_hi_first
+	BLOCK=fss_top MODE=func_hi INPUT=$(@D)/func_hi.odb OUTPUT=$@ \
 		$(call run_stage,$(@D)/func_hi.log,flow/lib/eco.tcl)
 
 build/fss_top/final/inputs.sha: build/fss_top/eco/inputs.sha FORCE
