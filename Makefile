@@ -209,24 +209,32 @@ build/fss_top/route/detail.sha: build/fss_top/route/global.sha FORCE
 build/fss_top/route/detail.odb: build/fss_top/route/detail.sha | build/fss_top/route/global.odb
 	BLOCK=fss_top $(call run_stage,$(@D)/detail.log,flow/lib/detail_route.tcl)
 
-# post-route repair with extracted wires, one mode a session and the main mode last. The main mode
-# gets a second session: nets that the first one adds or changes are estimated from placement until
-# they are routed, and on fss_top_route_7 a fanout buffer (buf_1) put in by its electrical repair
-# read 0.9 ns slower once routed
+# post-route repair with extracted wires, one mode a session and the main mode last. The main mode's
+# session is repeated on its own routed and extracted output until setup is met, at most
+# $(eco_main_rounds) times: its timing repair stops after 10 passes an endpoint, and the nets that it
+# changes are estimated from placement until they are routed (on fss_top_route_7 the first session
+# ended at -1.255 ns, where a buf_1 of its fanout repair read 0.9 ns slower once routed)
+eco_main_rounds := 6
+
 build/fss_top/eco/inputs.sha: build/fss_top/route/detail.sha FORCE
-	$(call stamp,$< $(top_common) flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/strengthen.tcl,threads=$(THREADS) sessions=func_lo scan_shift func_hi func_hi)
+	$(call stamp,$< $(top_common) flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/strengthen.tcl flow/fss_top/eco_main.tcl,threads=$(THREADS) main_rounds=$(eco_main_rounds))
 
 build/fss_top/eco/eco.odb: build/fss_top/eco/inputs.sha | build/fss_top/route/detail.odb
 	BLOCK=fss_top MODE=func_lo INPUT=build/fss_top/route/detail.odb OUTPUT=$(@D)/func_lo.odb \
 		$(call run_stage,$(@D)/func_lo.log,flow/lib/eco.tcl)
 	BLOCK=fss_top MODE=scan_shift INPUT=$(@D)/func_lo.odb OUTPUT=$(@D)/scan_shift.odb \
 		$(call run_stage,$(@D)/scan_shift.log,flow/lib/eco.tcl)
-	BLOCK=fss_top MODE=func_hi INPUT=$(@D)/scan_shift.odb OUTPUT=$(@D)/func_hi.odb \
-		$(call run_stage,$(@D)/func_hi.log,flow/lib/eco.tcl)
-	mkdir -p $(@D)/func_hi_first
-	cp $(addprefix $(@D)/func_hi.,log summary setup.rpt hold.rpt electrical.rpt png) $(@D)/func_hi_first
-	BLOCK=fss_top MODE=func_hi INPUT=$(@D)/func_hi.odb OUTPUT=$@ \
-		$(call run_stage,$(@D)/func_hi.log,flow/lib/eco.tcl)
+	input=$(@D)/scan_shift.odb; \
+	for round in $$(seq $(eco_main_rounds)); do \
+		BLOCK=fss_top MODE=func_hi INPUT=$$input OUTPUT=$(@D)/func_hi_$$round.odb \
+			$(call run_stage,$(@D)/func_hi.log,flow/fss_top/eco_main.tcl); \
+		mkdir -p $(@D)/func_hi_$$round; \
+		cp $(addprefix $(@D)/func_hi.,log summary setup.rpt hold.rpt electrical.rpt png) $(@D)/func_hi_$$round; \
+		input=$(@D)/func_hi_$$round.odb; \
+		awk '$$1 == "setup_wns_ns" {met = $$2 >= 0} END {exit !met}' $(@D)/func_hi.summary && break; \
+	done; \
+	awk '$$1 == "setup_wns_ns" {print "eco: func_hi setup", $$2, "ns after", r, "sessions"}' r=$$round $(@D)/func_hi.summary; \
+	cp $$input $@
 
 build/fss_top/final/inputs.sha: build/fss_top/eco/inputs.sha FORCE
 	$(call stamp,$< $(top_common) flow/fss_top/final.tcl flow/lib/stream.py build/fss_head/final/final.gds \

@@ -14,6 +14,28 @@
 # and the largest buffers and inverters are left as they are. Returns the number of cells resized
 # and the number of buffers added.
 proc strengthen_drivers {slew_limit gate_slew_limit} {
+    return [strengthen_pins [get_pins -of_objects [get_cells *] -filter "direction == output"] \
+        $slew_limit $gate_slew_limit]
+}
+
+# The same on the worst path to each endpoint that misses setup by the margin in the mode loaded,
+# with lower limits, since there every stage counts
+proc strengthen_paths {margin slew_limit gate_slew_limit} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 \
+                      -endpoint_path_count 1 -sort_by_slack] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+                lappend pins $pin
+            }
+        }
+    }
+    puts "strengthen paths: [llength $pins] driver pins on paths under $margin ns"
+    return [strengthen_pins [lsort -unique $pins] $slew_limit $gate_slew_limit]
+}
+
+proc strengthen_pins {pins slew_limit gate_slew_limit} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set units [$block getDbUnitsPerMicron]
@@ -25,7 +47,7 @@ proc strengthen_drivers {slew_limit gate_slew_limit} {
     }
     # the drivers are collected first, since each change moves the timing of the rest
     set weak {}
-    foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
+    foreach pin $pins {
         set slew [get_property $pin slew_max]
         if {$slew eq "" || $slew <= $slew_limit} {
             continue
@@ -48,6 +70,7 @@ proc strengthen_drivers {slew_limit gate_slew_limit} {
 
     set resized 0
     set added 0
+    set number 0
     foreach item $weak {
         lassign $item inst net slew
         set master_name [[$inst getMaster] getName]
@@ -55,10 +78,14 @@ proc strengthen_drivers {slew_limit gate_slew_limit} {
             $inst swapMaster [$db findMaster [dict get $next_size $master_name]]
             incr resized
         } else {
+            # a later session numbers its buffers on from the earlier ones
+            while {[$block findInst strengthen_$number] ne "NULL"} {
+                incr number
+            }
             lassign [$inst getLocation] x y
             insert_buffer -net $net -buffer_cell sg13g2_buf_4 \
                 -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-                -buffer_name strengthen_$added
+                -buffer_name strengthen_$number
             incr added
         }
         puts [format "strengthen: %s (%s) at %.3f ns" [$inst getName] $master_name $slew]
