@@ -836,6 +836,22 @@ sign-off's hold there was 0.05 ns worse than the stage's own. The stage's own
 figures in func_hi went from -0.395 ns of setup and +0.033 ns of hold to
 +0.010 and +0.080 ns.
 
+The top's main-mode session has the same fault in its own changes. Its
+electrical repair buffers nets over the fanout limit, and a buffer so put in
+is judged from placement until it is routed. On the bounded tree of run
+fss_top_route_7 the session ended at -1.255 ns on its extracted output behind
+an sg13g2_buf_1 of 1.09 ns that its estimates had passed. Repeated on its own
+output, the plain session stalled at -0.220 ns after four sessions, behind an
+sg13g2_nand4_1 that drives about 350 um of routed wire (1.19 ns) and that the
+timing repair left alone. At the top the main mode's session therefore runs
+flow/fss_top/eco_main.tcl, which first strengthens the drivers on the worst
+path to every endpoint that misses setup by the margin, on the extracted
+wires, with lower limits (a buffer or inverter over 0.4 ns at slow takes a
+larger size, another cell over 0.7 ns gets an sg13g2_buf_4). The session
+repeats on its own routed and extracted output until its setup is met, at most
+six times. On fss_top_route_7 two sessions took setup to +0.130 ns with hold
+at +0.088 ns (the run record has every session).
+
 Wire parasitics
 ---------------
 

@@ -107,13 +107,64 @@ an SRAM input (u_ring_arb.g_bank[2].u_sram.u_macro/A_DIN[60]), added about
 The lift was dropped (commit 2d5739c). The SRAM inputs' hold time of up to
 1 ns at slow is what keeps the SRAM clocks early.
 
-Not run
--------
+Detailed route
+--------------
 
-Detailed routing, the post-route repair and the final stage of this top were
-not run to their end: the detailed route was stopped when this record was
-written. No sign-off run, clock report or flat timing exists
-for it, and fss_top_route_6 stays the layout of record. The cell count of
-this tree (48,780 after the tree stage's repairs, against 47,159) and its
-setup at the tree stage (-1.171 ns in func_hi, against -1.034 ns) are from its
-own stage reports.
+The detailed route took about 20 minutes at 8 threads. Five passes took the
+router from 26,697 markers to none, the antenna round put in 167 diodes for 92
+nets, and four more passes ended clean with 5 nets left to the post-route
+repair. The stage's own extracted figure in func_hi was setup -1.062 ns (a
+clock gate's enable from beat_data[47]), hold +0.096 ns, 52,973 cells.
+
+Post-route repair
+-----------------
+
+The func_lo and scan_shift sessions ended at setup +0.534 / +2.620 ns and hold
++0.033 / +0.097 ns. The strengthening in func_lo resized 213 drivers and
+buffered 52, and found no clock leaf over 0.2 ns at slow (119 leaf buffers
+were resized on fss_top_route_6).
+
+func_hi's session, as on fss_top_route_6, ended at -1.255 ns on its own
+routed and extracted wires, though its timing repair had ended at -0.38 ns on
+its estimates. The worst path ran from u_ring_writer.join_pending[1] into the
+descriptor SRAM (A_DIN[11]) through a buffer that the session's electrical
+repair had put in for fanout, an sg13g2_buf_1 on 0.236 pF that read 1.09 ns
+once routed::
+
+   8    0.236    1.221    1.089    8.643 v fanout41149/X (sg13g2_buf_1)
+
+Running the same session again on its own output (the flow of commit 7238f3c)
+took setup to -0.502, -0.227 and -0.220 ns in three more sessions, and there it
+stalled. The path left was word_read into SRAM bank 0's address, behind a
+gate that drives a routed wire of about 350 um and that the timing repair
+never buffered::
+
+   1    0.078    1.413    1.194    9.708 v _28719_/Y (sg13g2_nand4_1)
+
+The timing repair judges a net that it changes from placement, and that path's
+wires had not changed. The main mode's session now first strengthens the
+drivers on every path that misses setup by its margin, on the extracted wires,
+with lower limits than the func_lo strengthening (a buffer or inverter over
+0.4 ns of slew at slow takes a larger size, and a gate over 0.7 ns gets an
+sg13g2_buf_4 beside it), and the session repeats until setup is met, at most
+six times (flow/fss_top/eco_main.tcl, commit 4dff146). From the same
+scan_shift database:
+
+========================= ===================== ==================== ================
+func_hi session           strengthened          setup / hold ns,     cells
+                                                extracted
+========================= ===================== ==================== ================
+plain 1                   none                  -1.255 / +0.099      53,122
+plain 2                   none                  -0.502 / +0.099      53,143
+plain 3                   none                  -0.227 / +0.099      53,166
+plain 4                   none                  -0.220 / +0.099      53,166
+1                         30 resized, 15        -0.329 / +0.096      53,130
+                          buffered
+2                         7 resized, 3          +0.130 / +0.088      53,152
+                          buffered
+========================= ===================== ==================== ================
+
+The plain sessions' databases and reports are kept in the build (eco/plain);
+the log of the fourth was overwritten when the first strengthened session
+started, and its figures are from its summary.
+
