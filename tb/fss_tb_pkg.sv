@@ -45,10 +45,10 @@ package fss_tb_pkg;
 
   // ring port monitors, one a head, filled by the bound monitors; port 0 is payload, 1 descriptor
   int     ring_watched = 0;
-  longint ring_reads [4][2] = '{default: '{default: 0}};
-  int     ring_latency_min [4][2] = '{default: '{default: 0}};
-  int     ring_latency_max [4][2] = '{default: '{default: 0}};
-  int     ring_held_max [4][2] = '{default: '{default: 0}};
+  longint ring_reads [4][2];
+  int     ring_latency_min [4][2];
+  int     ring_latency_max [4][2];
+  int     ring_held_max [4][2];
 
   // the latest reset assertion, so that no check races the pin in its own time step
   real reset_fall_ns = 0.0;

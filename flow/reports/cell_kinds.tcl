@@ -6,7 +6,7 @@ set kinds {
     fill            {master {sg13g2_fill_* sg13g2_decap_*}}
     lockups         {name {scan_lockup_*}}
     scan            {name {scan_*}}
-    "tree buffers"  {name {clkbuf_* clkload* core_htree_* *_spine_* *_tap_* delaybuf_* clock_split_* clk_hi_port* lclk_port* scan_clk_port*}}
+    "tree buffers"  {name {clkbuf_* clkload* core_htree_* *_spine_* *_tap_* delaybuf_* clock_split_* leaf_split_* clk_hi_port* lclk_port* scan_clk_port*}}
     "tree delays"   {name {balance_* *_delay_* link_root_delay_* lclk_mux_delay_*}}
     "hold cells"    {name {hold*}}
     "repair cells"  {name {rebuffer* split* wire* max_length* fanout* max_cap* place* clone* gate_clone* buffer* input* output* sizeup* rsz_* load_slew* eco_* strengthen_*}}
