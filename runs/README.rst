@@ -55,8 +55,10 @@ fss_top_route_6, pass a          4:1 top routed to GDS, global route   GDS      
                                  repair on routed wires, 8 threads
 fss_top_route_6, pass c          stronger drivers of long nets and     GDS            +0.076    0          +0.010     0                          0      966,119
                                  clock leaves, hold margin 0.08 ns
-fss_top_route_7                  clock leaves bounded at the tree      global route   +0.125    0          +0.117     0                          none   991,698
-                                 stage, stopped in detailed route
+fss_top_route_7, global route    clock leaves bounded at the tree      global route   +0.125    0          +0.117     0                          none   991,698
+                                 stage (stage's own figures)
+fss_top_route_7                  post-route repair strengthens the     GDS            +0.278    0          +0.008     0                          0      996,165
+                                 drivers on failing paths, signed off
 ================================ ===================================== ============== ========= ========== ========== ========================== ====== ============
 
 The top's RTL changed between fss_top_synth_1 and the last top row.
@@ -65,7 +67,7 @@ The pictures of the last placement of each level, written by the flow, are
 fss_head_placed.png (run fss_head_route_5c) and fss_top_placed.png (run
 fss_top_route_4, after global route), and of the routed levels
 fss_head_routed.png (run fss_head_route_5c) and fss_top_routed.png (run
-fss_top_route_6, after detailed routing, before the post-route repair). fss_top_tree.png is the tree stage of run
+fss_top_route_7, after detailed routing, before the post-route repair). fss_top_tree.png is the tree stage of run
 fss_top_route_4, and fss_top_cts_2.png that of the first trial of run
 fss_top_cts_2. The
 fss_top_cts_1 row is at estimated wires with propagated clocks; its setup

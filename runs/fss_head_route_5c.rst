@@ -71,3 +71,12 @@ with the record check passing against the figures above. Its mutant run caught
 proved equivalent by the tool); the survivors are 4, 9, 19, 100 and 107, so
 16 is caught by the new frame and 104 was proved equivalent this time. The
 check lines of that run are in fss_head_route_5c.signoff.txt.
+
+Release bars
+------------
+
+On the same layout, ``signoff run signoff/fss_head.toml --record`` from a checkout of commit
+7238f3c ended SIGNOFF PASS with 28 checks and left runs/signoff.csv unchanged, and
+``signoff run signoff/fss_head.toml --release`` ended SIGNOFF PASS with 29 checks, at that commit
+and again from a checkout of commit ac0869a, after the bench changes for the ring port monitor.
+The printout of the second is in fss_head_route_5c.release.txt.

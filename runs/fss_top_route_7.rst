@@ -168,3 +168,91 @@ The plain sessions' databases and reports are kept in the build (eco/plain);
 the log of the fourth was overwritten when the first strengthened session
 started, and its figures are from its summary.
 
+The sessions were run one at a time with the commands of the stage's recipe
+(the func_lo and scan_shift sessions by make at commit fd5d469), each
+strengthened session's output and reports kept as the recipe keeps them, and
+the second copied to eco.odb. The stage's stamp was then written by make
+(make build/fss_top/eco/inputs.sha at commit 4dff146), so that make took the
+database as built. A build from an empty folder runs the same sessions in one
+go; that has not been done.
+
+Sign-off
+--------
+
+The final stage wrote the GDS from the second strengthened session's
+database. ``signoff run signoff/fss_top.toml --only
+slack,electrical,clocks,antenna,parasitics`` then passed every item but the
+pending row of the clock slew, which no longer failed, and the row was
+removed (commit 4a33e51). The whole run
+``signoff run signoff/fss_top.toml --out build/signoff/fss_top -j 6 --record``,
+from a checkout of commit 4a33e51, ends::
+
+   SIGNOFF PASS fss_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+with setup +0.278 ns and hold +0.008 ns, every clock pin within 150 ps at
+typical, drc in 3,988 s, lvs, gatesim, mutants, ir (0.11% on VDD) and power
+(67.5 mW at sign-off's own activity) passing. The run's figures are in
+runs/signoff.csv and its printout in runs/fss_top_route_7.signoff.txt (the
+build folder's absolute path shortened to build/). The head's whole run at
+commit 7238f3c, on the head of fss_head_route_5c, also ends SIGNOFF PASS (28
+checks) with its figures unchanged.
+
+========================= ====================== ======================
+figure at sign-off        fss_top_route_6,       fss_top_route_7
+                          pass c
+========================= ====================== ======================
+verdict                   SIGNOFF OPEN (clocks)  SIGNOFF PASS
+setup, func_hi slow       +0.076 ns              +0.278 ns
+hold, worst mode, fast    +0.010 ns              +0.008 ns
+clock pins over 150 ps    95 of 7,221,           none
+at typical                worst 294.35 ps
+cell area                 966,119 um2            996,165 um2
+IR drop on VDD            0.12%                  0.11%
+========================= ====================== ======================
+
+The project's own scripts
+-------------------------
+
+On the final netlists and per-corner SPEF of this run, make flat-timing meets
+every mode and corner across both levels (setup +0.130 ns in func_hi at slow,
+hold +0.072 ns in func_hi at fast), make scan-sim-top shifts all twelve chains
+clean and make xcheck-netlist-top passes in func_hi and func_lo.
+
+make clock-report misses 8 of its 24 items, as on fss_top_route_6:
+
+=============================== ================= =================
+item (slow unless named)        fss_top_route_6   fss_top_route_7
+=============================== ================= =================
+clk_hi insertion, func_hi       5.188 ns          5.427 ns
+clk_hi skew, func_hi            2.010 ns          2.014 ns
+lclk skew, func_hi              0.912 ns          1.007 ns
+lclk skew, func_lo              2.026 ns          2.014 ns
+scan_clk skew, scan_shift       2.010 ns          2.014 ns
+clk_hi skew, func_hi, fast      0.759 ns          0.755 ns
+=============================== ================= =================
+
+The top's thirteen SRAM clocks lie at 3.41 to 4.36 ns at slow and its 6,744
+clk_hi flip-flops at 4.45 to 5.43 ns (4.49 and 5.25 ns at the 1st and 99th
+percentile). 125 of them are over 5.1 ns: u_ring_arb's bank_rdata registers
+(5.40 to 5.43 ns) and u_coder.u_dct's bank[0] registers (5.25 to 5.28 ns).
+The split leaves added one buffer level to many leaves, and the latest
+registers came 0.24 ns later than on fss_top_route_6. Insertion delay and skew
+stay open after this third attempt, in signoff/pending with these figures.
+
+Cells by kind (make cell-kinds, the leaf split's buffers counted as tree
+buffers):
+
+============== ================= =================
+kind           fss_top_route_6   fss_top_route_7
+============== ================= =================
+tree buffers   4,465 (with the   3,425
+               delay cells)
+tree delays                      2,549
+hold cells     4,574             4,892
+repair cells   8,114             8,134
+all placed     51,262            53,152
+============== ================= =================
+
+The tree now has 5,974 cells, 1,509 more than fss_top_route_6, most of them
+the split's 1,438 buffers. The top's own clock tree draws 18.1 mW in func_hi at
+typical against 16.8 mW (make power-report).
