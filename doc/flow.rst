@@ -709,9 +709,12 @@ registers, or from a lone SRAM clock pin, gives the same slew as registers far
 apart. On the top of run fss_top_route_7 this split 693 leaves among 1,438
 buffers, and on globally routed wires no clock pin of the top was over 150 ps
 at typical (worst 78.6 ps), against 448 pins (worst 510.5 ps) for the tree of
-run fss_top_route_6. The registers' latency did not change: they spread from
-4.35 to 5.13 ns at slow, the latest behind a clock gate with four levels of
-buffers below it.
+run fss_top_route_6. Routed and repaired, the same top passes sign-off's
+clock checks with no clock pin over 150 ps (run fss_top_route_7). The
+registers' latency did not improve: they spread from 4.35 to 5.13 ns at slow on
+globally routed wires and from 4.45 to 5.43 ns once routed, the latest
+u_ring_arb's bank_rdata registers behind a clock gate with four levels of
+buffers below it, to which the split adds a fifth.
 
 The top's SRAM clocks stay out of the balance, and the tree builder gives
 them 0.2 to 1.2 ns less latency than the registers (3.18 to 4.33 ns at slow on
