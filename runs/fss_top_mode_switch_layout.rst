@@ -7,14 +7,61 @@ and annotated in Icarus 13 (tests/layout_sim/README.rst). The pulse checker watc
 core_mux_clk in the top and in each head, and every phase must be at least half the clk_hi
 period, 3.571 ns, less the checker's 2 ps for rounding.
 
-The runs on the final layout of run fss_top_route_6 (pass c) with its heads of run
-fss_head_route_5c are in the first section below. The earlier runs, further below, were made on
+The runs on the final layout of run fss_top_route_7, the layout of record, are in the first
+section below, and those on the final layout of run fss_top_route_6 (pass c) in the second, both
+with the heads of run fss_head_route_5c. The earlier runs, further below, were made on
 stand-ins before that layout existed: a final head layout of this rebuild with its extracted
 wires, and the top's netlist of its clock tree stage from an earlier iteration, timed on its
 cells alone because that stage has no routed wires to extract.
 
-On the final layout
--------------------
+On the final layout of fss_top_route_7
+--------------------------------------
+
+The same runs on the final netlists of run fss_top_route_7 (the top's 53,152 cells, its clock
+leaves split at the tree stage), with SDF from its per-corner SPEF, one thread a run, from a
+checkout of commit 22b242a. None of these runs prints an SDF message. The first attempt did not
+build, because the bench package's new ring monitor tables had an aggregate initialiser that
+Icarus refuses; commit 22b242a removed it.
+
+========================== ====== ===== ========== ======== ===== ===== ===== ===== ===== ======= ==========================
+run                        corner bound simulated  sim time top   head0 head1 head2 head3 verdict message
+========================== ====== ===== ========== ======== ===== ===== ===== ===== ===== ======= ==========================
+mode_switch                slow   3.569 315.1 ns   1,059 s  3.544 3.721 3.707 3.646 3.660 FAIL    top mux phase at 315.1 ns
+mode_switch                fast   3.569 317.0 ns   920 s    3.554 3.620 3.629 3.615 3.617 FAIL    top mux phase at 317.0 ns
+head_switch                slow   3.569 316.3 ns   929 s    none  3.421 none  none  none  FAIL    head 0 mux phase at
+                                                                                                  316.3 ns
+head_switch                fast   3.569 317.0 ns   893 s    3.554 none  none  none  none  FAIL    top mux phase at 317.0 ns
+mode_switch, margin        slow   3.371 522.9 us   2,658 s  3.544 3.421 3.435 3.496 3.482 PASS    none
+mode_switch, margin        fast   3.371 522.8 us   2,351 s  3.554 3.522 3.513 3.527 3.525 PASS    none
+head_switch, margin        slow   3.371 1,039.8 us 4,558 s  3.544 3.421 3.435 3.496 3.482 PASS    none
+head_switch, margin        fast   3.371 1,039.8 us 3,817 s  3.554 3.522 3.513 3.527 3.525 PASS    none
+planted glitch, margin     slow   3.371 344.6 ns   1,136 s  1.001 3.421 3.435 3.496 3.482 PASS    caught at the top mux
+========================== ====== ===== ========== ======== ===== ===== ===== ===== ===== ======= ==========================
+
+================ ================================================ ==================
+input            file                                             sha256, first 16
+================ ================================================ ==================
+top netlist      build/fss_top/final/final.v                      c41fa81293944dd7
+head netlist     build/fss_head/final/final.v                     32b9c974371e7862
+top SDF          build/layout_sim/sdf/fss_top_slow.sdf, _fast     de8705ff6b0ccae9,
+                                                                  2d7412b6cfaa4617
+head SDF         build/layout_sim/sdf/fss_head_slow.sdf, _fast    59c6fb3f94c6ba85,
+                                                                  64e8a7b419acfa95
+clock arrivals   build/layout_sim/sdf/arrival_slow.txt, _fast     08e46ed3bef6fc47,
+                                                                  7a7d26ecc926a1b8
+================ ================================================ ==================
+
+Every run at the bound stops on the pulse bound, as on fss_top_route_6: the top mux's shortest
+phase is 3.544 ns at slow and 3.554 ns at fast, and head 0's mux in head_switch is 3.421 ns at
+slow (3.507 ns at head 2 on fss_top_route_6; the heads are the same, and their clocks now reach
+them through the top's rebuilt tree). With the bound lowered by 0.2 ns, mode_switch and
+head_switch run to their end with BENCH PASS at slow and at fast, so every link stream is exact
+with no lost, duplicated or reordered tile, and the planted glitch at the top mux is caught. The
+sim time column is the simulation alone; each run also spent a few minutes on the copies, the
+build and the annotation.
+
+On the final layout of fss_top_route_6
+--------------------------------------
 
 The runs below were made with ``make mode-switch-layout`` and ``make mode-switch-layout-fault``
 on the final netlists of run fss_top_route_6 (the top's 51,262 cells and the four head copies),

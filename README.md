@@ -10,57 +10,60 @@ console's rate step, and sends them as packets with CRC-32 and go-back-N
 replay on a 16-bit link. The head (fss_head) is hardened once and placed four
 times in the top (fss_top).
 
-![fss_top of run fss_top_route_6 after detailed routing, 5,400 x 1,350 um: SRAM row A along the north edge, the coder channel, SRAM row B, the ring channel and the four heads along the south edge](runs/fss_top_routed.png)
+![fss_top of run fss_top_route_7 after detailed routing, 5,400 x 1,350 um: SRAM row A along the north edge, the coder channel, SRAM row B, the ring channel and the four heads along the south edge](runs/fss_top_routed.png)
 
 This repository is the block as its owner hands it to chip integration: RTL,
 testbench, reference and protocol models, per-mode constraints, a make-driven
 Tcl flow, sign-off configuration, documents and run records.
 
-**fss_head is signed off; fss_top is not, and this is not release 1.0.** The
-head (run record fss_head_route_5c, flow of commit a7d0e9d) ends SIGNOFF PASS
-with all its checks (29 in the last run) on its 1,300 x 630 um outline, and
-passes the project's own scan shift, four-state and clock reports (insertion
-2.22 to 2.34 ns, skew 0.16 to 0.39 ns at slow). The top on the 5,400 x
-1,350 um outline is routed to GDS (run record fss_top_route_6, pass c, flow of
-commit eda6f31). Its whole sign-off run ends SIGNOFF OPEN: every check
-passes (setup +0.076 ns and hold +0.010 ns in every mode, slew, capacitance,
-fanout, antennas, DRC, LVS, gate-level simulation, mutants, IR drop) except the
-clock slew, which stays open on 95 of 7,221 clock pins (up to 294 ps against
-150 ps at typical) at the ends of clock leaves whose registers lie far apart.
-Of the project's own scripts on it, flat timing across both levels, scan shift
-through all twelve chains and the four-state check pass; the insertion and
-skew report misses (5.188 ns of insertion and 2.010 ns of skew at slow: the
-top's SRAM clocks lie ahead of its flip-flops, and the flip-flops spread by
-0.87 ns), and so does the mode-switch run on the final layout (the top mux's
-shortest phase is 3.545 ns against the bound of half a clk_hi period; with the
-bound lowered by 0.2 ns, mode_switch and head_switch run to their end with
-every link stream exact at slow and fast).
+**fss_head and fss_top are both SIGNOFF PASS, but the block misses the
+specification's clock insertion and skew targets and the mode-switch pulse
+bound on the final layout, so this is not release 1.0.** The head (run record
+fss_head_route_5c, flow of commit a7d0e9d) ends SIGNOFF PASS with all its
+checks on its 1,300 x 630 um outline, and passes the project's own scan shift,
+four-state and clock reports (insertion 2.22 to 2.34 ns, skew 0.16 to 0.39 ns
+at slow). The top (run record fss_top_route_7, flow of commit 4dff146, sign-off
+from a checkout of commit 4a33e51) on the 5,400 x 1,350 um outline ends
+SIGNOFF PASS with all 30 checks (setup +0.278 ns, hold +0.008 ns, clock slew,
+DRC, LVS, gate-level simulation, mutants, IR drop). Of the project's own
+scripts on it, flat timing across both levels, scan shift through all twelve
+chains and the four-state check pass. The insertion and skew report misses 8
+of its 24 items after three attempts (5.427 ns of insertion and 2.014 ns of
+skew at slow: the top's SRAM clocks lie ahead of its flip-flops, and the
+flip-flops spread by 0.98 ns). The mode-switch runs on the final layout stop
+on the pulse bound (the top mux's shortest phase is 3.544 ns against half a
+clk_hi period of 3.571 ns), which leaves no room for the clock paths' rise and
+fall delays. With the bound lowered by 0.2 ns, mode_switch and head_switch run
+to their end with every link stream exact at slow and fast. Both levels also
+pass `signoff run --release`, but with these targets and a clean-checkout
+`make signoff` still open, no release is made.
 
 The RTL is frozen at commit 8be81ed (specification, RTL freeze).
 
 ## Targets and measured results
 
 Head figures are from the flow of commit a7d0e9d at 8 threads (run
-fss_head_route_5c). Top figures are from run fss_top_route_6, pass c (flow of
-commit eda6f31, sign-off from a checkout of commit af39aba). Bench, coverage
-and mutant figures are from the last commit.
+fss_head_route_5c). Top figures are from run fss_top_route_7 (flow of commit
+4dff146, sign-off from a checkout of commit 4a33e51, own scripts, power and
+hand-off on the same files). Bench, coverage and mutant figures are from the
+last commit.
 
 | target | limit | measured | state | from |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS on each level | head PASS (29 checks at the last commit of the tests); top SIGNOFF OPEN, every check passing but clocks (clock slew) | head met, top open | fss_head_route_5c; fss_top_route_6 |
+| sign-off | SIGNOFF PASS on each level | head PASS (29 checks, also with --release); top PASS (30 checks) | met | fss_head_route_5c; fss_top_route_7 |
 | outline | die at most 7.30 mm2, 3.95 to 4.05 : 1 | top 5,400 x 1,350 um (7.29 mm2, 4.00 : 1); head 1,300 x 630 um | met in the floorplan | make check-floorplan, fss_top_route_4 |
-| setup at the slow corner, every mode | WNS 0 at sign-off | head +0.125 ns; top +0.076 ns (func_hi) | met | fss_head_route_5c; fss_top_route_6 |
-| hold at every corner, every mode | 0 at sign-off | head +0.088 ns; top +0.010 ns | met | same |
-| insertion delay, port to sink | 5.1 ns | head alone 2.22 ns (clk_hi), 2.34 ns (lclk) at slow; across the top and heads 5.188 ns (clk_hi, func_hi) and 4.538 ns (lclk) at slow | met in the head, open at the top | make clock-report-head; make clock-report on fss_top_route_6 |
-| skew within each clock | 0.6 ns | head alone 0.155 ns (clk_hi), 0.386 ns (lclk); across the top and heads 2.010 ns (clk_hi), 2.026 ns (lclk, func_lo), 2.010 ns (scan_clk) at slow and 0.759 ns at fast, the SRAM clocks 3.18 to 4.14 ns and the flip-flops 4.32 to 5.19 ns (clk_hi) | met in the head, open at the top | same |
+| setup at the slow corner, every mode | WNS 0 at sign-off | head +0.125 ns; top +0.278 ns (func_hi) | met | fss_head_route_5c; fss_top_route_7 |
+| hold at every corner, every mode | 0 at sign-off | head +0.088 ns; top +0.008 ns | met | same |
+| insertion delay, port to sink | 5.1 ns | head alone 2.22 ns (clk_hi), 2.34 ns (lclk) at slow; across the top and heads 5.427 ns (clk_hi, func_hi) and 4.737 ns (lclk, func_lo) at slow | met in the head, open at the top | make clock-report-head; make clock-report on fss_top_route_7 |
+| skew within each clock | 0.6 ns | head alone 0.155 ns (clk_hi), 0.386 ns (lclk); across the top and heads 2.014 ns (clk_hi), 2.014 ns (lclk, func_lo), 2.014 ns (scan_clk) at slow and 0.755 ns at fast, the top's SRAM clocks 3.41 to 4.36 ns and its flip-flops 4.45 to 5.43 ns (clk_hi) | met in the head, open at the top | same |
 | throughput | 1,024 core cycles a tile | 919 (workload run) | met in RTL simulation | bench run test=workload |
-| top cells | about 15,000 planned | 27,185 at synthesis; 51,262 in the final top, of them 4,574 hold cells, 8,114 repair cells and 4,465 tree cells | over plan | synthesis, make cell-kinds on fss_top_route_6 |
+| top cells | about 15,000 planned | 27,185 at synthesis; 53,152 in the final top, of them 4,892 hold cells, 8,134 repair cells and 5,974 tree cells | over plan | synthesis, make cell-kinds on fss_top_route_7 |
 | head cells | about 17,000 planned | 9,675 at synthesis | under plan | synthesis |
-| mode switch: no mux pulse under half a clk_hi period, no lost tile | specification, Mode sequencer | RTL: shortest phase 3.571 ns, streams exact; final layout at slow: top mux 3.545 ns (mode_switch), head 2's mux 3.507 ns (head_switch), from the clock paths' rise and fall delays; with the bound lowered by 0.2 ns mode_switch and head_switch end BENCH PASS at slow and fast, every link stream exact, and the planted glitch is caught | met in RTL simulation, open on the layout | tb/clock_monitor.sh; runs/fss_top_mode_switch_layout.rst |
-| static IR drop | 2% top, 1% head | head sign-off pass; top 0.12% | met | sign-off ir, fss_top_route_6 |
-| scan chains within 10% | specification, Test | twelve chains of 1,449 or 1,450 registers shift clean in the final netlists; the head's two chains in its own | met | make scan-sim-top on fss_top_route_6; make scan-sim-head |
+| mode switch: no mux pulse under half a clk_hi period, no lost tile | specification, Mode sequencer | RTL: shortest phase 3.571 ns, streams exact; final layout at slow: top mux 3.544 ns (mode_switch), head 0's mux 3.421 ns (head_switch), from the clock paths' rise and fall delays; with the bound lowered by 0.2 ns mode_switch and head_switch end BENCH PASS at slow and fast, every link stream exact, and the planted glitch is caught | met in RTL simulation, open on the layout | tb/clock_monitor.sh; runs/fss_top_mode_switch_layout.rst on fss_top_route_7 |
+| static IR drop | 2% top, 1% head | head sign-off pass; top 0.11% | met | sign-off ir, fss_top_route_7 |
+| scan chains within 10% | specification, Test | twelve chains of 1,449 or 1,450 registers shift clean in the final netlists; the head's two chains in its own | met | make scan-sim-top on fss_top_route_7; make scan-sim-head |
 | coverage | 90% lines and branches | top 100% / 99.6%, head 100% / 100% | met | signoff --only coverage (CI) |
-| mutants | survivors get better tests | top 27 of 30 (19 of 20 control), mutant 5 now killed by queue_full; head 27 of 30 (18 of 20) with survivors 4, 9, 19, 100, 107 | top 24 and 94 open, 14 and 27 proved equivalent | tb/README.rst, Mutants; fss_head_route_5c |
+| mutants | survivors get better tests | top 27 of 30 (19 of 20 control), mutant 5 killed by queue_full; the change of mutant 94 on every head is caught by the ring port monitor, which runs only in its own build (tb/ring_monitor.sh), so 94 still survives in sign-off's count; head 27 of 30 (18 of 20) with survivors 4, 9, 19, 100, 107 | top 24 and 94 open, 14 and 27 proved equivalent | tb/README.rst, Mutants; fss_top_route_7; fss_head_route_5c |
 
 ## Tools
 
@@ -82,6 +85,7 @@ Python 3 with numpy, and rumur (Debian package, for `make model` only).
 | `make scan-sim-head`, `make xcheck-netlist-head` | scan shift through every chain and the four-state check, on the head's final netlist (`-top` for the top) |
 | `make spef-head`, `make clock-report-head`, `make flat-timing`, `make clock-report` | per-corner SPEF, the insertion and skew report, flat timing of the top in sta |
 | `bash tb/clock_monitor.sh` | the mode-switch runs with the pulse checker bound into every glitch-free mux |
+| `bash tb/ring_monitor.sh`, `bash tb/ring_monitor.sh fault` | every bench run with the ring port monitor bound into every head, and its planted faults |
 | `make mode-switch-layout` | the mode_switch and head_switch runs on the final netlists with SDF from the routed layout (`LAYOUT_CORNER=slow` or `fast`), outside CI |
 | `make formal`, `make formal-fault` | the equivalence and reachability proofs of the mutant survivors, and their planted faults |
 | `make cell-kinds` | the placed cells of each final level by the step that added them |
@@ -113,41 +117,42 @@ cases, the RTL of every unit at full size with all 17 SRAMs (frozen at
 8be81ed), the testbench (every run passes, in CI), the per-mode constraints
 of both levels, the head signed off on its 1,300 x 630 um outline with its
 scan shift, four-state and clock reports passing, the 4:1 top outline, the
-top routed to GDS on it with every sign-off check but clock slew passing and
-flat timing met across both levels in every mode and corner, scan shift and
-the four-state check on the final top, the hand-off views, power and the
+top routed to GDS on it and signed off (SIGNOFF PASS, every check), flat
+timing met across both levels in every mode and corner, scan shift and the
+four-state check on the final top, the hand-off views, power and the
 integration tables from that layout, and the project's scripts for scan
 shift, four-state netlist simulation, per-corner SPEF, flat timing, the
-insertion and skew report, the hand-off views and power, each seen to fail on
-a planted fault. CI (`bash .ci/run`) passes: 14 steps.
+insertion and skew report, the ring port monitor, the hand-off views and
+power, each seen to fail on a planted fault. CI (`bash .ci/run`) passes: 16
+steps.
 
 Open, each with its figure in signoff/pending or the run records:
-- clock slew at the top: 95 of 7,221 clock pins over 150 ps at typical
-  (worst 294.35 ps), at the ends of leaves whose registers lie 150 to
-  1,400 um apart (run fss_top_route_6). The tree stage now bounds the leaves'
-  extent (run fss_top_route_7): at the end of its global route stage no
-  clock pin of the top is over 150 ps (worst 78.1 ps, against 448 pins on
-  the tree of fss_top_route_6 routed the same way), but that top has not
-  been routed in detail or signed off;
 - insertion and skew across the top and heads (make clock-report), open
   after three attempts (runs fss_top_route_3, fss_top_route_6 and
-  fss_top_route_7): the SRAM clocks stay 0.4 to 1 ns ahead of the flip-flops,
-  because lifting them left hold repair on every SRAM input and a global
-  route that ended on congestion, and u_ring_arb's bank_rdata registers
-  arrive last, four levels of buffers below their clock gate;
-- the mode switch on the final layout: every mux's shortest phase falls
-  under the specification's bound of half a clk_hi period by the clock path's
-  rise and fall delays (3.545 ns at the top mux and 3.507 ns at head 2's at
-  slow), which the bound leaves no room for (pending row
-  mode-switch-layout/pulse); with the bound lowered by 0.2 ns mode_switch and
-  head_switch run to their end with every link stream exact at slow and fast,
-  and the planted glitch is caught (runs/fss_top_mode_switch_layout.rst);
-- the top's mutants 24 and 94 have no kill (tb/README.rst, Mutants), and
-  the head's 104 is proved equivalent by the sign-off tool only when its proof
-  ends inside the tool's time limit;
+  fss_top_route_7): the SRAM clocks stay 0.1 to 1 ns ahead of the
+  flip-flops, because lifting them left hold repair on every SRAM input and a
+  global route that ended on congestion, and the flip-flops spread from 4.45
+  to 5.43 ns at slow; the latest are u_ring_arb's bank_rdata registers;
+- the mode switch on the final layout: every run at the bound stops on the
+  pulse bound (the top mux's shortest phase 3.544 ns at slow, head 0's
+  3.421 ns in head_switch, against half a clk_hi period), from the clock
+  paths' rise and fall delays, which the bound leaves no room for (pending
+  row mode-switch-layout/pulse); with the bound lowered by 0.2 ns mode_switch
+  and head_switch run to their end with every link stream exact at slow and
+  fast, and the planted glitch is caught (runs/fss_top_mode_switch_layout.rst);
+- the top's mutants 24 and 94 survive in sign-off's count (tb/README.rst,
+  Mutants); 94's change is caught by the ring port monitor, which the
+  sign-off bench cannot hold, and the head's 104 is proved equivalent by the
+  sign-off tool only when its proof ends inside the tool's time limit;
+- a gate-level build of the synthesis netlist made outside the sign-off tool
+  (simple Yosys cell models, heads as RTL) fails every run from one random
+  start; sign-off's own gate-level runs pass, and the cause was not traced
+  (tb/README.rst, Ring monitor);
 - no clock net carries a non-default rule, and the spines are not held to
   Metal5;
 - make signoff is written but has not been run whole from a clean checkout;
   the figures above come from the stage targets and sign-off runs named in
-  the run records. The top's run reused stages built by earlier commits whose
-  scripts for those stages are unchanged (run record fss_top_route_6).
+  the run records. The top's build reused stages of earlier commits whose
+  scripts for those stages are unchanged, and its post-route repair sessions
+  were run one at a time with the stage's stamp written afterwards (run
+  record fss_top_route_7).
