@@ -43,11 +43,13 @@ head_views := build/fss_head/abstract/fss_head.lef \
 	$(foreach corner,slow typ fast,build/fss_head/abstract/fss_head_$(corner).lib build/fss_head/abstract/latency_$(corner).rpt)
 
 # a stage reruns only when the content of its inputs changes: its stamp holds their hashes and the
-# settings, and is rewritten only when they differ from the last run
+# settings,
+# and is rewritten only when they differ from the last run. The new copy has the shell's process
+# number in its name, since the sign-off steps' own makes check the same stamps side by side
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo "$(2)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(1); echo "$(2)"; } > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 # a stage's log goes to its folder, and its last lines to the terminal when it fails
@@ -292,33 +294,64 @@ early-head: build/fss_head/place/global.odb
 early-top: build/fss_top/synth/synth.v
 	signoff run signoff/fss_top.toml --early $< --out build/signoff-early/fss_top -j $(THREADS)
 
-# pictures of the placed levels for the run records
 # sign-off: every level built to its GDS from the committed files, then the sign-off command on
 # each level and the project's own scripts (scan shift, four-state check, flat timing, insertion
-# and skew per mode); every step runs, and the target fails if any step failed
+# and skew per mode, mode switch on the layout); every step runs, and the target fails if any step
+# failed. Each step is a target of its own, so that 'make -j4 signoff' runs the head's steps while
+# the top is built and the top's steps side by side; a step's output goes to build/signoff/steps/
+# NAME.log and its result line to NAME.txt. Steps that share generated inputs (parasitics, SDF)
+# wait for the step that writes them.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
-signoff_steps := "signoff run signoff/fss_head.toml --out build/signoff/fss_head -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
-	"signoff run signoff/fss_top.toml --out build/signoff/fss_top -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
-	"$(MAKE) scan-sim-head" "$(MAKE) scan-sim-top" "$(MAKE) xcheck-netlist-head" \
-	"$(MAKE) xcheck-netlist-top" "$(MAKE) flat-timing" "$(MAKE) clock-report" "$(MAKE) mode-switch-layout"
+# the bound of the mode-switch runs lowered by this much, in the second pair of runs (the bound
+# itself is missed on the layout by the clock paths' rise and fall delays, listed in signoff/pending)
+SIGNOFF_PULSE_MARGIN ?= 0.2
+step_dir := build/signoff/steps
+head_final_files := build/fss_head/final/final.gds $(head_views)
+top_final_files := $(head_final_files) build/fss_top/final/final.gds
+signoff_step_files :=
 
-signoff: build/fss_head/final/final.gds $(head_views) build/fss_top/final/final.gds
-	@mkdir -p build/signoff; rm -f build/signoff/steps.txt; \
-	for step in $(signoff_steps); do \
-		echo "== $$step"; \
-		if $$step; then result=pass; else result=FAIL; fi; \
-		printf '%-6s %s\n' "$$result" "$$step" >> build/signoff/steps.txt; \
-	done; \
-	echo "== verdicts"; \
+# $(1) name, $(2) prerequisites, $(3) command
+define signoff_step
+$(step_dir)/$(1).txt: $(2) FORCE
+	@mkdir -p $(step_dir); rm -f $$@; echo "== $(1): $(strip $(3))"
+	@if $(strip $(3)) > $(step_dir)/$(1).log 2>&1; then result=pass; else result=FAIL; fi; \
+		tail -5 $(step_dir)/$(1).log; echo "== $(1): $$$$result"; \
+		printf '%-6s %-22s %s\n' "$$$$result" "$(1)" "$(strip $(3))" > $$@
+signoff_step_files += $(step_dir)/$(1).txt
+endef
+
+$(eval $(call signoff_step,signoff-head,$(head_final_files),\
+	signoff run signoff/fss_head.toml --out build/signoff/fss_head -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)))
+$(eval $(call signoff_step,scan-sim-head,$(head_final_files),$$(MAKE) scan-sim-head))
+$(eval $(call signoff_step,xcheck-netlist-head,$(head_final_files),$$(MAKE) xcheck-netlist-head))
+# the top's run reads the head's report for the head inside it
+$(eval $(call signoff_step,signoff-top,$(top_final_files) $(step_dir)/signoff-head.txt,\
+	signoff run signoff/fss_top.toml --out build/signoff/fss_top -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)))
+$(eval $(call signoff_step,scan-sim-top,$(top_final_files),$$(MAKE) scan-sim-top))
+$(eval $(call signoff_step,xcheck-netlist-top,$(top_final_files),$$(MAKE) xcheck-netlist-top))
+$(eval $(call signoff_step,parasitics,$(top_final_files),$$(MAKE) spef-head spef-top))
+$(eval $(call signoff_step,flat-timing,$(step_dir)/parasitics.txt,$$(MAKE) flat-timing))
+$(eval $(call signoff_step,clock-report,$(step_dir)/parasitics.txt,$$(MAKE) clock-report))
+$(eval $(call signoff_step,sdf-layout,$(step_dir)/parasitics.txt,$$(MAKE) sdf-layout))
+$(foreach corner,slow fast,\
+	$(eval $(call signoff_step,mode-switch-$(corner),$(step_dir)/sdf-layout.txt,\
+		$$(MAKE) mode-switch-layout LAYOUT_CORNER=$(corner) LAYOUT_JOBS=2))\
+	$(eval $(call signoff_step,mode-switch-$(corner)-margin,$(step_dir)/sdf-layout.txt,\
+		$$(MAKE) mode-switch-layout LAYOUT_CORNER=$(corner) LAYOUT_JOBS=2 LAYOUT_PULSE_MARGIN=$(SIGNOFF_PULSE_MARGIN))))
+
+signoff: $(signoff_step_files)
+	@echo "== verdicts"; \
 	for level in fss_head fss_top; do \
 		python3 -c 'import json, sys; print("%-9s %s" % (sys.argv[2], json.load(open(sys.argv[1]))["verdict"]))' \
 			build/signoff/$$level/report.json $$level 2>/dev/null || echo "$$level   no report"; \
 	done; \
+	cat $(signoff_step_files) > build/signoff/steps.txt; \
 	cat build/signoff/steps.txt; \
 	! grep -q '^FAIL' build/signoff/steps.txt
 
+# pictures of the placed levels for the run records
 runs-images: build/fss_head/place/detail.odb build/fss_top/place/detail.odb
 	cp build/fss_head/place/detail.png runs/fss_head_placed.png
 	if [ -f build/fss_head/route/detail_routed.png ]; then cp build/fss_head/route/detail_routed.png runs/fss_head_routed.png; fi

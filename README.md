@@ -81,7 +81,7 @@ Python 3 with numpy, and rumur (Debian package, for `make model` only).
 | `make ci-flow`, `make check-floorplan` | the head through global placement with its checks, and the floorplan and scan target check |
 | `make xcheck` | the four-state reset check in Icarus |
 | `make abstract-head`, `make final-top` | the head to its GDS and views; the top to its GDS, through the post-route repair (`make eco-top`) |
-| `make signoff` | every level to its GDS, then `signoff run` on each level and the project's own scripts below; fails if any step fails |
+| `make -j4 signoff` | every level to its GDS, then `signoff run` on each level and the project's own scripts below, each a step of its own (log and result line in build/signoff/steps/), the head's steps while the top is built; fails if any step fails |
 | `make scan-sim-head`, `make xcheck-netlist-head` | scan shift through every chain and the four-state check, on the head's final netlist (`-top` for the top) |
 | `make spef-head`, `make clock-report-head`, `make flat-timing`, `make clock-report` | per-corner SPEF, the insertion and skew report, flat timing of the top in sta |
 | `bash tb/clock_monitor.sh` | the mode-switch runs with the pulse checker bound into every glitch-free mux |
