@@ -43,12 +43,13 @@ head_views := build/fss_head/abstract/fss_head.lef \
 	$(foreach corner,slow typ fast,build/fss_head/abstract/fss_head_$(corner).lib build/fss_head/abstract/latency_$(corner).rpt)
 
 # a stage reruns only when the content of its inputs changes: its stamp holds their hashes and the
-# settings,
-# and is rewritten only when they differ from the last run. The new copy has the shell's process
+# settings, and is rewritten only when they differ from the last run. A generated input is an
+# order-only prerequisite of the stamp, so that it is hashed once it is built, and a missing input
+# stops the build. The new copy has the shell's process
 # number in its name, since the sign-off steps' own makes check the same stamps side by side
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo "$(2)"; } > $@.$$$$.new; \
+	@{ sha256sum $(1) && echo "$(2)"; } > $@.$$$$.new || { rm -f $@.$$$$.new; exit 1; }; \
 	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
@@ -68,7 +69,7 @@ build/$(1)/synth/synth.v: build/$(1)/synth/inputs.sha
 		SYNTH_GATE_MIN=$(gate_min) SYNTH_PERIOD_PS=$(synth_period_ps) yosys -c flow/synth.tcl > $$(@D)/synth.log 2>&1 \
 		|| { tail -20 $$(@D)/synth.log; exit 1; }
 
-build/$(1)/floorplan/inputs.sha: build/$(1)/synth/inputs.sha FORCE
+build/$(1)/floorplan/inputs.sha: build/$(1)/synth/inputs.sha FORCE | $(3)
 	$$(call stamp,$$< $$(call flow_common,$(1)) flow/lib/floorplan.tcl flow/$(1)/floorplan.tcl $(3),threads=$(THREADS))
 
 build/$(1)/floorplan/floorplan.odb: build/$(1)/floorplan/inputs.sha | build/$(1)/synth/synth.v $(3)
@@ -175,7 +176,7 @@ final-head: build/fss_head/final/final.gds
 # roots, then the trunks to every root and head
 top_common := $(call flow_common,fss_top) flow/fss_top/roots.tcl
 
-build/fss_top/stitch/inputs.sha: build/fss_top/place/detail.sha FORCE
+build/fss_top/stitch/inputs.sha: build/fss_top/place/detail.sha FORCE | build/fss_head/stitch/stitch.odb
 	$(call stamp,$< $(top_common) flow/fss_top/stitch.tcl build/fss_head/stitch/chains.rpt,threads=$(THREADS))
 
 build/fss_top/stitch/stitch.odb: build/fss_top/stitch/inputs.sha | build/fss_top/place/detail.odb
@@ -238,7 +239,7 @@ build/fss_top/eco/eco.odb: build/fss_top/eco/inputs.sha | build/fss_top/route/de
 	awk '$$1 == "setup_wns_ns" {print "eco: func_hi setup", $$2, "ns after", r, "sessions"}' r=$$round $(@D)/func_hi.summary; \
 	cp $$input $@
 
-build/fss_top/final/inputs.sha: build/fss_top/eco/inputs.sha FORCE
+build/fss_top/final/inputs.sha: build/fss_top/eco/inputs.sha FORCE | build/fss_head/final/final.gds
 	$(call stamp,$< $(top_common) flow/fss_top/final.tcl flow/lib/stream.py build/fss_head/final/final.gds \
 		$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp,threads=$(THREADS))
 
