@@ -342,15 +342,18 @@ $(foreach corner,slow fast,\
 	$(eval $(call signoff_step,mode-switch-$(corner)-margin,$(step_dir)/sdf-layout.txt,\
 		$$(MAKE) mode-switch-layout LAYOUT_CORNER=$(corner) LAYOUT_JOBS=2 LAYOUT_PULSE_MARGIN=$(SIGNOFF_PULSE_MARGIN))))
 
+# the sign-off command ends without an error on OPEN and PARTIAL too, so the target also fails
+# unless each level's verdict is PASS
 signoff: $(signoff_step_files)
 	@echo "== verdicts"; \
 	for level in fss_head fss_top; do \
 		python3 -c 'import json, sys; print("%-9s %s" % (sys.argv[2], json.load(open(sys.argv[1]))["verdict"]))' \
 			build/signoff/$$level/report.json $$level 2>/dev/null || echo "$$level   no report"; \
-	done; \
+	done > build/signoff/verdicts.txt; \
+	cat build/signoff/verdicts.txt; \
 	cat $(signoff_step_files) > build/signoff/steps.txt; \
 	cat build/signoff/steps.txt; \
-	! grep -q '^FAIL' build/signoff/steps.txt
+	! grep -q '^FAIL' build/signoff/steps.txt && ! grep -vq ' PASS$$' build/signoff/verdicts.txt
 
 # pictures of the placed levels for the run records
 runs-images: build/fss_head/place/detail.odb build/fss_top/place/detail.odb
