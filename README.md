@@ -145,9 +145,10 @@ Open, each with its figure in signoff/pending or the run records:
   sign-off bench cannot hold, and the head's 104 is proved equivalent by the
   sign-off tool only when its proof ends inside the tool's time limit;
 - a gate-level build of the synthesis netlist made outside the sign-off tool
-  (simple Yosys cell models, heads as RTL) fails every run from one random
-  start; sign-off's own gate-level runs pass, and the cause was not traced
-  (tb/README.rst, Ring monitor);
+  (simple Yosys cell models, heads as RTL) fails every run from some random
+  starts; the cause is its flip-flop model, which clears nothing for a reset
+  that is already low at time zero, and with that model corrected every run
+  passes from those starts (tb/README.rst, Ring monitor);
 - no clock net carries a non-default rule, and the spines are not held to
   Metal5;
 - make signoff is written but has not been run whole from a clean checkout;
