@@ -186,11 +186,12 @@ R8        The trunk taps agree at their means (build/fss_top/cts/    open
           trunk.rpt), and at the tree stage of the 4:1 top every
           clock's taps end within 0.11 ns at slow on estimated
           wires (fss_top_route_4). Routed, make clock-report on
-          fss_top_route_7 finds 5.427 ns of insertion (clk_hi) and
-          2.014 ns of skew across the top and heads at slow: the
+          fss_top_route_8 finds 5.431 ns of insertion (clk_hi) and
+          2.018 ns of skew across the top and heads at slow: the
           top's SRAM clocks, left out of its balance, lie at 3.41
           to 4.36 ns, and its flip-flops spread from 4.45 to
-          5.43 ns (5.188 and 2.010 ns on fss_top_route_6, 5.71
+          5.43 ns (5.427 and 2.014 ns on fss_top_route_7, whose
+          trees are the same, 5.188 and 2.010 ns on fss_top_route_6, 5.71
           and 1.56 ns on fss_top_route_3). Lifting the SRAM clocks
           to the flip-flops broke global route
           (runs/fss_top_route_7.rst).
@@ -210,19 +211,19 @@ R11       The link root is trimmed to the core's mean, 3.583 against settled
 R12       scan_clk's trunk has a tap for each scan mux and each      open
           head, delayed to the latest: at the tree stage of
           fss_top_route_4 its seven taps end within 0.05 ns of
-          each other at slow. Routed (fss_top_route_7), hold in
+          each other at slow. Routed (fss_top_route_8), hold in
           scan_shift is met at sign-off at every corner, and the
           heads' scan_clk registers lie within 4.02 to 4.52 ns at
-          slow, but skew across the top and heads is 2.014 ns at
-          slow and 0.755 ns at fast, from the top's early SRAM
+          slow, but skew across the top and heads is 2.018 ns at
+          slow and 0.757 ns at fast, from the top's early SRAM
           clocks and its flip-flops' spread, as in R8.
 R13       The ring split is 5.4 ns on the head's inputs and 5.7 ns   settled
           on its outputs. The head meets it at sign-off (+0.125 ns,
           fss_head_route_5c); at 5.7 ns on the inputs the head
           missed by 0.273 ns (fss_head_route_5a). Flat timing
           across both levels of the 4:1 top meets every mode and
-          corner (make flat-timing on fss_top_route_7: setup
-          +0.130 ns in func_hi at slow, hold +0.072 ns at fast).
+          corner (make flat-timing on fss_top_route_8: setup
+          +0.131 ns in func_hi at slow, hold +0.073 ns at fast).
 ========= ========================================================== ==========
 
 Second review

@@ -59,6 +59,8 @@ fss_top_route_7, global route    clock leaves bounded at the tree      global ro
                                  stage (stage's own figures)
 fss_top_route_7                  post-route repair strengthens the     GDS            +0.278    0          +0.008     0                          0      996,165
                                  drivers on failing paths, signed off
+fss_top_route_8                  make signoff from a clean checkout    GDS            +0.278    0          +0.008     0                          0      996,182
+                                 of 9979f66, the layout of record
 ================================ ===================================== ============== ========= ========== ========== ========================== ====== ============
 
 The top's RTL changed between fss_top_synth_1 and the last top row.
@@ -67,7 +69,8 @@ The pictures of the last placement of each level, written by the flow, are
 fss_head_placed.png (run fss_head_route_5c) and fss_top_placed.png (run
 fss_top_route_4, after global route), and of the routed levels
 fss_head_routed.png (run fss_head_route_5c) and fss_top_routed.png (run
-fss_top_route_7, after detailed routing, before the post-route repair). fss_top_tree.png is the tree stage of run
+fss_top_route_8, after detailed routing, before the post-route repair; its detailed route equals
+fss_top_route_7's byte for byte). fss_top_tree.png is the tree stage of run
 fss_top_route_4, and fss_top_cts_2.png that of the first trial of run
 fss_top_cts_2. The
 fss_top_cts_1 row is at estimated wires with propagated clocks; its setup

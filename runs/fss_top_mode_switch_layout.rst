@@ -7,12 +7,35 @@ and annotated in Icarus 13 (tests/layout_sim/README.rst). The pulse checker watc
 core_mux_clk in the top and in each head, and every phase must be at least half the clk_hi
 period, 3.571 ns, less the checker's 2 ps for rounding.
 
-The runs on the final layout of run fss_top_route_7, the layout of record, are in the first
-section below, and those on the final layout of run fss_top_route_6 (pass c) in the second, both
-with the heads of run fss_head_route_5c. The earlier runs, further below, were made on
+The runs on the final layout of run fss_top_route_8, the layout of record, made by make signoff,
+are in the first section below, those on fss_top_route_7 in the second and those on
+fss_top_route_6 (pass c) in the third, all with the heads of run fss_head_route_5c. The earlier runs, further below, were made on
 stand-ins before that layout existed: a final head layout of this rebuild with its extracted
 wires, and the top's netlist of its clock tree stage from an earlier iteration, timed on its
 cells alone because that stage has no routed wires to extract.
+
+On the final layout of fss_top_route_8
+--------------------------------------
+
+The same eight runs were made by make signoff from a clean checkout of commit 9979f66 (run
+fss_top_route_8, runs/fss_top_route_8.rst), two runs at a time in each of four steps. The bench's
+sim time is in the column, and no run printed an SDF message. Every phase is that of
+fss_top_route_7 to the picosecond, because both layouts have the same clock trees. The planted
+glitch was not run on this layout.
+
+========================== ====== ===== ======== ===== ===== ===== ===== ===== ======= ==========================
+run                        corner bound sim time top   head0 head1 head2 head3 verdict message
+========================== ====== ===== ======== ===== ===== ===== ===== ===== ======= ==========================
+mode_switch                slow   3.569 870 s    3.544 3.721 3.707 3.646 3.660 FAIL    top mux phase at 315.1 ns
+mode_switch                fast   3.569 789 s    3.554 3.620 3.629 3.615 3.617 FAIL    top mux phase at 317.0 ns
+head_switch                slow   3.569 912 s    none  3.421 none  none  none  FAIL    head 0 mux phase at
+                                                                                         316.3 ns
+head_switch                fast   3.569 814 s    3.554 none  none  none  none  FAIL    top mux phase at 317.0 ns
+mode_switch, margin        slow   3.371 2,344 s  3.544 3.421 3.435 3.496 3.482 PASS    none
+mode_switch, margin        fast   3.371 2,047 s  3.554 3.522 3.513 3.527 3.525 PASS    none
+head_switch, margin        slow   3.371 3,917 s  3.544 3.421 3.435 3.496 3.482 PASS    none
+head_switch, margin        fast   3.371 3,407 s  3.554 3.522 3.513 3.527 3.525 PASS    none
+========================== ====== ===== ======== ===== ===== ===== ===== ===== ======= ==========================
 
 On the final layout of fss_top_route_7
 --------------------------------------

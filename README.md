@@ -10,60 +10,60 @@ console's rate step, and sends them as packets with CRC-32 and go-back-N
 replay on a 16-bit link. The head (fss_head) is hardened once and placed four
 times in the top (fss_top).
 
-![fss_top of run fss_top_route_7 after detailed routing, 5,400 x 1,350 um: SRAM row A along the north edge, the coder channel, SRAM row B, the ring channel and the four heads along the south edge](runs/fss_top_routed.png)
+![fss_top of run fss_top_route_8 after detailed routing, 5,400 x 1,350 um: SRAM row A along the north edge, the coder channel, SRAM row B, the ring channel and the four heads along the south edge](runs/fss_top_routed.png)
 
 This repository is the block as its owner hands it to chip integration: RTL,
 testbench, reference and protocol models, per-mode constraints, a make-driven
 Tcl flow, sign-off configuration, documents and run records.
 
-**fss_head and fss_top are both SIGNOFF PASS, but the block misses the
-specification's clock insertion and skew targets and the mode-switch pulse
-bound on the final layout, so this is not release 1.0.** The head (run record
-fss_head_route_5c, flow of commit a7d0e9d) ends SIGNOFF PASS with all its
-checks on its 1,300 x 630 um outline, and passes the project's own scan shift,
-four-state and clock reports (insertion 2.22 to 2.34 ns, skew 0.16 to 0.39 ns
-at slow). The top (run record fss_top_route_7, flow of commit 4dff146, sign-off
-from a checkout of commit 4a33e51) on the 5,400 x 1,350 um outline ends
-SIGNOFF PASS with all 30 checks (setup +0.278 ns, hold +0.008 ns, clock slew,
-DRC, LVS, gate-level simulation, mutants, IR drop). Of the project's own
-scripts on it, flat timing across both levels, scan shift through all twelve
-chains and the four-state check pass. The insertion and skew report misses 8
-of its 24 items after three attempts (5.427 ns of insertion and 2.014 ns of
-skew at slow: the top's SRAM clocks lie ahead of its flip-flops, and the
-flip-flops spread by 0.98 ns). The mode-switch runs on the final layout stop
-on the pulse bound (the top mux's shortest phase is 3.544 ns against half a
-clk_hi period of 3.571 ns), which leaves no room for the clock paths' rise and
-fall delays. With the bound lowered by 0.2 ns, mode_switch and head_switch run
-to their end with every link stream exact at slow and fast. Both levels also
-pass `signoff run --release`, but with these targets and a clean-checkout
-`make signoff` still open, no release is made.
+**Release 1.0. The design is not signed off.** One `make -j4 signoff` from
+a clean checkout of commit 9979f66 rebuilt both levels to GDS, and the
+sign-off command ends SIGNOFF PASS on fss_head (run fss_head_route_5c,
+rebuilt byte for byte) and on fss_top (run fss_top_route_8, the layout of
+record: setup +0.278 ns, hold +0.008 ns, clock slew, DRC, LVS, gate-level
+simulation, mutants, IR drop), and `signoff run --release` passes on both.
+Of the project's own scripts in that run, flat timing across both levels,
+scan shift through every chain and the four-state check pass. Two fail, and
+are listed in signoff/pending with their causes:
+
+- the insertion and skew report misses 8 of its 24 items after three
+  attempts (5.431 ns of insertion and 2.018 ns of skew at slow, against 5.1
+  and 0.6 ns), because the top's SRAM clocks lie ahead of its flip-flops and
+  the flip-flops spread by about 1 ns;
+- the mode-switch runs on the final layout stop on the pulse bound (the top
+  mux's shortest phase is 3.544 ns against half a clk_hi period of
+  3.571 ns), which leaves no room for the clock paths' rise and fall delays.
+  With the bound lowered by 0.2 ns, mode_switch and head_switch run to their
+  end with every link stream exact at slow and fast.
 
 The RTL is frozen at commit 8be81ed (specification, RTL freeze).
 
 ## Targets and measured results
 
-Head figures are from the flow of commit a7d0e9d at 8 threads (run
-fss_head_route_5c). Top figures are from run fss_top_route_7 (flow of commit
-4dff146, sign-off from a checkout of commit 4a33e51, own scripts, power and
-hand-off on the same files). Bench, coverage and mutant figures are from the
-last commit.
+Layout figures are from one `make -j4 signoff` from a clean checkout of
+commit 9979f66 at 8 threads (runs/fss_top_route_8.rst): the head is run
+fss_head_route_5c, rebuilt byte for byte, and the top is run
+fss_top_route_8. The release runs, power and hand-off were made on the same
+build from the checkout of commit 53b1597, whose flow, constraints and
+sign-off files are those of 9979f66. Bench, coverage and mutant figures are
+from the last commit.
 
 | target | limit | measured | state | from |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS on each level | head PASS (29 checks, also with --release); top PASS (30 checks) | met | fss_head_route_5c; fss_top_route_7 |
+| sign-off | SIGNOFF PASS on each level | head PASS (27 checks; 29 with --release); top PASS (29 checks; 31 with --release); in make signoff the lock is not compared, since the clean checkout has no locked limits beside it | met | make signoff, fss_head_route_5c and fss_top_route_8 |
 | outline | die at most 7.30 mm2, 3.95 to 4.05 : 1 | top 5,400 x 1,350 um (7.29 mm2, 4.00 : 1); head 1,300 x 630 um | met in the floorplan | make check-floorplan, fss_top_route_4 |
-| setup at the slow corner, every mode | WNS 0 at sign-off | head +0.125 ns; top +0.278 ns (func_hi) | met | fss_head_route_5c; fss_top_route_7 |
+| setup at the slow corner, every mode | WNS 0 at sign-off | head +0.125 ns; top +0.278 ns (func_hi) | met | fss_head_route_5c; fss_top_route_8 |
 | hold at every corner, every mode | 0 at sign-off | head +0.088 ns; top +0.008 ns | met | same |
-| insertion delay, port to sink | 5.1 ns | head alone 2.22 ns (clk_hi), 2.34 ns (lclk) at slow; across the top and heads 5.427 ns (clk_hi, func_hi) and 4.737 ns (lclk, func_lo) at slow | met in the head, open at the top | make clock-report-head; make clock-report on fss_top_route_7 |
-| skew within each clock | 0.6 ns | head alone 0.155 ns (clk_hi), 0.386 ns (lclk); across the top and heads 2.014 ns (clk_hi), 2.014 ns (lclk, func_lo), 2.014 ns (scan_clk) at slow and 0.755 ns at fast, the top's SRAM clocks 3.41 to 4.36 ns and its flip-flops 4.45 to 5.43 ns (clk_hi) | met in the head, open at the top | same |
+| insertion delay, port to sink | 5.1 ns | head alone 2.22 ns (clk_hi), 2.34 ns (lclk) at slow; across the top and heads 5.431 ns (clk_hi, func_hi) and 4.740 ns (lclk, func_lo) at slow | met in the head, open at the top | make clock-report-head; make clock-report in make signoff, fss_top_route_8 |
+| skew within each clock | 0.6 ns | head alone 0.155 ns (clk_hi), 0.386 ns (lclk); across the top and heads 2.018 ns (clk_hi), 2.018 ns (lclk, func_lo), 2.018 ns (scan_clk) at slow and 0.757 ns at fast, the top's SRAM clocks 3.41 to 4.36 ns and its flip-flops 4.45 to 5.43 ns (clk_hi, read on fss_top_route_7, whose trees are the same) | met in the head, open at the top | same |
 | throughput | 1,024 core cycles a tile | 919 (workload run) | met in RTL simulation | bench run test=workload |
-| top cells | about 15,000 planned | 27,185 at synthesis; 53,152 in the final top, of them 4,892 hold cells, 8,134 repair cells and 5,974 tree cells | over plan | synthesis, make cell-kinds on fss_top_route_7 |
+| top cells | about 15,000 planned | 27,185 at synthesis; 53,155 in the final top, of them 4,892 hold cells, 8,134 repair cells and 5,974 tree cells | over plan | synthesis, make cell-kinds on fss_top_route_8 |
 | head cells | about 17,000 planned | 9,675 at synthesis | under plan | synthesis |
-| mode switch: no mux pulse under half a clk_hi period, no lost tile | specification, Mode sequencer | RTL: shortest phase 3.571 ns, streams exact; final layout at slow: top mux 3.544 ns (mode_switch), head 0's mux 3.421 ns (head_switch), from the clock paths' rise and fall delays; with the bound lowered by 0.2 ns mode_switch and head_switch end BENCH PASS at slow and fast, every link stream exact, and the planted glitch is caught | met in RTL simulation, open on the layout | tb/clock_monitor.sh; runs/fss_top_mode_switch_layout.rst on fss_top_route_7 |
-| static IR drop | 2% top, 1% head | head sign-off pass; top 0.11% | met | sign-off ir, fss_top_route_7 |
-| scan chains within 10% | specification, Test | twelve chains of 1,449 or 1,450 registers shift clean in the final netlists; the head's two chains in its own | met | make scan-sim-top on fss_top_route_7; make scan-sim-head |
+| mode switch: no mux pulse under half a clk_hi period, no lost tile | specification, Mode sequencer | RTL: shortest phase 3.571 ns, streams exact; final layout at slow: top mux 3.544 ns (mode_switch), head 0's mux 3.421 ns (head_switch), from the clock paths' rise and fall delays; with the bound lowered by 0.2 ns mode_switch and head_switch end BENCH PASS at slow and fast, every link stream exact, and the planted glitch is caught | met in RTL simulation, open on the layout | tb/clock_monitor.sh; make signoff on fss_top_route_8, runs/fss_top_mode_switch_layout.rst on fss_top_route_7 |
+| static IR drop | 2% top, 1% head | head sign-off pass; top 0.11% | met | sign-off ir, fss_top_route_8 |
+| scan chains within 10% | specification, Test | twelve chains of 1,449 or 1,450 registers shift clean in the final netlists; the head's two chains in its own | met | make scan-sim-top and make scan-sim-head in make signoff |
 | coverage | 90% lines and branches | top 100% / 99.6%, head 100% / 100% | met | signoff --only coverage (CI) |
-| mutants | survivors get better tests | top 27 of 30 (19 of 20 control), mutant 5 killed by queue_full; the change of mutant 94 on every head is caught by the ring port monitor, which runs only in its own build (tb/ring_monitor.sh), so 94 still survives in sign-off's count; head 27 of 30 (18 of 20) with survivors 4, 9, 19, 100, 107 | top 24 and 94 open, 14 and 27 proved equivalent | tb/README.rst, Mutants; fss_top_route_7; fss_head_route_5c |
+| mutants | survivors get better tests | top 27 of 30 (19 of 20 control), mutant 5 killed by queue_full; the change of mutant 94 on every head is caught by the ring port monitor, which runs only in its own build (tb/ring_monitor.sh), so 94 still survives in sign-off's count; head 27 of 30 (18 of 20) with survivors 4, 9, 19, 100, 107 | top 24 and 94 open, 14 and 27 proved equivalent | tb/README.rst, Mutants; make signoff |
 
 ## Tools
 
@@ -115,24 +115,24 @@ committed files.
 Closed: the specification and interface, the reference model and the test
 cases, the RTL of every unit at full size with all 17 SRAMs (frozen at
 8be81ed), the testbench (every run passes, in CI), the per-mode constraints
-of both levels, the head signed off on its 1,300 x 630 um outline with its
-scan shift, four-state and clock reports passing, the 4:1 top outline, the
-top routed to GDS on it and signed off (SIGNOFF PASS, every check), flat
-timing met across both levels in every mode and corner, scan shift and the
-four-state check on the final top, the hand-off views, power and the
-integration tables from that layout, and the project's scripts for scan
-shift, four-state netlist simulation, per-corner SPEF, flat timing, the
-insertion and skew report, the ring port monitor, the hand-off views and
-power, each seen to fail on a planted fault. CI (`bash .ci/run`) passes: 16
-steps.
+of both levels, the 4:1 top outline, both levels rebuilt to GDS by one
+`make -j4 signoff` from a clean checkout and signed off by the sign-off
+command (SIGNOFF PASS, every check, and with --release), flat timing met
+across both levels in every mode and corner, scan shift and the four-state
+check on both final netlists, the hand-off views, power and the integration
+tables from that layout, and the project's scripts for scan shift,
+four-state netlist simulation, per-corner SPEF, flat timing, the insertion
+and skew report, the ring port monitor, the hand-off views and power, each
+seen to fail on a planted fault. CI (`bash .ci/run`) passes: 16 steps.
 
 Open, each with its figure in signoff/pending or the run records:
 - insertion and skew across the top and heads (make clock-report), open
   after three attempts (runs fss_top_route_3, fss_top_route_6 and
-  fss_top_route_7): the SRAM clocks stay 0.1 to 1 ns ahead of the
-  flip-flops, because lifting them left hold repair on every SRAM input and a
-  global route that ended on congestion, and the flip-flops spread from 4.45
-  to 5.43 ns at slow; the latest are u_ring_arb's bank_rdata registers;
+  fss_top_route_7; fss_top_route_8 has the same trees): the SRAM clocks stay
+  0.1 to 1 ns ahead of the flip-flops, because lifting them left hold repair
+  on every SRAM input and a global route that ended on congestion, and the
+  flip-flops spread from 4.45 to 5.43 ns at slow; the latest are
+  u_ring_arb's bank_rdata registers;
 - the mode switch on the final layout: every run at the bound stops on the
   pulse bound (the top mux's shortest phase 3.544 ns at slow, head 0's
   3.421 ns in head_switch, against half a clk_hi period), from the clock
@@ -144,16 +144,21 @@ Open, each with its figure in signoff/pending or the run records:
   Mutants); 94's change is caught by the ring port monitor, which the
   sign-off bench cannot hold, and the head's 104 is proved equivalent by the
   sign-off tool only when its proof ends inside the tool's time limit;
-- a gate-level build of the synthesis netlist made outside the sign-off tool
-  (simple Yosys cell models, heads as RTL) fails every run from some random
-  starts; the cause is its flip-flop model, which clears nothing for a reset
-  that is already low at time zero, and with that model corrected every run
-  passes from those starts (tb/README.rst, Ring monitor);
 - no clock net carries a non-default rule, and the spines are not held to
   Metal5;
-- make signoff is written but has not been run whole from a clean checkout;
-  the figures above come from the stage targets and sign-off runs named in
-  the run records. The top's build reused stages of earlier commits whose
-  scripts for those stages are unchanged, and its post-route repair sessions
-  were run one at a time with the stage's stamp written afterwards (run
-  record fss_top_route_7).
+- hold at the top's sign-off is +0.008 ns, thin, because the top's hold
+  margin in its repair is 0.08 ns at its own extraction.
+
+Notes:
+- in make signoff the sign-off command compared no locked limits, because
+  the clean checkout's parent folder holds none; the same commit's limits
+  pass `signoff run --only lock` in the project's checkout;
+- fss_top_route_7, the top signed off before this run, could not be
+  made again from its commit, because its post-route repair was run by hand
+  with an older script for two of its sessions; fss_top_route_8 is what the
+  committed flow makes (runs/fss_top_route_8.rst);
+- a gate-level build of the synthesis netlist made outside the sign-off tool
+  (simple Yosys cell models, heads as RTL) failed every run from some random
+  starts; the cause is its flip-flop model, which clears nothing for a reset
+  that is already low at time zero, and with that model corrected every run
+  passes from those starts (tb/README.rst, Ring monitor).
