@@ -6,7 +6,7 @@ mkdir -p $out
 
 rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") || exit 1
 bench=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))") || exit 1
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 # name@file@original text@changed text@run
 faults="no_interlock@rtl/top/hash_ctl.sv@assign lookup_free = ~full_pending & ~full_active & ~rect_blocking & ~lookup_blocked & ~(&slot_valid);@assign lookup_free = ~full_pending & ~full_active & ~rect_blocking & ~(&slot_valid);@order

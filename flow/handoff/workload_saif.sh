@@ -6,7 +6,7 @@ threads=${2:-1}
 mkdir -p $out
 rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 bench=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 beats=$(sed -n 's/^beats=//p' tests/cases/workload/info.txt)
 period=$(python3 -c "import json; print([c['period_ns'] for c in json.load(open('design.json'))['clocks'] if c['port'] == 'clk_hi'][0])")
 if [ -z "$beats" ]; then
