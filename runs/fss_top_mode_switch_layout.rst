@@ -21,7 +21,9 @@ The same eight runs were made by make signoff from a clean checkout of commit 99
 fss_top_route_8, runs/fss_top_route_8.rst), two runs at a time in each of four steps. The bench's
 sim time is in the column, and no run printed an SDF message. Every phase is that of
 fss_top_route_7 to the picosecond, because both layouts have the same clock trees. The planted
-glitch was not run on this layout.
+glitch was run after make signoff on the same build (``make mode-switch-layout-fault
+LAYOUT_PULSE_MARGIN=0.2`` at slow, commit 396bdd5) and is caught at the top mux, a phase of
+1.001 ns at 344.6 ns.
 
 ========================== ====== ===== ======== ===== ===== ===== ===== ===== ======= ==========================
 run                        corner bound sim time top   head0 head1 head2 head3 verdict message
@@ -35,6 +37,7 @@ mode_switch, margin        slow   3.371 2,344 s  3.544 3.421 3.435 3.496 3.482 P
 mode_switch, margin        fast   3.371 2,047 s  3.554 3.522 3.513 3.527 3.525 PASS    none
 head_switch, margin        slow   3.371 3,917 s  3.544 3.421 3.435 3.496 3.482 PASS    none
 head_switch, margin        fast   3.371 3,407 s  3.554 3.522 3.513 3.527 3.525 PASS    none
+planted glitch, margin     slow   3.371 699 s    1.001 3.421 3.435 3.496 3.482 PASS    caught at the top mux
 ========================== ====== ===== ======== ===== ===== ===== ===== ===== ======= ==========================
 
 On the final layout of fss_top_route_7

@@ -103,7 +103,9 @@ mode-switch-slow-margin,     pass                           bound 3.371 ns, ever
 -fast-margin                                                exact
 ============================ ============================== ================================
 
-The clock report's misses and the pulse bound are the rows of signoff/pending,
+The planted glitch (``make mode-switch-layout-fault LAYOUT_PULSE_MARGIN=0.2`` at slow, run on
+this build after make signoff) is caught at the top mux, a phase of 1.001 ns. The clock
+report's misses and the pulse bound are the rows of signoff/pending,
 now with this run's figures. The shortest phases are those of
 fss_top_route_7 to the picosecond, because the clock trees of both runs are
 the same.

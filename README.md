@@ -59,7 +59,7 @@ from the last commit.
 | throughput | 1,024 core cycles a tile | 919 (workload run) | met in RTL simulation | bench run test=workload |
 | top cells | about 15,000 planned | 27,185 at synthesis; 53,155 in the final top, of them 4,892 hold cells, 8,134 repair cells and 5,974 tree cells | over plan | synthesis, make cell-kinds on fss_top_route_8 |
 | head cells | about 17,000 planned | 9,675 at synthesis | under plan | synthesis |
-| mode switch: no mux pulse under half a clk_hi period, no lost tile | specification, Mode sequencer | RTL: shortest phase 3.571 ns, streams exact; final layout at slow: top mux 3.544 ns (mode_switch), head 0's mux 3.421 ns (head_switch), from the clock paths' rise and fall delays; with the bound lowered by 0.2 ns mode_switch and head_switch end BENCH PASS at slow and fast, every link stream exact, and the planted glitch is caught | met in RTL simulation, open on the layout | tb/clock_monitor.sh; make signoff on fss_top_route_8, runs/fss_top_mode_switch_layout.rst on fss_top_route_7 |
+| mode switch: no mux pulse under half a clk_hi period, no lost tile | specification, Mode sequencer | RTL: shortest phase 3.571 ns, streams exact; final layout at slow: top mux 3.544 ns (mode_switch), head 0's mux 3.421 ns (head_switch), from the clock paths' rise and fall delays; with the bound lowered by 0.2 ns mode_switch and head_switch end BENCH PASS at slow and fast, every link stream exact, and the planted glitch is caught | met in RTL simulation, open on the layout | tb/clock_monitor.sh; make signoff and make mode-switch-layout-fault on fss_top_route_8 (runs/fss_top_mode_switch_layout.rst) |
 | static IR drop | 2% top, 1% head | head sign-off pass; top 0.11% | met | sign-off ir, fss_top_route_8 |
 | scan chains within 10% | specification, Test | twelve chains of 1,449 or 1,450 registers shift clean in the final netlists; the head's two chains in its own | met | make scan-sim-top and make scan-sim-head in make signoff |
 | coverage | 90% lines and branches | top 100% / 99.6%, head 100% / 100% | met | signoff --only coverage (CI) |
