@@ -475,17 +475,15 @@ puts $report "sequencer: $seq_cells cells after its scan mux"
 close $report
 puts [read [open $build/cts/trunk.rpt]]
 
-# trunks, H-trees and the core H-trees on Metal4 and Metal5 at double width and spacing
-create_ndr -name clock_double -spacing {Metal4:Metal5 *2} -width {Metal4:Metal5 *2}
-set ruled 0
-foreach net [$design getNets] {
-    if {[regexp {^(clk_hi|lclk|scan_clk)_(trunk|hub|h)_|^clock_(ring|coder|root|split)} [$net getName]] \
-            || [$net getName] in {clk_hi lclk scan_clk}} {
-        assign_ndr -ndr clock_double -net [$net getName]
-        incr ruled
-    }
-}
-puts "clock_double on $ruled nets"
+# No non-default rule on the trunks, the H and the core H-trees: their layers are held by the
+# level's clock layers (setup.tcl). Under a rule of double width and spacing on Metal4 and Metal5
+# (clock_double, fss_top_route_9 to _11) the router's output did not read back as it had routed
+# it: a detailed_route pass over fss_top_route_11's clean routed database, with nothing changed,
+# found 297 violations, 293 of them Metal5 same-net spacing at wrong-way jogs, all on the 162
+# ruled nets; over the first post-route repair's output it found 118 Metal5 same-net spacing and
+# 118 Metal5 minimum-area violations (lone Via4 landings), again on ruled nets only. The second
+# repair session's router then broke those nets open (DRT-0206, pin not visited) and could not
+# route them again clean. The nets without the rule read back with no violation
 
 detailed_placement -max_displacement $legal_displacement
 mark_clock_nets {clk_hi lclk scan_clk mclk}
