@@ -11,8 +11,7 @@ set signal_layers Metal2-Metal5
 
 # clock nets that clock no register themselves (the global router's clock nets: the trunks, the H
 # to the heads, the core H-trees and the levels down to the leaf buffers' inputs) run on Metal4 and
-# Metal5; leaf nets take the signal layers. These layers alone hold them (trunk.tcl says why the
-# nets carry no non-default rule). The clock_double rule alone had held no layer: with Metal2
+# Metal5; leaf nets take the signal layers. The clock_double rule alone held no layer: with Metal2
 # to Metal5 here its nets ran 47,003 um on Metal3 and 927 um on Metal4 and Metal5
 # (fss_top_route_9). Routed globally from fss_top_route_10's tree stage in func_lo, Metal4 and
 # Metal5 gave no overflow either, the ruled nets' guides 48,708 um on Metal5 and 9,173 um on
