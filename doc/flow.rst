@@ -711,8 +711,17 @@ the same length and cells, and an even count of inverters from the pin to
 every head. A pair of inverters, whose rise and fall delays agree to a few
 picoseconds, distorts the clock's duty cycle far less than two buffers: the
 heads' clk_hi pins see a falling edge 0.012 ns before the rising one's
-latency at slow. The trunks, the H and the core H-trees carry a non-default
-rule of double width and spacing on Metal4 and Metal5 (clock_double).
+latency at slow. The trunks, the H and the core H-trees carry no non-default
+rule; the level's clock layers hold them on Metal4 and Metal5 (below). Under
+a rule of double width and spacing on those layers (clock_double, runs
+fss_top_route_9 to _11) the router did not read back its own clean wiring: a
+pass over fss_top_route_11's routed database with nothing changed found 297
+violations, 293 of them Metal5 same-net spacing at the rule's wrong-way jogs,
+all on the 162 ruled nets, and over the first post-route repair's output 118
+Metal5 spacing and 118 Metal5 minimum-area violations (lone Via4 landings);
+the second repair session's router then left those nets open (DRT-0206). Nets
+without the rule read back with no violation (record fss_top_route_11, 'The
+cause').
 
 Stubs from each hub feed the roots' legs: clk_hi the top mux's clk_hi gate and
 its registers, lclk its lclk gate and the sequencer's root, scan_clk both scan
@@ -852,10 +861,10 @@ ended was not found out); free and put back afterwards, it ended after about
 cells on clock nets are therefore free during the repair and put back in their
 places after it. In that run the same session's router then left 113
 violations on the core H-tree nets, which it had ripped up beside the repaired
-nets and could not reconnect (DRT-0206, 'pin not visited'), whether they were
-routed again under their non-default rule or without it; the cause is not
-found, and the top's post-route repair does not yet end on this structure.
-Only new and resized cells are
+nets and could not reconnect (DRT-0206, 'pin not visited'). Those were the
+nets under the clock_double rule, whose wiring the router does not read back
+as it routed it (see the clock structure above); the rule is no longer
+applied. Only new and resized cells are
 legalised, and only nets whose pins changed or moved lose their wires. A pin
 without access (DRT-1231) makes its net lose its wires too, and any other
 router failure, or any violation left in the router's report, stops the

@@ -108,8 +108,11 @@ Post-route repair: three stops
 
    Commit 0395783 routed them again without the rule instead; the session,
    run once more from the same func_lo database, ended with a byte-identical
-   violation report and the same wire lengths per layer, so the rule is not
-   the cause. It was reverted (b10193d). The session had also printed one
+   violation report and the same wire lengths per layer. It was reverted
+   (b10193d). (The record first concluded from this that the rule is not the
+   cause; that was wrong: the trial dropped the rule only for the router's
+   second pass, on an input whose ruled wiring was already as described
+   under 'The cause' below.) The session had also printed one
    GRT-0304 (routing segments of u_hash_ctl.g_bank[2].u_sram.en not restored
    from their guides). The cause of the unconnected ruled nets is not found;
    the top's post-route repair ends here, and the top has no final layout.
@@ -134,8 +137,45 @@ with DRT-0206, on the H to the heads among others::
    [ERROR DRT-0206] checkConnectivity error.
 
 So that reading does not explain it either; the trial was stopped there.
-The post-route repair's router breaks ruled clock nets that it rips up, with
-the cells locked or put back, and under the rule or without it.
+
+The cause: the rule's wiring does not read back
+-----------------------------------------------
+
+Found after the run, by one ``detailed_route -droute_end_iter 1`` pass, with
+nothing changed, over the detailed route's clean database and over the
+func_lo session's output (each loaded as the flow loads a stage, 4 threads).
+The router's first table on reading back its own clean result::
+
+   detail.odb:
+   [INFO DRT-0199]   Number of violations = 297.
+   Viol/Layer      Metal4 Metal5
+   Metal Spacing        4    293
+
+   func_lo.odb:
+   [INFO DRT-0199]   Number of violations = 239.
+   Viol/Layer      Metal4 Metal5
+   Metal Spacing        3    118
+   Min Area             0    118
+
+Every violation of both reports lies on one of the 162 nets under the
+clock_double rule, and each names that net alone: same-net spacing across
+0.22 um at the rule's 0.4 um wrong-way jogs on Metal5 (for example
+clk_hi_trunk_1_net at x 201.9 to 202.3 um, y 700.66 to 700.88 um), and in
+func_lo's output Metal5 minimum area at lone Via4 landings of 0.29 by 0.20 um
+(clk_hi_trunk_2_net at x 624.8 and 706.4 um). No net without the rule has a
+violation on reading back. So the router keeps ruled wiring in its own run
+that it does not write out as it holds it; each later pass repairs what it
+reads, the func_lo session's pass left the lone landings, and the scan_shift
+session's pass, ripping those nets up, left them open (DRT-0206). In the
+three attempts of step 3 the input already held that wiring.
+
+The fix (commit 2221f17): the trunks, the H and the core H-trees carry no
+non-default rule; their layers are held by the level's clock layers (Metal4
+and Metal5, commit 36bca3e), which held them in this run (the ruled nets'
+lengths per layer above are the clock layers' doing; the rule alone had held
+no layer in fss_top_route_9). The release item asks for the rule, or, where
+the router cannot honour it, for the tool's lines and the layers held by other
+means: these are those lines.
 
 The run is therefore a clean build of 36bca3e through detailed routing, with
 the head signed off and the top stopped in its post-route repair (func_lo of

@@ -64,12 +64,15 @@ scan_shift session on the stage's own check; a trial that locked those cells
 was stopped by hand while its hold repair ran; with the cells put back in
 their places after the repair (commit ad41777) the check passed, but the
 router of the same session left 113 violations on the core H-tree nets that
-it could not reconnect (DRT-0206, 'pin not visited'), with or without their
-non-default rule, and with the clock cells locked as well. That last stop
-is not understood and not fixed, so the top has no final layout, sign-off, clock
-report or mode-switch run from this flow (runs/fss_top_route_11.rst). No
-`make signoff` at one commit has rebuilt this flow, and the layout of record
-is still fss_top_route_8.
+it could not reconnect (DRT-0206, 'pin not visited'). Its cause, found after
+the run: the router does not read back its own wiring of the nets under the
+double-width rule (297 violations on those nets alone when a clean routed
+database is read back with nothing changed), so each later router pass broke
+more of them. The rule is dropped (commit 2221f17); the clock layers hold
+the nets on Metal4 and Metal5. Until the next make signoff has run, the top
+has no final layout, sign-off, clock report or mode-switch run from this flow
+(runs/fss_top_route_11.rst), and the layout of record is still
+fss_top_route_8.
 
 The RTL is frozen at commit 8be81ed (specification, RTL freeze).
 
