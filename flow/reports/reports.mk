@@ -1,4 +1,4 @@
-.PHONY: spef-head spef-top flat-timing clock-report clock-report-head flat-timing-fault clock-report-fault cell-kinds tree-table hold-extraction tree-image
+.PHONY: spef-head spef-top flat-timing clock-report clock-report-head flat-timing-fault clock-report-fault cell-kinds tree-table hold-extraction tree-image clock-layers
 
 HEAD_FINAL ?= build/fss_head/final
 TOP_FINAL ?= build/fss_top/final
@@ -108,3 +108,12 @@ tree-image: build/fss_top/cts/cts.odb
 	DATABASE=$< OUT=build/reports/tree/fss_top_points.txt $(report_openroad) flow/reports/tree_points.tcl \
 		> build/reports/tree/fss_top_points.log 2>&1 || { tail -20 build/reports/tree/fss_top_points.log; exit 1; }
 	python3 flow/reports/tree_image.py build/reports/tree/fss_top_points.txt build/reports/tree/fss_top_tree.png
+
+# routed length per layer of the top's trunks, H to the heads and core H-trees (the nets that run
+# on the clock layers), from the router's own report
+CLOCK_LAYERS_DB ?= $(TOP_FINAL)/final.odb
+clock-layers: $(CLOCK_LAYERS_DB) flow/reports/clock_layers.tcl
+	mkdir -p build/reports
+	BLOCK=fss_top DATABASE=$(CLOCK_LAYERS_DB) REPORT=build/reports/clock_layers.rpt \
+		$(report_openroad) flow/reports/clock_layers.tcl > build/reports/clock_layers.log 2>&1 \
+		|| { tail -20 build/reports/clock_layers.log; exit 1; }
