@@ -247,7 +247,14 @@ R14       The head's leaves are lifted to its latest register: lclk  open
           signed off) every clock spans at most 0.377 ns at slow and
           0.163 ns at fast, and the SRAM clocks lie 0.115 to 0.148
           ns ahead of clk_hi's band; its post-route repair and sign-
-          off had not ended.
+          off had not ended. Routed in the make signoff run
+          fss_top_route_12 (the same tree stage), make clock-report
+          meets 23 of 24 items: clk_hi 4.239 ns and 0.523 ns, lclk
+          0.499 ns at slow, at most 0.305 ns at fast; scan_clk in
+          scan_shift spans 0.967 ns at slow, because the mclk root's
+          scan mux (sg13g2_mux2_1) drives 467 um of routed wire
+          with 0.79 ns of slew and puts mclk's 428 registers about
+          0.35 ns behind the tree stage's estimate.
 R15       The trunks and the H to the heads are pairs of             open
           sg13g2_inv_16. At the tree stage of fss_top_route_9 the
           heads' clk_hi pins see the falling edge 0.012 ns ahead of
@@ -259,7 +266,12 @@ R15       The trunks and the H to the heads are pairs of             open
           phases. With the top's non-leaf clock nets on Metal4 and
           Metal5, the ruled nets of fss_top_route_11 were routed
           47,622 um on Metal5 and 4,131 um on Metal4 (382 um on
-          Metal3, 585 um on Metal2 at pins).
+          Metal3, 585 um on Metal2 at pins). The double-width rule
+          is dropped: the router did not read its ruled wiring back
+          as routed, and the post-route repair broke those nets
+          (fss_top_route_11, 'The cause'). Without it the same nets
+          ran 47,519 um on Metal5 and 4,143 um on Metal4
+          (fss_top_route_12, make clock-layers).
 R16       Each clone and free pair drives one sg13g2_buf_16. At the  settled
           tree stage of fss_top_route_9 the 2,065 leaves below 564
           units spread over 0.157 ns before the trim and 0.112 ns

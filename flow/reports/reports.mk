@@ -1,4 +1,4 @@
-.PHONY: spef-head spef-top flat-timing clock-report clock-report-head flat-timing-fault clock-report-fault cell-kinds tree-table hold-extraction tree-image clock-layers
+.PHONY: spef-head spef-top flat-timing clock-report clock-report-head flat-timing-fault clock-report-fault cell-kinds tree-table hold-extraction tree-image clock-layers tree-table-routed
 
 HEAD_FINAL ?= build/fss_head/final
 TOP_FINAL ?= build/fss_top/final
@@ -117,3 +117,13 @@ clock-layers: $(CLOCK_LAYERS_DB) flow/reports/clock_layers.tcl
 	BLOCK=fss_top DATABASE=$(CLOCK_LAYERS_DB) REPORT=build/reports/clock_layers.rpt \
 		$(report_openroad) flow/reports/clock_layers.tcl > build/reports/clock_layers.log 2>&1 \
 		|| { tail -20 build/reports/clock_layers.log; exit 1; }
+
+# the same table on the final top with its routed SPEF, for the SRAM clocks' offsets and the bands
+# after routing
+tree-table-routed: $(TOP_FINAL)/final.odb $(foreach corner,slow fast,$(TOP_FINAL)/fss_top_$(corner).spef) $(head_views)
+	rm -rf build/reports/tree_routed
+	mkdir -p build/reports/tree_routed
+	printf '%s\n' $(report_modes) | xargs -P $(REPORT_JOBS) -I{} sh -c \
+		'BLOCK=fss_top CORNERS="slow fast" DATABASE=$(TOP_FINAL)/final.odb SPEF_PREFIX=$(TOP_FINAL)/fss_top_ MODE=$$0 \
+			REPORT=build/reports/tree_routed/fss_top_$$0.rpt $(report_openroad) flow/reports/tree_table.tcl \
+			> build/reports/tree_routed/fss_top_$$0.log 2>&1 || { tail -20 build/reports/tree_routed/fss_top_$$0.log; exit 1; }' {}

@@ -7,7 +7,18 @@ set ::clock_tree_built 1
 read_constraints $mode
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# on a routed level the table reads its per-corner SPEF (SPEF_PREFIX + corner + .spef) instead of
+# the placement estimates
+if {[info exists ::env(SPEF_PREFIX)]} {
+    foreach corner {slow fast} {
+        if {![file exists $::env(SPEF_PREFIX)$corner.spef]} {
+            error "tree table: no $::env(SPEF_PREFIX)$corner.spef"
+        }
+        read_spef -corner $corner $::env(SPEF_PREFIX)$corner.spef
+    }
+} else {
+    estimate_parasitics -placement
+}
 
 set design [ord::get_db_block]
 set judged {slow fast}
@@ -115,7 +126,7 @@ proc span {values} {
 }
 
 set file [open $report w]
-puts $file "mode $mode, estimated wires, latency from the clock port in ns"
+puts $file "mode $mode, [expr {[info exists ::env(SPEF_PREFIX)] ? "routed wires from $::env(SPEF_PREFIX)CORNER.spef" : "estimated wires"}], latency from the clock port in ns"
 puts $file [format "%-9s %-5s %7s %8s %8s %7s %8s %8s %8s" clock corner sinks "band lo" "band hi" width "sram lo" "sram hi" insertion]
 set clocks [lsort -unique [lmap row $rows {lindex $row 0}]]
 foreach clock $clocks {

@@ -1,0 +1,183 @@
+fss_top_route_12, release 1.1's sign-off run
+============================================
+
+``make -j4 signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit
+43ee389 with an empty build folder, at 8 threads, started at 01:55 UTC. The
+flow is that of fss_top_route_11 with one change: the trunks, the H to the
+heads and the core H-trees carry no non-default rule (commit 2221f17; the
+cause is in runs/fss_top_route_11.rst, 'The cause'); the level's clock layers,
+Metal4 and Metal5, hold them as before. Its head is run fss_head_route_9.
+
+A second build of the same commit ran beside it: the release-check checkout
+of fss_top_route_11, moved to 43ee389 and made with the same command, so that
+make kept that build's stages whose inputs had not changed by content (the
+head up to its detailed route, the top up to its placement) and rebuilt the
+rest. It reached each stage about half an hour earlier and was used to read
+the results first. Where both builds reached a file, it is compared below.
+
+Head: fss_head_route_9
+----------------------
+
+The head's flow differs from fss_head_route_8's only in the post-route
+repair's handling of clock cells (commit ad41777), which moved none in any
+session ('0 cells on clock nets put back'). Its synthesis, global and
+detailed route databases are byte for byte those of fss_head_route_8's build,
+its final GDS is byte for byte the same in the two builds of this commit, and
+sign-off's figures are those of fss_head_route_8: ``--record`` left
+runs/signoff.csv unchanged. SIGNOFF PASS with 28 checks in make signoff
+(fss_head_route_9.make_signoff.txt), and ``signoff run --release`` in the
+clean checkout: SIGNOFF PASS, 29 checks, the lock compared
+(fss_head_route_9.release.txt). Setup +0.120 ns, hold +0.087 ns, cell area
+301,630 um2, 5.64 mW.
+
+Tree stage
+----------
+
+make tree-table on the tree stage gives the same summary, duty-cycle and
+cell-kind lines as fss_top_route_11 (runs/fss_top_route_11.tree.txt, compared
+line by line; the rule does not enter the stage's estimates): clk_hi 0.332,
+lclk 0.310, scan_clk 0.377 and mclk 0.145 ns at slow, at most 0.163 ns at
+fast, insertion at most 3.886 ns, the SRAM clocks 0.115 to 0.148 ns ahead of
+clk_hi's register band, 528 gate clones, 599 trim cells, 255 SRAM hold cells.
+
+Routing
+-------
+
+Global route: no overflow in any of its three sessions (func_hi: Metal3 43.5%,
+Metal5 26.0% used); the stage's own figures after its repairs: setup
++0.166 ns, hold +0.148 ns, 49,312 cells (fss_top_route_11: -0.071 ns,
++0.147 ns, 49,272 cells).
+
+Detailed route: no violation, setup -0.583 ns (TNS -2.974 ns) and hold
++0.080 ns before the post-route repair, 49,498 cells.
+
+The trunk, H and core H-tree nets after detailed routing (make clock-layers on
+the detailed route's database; 161 nets, one unloaded tap without wires):
+
+======== ================ ================
+layer    fss_top_route_12 fss_top_route_11
+======== ================ ================
+Metal5   47,519 um        47,622 um
+Metal4   4,143 um         4,131 um
+Metal3   308 um           382 um
+Metal2   567 um           585 um
+======== ================ ================
+
+So the clock layers hold the nets without the rule as they did with it.
+
+Post-route repair
+-----------------
+
+Every session ended with a clean router report; no clock cell moved in any
+of them ('0 cells on clock nets put back'). The stage's own figures on each
+session's output (extracted wires, slow for setup, fast for hold):
+
+============ ======== ======= ======= ========== ============ ==============
+session      setup    hold    cells   hold cells cells added  nets routed
+                                      at start   or resized   again
+============ ======== ======= ======= ========== ============ ==============
+func_lo      +0.483   +0.146  49,938  2,392      717          1,397
+scan_shift   +2.675   +0.147  49,974  2,795      36           117
+func_hi 1    -0.090   +0.145  50,104  2,831      57           96
+func_hi 2    +0.122   +0.147  50,127  2,835      21           40
+============ ======== ======= ======= ========== ============ ==============
+
+(setup in func_lo and scan_shift is that mode's own.) The first func_hi
+session stepped 6 hold cells down on paths under the setup margin and
+strengthened 10 drivers; the second met setup, and make's loop stopped after
+it ('eco: func_hi setup 0.122 ns after 2 sessions'). The scan_shift session,
+where fss_top_route_11 had stopped, routed again 117 nets; its router's
+first table held 218 violations, none of them the Metal5 same-net spacing or
+minimum-area kind, and ended with none. Antenna nets left after the last
+session: none.
+
+The two builds' databases are byte for byte the same through the func_lo
+session of the post-route repair (cts.odb, global.odb, detail.odb,
+func_lo.odb compared by SHA-256).
+
+Cells of the final top by kind (make cell-kinds), against fss_top_route_11's
+tree stage and release 1.0's fss_top_route_8:
+
+============== ================ ================
+kind           fss_top_route_12 fss_top_route_8
+============== ================ ================
+all placed     50,127           53,155
+synthesis      33,487           33,630
+gate clones    608 (528 clones  none
+               and free pairs
+               with their ties)
+tree buffers   3,159            3,425
+tree delays    779              2,549
+hold cells     3,096            4,892
+repair cells   8,494            8,134
+diodes         460              439
+============== ================ ================
+
+The hold cells include the 255 SRAM input cells that the tree stage placed at
+the launching side; the tree delays are the tree stage's 779 delay or balance
+cells (599 of them the trim), unchanged by the later stages.
+
+Checks on the final layout
+--------------------------
+
+The figures in this section were read first on the continued build, whose
+final GDS the clean build's is compared with below.
+
+make clock-report, on the per-corner SPEF of both levels (run inside make
+handoff on the continued build; the clean build's own step is below): 24
+items, 23 met, one missed.
+
+========== ========= ======== ============== =========== ====================
+mode       clock     corner   insertion ns   skew ns     fss_top_route_9
+========== ========= ======== ============== =========== ====================
+func_hi    clk_hi    slow     4.239          0.523       4.010, 0.357
+func_hi    clk_hi    fast     1.737          0.199       0.152 skew
+func_hi    lclk      slow     3.550          0.246       0.184 skew
+func_lo    lclk      slow     3.550          0.499       0.357 skew
+func_lo    lclk      fast     1.459          0.187       0.149 skew
+scan_shift scan_clk  slow     4.349          0.967 over  0.408 skew
+scan_shift scan_clk  fast     1.714          0.305       0.164 skew
+func_hi    mclk      slow     2.629          0.343       0.318 skew
+========== ========= ======== ============== =========== ====================
+
+The miss. In scan_shift the top's 428 mclk registers, which scan_clk reaches
+through the mclk root's scan mux on the north edge, lie at 4.005 to 4.238 ns
+at slow, against 3.53 to 3.90 ns for every other register of the top and
+heads. Expanded on the routed SPEF (capture path of
+u_tin_fifo.mem[176]$_DFF_P_ in scan_shift at slow)::
+
+   1    0.004    0.032    0.095   41.894 ^ scan_clk_mclk_delay_432737/X (sg13g2_buf_2)
+   2    0.125    0.793    0.621   42.515 ^ u_mclk_scan_mux.u_cell/X (sg13g2_mux2_1)
+   2    0.020    0.071    0.339   42.854 ^ clkbuf_0_mclk_root/X (sg13g2_buf_8)
+
+The scan mux's own cell, an sg13g2_mux2_1, drives mclk_root: 467 um of routed
+wire (301 um on Metal5, 163 um on Metal4) to two buffers up to 340 um away,
+0.125 pF, with 0.79 ns of slew, and the buffer after it takes 0.34 ns on that
+slew. The tree stage had balanced this leg to scan_clk's band with five delay
+cells on its estimates; routed, mclk's band sits about 0.37 ns later at slow
+(2.285 to 2.469 ns in func_hi against 1.911 to 2.057 ns at the tree stage).
+mclk alone meets its own window in func_hi (0.343 ns). The cause is a weak
+root cell on a long net, which the tree stage's estimate underrates; a
+buffer of the tree beside the mux output, sized for the net, is the change
+that it points to. Not made in this run.
+
+The routed clock tree with the same table as the tree stage (make
+tree-table-routed, the final top with its SPEF, fss_top_route_12.tree_routed.txt):
+
+================ ========== ====================== ======================
+clock            mode       slow                   fast
+================ ========== ====================== ======================
+clk_hi           func_hi    3.866 to 4.216 (0.350) 1.602 to 1.731 (0.129)
+lclk             func_lo    3.202 to 3.547 (0.344) 1.319 to 1.453 (0.133)
+scan_clk         scan_shift 3.533 to 4.238 (0.705) 1.468 to 1.678 (0.210)
+mclk             func_hi    2.285 to 2.469 (0.184) 0.846 to 0.918 (0.072)
+================ ========== ====================== ======================
+
+(the top's registers only; the clock report above counts the heads' too.)
+The SRAM clocks, planned 0.15 ns ahead of the register band, lie at 3.715 to
+3.943 ns in func_hi at slow, from 0.151 ns ahead of clk_hi's band to 0.077 ns
+behind its first register (0.115 to 0.148 ns ahead at the tree stage); in
+func_lo 0.150 ns ahead to 0.078 ns behind. Routing spread them over 0.228 ns
+where the tree stage had 0.033 ns; hold at their inputs is met at sign-off
+(below). The plan's offset is therefore met at the tree stage and missed on
+the routed layout by up to 0.23 ns.
