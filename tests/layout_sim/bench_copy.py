@@ -194,8 +194,9 @@ def main():
         text, _ = hoist_loops(text)
         if name == "tb/fss_tb.sv":
             text, count = string_cases(text)
-            if count != 3:
-                sys.exit(f"{name}: {count} string cases where 3 were expected")
+            # the run's test, the link comparison, the stall settings and the timing cases' outcome
+            if count != 4:
+                sys.exit(f"{name}: {count} string cases where 4 were expected")
         for pattern, replacement, expected in edits:
             text, count = re.subn(pattern, replacement, text)
             if count != expected:
