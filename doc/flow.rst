@@ -760,7 +760,14 @@ leaf and H-tree nets crossed SRAM row B, which held to Metal3 to Metal5 they
 could cross only on Metal4 in the gaps, on detours of up to 6 mm (run
 fss_top_cts_2); the crossing is now the H-trees' own, in the gap at the middle.
 The tree stage's estimates still take the mean of Metal3 to Metal5 for clock
-wires.
+wires. Routed (run fss_top_route_12), the top's clk_hi registers start at
+3.866 ns at slow instead of 3.702 ns, the SRAM clocks spread over 0.228 ns
+instead of 0.033 ns,
+and mclk's band moved 0.37 ns later: the mclk root's scan mux, an
+sg13g2_mux2_1, drives 467 um of routed wire with 0.79 ns of slew, which the
+estimate underrates. In scan_shift that leaves scan_clk's mclk registers
+0.35 ns behind its band (make clock-report: 0.967 ns of skew at slow). The
+tree stage does not yet put a buffer at that mux's output.
 
 SRAM inputs. With the SRAM clocks 0.15 ns ahead of the registers instead of
 0.4 to 1.2 ns, the SRAMs' hold times (up to 1.38 ns at slow on the address)
