@@ -86,6 +86,16 @@ fss_top_route_11, global route   no overflow, stage's own figures      global ro
 fss_top_route_11, detailed route ruled nets 47,622 um on Metal5,       detailed       -0.661    -1.587     +0.092     0                          0      935,532
                                  4,131 um on Metal4; post-route
                                  repair stopped twice (record)
+fss_head_route_9                 head of make signoff from a clean     GDS            +0.120    0          +0.087     0                          0      301,630
+                                 checkout of 43ee389, signed off
+fss_top_route_12, global route   no non-default rule on the clock      global route   +0.166    0          +0.148     0                          none   935,145
+                                 nets (stage's own figures)
+fss_top_route_12, detailed route trunk and H nets 47,519 um on         detailed       -0.583    -2.974     +0.080     0                          0      936,158
+                                 Metal5, 4,143 um on Metal4
+fss_top_route_12                 make signoff from a clean checkout    GDS            +0.200    0          +0.155     0                          0      947,050
+                                 of 43ee389; --release passes 30
+                                 checks, fails 'record' (not yet
+                                 recorded); release 1.1 candidate
 ================================ ===================================== ============== ========= ========== ========== ========================== ====== ============
 
 The top's RTL changed between fss_top_synth_1 and the last top row.
@@ -94,8 +104,8 @@ The pictures of the last placement of each level, written by the flow, are
 fss_head_placed.png (run fss_head_route_5c) and fss_top_placed.png (run
 fss_top_route_4, after global route), and of the routed levels
 fss_head_routed.png (run fss_head_route_5c) and fss_top_routed.png (run
-fss_top_route_8, after detailed routing, before the post-route repair; its detailed route equals
-fss_top_route_7's byte for byte). fss_top_route_9_routed.png is run
+fss_top_route_12, after detailed routing, before the post-route repair; the
+same file in both builds of its commit). fss_top_route_9_routed.png is run
 fss_top_route_9 after detailed routing, and fss_top_route_9_tree.png its
 clock structure at the tree stage (make tree-image: H-tree buffers red, level
 buffers orange, clock gate clones and free pairs blue, leaves green, trunk,

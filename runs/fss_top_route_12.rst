@@ -15,6 +15,11 @@ head up to its detailed route, the top up to its placement) and rebuilt the
 rest. It reached each stage about half an hour earlier and was used to read
 the results first. Where both builds reached a file, it is compared below.
 
+Timeline of the clean build (UTC, database times): head GDS 02:29, top
+placement 02:40, tree stage 03:13, global route 03:46, detailed route 04:16,
+post-route repair func_lo 04:30, scan_shift 04:47, func_hi (two sessions)
+05:34, top GDS 05:35; the sign-off steps from there.
+
 Head: fss_head_route_9
 ----------------------
 
@@ -181,3 +186,86 @@ func_lo 0.150 ns ahead to 0.078 ns behind. Routing spread them over 0.228 ns
 where the tree stage had 0.033 ns; hold at their inputs is met at sign-off
 (below). The plan's offset is therefore met at the tree stage and missed on
 the routed layout by up to 0.23 ns.
+
+Flat timing (make flat-timing in make signoff, fss_top_route_12.flat.txt):
+all 12 items met, setup +0.122 ns in func_hi at slow, hold +0.083 ns at fast
+(scan_shift). Scan shift (make scan-sim-top): 13 passed, 0 failed; twelve
+chains of 1,449 or 1,450 registers shift clean, 17,389 registers on chains, 50
+in the 5 clock muxes unscanned. The four-state check of both final netlists
+(make xcheck-netlist-top, -head) passes.
+
+The clean and the continued build's final GDS of the top are byte for byte
+the same (SHA-256 5c4f39df...), and so are their post-route databases
+(eco.odb) and the head's GDS.
+
+Sign-off
+--------
+
+``signoff run --release`` was first run on the continued build before make
+signoff had written this run's figures to runs/signoff.csv; it passed every
+check but 'record', which compared the new layout with release 1.0's
+recorded figures (cell area 947,050 against 996,180 um2, hold +0.155 against
++0.008 ns, wire length 5.28 against 5.45 m, timed and excepted endpoints)::
+
+   FAIL  record       12 of 17 items passed, 0 s
+   SIGNOFF FAIL fss_top (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
+
+Its figures: setup +0.200 ns, hold +0.155 ns, 51,757 timed endpoints, cell
+area 947,050 um2, wire length 5,283,800 um, power 67.0 mW (the command's own
+estimate). The release run of record is the one in the clean checkout after
+make signoff (below).
+
+Mode switch
+-----------
+
+In make signoff the four mode-switch steps (slow and fast, at the bound and
+with the bound lowered by 0.2 ns) failed before simulating, on the layout
+simulation's own bench copy::
+
+   mode_switch, slow: bench copy exit status 1, see build/layout_sim/slow_mode_switch/bench_copy.log
+   tb/fss_tb.sv: 4 string cases where 3 were expected
+
+The copy rewrites each case statement on the test name for Icarus and counts
+them; the timing cases of commit 0654182 added a fourth, and no layout
+simulation had run since. Commit 88ccbe0 expects four. The four runs were
+then made on the continued build (the same final GDS, netlists and SPEF,
+with the clean build's SDF) at 88ccbe0, each with two tests side by side,
+from 05:51 UTC.
+
+At the bound, every mux misses by a few picoseconds, first at about 316 ns,
+in steady state, and the runs go on to the end. The shortest low phases that
+the pulse checker printed (PULSE MISS lines, bound 3.569 ns):
+
+====== ================== ================== ==================
+mux    slow, steady state fast, steady state release 1.0, slow
+====== ================== ================== ==================
+top    3.563              3.567              3.544
+head0  3.554              3.566              3.421
+head1  3.552              3.568              -
+head2  3.558              3.564              -
+head3  3.558              3.563              -
+====== ================== ================== ==================
+
+The table gives the shortest phases printed up to 07:08 UTC; none of the
+eight runs (at the bound and with the bound lowered by 0.2 ns, at slow and
+fast) had ended by then, after 77 minutes beside the sign-off runs, so their
+verdicts, the at-switch phases at slow, the link streams and the diagnosis
+runs' outcome are not known. The bound is missed at every mux in steady
+state, before any switch; what is left is the rise and fall difference of
+the muxes' own cells (no delay cell stands in front of any mux).
+
+Not done in this run at landing
+-------------------------------
+
+- make signoff's sign-off step of the top had passed every check up to
+  mutants (runs fss_top_route_12.make_signoff.txt) and was still running the
+  kit's extra DRC decks, started about 05:50 UTC; its verdict and the
+  run's figures in runs/signoff.csv are not written.
+- ``signoff run --release`` on the top in the clean checkout, started before
+  those figures existed, fails only on 'record' (fss_top_route_12.release.txt):
+  30 checks pass, setup +0.200 ns, hold +0.155 ns, DRC, LVS, gate-level
+  simulation, mutants and IR drop among them. It is to be run again once the
+  figures are recorded.
+- The mode-switch runs above had not ended.
+- No fix was made for scan_clk's skew (a buffer of the tree at the mclk
+  root's scan mux output) or for the routed SRAM offsets.

@@ -16,20 +16,25 @@ This repository is the block as its owner hands it to chip integration: RTL,
 testbench, reference and protocol models, per-mode constraints, a make-driven
 Tcl flow, sign-off configuration, documents and run records.
 
-**Release 1.1 (this README's commit; its figures from commit 43ee389) is
-the released layout. The design is not signed off.** One `make -j4 signoff`
-from a clean checkout of commit 43ee389 rebuilt both levels to GDS with the
-clock structure of this release (doc/flow.rst, Clock latency budget and Top
-clock tree): paired-inverter trunks and a balanced H to the heads from the
-middle of the ring channel, two H-trees below the top's mux with a fixed
-depth below every tap, clock gates cloned by region, and the SRAM clocks as
-planned sinks. The sign-off command ends SIGNOFF PASS on fss_head (run
-fss_head_route_9, 28 checks) and on fss_top (run fss_top_route_12: @@TOPCHECKS@@
-checks, setup +0.200 ns, hold +0.155 ns, clock slew, DRC, LVS, gate-level
-simulation, mutants, IR drop), and `signoff run --release` @@RELEASE@@. Of
-the project's own scripts in that run, flat timing across both levels
-(setup +0.122 ns, hold +0.083 ns), @@SCANSIM@@ the four-state check pass.
-Two fail, and are listed in signoff/pending with their causes:
+**Release 1.0 (commit bbd6007) is still the released layout. Release 1.1 is
+built but not released, and the design is not signed off.** One
+`make -j4 signoff` from a clean checkout of commit 43ee389 rebuilt both
+levels to GDS with the clock structure of release 1.1 (doc/flow.rst, Clock
+latency budget and Top clock tree): paired-inverter trunks and a balanced H
+to the heads from the middle of the ring channel, two H-trees below the top's
+mux with a fixed depth below every tap, clock gates cloned by region, and the
+SRAM clocks as planned sinks. The sign-off command ends SIGNOFF PASS on
+fss_head (run fss_head_route_9: 28 checks, and 29 with `--release`). On
+fss_top (run fss_top_route_12) every check of the sign-off command passes but
+'record' in `signoff run --release` (30 checks: setup +0.200 ns, hold
++0.155 ns, clock slew, DRC, LVS, gate-level simulation, mutants, IR drop),
+which compared the layout with release 1.0's recorded figures because make
+signoff's own sign-off step of the top, which writes them, had not ended
+when the release run was made; that step had passed every check up to
+mutants and was still running the kit's extra DRC decks at this commit, so
+fss_top has no SIGNOFF PASS from this layout yet. Of the project's own scripts in
+that run, flat timing across both levels (setup +0.122 ns, hold +0.083 ns),
+scan shift through every chain and the four-state check pass. Two fail, and are listed in signoff/pending with their causes:
 
 - the insertion and skew report meets 23 of its 24 items (clk_hi 4.239 ns of
   insertion and 0.523 ns of skew at slow, against 5.1 and 0.6 ns; 5.431 and
@@ -37,7 +42,16 @@ Two fail, and are listed in signoff/pending with their causes:
   0.967 ns: the top's mclk registers, which scan_clk reaches through the mclk
   root's scan mux, lie about 0.35 ns behind the rest, because that mux's own
   small cell drives 467 um of routed wire;
-- @@MODESWITCH@@
+- the mode-switch runs on the final layout miss the pulse bound by a few
+  picoseconds: the shortest steady-state low phase is 3.563 ns at the top
+  mux and 3.552 to 3.558 ns at the heads' muxes at slow (3.563 to 3.568 ns
+  at fast), against a bound of 3.569 ns (release 1.0: 3.544 ns at the top
+  and 3.421 ns at head 0), the rise and fall difference of the muxes' own
+  cells. In make signoff these runs did not simulate at all: the layout
+  simulation's bench copy stopped on the bench's fourth case statement
+  (fixed in commit 88ccbe0, after the run); they were run again on the same
+  layout at that commit and had not ended at this commit (the phases above
+  are those printed so far; runs/fss_top_route_12.rst, Mode switch).
 
 Release 1.0 (commit bbd6007, figures from commit 9979f66, runs
 fss_head_route_5c and fss_top_route_8) stays buildable from its commit; its
@@ -63,7 +77,7 @@ only). Bench, coverage and mutant figures are from the last commit.
 
 | target | limit | measured | state | from |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS on each level | head PASS (28 checks; 29 with --release); top PASS (@@TOPCHECKS@@ checks; @@RELCHECKS@@ with --release) | met | make signoff, fss_head_route_9 and fss_top_route_12 |
+| sign-off | SIGNOFF PASS on each level | head PASS (28 checks; 29 with --release); top: --release passes 30 checks and fails 'record' (compared with release 1.0's figures, not yet recorded for this layout); make signoff's own step of the top had not ended | head met, top open | make signoff, fss_head_route_9 and fss_top_route_12 |
 | outline | die at most 7.30 mm2, 3.95 to 4.05 : 1 | top 5,400 x 1,350 um (7.29 mm2, 4.00 : 1); head 1,300 x 630 um | met in the floorplan | make check-floorplan, fss_top_route_4 |
 | setup at the slow corner, every mode | WNS 0 at sign-off | head +0.120 ns; top +0.200 ns (func_hi) | met | fss_head_route_9; fss_top_route_12 |
 | hold at every corner, every mode | 0 at sign-off | head +0.087 ns; top +0.155 ns (repair margin 0.15 ns) | met | same |
@@ -73,9 +87,9 @@ only). Bench, coverage and mutant figures are from the last commit.
 | throughput | 1,024 core cycles a tile | 919 (workload run) | met in RTL simulation | bench run test=workload |
 | top cells | about 15,000 planned | 27,185 at synthesis; 50,127 in the final top, of them 3,096 hold cells, 8,494 repair cells, 3,159 tree buffers, 779 tree delay cells and 608 gate clones | over plan | synthesis, make cell-kinds on fss_top_route_12 |
 | head cells | about 17,000 planned | 9,675 at synthesis | under plan | synthesis |
-| mode switch: no mux pulse under half a clk_hi period, no lost tile | specification, Mode sequencer | @@MSTABLE@@ | met in RTL simulation, open on the layout | tb/clock_monitor.sh; make mode-switch-layout on fss_top_route_12 |
+| mode switch: no mux pulse under half a clk_hi period, no lost tile | specification, Mode sequencer | RTL: shortest phase 3.571 ns, streams exact; final layout: shortest steady-state low phase 3.563 ns at the top mux and 3.552 ns at head 1's at slow, 3.563 ns at fast, against 3.569 ns, from the muxes' rise and fall delays (3.544 and 3.421 ns on release 1.0); the runs with the bound lowered by 0.2 ns (a diagnosis) had not ended at this commit | met in RTL simulation, open on the layout | tb/clock_monitor.sh; make mode-switch-layout on fss_top_route_12 |
 | static IR drop | 2% top, 1% head | head and top sign-off pass | met | sign-off ir, fss_top_route_12 |
-| scan chains within 10% | specification, Test | twelve chains of 1,449 or 1,450 registers @@SCANTABLE@@ | @@SCANSTATE@@ | make scan-sim-top and make scan-sim-head in make signoff |
+| scan chains within 10% | specification, Test | twelve chains of 1,449 or 1,450 registers shift clean in the final netlists (17,389 registers on chains, 50 in the clock muxes unscanned); the head's two chains in its own | met | make scan-sim-top and make scan-sim-head in make signoff |
 | coverage | 90% lines and branches | top 100% / 99.6%, head 100% / 100% | met | signoff --only coverage (CI) |
 | mutants | survivors get better tests | top 28 of 30 (19 of 20 control): 24 caught by commit_timing, 94's change caught by the ring port monitor only in its own build (tb/ring_monitor.sh); head 29 of 30 (17 of 20): 9 and 19 caught by reclaim_timing and resend_timing, 100 and 104 proved equivalent outside sign-off's count, 4 not equivalent and argued, 107 open | top 94 and head 4 and 107 open; top 14 and 27, head 100 and 104 proved equivalent | tb/README.rst, Mutants; signoff --only mutants |
 
@@ -134,7 +148,7 @@ of both levels, the 4:1 top outline, both levels rebuilt to GDS by one
 command (SIGNOFF PASS, every check, and with --release), flat timing met
 across both levels in every mode and corner, scan shift and the four-state
 check on both final netlists, the hand-off views, power and the integration
-tables from that layout, and the project's scripts for scan shift,
+tables (now regenerated from the release 1.1 build, run fss_top_route_12), and the project's scripts for scan shift,
 four-state netlist simulation, per-corner SPEF, flat timing, the insertion
 and skew report, the ring port monitor, the hand-off views and power, each
 seen to fail on a planted fault. CI (`bash .ci/run`) passes: 16 steps.
@@ -150,7 +164,13 @@ Open, each with its figure in signoff/pending or the run records:
 - the SRAM clocks are 0.15 ns ahead of the register band at the tree stage
   but spread from 0.151 ns ahead to 0.077 ns behind once routed (hold at
   their inputs is met at sign-off);
-- @@MSOPEN@@
+- the mode switch on the final layout: the pulse bound of half a clk_hi
+  period is missed by 0.006 ns at the top mux and up to 0.017 ns at the
+  heads' muxes at slow (pending row mode-switch-layout/pulse, with the
+  measured phases); in the one make signoff the four mode-switch steps
+  failed before simulating, on the layout simulation's bench copy (fixed
+  in commit 88ccbe0 and run again on the same layout, not inside a
+  make signoff);
 - the top's mutant 94 survives in sign-off's count (tb/README.rst,
   Mutants); its change is caught by the ring port monitor, which the
   sign-off bench cannot hold. The head's 4 is not equivalent (a packet at a
