@@ -351,6 +351,18 @@ set seq_cells [fill_delay load [$seq_drive getName]/A seq_gap {sg13g2_dlygate4sd
 incr seq_cells [fill_delay load [$seq_drive getName]/A seq_gap {sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1} seq_trim]
 puts "sequencer root: $seq_cells cells after its scan mux"
 
+# the mclk root's scan mux drives its tree's root buffers through a buf_16 beside it: with the
+# mux's own sg13g2_mux2_1 on that net (467 um routed to buffers up to 340 um away, 0.125 pF) the
+# routed slew was 0.79 ns and the mux and the buffer after it took about 0.37 ns more than the
+# estimate that scan_clk's branch to this mux is balanced on below, which put the top's mclk
+# registers 0.35 ns after every other register in scan_shift (fss_top_route_12)
+set mclk_drive [insert_delay driver u_mclk_scan_mux.u_cell/X sg13g2_buf_16 mclk_drive]
+lassign [[$design findInst u_mclk_scan_mux.u_cell] getLocation] mux_x mux_y
+$mclk_drive setLocation [expr {$mux_x + round(4.0 * $dbu)}] $mux_y
+$mclk_drive setPlacementStatus PLACED
+estimate_parasitics -placement
+puts "mclk root: [$mclk_drive getName] ([[$mclk_drive getMaster] getName]) after its scan mux"
+
 # each stub lengthened by pairs of inverters until the registers below it meet the heads' band:
 # each pair's delay is measured once, then the pairs that leave the smaller residual at slow and
 # fast go in

@@ -6,7 +6,7 @@ set kinds {
     fill            {master {sg13g2_fill_* sg13g2_decap_*}}
     "gate clones"   {name {clock_unit_*_gate clock_unit_*_tie}}
     "tree buffers"  {name {clkbuf_* clkload* core_htree_* *_spine_* *_tap_* delaybuf_* clock_split* leaf_split_* clk_hi_port* lclk_port* scan_clk_port*
-                           clock_root* clock_ring_* clock_coder_* clock_level_* clock_unit_* clock_leaf_* seq_drive*
+                           clock_root* clock_ring_* clock_coder_* clock_level_* clock_unit_* clock_leaf_* seq_drive* mclk_drive*
                            clk_hi_trunk_* lclk_trunk_* scan_clk_trunk_* clk_hi_hub* lclk_hub* scan_clk_hub*
                            clk_hi_h_* lclk_h_* scan_clk_h_* clk_hi_stub_* lclk_stub_* scan_clk_stub_*}}
     "tree delays"   {name {balance_* *_delay_* link_root_delay_* lclk_mux_delay_* trim_* seq_trim*}}
