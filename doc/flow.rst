@@ -767,7 +767,10 @@ and mclk's band moved 0.37 ns later: the mclk root's scan mux, an
 sg13g2_mux2_1, drives 467 um of routed wire with 0.79 ns of slew, which the
 estimate underrates. In scan_shift that leaves scan_clk's mclk registers
 0.35 ns behind its band (make clock-report: 0.967 ns of skew at slow). The
-tree stage does not yet put a buffer at that mux's output.
+trunk stage therefore puts an sg13g2_buf_16 beside that mux (mclk_drive), so
+that the mux drives only the buffer's input and the buffer the tree's root
+net, and balances scan_clk's branch to the mux after it (six delay cells
+instead of five on fss_top_route_13's estimates).
 
 SRAM inputs. With the SRAM clocks 0.15 ns ahead of the registers instead of
 0.4 to 1.2 ns, the SRAMs' hold times (up to 1.38 ns at slow on the address)

@@ -201,19 +201,40 @@ the same (SHA-256 5c4f39df...), and so are their post-route databases
 Sign-off
 --------
 
-``signoff run --release`` was first run on the continued build before make
-signoff had written this run's figures to runs/signoff.csv; it passed every
-check but 'record', which compared the new layout with release 1.0's
-recorded figures (cell area 947,050 against 996,180 um2, hold +0.155 against
-+0.008 ns, wire length 5.28 against 5.45 m, timed and excepted endpoints)::
+make signoff's own sign-off step of the top had passed every check up to
+mutants when the session stop ended it in the kit's extra DRC decks. The
+same step, with the same command, was run again in the clean checkout
+(``signoff run signoff/fss_top.toml --out build/signoff/fss_top -j 6
+--record``, 07:27 to 09:01 UTC, fss_top_route_12.signoff.txt)::
+
+   PASS  drc          3 of 3 items passed, 5620 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS fss_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Its figures are in runs/signoff.csv: setup +0.200 ns, hold +0.155 ns, 51,757
+timed endpoints, cell area 947,050 um2, wire length 5,283,800 um, power
+67.0 mW (the command's own estimate). The DRC check took 94 minutes of the
+run beside other jobs (load average about 11).
+
+``signoff run signoff/fss_top.toml --release --out build/signoff-release/fss_top
+-j 4`` in the clean checkout after that (09:09 to 09:45 UTC,
+fss_top_route_12.release.txt), the lock compared::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS fss_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+with the head's ``--release`` run (SIGNOFF PASS, 29 checks,
+fss_head_route_9.release.txt), both levels of release 1.1 pass the sign-off
+command with the release bars.
+
+An earlier ``--release`` run, started at 06:30 UTC before the figures had been
+recorded, failed only on 'record', which compared the new layout with
+release 1.0's figures (cell area 947,050 against 996,180 um2, hold +0.155
+against +0.008 ns, wire length 5.28 against 5.45 m, timed and excepted
+endpoints; fss_top_route_12.release_first.txt)::
 
    FAIL  record       12 of 17 items passed, 0 s
    SIGNOFF FAIL fss_top (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
-
-Its figures: setup +0.200 ns, hold +0.155 ns, 51,757 timed endpoints, cell
-area 947,050 um2, wire length 5,283,800 um, power 67.0 mW (the command's own
-estimate). The release run of record is the one in the clean checkout after
-make signoff (below).
 
 Mode switch
 -----------
