@@ -254,7 +254,13 @@ R14       The head's leaves are lifted to its latest register: lclk  open
           scan_shift spans 0.967 ns at slow, because the mclk root's
           scan mux (sg13g2_mux2_1) drives 467 um of routed wire
           with 0.79 ns of slew and puts mclk's 428 registers about
-          0.35 ns behind the tree stage's estimate.
+          0.35 ns behind the tree stage's estimate. Release 1.1 is
+          that layout, and the item stays listed. With an
+          sg13g2_buf_16 after that mux (fss_top_route_13, built on
+          release 1.1's build, not a release) scan_clk spans
+          0.688 ns: the mclk registers lie inside the heads' band,
+          and the span runs from an SRAM clock at 3.391 ns to the
+          lockup latch scan_lockup_6 at 4.077 ns.
 R15       The trunks and the H to the heads are pairs of             open
           sg13g2_inv_16. At the tree stage of fss_top_route_9 the
           heads' clk_hi pins see the falling edge 0.012 ns ahead of
@@ -271,7 +277,13 @@ R15       The trunks and the H to the heads are pairs of             open
           as routed, and the post-route repair broke those nets
           (fss_top_route_11, 'The cause'). Without it the same nets
           ran 47,519 um on Metal5 and 4,143 um on Metal4
-          (fss_top_route_12, make clock-layers).
+          (fss_top_route_12, make clock-layers). On release 1.1's
+          layout (fss_top_route_12) the mode-switch runs at slow
+          give shortest low phases of 3.563 ns at the top mux and
+          3.552 to 3.558 ns at the heads' muxes (3.544 and 3.421 ns
+          on release 1.0), in steady state and no shorter at a
+          switch, with every link stream exact; the bound of
+          3.569 ns stays missed by the muxes' own cells.
 R16       Each clone and free pair drives one sg13g2_buf_16. At the  settled
           tree stage of fss_top_route_9 the 2,065 leaves below 564
           units spread over 0.157 ns before the trim and 0.112 ns

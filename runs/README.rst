@@ -93,9 +93,14 @@ fss_top_route_12, global route   no non-default rule on the clock      global ro
 fss_top_route_12, detailed route trunk and H nets 47,519 um on         detailed       -0.583    -2.974     +0.080     0                          0      936,158
                                  Metal5, 4,143 um on Metal4
 fss_top_route_12                 make signoff from a clean checkout    GDS            +0.200    0          +0.155     0                          0      947,050
-                                 of 43ee389; --release passes 30
-                                 checks, fails 'record' (not yet
-                                 recorded); release 1.1 candidate
+                                 of 43ee389; SIGNOFF PASS, 31
+                                 checks with --release; release 1.1
+fss_top_route_13, global route   drive buffer at the mclk root's       global route   +0.054    0          +0.147     0                          none   934,723
+                                 scan mux; built on release 1.1's
+                                 build (stage's own figures)
+fss_top_route_13, detailed route no violation                          detailed       -0.180    -0.568     +0.093     0                          0      935,730
+fss_top_route_13                 scan_clk skew 0.688 ns (0.967 in      GDS            +0.136    0          +0.157     0                          0      946,550
+                                 route_12); not a release
 ================================ ===================================== ============== ========= ========== ========== ========================== ====== ============
 
 The top's RTL changed between fss_top_synth_1 and the last top row.

@@ -253,40 +253,53 @@ then made on the continued build (the same final GDS, netlists and SPEF,
 with the clean build's SDF) at 88ccbe0, each with two tests side by side,
 from 05:51 UTC.
 
-At the bound, every mux misses by a few picoseconds, first at about 316 ns,
-in steady state, and the runs go on to the end. The shortest low phases that
-the pulse checker printed (PULSE MISS lines, bound 3.569 ns):
+The eight runs (mode_switch and head_switch, slow and fast, at the bound and
+with the bound lowered by 0.2 ns) were made again, at 88ccbe0 on the same
+layout, from 07:27 and 07:54 UTC of the next session beside other runs, and
+all ended; each simulated 1.4 to 2.7 hours (fss_top_route_12.mode_switch.txt,
+printed lines and each log's link and verdict lines).
 
-====== ================== ================== ==================
-mux    slow, steady state fast, steady state release 1.0, slow
-====== ================== ================== ==================
-top    3.563              3.567              3.544
-head0  3.554              3.566              3.421
-head1  3.552              3.568              -
-head2  3.558              3.564              -
-head3  3.558              3.563              -
-====== ================== ================== ==================
+At the bound every run fails on the pulse checker alone ('BENCH FAIL: 1
+failed checks'), with every link stream exact: no cut, nak, drop or copy on
+any link, 13 to 17 packets a link in mode_switch and 51 to 103 in
+head_switch. The shortest phases of each glitch-free mux output, the same in
+both tests:
 
-The table gives the shortest phases printed up to 07:08 UTC; none of the
-eight runs (at the bound and with the bound lowered by 0.2 ns, at slow and
-fast) had ended by then, after 77 minutes beside the sign-off runs, so their
-verdicts, the at-switch phases at slow, the link streams and the diagnosis
-runs' outcome are not known. The bound is missed at every mux in steady
-state, before any switch; what is left is the rise and fall difference of
-the muxes' own cells (no delay cell stands in front of any mux).
+====== ============== ============== ============== ============== ==================
+mux    slow, steady   slow, at a     fast, steady   fast, at a     release 1.0, slow
+       (high / low)   switch, low    (high / low)   switch, low    (shortest)
+====== ============== ============== ============== ============== ==================
+top    3.579 / 3.563  3.563          3.575 / 3.567  3.567          3.544
+head0  3.588 / 3.554  3.554          3.576 / 3.566  3.566          3.421
+head1  3.590 / 3.552  3.552          3.574 / 3.568  3.568          -
+head2  3.584 / 3.558  3.558          3.578 / 3.564  3.564          -
+head3  3.584 / 3.558  3.558          3.579 / 3.563  3.563          -
+====== ============== ============== ============== ============== ==================
 
-Not done in this run at landing
--------------------------------
+The bound is half a clk_hi period, 3.569 ns. Every mux misses it in steady
+state, from its first low phase at about 316 ns, by 0.006 ns (top, slow) to
+0.017 ns (head 1, slow); the phases at a switch are never shorter than the
+same mux's steady-state phases, so the switch itself cuts no pulse. What is
+left is the rise and fall difference of each mux's own cells and the paired
+inverters after it (high phases 3.574 to 3.590 ns, low 3.552 to 3.568 ns);
+no delay cell stands in front of any mux.
 
-- make signoff's sign-off step of the top had passed every check up to
-  mutants (runs fss_top_route_12.make_signoff.txt) and was still running the
-  kit's extra DRC decks, started about 05:50 UTC; its verdict and the
-  run's figures in runs/signoff.csv are not written.
-- ``signoff run --release`` on the top in the clean checkout, started before
-  those figures existed, fails only on 'record' (fss_top_route_12.release.txt):
-  30 checks pass, setup +0.200 ns, hold +0.155 ns, DRC, LVS, gate-level
-  simulation, mutants and IR drop among them. It is to be run again once the
-  figures are recorded.
-- The mode-switch runs above had not ended.
-- No fix was made for scan_clk's skew (a buffer of the tree at the mclk
-  root's scan mux output) or for the routed SRAM offsets.
+With the bound lowered by 0.2 ns (3.371 ns, a diagnosis, not a pass of the
+requirement) all four runs end BENCH PASS, with no phase under the lowered
+bound and the same exact link streams.
+
+Release 1.1
+-----------
+
+This run is release 1.1: both levels pass the sign-off command with the
+release bars, and the make signoff's own scripts pass but for the two items
+in signoff/pending (scan_clk's skew in scan_shift, 0.967 ns, and the pulse
+bound of the mode switch). Against the plan of make signoff, three steps ran
+outside it: the top's sign-off step, run again with the same command in the
+same checkout after the session stop had ended the first; the eight
+mode-switch runs, made at 88ccbe0 on the same layout because the make
+signoff's own steps stopped on the layout simulation's bench copy; and the
+release runs, which make signoff does not make.
+
+The change against scan_clk's skew (a drive buffer at the mclk root's scan
+mux output) is run fss_top_route_13. The routed SRAM offsets are not changed.

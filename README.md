@@ -16,42 +16,51 @@ This repository is the block as its owner hands it to chip integration: RTL,
 testbench, reference and protocol models, per-mode constraints, a make-driven
 Tcl flow, sign-off configuration, documents and run records.
 
-**Release 1.0 (commit bbd6007) is still the released layout. Release 1.1 is
-built but not released, and the design is not signed off.** One
-`make -j4 signoff` from a clean checkout of commit 43ee389 rebuilt both
-levels to GDS with the clock structure of release 1.1 (doc/flow.rst, Clock
-latency budget and Top clock tree): paired-inverter trunks and a balanced H
-to the heads from the middle of the ring channel, two H-trees below the top's
-mux with a fixed depth below every tap, clock gates cloned by region, and the
-SRAM clocks as planned sinks. The sign-off command ends SIGNOFF PASS on
-fss_head (run fss_head_route_9: 28 checks, and 29 with `--release`). On
-fss_top (run fss_top_route_12) every check of the sign-off command passes but
-'record' in `signoff run --release` (30 checks: setup +0.200 ns, hold
-+0.155 ns, clock slew, DRC, LVS, gate-level simulation, mutants, IR drop),
-which compared the layout with release 1.0's recorded figures because make
-signoff's own sign-off step of the top, which writes them, had not ended
-when the release run was made; that step had passed every check up to
-mutants and was still running the kit's extra DRC decks at this commit, so
-fss_top has no SIGNOFF PASS from this layout yet. Of the project's own scripts in
-that run, flat timing across both levels (setup +0.122 ns, hold +0.083 ns),
-scan shift through every chain and the four-state check pass. Two fail, and are listed in signoff/pending with their causes:
+**Release 1.1 is the released layout: runs fss_head_route_9 and
+fss_top_route_12, built by one `make -j4 signoff` from a clean checkout of
+commit 43ee389, which rebuilds them. The sign-off command passes both levels
+with the release bars. The design is not signed off:** two of the project's
+own scripts miss their targets, listed in signoff/pending with their causes.
+
+Release 1.1 has the clock structure planned after release 1.0 (doc/flow.rst,
+Clock latency budget and Top clock tree): paired-inverter trunks and a
+balanced H to the heads from the middle of the ring channel, two H-trees
+below the top's mux with a fixed depth below every tap, clock gates cloned
+by region, and the SRAM clocks as planned sinks. Sign-off: fss_head SIGNOFF
+PASS (28 checks in make signoff, 29 with `--release`), fss_top SIGNOFF PASS
+(30 checks with `--record`, 31 with `--release`, the locked limits compared;
+setup +0.200 ns, hold +0.155 ns). The top's sign-off step of make signoff was
+ended by a session stop in its DRC and was run again with the same command in
+the same checkout (runs/fss_top_route_12.rst, Sign-off). Of the project's own
+scripts in that run, flat timing across both levels (setup +0.122 ns, hold
++0.083 ns), scan shift through every chain and the four-state check pass.
+Two miss:
 
 - the insertion and skew report meets 23 of its 24 items (clk_hi 4.239 ns of
   insertion and 0.523 ns of skew at slow, against 5.1 and 0.6 ns; 5.431 and
   2.018 ns on release 1.0) and misses scan_clk's skew in scan_shift at slow,
   0.967 ns: the top's mclk registers, which scan_clk reaches through the mclk
   root's scan mux, lie about 0.35 ns behind the rest, because that mux's own
-  small cell drives 467 um of routed wire;
+  small cell drives 467 um of routed wire. The flow of this commit puts a
+  drive buffer after that mux (commit 6ed8686); built on release 1.1's build
+  with the changed stages rebuilt (run fss_top_route_13, not a release) it
+  brings the figure to 0.688 ns, now limited by one lockup latch 0.15 ns
+  behind the mclk registers and by the SRAM clocks' routed spread
+  (runs/fss_top_route_13.rst);
 - the mode-switch runs on the final layout miss the pulse bound by a few
-  picoseconds: the shortest steady-state low phase is 3.563 ns at the top
-  mux and 3.552 to 3.558 ns at the heads' muxes at slow (3.563 to 3.568 ns
-  at fast), against a bound of 3.569 ns (release 1.0: 3.544 ns at the top
-  and 3.421 ns at head 0), the rise and fall difference of the muxes' own
-  cells. In make signoff these runs did not simulate at all: the layout
-  simulation's bench copy stopped on the bench's fourth case statement
-  (fixed in commit 88ccbe0, after the run); they were run again on the same
-  layout at that commit and had not ended at this commit (the phases above
-  are those printed so far; runs/fss_top_route_12.rst, Mode switch).
+  picoseconds: the shortest low phase is 3.563 ns at the top mux and 3.552
+  to 3.558 ns at the heads' muxes at slow (3.563 to 3.568 ns at fast),
+  against a bound of 3.569 ns (release 1.0: 3.544 ns at the top and 3.421 ns
+  at head 0), in steady state; the phases at a switch are never shorter, and
+  every link stream is exact. What is left is the rise and fall difference
+  of the muxes' own cells. In make signoff these runs stopped before
+  simulating on the layout simulation's bench copy (fixed in commit
+  88ccbe0); they were made at that commit on the same layout. The runs with
+  the bound lowered by 0.2 ns pass, and are a diagnosis, not a pass.
+
+This README's commit carries that later flow change: `make signoff` here
+builds fss_top_route_13's flow, and release 1.1 is rebuilt from commit
+43ee389.
 
 Release 1.0 (commit bbd6007, figures from commit 9979f66, runs
 fss_head_route_5c and fss_top_route_8) stays buildable from its commit; its
@@ -68,26 +77,28 @@ The RTL is frozen at commit 8be81ed (specification, RTL freeze).
 Layout figures are from one `make -j4 signoff` from a clean checkout of
 commit 43ee389 at 8 threads (runs/fss_top_route_12.rst): the head is run
 fss_head_route_9 (the same sign-off figures as fss_head_route_8) and the top
-is run fss_top_route_12. A second build of the same commit, which kept the
-unchanged stages of an earlier build, gave byte for byte the same final GDS
-of both levels; the hand-off, power, integration tables, the routed tree
-table and the mode-switch runs were made on that build (the mode-switch runs
-at commit 88ccbe0, whose change is to the layout simulation's bench copy
-only). Bench, coverage and mutant figures are from the last commit.
+is run fss_top_route_12 (release 1.1). A second build of the same commit,
+which kept the unchanged stages of an earlier build, gave byte for byte the
+same final GDS of both levels; the hand-off, power, integration tables, the
+routed tree table and the mode-switch runs were made on that build (the
+mode-switch runs at commit 88ccbe0, whose change is to the layout
+simulation's bench copy only). Figures of run fss_top_route_13 (commit
+6ed8686, not a release) are named as such. Bench, coverage and mutant figures
+are from the last commit.
 
 | target | limit | measured | state | from |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS on each level | head PASS (28 checks; 29 with --release); top: --release passes 30 checks and fails 'record' (compared with release 1.0's figures, not yet recorded for this layout); make signoff's own step of the top had not ended | head met, top open | make signoff, fss_head_route_9 and fss_top_route_12 |
+| sign-off | SIGNOFF PASS on each level | head PASS (28 checks; 29 with --release); top PASS (30 checks with --record; 31 with --release, record 17 of 17) | met | make signoff, fss_head_route_9 and fss_top_route_12 |
 | outline | die at most 7.30 mm2, 3.95 to 4.05 : 1 | top 5,400 x 1,350 um (7.29 mm2, 4.00 : 1); head 1,300 x 630 um | met in the floorplan | make check-floorplan, fss_top_route_4 |
 | setup at the slow corner, every mode | WNS 0 at sign-off | head +0.120 ns; top +0.200 ns (func_hi) | met | fss_head_route_9; fss_top_route_12 |
 | hold at every corner, every mode | 0 at sign-off | head +0.087 ns; top +0.155 ns (repair margin 0.15 ns) | met | same |
 | insertion delay, port to sink | 5.1 ns | across the top and heads at slow: clk_hi 4.239 ns, lclk 3.550 ns, scan_clk 4.349 ns, mclk 2.629 ns (5.431 ns on release 1.0) | met | make clock-report in make signoff, fss_top_route_12 |
-| skew within each clock | 0.6 ns | across the top and heads at slow: clk_hi 0.523 ns, lclk 0.246 ns (func_hi) and 0.499 ns (func_lo), mclk 0.343 ns, scan_clk 0.967 ns in scan_shift (the mclk registers 0.35 ns late, see above); at fast at most 0.305 ns (release 1.0: 2.018 and 0.757 ns) | met but for scan_clk at slow | same |
+| skew within each clock | 0.6 ns | across the top and heads at slow: clk_hi 0.523 ns, lclk 0.246 ns (func_hi) and 0.499 ns (func_lo), mclk 0.343 ns, scan_clk 0.967 ns in scan_shift (the mclk registers 0.35 ns late, see above); at fast at most 0.305 ns (release 1.0: 2.018 and 0.757 ns). fss_top_route_13: scan_clk 0.688 ns at slow and 0.246 ns at fast, every other skew within 0.017 ns of these | met but for scan_clk at slow | same; make clock-report on fss_top_route_13 |
 | SRAM clocks (plan) | 0.15 ns ahead of the register band, within 0.05 ns | tree stage 0.115 to 0.148 ns ahead; routed 0.151 ns ahead to 0.077 ns behind (func_hi, slow) | met at the tree stage, missed routed | make tree-table, make tree-table-routed |
 | throughput | 1,024 core cycles a tile | 919 (workload run) | met in RTL simulation | bench run test=workload |
 | top cells | about 15,000 planned | 27,185 at synthesis; 50,127 in the final top, of them 3,096 hold cells, 8,494 repair cells, 3,159 tree buffers, 779 tree delay cells and 608 gate clones | over plan | synthesis, make cell-kinds on fss_top_route_12 |
 | head cells | about 17,000 planned | 9,675 at synthesis | under plan | synthesis |
-| mode switch: no mux pulse under half a clk_hi period, no lost tile | specification, Mode sequencer | RTL: shortest phase 3.571 ns, streams exact; final layout: shortest steady-state low phase 3.563 ns at the top mux and 3.552 ns at head 1's at slow, 3.563 ns at fast, against 3.569 ns, from the muxes' rise and fall delays (3.544 and 3.421 ns on release 1.0); the runs with the bound lowered by 0.2 ns (a diagnosis) had not ended at this commit | met in RTL simulation, open on the layout | tb/clock_monitor.sh; make mode-switch-layout on fss_top_route_12 |
+| mode switch: no mux pulse under half a clk_hi period, no lost tile | specification, Mode sequencer | RTL: shortest phase 3.571 ns, streams exact; final layout: shortest low phase 3.563 ns at the top mux and 3.552 ns at head 1's at slow, 3.563 ns at fast, against 3.569 ns, in steady state and no shorter at a switch, from the muxes' rise and fall delays (3.544 and 3.421 ns on release 1.0); every link stream exact; with the bound lowered by 0.2 ns (a diagnosis) all four runs pass | met in RTL simulation, open on the layout | tb/clock_monitor.sh; make mode-switch-layout on fss_top_route_12 |
 | static IR drop | 2% top, 1% head | head and top sign-off pass | met | sign-off ir, fss_top_route_12 |
 | scan chains within 10% | specification, Test | twelve chains of 1,449 or 1,450 registers shift clean in the final netlists (17,389 registers on chains, 50 in the clock muxes unscanned); the head's two chains in its own | met | make scan-sim-top and make scan-sim-head in make signoff |
 | coverage | 90% lines and branches | top 100% / 99.6%, head 100% / 100% | met | signoff --only coverage (CI) |
@@ -145,7 +156,7 @@ cases, the RTL of every unit at full size with all 17 SRAMs (frozen at
 8be81ed), the testbench (every run passes, in CI), the per-mode constraints
 of both levels, the 4:1 top outline, both levels rebuilt to GDS by one
 `make -j4 signoff` from a clean checkout and signed off by the sign-off
-command (SIGNOFF PASS, every check, and with --release), flat timing met
+command (SIGNOFF PASS, every check, and with --release; release 1.1), flat timing met
 across both levels in every mode and corner, scan shift and the four-state
 check on both final netlists, the hand-off views, power and the integration
 tables (now regenerated from the release 1.1 build, run fss_top_route_12), and the project's scripts for scan shift,
@@ -155,22 +166,29 @@ seen to fail on a planted fault. CI (`bash .ci/run`) passes: 16 steps.
 
 Open, each with its figure in signoff/pending or the run records:
 - scan_clk's skew across the top and heads in scan_shift at slow: 0.967 ns
-  against 0.6 ns (make clock-report, fss_top_route_12). The top's 428 mclk
-  registers sit about 0.35 ns behind the rest, because the mclk root's scan
-  mux (an sg13g2_mux2_1) drives 467 um of routed wire with 0.79 ns of slew;
-  the tree stage's estimate had that leg balanced. A buffer of the tree at
-  the mux output is the change it points to; not made. Every other item of
+  against 0.6 ns on release 1.1 (make clock-report, fss_top_route_12). The
+  top's 428 mclk registers sit about 0.35 ns behind the rest, because the
+  mclk root's scan mux (an sg13g2_mux2_1) drives 467 um of routed wire with
+  0.79 ns of slew. With a drive buffer after the mux (commit 6ed8686, run
+  fss_top_route_13 on release 1.1's build, not a make signoff from a clean
+  checkout) the figure is 0.688 ns: the mclk registers lie inside the heads'
+  band, and the span runs from an SRAM clock at 3.391 ns to the lockup latch
+  scan_lockup_6 at 4.077 ns, 0.15 ns after the other mclk registers in
+  scan_shift (not so in func_hi; not traced). In that run scan_clk also
+  spans 0.435 ns at the tree stage, over the 0.4 ns window, and the flow
+  went on to route without stopping at the tree table. Every other item of
   the report is met, at slow and fast;
 - the SRAM clocks are 0.15 ns ahead of the register band at the tree stage
   but spread from 0.151 ns ahead to 0.077 ns behind once routed (hold at
   their inputs is met at sign-off);
 - the mode switch on the final layout: the pulse bound of half a clk_hi
   period is missed by 0.006 ns at the top mux and up to 0.017 ns at the
-  heads' muxes at slow (pending row mode-switch-layout/pulse, with the
-  measured phases); in the one make signoff the four mode-switch steps
-  failed before simulating, on the layout simulation's bench copy (fixed
-  in commit 88ccbe0 and run again on the same layout, not inside a
-  make signoff);
+  heads' muxes at slow, in steady state, and no phase at a switch is
+  shorter (pending row mode-switch-layout/pulse, with the measured phases);
+  the pulse checker is the runs' only failed check. In the one make signoff
+  the four mode-switch steps failed before simulating, on the layout
+  simulation's bench copy; fixed in commit 88ccbe0 and run at that commit on
+  the same layout, not inside a make signoff;
 - the top's mutant 94 survives in sign-off's count (tb/README.rst,
   Mutants); its change is caught by the ring port monitor, which the
   sign-off bench cannot hold. The head's 4 is not equivalent (a packet at a
