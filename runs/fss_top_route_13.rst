@@ -138,6 +138,10 @@ to 0.071 ns behind the band); lclk 3.202 to 3.536 ns in func_lo; scan_clk
 make flat-timing (fss_top_route_13.flat.txt): all 12 items met, setup
 +0.080 ns (func_hi, slow), hold +0.085 ns (fast).
 
+make scan-sim-top on the final netlists: 13 passed, 0 failed (twelve chains
+of 1,449 or 1,450 registers shift clean, 17,389 registers on chains, 50 in
+the 5 clock muxes unscanned); make xcheck-netlist-top: 2 passed, 0 failed.
+
 ``signoff run signoff/fss_top.toml --release`` with its own output folder on
 this layout, in a checkout whose runs/signoff.csv holds release 1.1's
 figures (fss_top_route_13.release.txt): 30 checks pass, DRC, LVS, gate-level
