@@ -64,8 +64,8 @@ scan_clk   scan_shift 3.308 to 3.743 (0.435)   3.308 to 3.685 (0.377)
 the clk_hi, lclk and sequencer figures are unchanged. scan_clk's latest sink
 at the tree stage is the lockup latch scan_lockup_6 below the mclk root, at
 3.743 ns against 3.685 ns in fss_top_route_12, where it was the latest too;
-the mclk group spans 3.507 to 3.743 ns in scan_shift but 0.145 ns in
-func_hi. scan_clk's 0.435 ns is over the 0.4 ns window.
+the mclk group spans 3.507 to 3.743 ns in scan_shift. scan_clk's 0.435 ns is
+over the 0.4 ns window.
 
 Routing and post-route repair
 -----------------------------
@@ -119,9 +119,13 @@ heads' 3.710 to 3.958 ns. What is left of the 0.688 ns are its two ends:
   4.077 ns, 0.15 ns after every other mclk register. Its clock comes from
   clkbuf_2_2__f_mclk_root_regs (fanout 4, 0.35 pF, 0.30 ns), a leaf split
   buffer (0.26 ns) and three balance buffers that the tree stage's leaf
-  balance put in (0.10 to 0.11 ns each). In func_hi the same latch is level
-  with the latest mclk register (1.993 ns); why it stands 0.15 ns apart in
-  scan_shift was not traced;
+  balance put in (0.10 to 0.11 ns each). It is mclk's latest sink in func_hi
+  too: read the clock report's way (midway between early and late arrival,
+  in sta on the routed SPEF), it lies 0.20 ns after the flip-flop
+  u_tin_fifo.wbin[0] that feeds it in both modes (2.141 against 1.940 ns in
+  func_hi, 4.080 against 3.879 ns in scan_shift), and it sets mclk's
+  insertion in func_hi (2.141 ns) and its skew there (0.335 ns), inside
+  mclk's own window;
 - the earliest sink is an SRAM clock at 3.391 ns (the SRAM clocks spread
   over 3.391 to 3.625 ns routed, against 3.308 to 3.340 ns at the tree
   stage).
@@ -130,7 +134,12 @@ Without the latch the span would be 3.958 - 3.391 = 0.567 ns. Both ends
 point to the next change: the latch's leaf and balance cells, and the SRAM
 clocks' routed spread (item 3 of the plan, open since fss_top_route_12).
 
-make tree-table-routed (fss_top_route_13.tree.txt): clk_hi 3.851 to 4.205 ns
+make tree-table-routed (fss_top_route_13.tree.txt) puts the same latch at
+1.993 ns in func_hi, 0.148 ns below the clock report's 2.141 ns, while the
+two agree in scan_shift (4.077 and 4.080 ns) and on mclk's earliest register
+(1.806 ns); why the tree table reads the latch lower in func_hi was not
+traced, so its routed mclk band in func_hi is not to be relied on. Its other
+figures: clk_hi 3.851 to 4.205 ns
 in func_hi at slow with the SRAM clocks at 3.689 to 3.922 ns (0.162 ns ahead
 to 0.071 ns behind the band); lclk 3.202 to 3.536 ns in func_lo; scan_clk
 3.554 to 4.077 ns with the SRAM clocks at 3.391 to 3.625 ns.
