@@ -209,8 +209,9 @@ Notes:
 - make tree-table-routed reads the lockup latch scan_lockup_6 0.148 ns
   earlier in func_hi than make clock-report and a direct query in sta do
   (1.993 against 2.141 ns on fss_top_route_13); the two agree in scan_shift
-  and on every other sink compared. Not traced; the routed tree table's mclk
-  band in func_hi is not relied on (runs/fss_top_route_13.rst);
+  and on mclk's earliest register in func_hi (1.806 ns). Not traced; the
+  routed tree table's mclk band in func_hi is not relied on
+  (runs/fss_top_route_13.rst);
 - in the make signoff of release 1.1 the sign-off command compared the
   locked limits on both levels (its lock check passes; in release 1.0's run
   the clean checkout had none beside it);
