@@ -344,7 +344,7 @@ Quantisation
 ~~~~~~~~~~~~
 
 A coefficient c is quantised at step s to the level
-sign(c) times (|c| >> s). Levels must fit a 10-bit two's complement field with
+sign(c) times (``|c| >> s``). Levels must fit a 10-bit two's complement field with
 the end-of-block code kept free, so every level lies in -511 to 511. The
 largest coefficient magnitude is 16,320, and 16,320 >> 5 = 510, while
 16,320 >> 4 = 1,020 would not fit. The minimum base step is therefore 5, and
