@@ -447,7 +447,7 @@ configuration descriptor.
 dsc_walk re-bases the tile coordinates to the window's corner, sharing the
 window test's subtractors. For a DCT tile
 whose rate step r is above its base step b, requant turns every level l into
-sign(l) times (|l| >> (r - b)). Levels that become zero are dropped and their
+sign(l) times (``|l| >> (r - b)``). Levels that become zero are dropped and their
 runs, plus one for each dropped level, are added to the run of the next
 symbol, so every block and channel still ends with its end-of-block symbol.
 The packet header then carries the step max(r, b). A palette tile passes
