@@ -85,18 +85,18 @@ make tree-table on the stage's database (build/fss_top/cts/cts.odb, after its
 repair), latency from the port in ns on estimated wires, the heads' registers
 from their pins' arrival and the head's extracted views:
 
-========== ========= ===== ============== ============== ========== =========
+========== ========= ====== ============== ============== ========== =========
 mode       clock     corner registers      SRAM clocks    all sinks  insertion
-========== ========= ===== ============== ============== ========== =========
-func_hi    clk_hi    slow  3.647 to 3.824 3.495 to 3.528 0.329      3.824
-func_hi    clk_hi    fast  1.591 to 1.679 1.529 to 1.542 0.150      1.679
-func_lo    lclk      slow  3.079 to 3.409 3.015 to 3.048 0.394      3.409
-func_lo    lclk      fast  1.286 to 1.437 1.301 to 1.313 0.151      1.437
-scan_shift scan_clk  slow  3.322 to 3.699 3.240 to 3.273 0.459      3.699
-scan_shift scan_clk  fast  1.422 to 1.596 1.430 to 1.443 0.174      1.596
-func_hi    mclk      slow  1.614 to 1.802                0.188      1.802
-func_hi    mclk      fast  0.625 to 0.703                0.078      0.703
-========== ========= ===== ============== ============== ========== =========
+========== ========= ====== ============== ============== ========== =========
+func_hi    clk_hi    slow   3.647 to 3.824 3.495 to 3.528 0.329      3.824
+func_hi    clk_hi    fast   1.591 to 1.679 1.529 to 1.542 0.150      1.679
+func_lo    lclk      slow   3.079 to 3.409 3.015 to 3.048 0.394      3.409
+func_lo    lclk      fast   1.286 to 1.437 1.301 to 1.313 0.151      1.437
+scan_shift scan_clk  slow   3.322 to 3.699 3.240 to 3.273 0.459      3.699
+scan_shift scan_clk  fast   1.422 to 1.596 1.430 to 1.443 0.174      1.596
+func_hi    mclk      slow   1.614 to 1.802                0.188      1.802
+func_hi    mclk      fast   0.625 to 0.703                0.078      0.703
+========== ========= ====== ============== ============== ========== =========
 
 clk_hi and lclk meet the tree stage's window (0.4 ns, about 4.5 ns), and the
 SRAM clocks lie 0.119 to 0.152 ns ahead of clk_hi's registers. scan_clk misses
