@@ -128,6 +128,9 @@ Python 3 with numpy, and rumur (Debian package, for `make model` only).
 | `make mode-switch-layout` | the mode_switch and head_switch runs on the final netlists with SDF from the routed layout (`LAYOUT_CORNER=slow` or `fast`), outside CI |
 | `make formal`, `make formal-fault` | the equivalence and reachability proofs of the mutant survivors, and their planted faults |
 | `make cell-kinds` | the placed cells of each final level by the step that added them |
+| `make tree-table`, `make tree-table-routed` | each clock's band by tap and gate clone, the SRAM clocks, the insertion, the clock cells by kind and the duty cycle at the muxes, on the tree stage's estimates, and the same on the final top with its routed SPEF (build/reports/tree, build/reports/tree_routed) |
+| `make tree-image`, `make clock-layers` | a picture of the top's clock structure at the tree stage, and the routed length per layer of its trunk, H and H-tree nets |
+| `make hold-extraction` | hold slack of the worst endpoints under the flow's extraction and under sign-off's, which sets the post-route repair's hold margin |
 | `make handoff`, `make handoff-verify`, `make handoff-fault` | the views for chip integration from the final layout into build/handoff with their manifest, its check, and the planted faults of its checks |
 | `make power-report`, `make power-fault` | power of each level in func_hi and func_lo at typical from the workload run's activity, and the planted faults of its session |
 | `make integration-tables` | the generated pin and clock tables of doc/integration.rst, from build/handoff |
