@@ -162,7 +162,12 @@ figure::
 
 The count of endpoints under the timing exceptions is compared exactly, and
 this layout has four fewer than release 1.1 (timed endpoints 51,755 against
-51,757); which four left the exceptions was not traced. Its figures: setup
+51,757). Sign-off's audit of the exceptions (timing/MODE/CORNER/audit.tsv in
+its output folder, compared with release 1.1's) places them: in func_hi and
+func_lo the set_max_delay and the set_false_path -hold from the scan_in ports
+(constraints/fss_top.ports.sdc, the functional modes' scan_in exceptions)
+each cover 13 endpoints against 14; every other exception covers the same
+count. Which register pin left their reach was not traced. Its figures: setup
 +0.136 ns, hold +0.157 ns, cell area 946,550 um2, wire length 5,278,300 um.
 A release of this layout would record its own figures first (--record), as
 release 1.1's did.
