@@ -134,12 +134,35 @@ Without the latch the span would be 3.958 - 3.391 = 0.567 ns. Both ends
 point to the next change: the latch's leaf and balance cells, and the SRAM
 clocks' routed spread (item 3 of the plan, open since fss_top_route_12).
 
-make tree-table-routed (fss_top_route_13.tree.txt) puts the same latch at
-1.993 ns in func_hi, 0.148 ns below the clock report's 2.141 ns, while the
-two agree in scan_shift (4.077 and 4.080 ns) and on mclk's earliest register
-(1.806 ns); why the tree table reads the latch lower in func_hi was not
-traced, so its routed mclk band in func_hi is not to be relied on. Its other
-figures: clk_hi 3.851 to 4.205 ns
+Why the balance made the latch late. The tree stage's leaf balance
+(flow/lib/balance.tcl) and make tree-table read latencies through the
+sign-off command's clock_arrival helper, which takes each register at its
+active edge: for the negative-level lockup latch that is the falling edge at
+GATE_N, the edge that opens it. make clock-report takes every register at the
+rising edge. Read in sta on the routed SPEF at slow, midway between early and
+late arrival:
+
+========== ====================== ============ ============
+mode       pin                    rising edge  falling edge
+========== ====================== ============ ============
+func_hi    scan_lockup_6/GATE_N   2.141        1.993
+func_hi    u_tin_fifo.wbin[0]/CLK 1.940        1.877
+scan_shift scan_lockup_6/GATE_N   4.080        4.077
+========== ====================== ============ ============
+
+On mclk's path, which starts at the port with a slow edge (0.33 ns rising,
+0.27 ns falling at the port, through the mux), the latch's chain of small
+buffers lets its falling edge through 0.148 ns sooner than its rising one.
+The balance runs in func_lo, where the latch is on mclk, and lifted it by its
+falling edge to the mclk band; by its rising edge it then stands about
+0.15 ns behind. In scan_shift scan_clk reaches the mux through the trunk's
+inverter pairs and delay cells, and the two edges agree, so the rising edge
+that the clock report judges is the late one. make tree-table-routed,
+through the same helper, therefore shows the latch at 1.993 ns in func_hi and
+4.077 ns in scan_shift. The next change follows: balance the latches by the
+edge that the report judges.
+
+make tree-table-routed's other figures: clk_hi 3.851 to 4.205 ns
 in func_hi at slow with the SRAM clocks at 3.689 to 3.922 ns (0.162 ns ahead
 to 0.071 ns behind the band); lclk 3.202 to 3.536 ns in func_lo; scan_clk
 3.554 to 4.077 ns with the SRAM clocks at 3.391 to 3.625 ns.

@@ -176,8 +176,10 @@ Open, each with its figure in signoff/pending or the run records:
   fss_top_route_13 on release 1.1's build, not a make signoff from a clean
   checkout) the figure is 0.688 ns: the mclk registers lie inside the heads'
   band, and the span runs from an SRAM clock at 3.391 ns to the lockup latch
-  scan_lockup_6 at 4.077 ns, 0.15 ns after the other mclk registers (three
-  balance buffers of the tree stage on a heavily loaded leaf). In that run
+  scan_lockup_6 at 4.077 ns, 0.15 ns after the other mclk registers: the
+  tree stage's leaf balance lifted it by its falling edge, which on mclk's
+  path arrives 0.148 ns before its rising edge, the edge that the report
+  judges. In that run
   scan_clk also
   spans 0.435 ns at the tree stage, over the 0.4 ns window, and the flow
   went on to route without stopping at the tree table. Every other item of
@@ -209,12 +211,11 @@ Open, each with its figure in signoff/pending or the run records:
   52,538 um, make clock-layers).
 
 Notes:
-- make tree-table-routed reads the lockup latch scan_lockup_6 0.148 ns
-  earlier in func_hi than make clock-report and a direct query in sta do
-  (1.993 against 2.141 ns on fss_top_route_13); the two agree in scan_shift
-  and on mclk's earliest register in func_hi (1.806 ns). Not traced; the
-  routed tree table's mclk band in func_hi is not relied on
-  (runs/fss_top_route_13.rst);
+- the tree stage's leaf balance and make tree-table read a lockup latch at
+  its active, falling edge (through the sign-off command's clock_arrival
+  helper), make clock-report at its rising edge; on mclk's path the two
+  differ by 0.148 ns at scan_lockup_6 (runs/fss_top_route_13.rst), which is
+  why that latch ends 0.15 ns late by the report's measure;
 - in the make signoff of release 1.1 the sign-off command compared the
   locked limits on both levels (its lock check passes; in release 1.0's run
   the clean checkout had none beside it);
