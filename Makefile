@@ -183,7 +183,7 @@ build/fss_top/stitch/stitch.odb: build/fss_top/stitch/inputs.sha | build/fss_top
 	BLOCK=fss_top $(call run_stage,$(@D)/stitch.log,flow/fss_top/stitch.tcl)
 
 build/fss_top/cts/inputs.sha: build/fss_top/stitch/inputs.sha FORCE
-	$(call stamp,$< $(top_common) flow/fss_top/clock.tcl flow/fss_top/leaves.tcl flow/fss_top/tree.tcl flow/lib/balance.tcl flow/lib/htree.tcl flow/fss_top/trunk.tcl flow/lib/clock_repair.tcl flow/lib/sram_hold.tcl,threads=$(THREADS))
+	$(call stamp,$< $(top_common) flow/fss_top/clock.tcl flow/fss_top/leaves.tcl flow/fss_top/tree.tcl flow/lib/balance.tcl flow/lib/arrival.tcl flow/lib/htree.tcl flow/fss_top/trunk.tcl flow/lib/clock_repair.tcl flow/lib/sram_hold.tcl,threads=$(THREADS))
 
 build/fss_top/cts/cts.odb: build/fss_top/cts/inputs.sha | build/fss_top/stitch/stitch.odb
 	BLOCK=fss_top $(call run_stage,$(@D)/below.log,flow/fss_top/clock.tcl)

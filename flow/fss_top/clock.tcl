@@ -3,6 +3,7 @@ source flow/lib/checks.tcl
 source flow/fss_top/roots.tcl
 source flow/lib/htree.tcl
 source flow/lib/balance.tcl
+source flow/lib/arrival.tcl
 source flow/fss_top/leaves.tcl
 source flow/fss_top/tree.tcl
 load_database $build/stitch/stitch.odb

@@ -102,3 +102,28 @@ proc split_wide_leaves {extent diameter size buffer} {
     return $added
 }
 
+
+# The top's leaves are balanced by the rising edge that the clock report judges (arrival.tcl):
+# balance.tcl's root_leaves, which the head's flow reads too, takes sign-off's active edge, the
+# falling one at a lockup latch. Each leaf net that it finds keeps its place in the balance, with
+# its registers' rising-edge latencies at slow; flip-flops read the same either way.
+rename root_leaves root_leaves_active_edge
+proc root_leaves {roots} {
+    set leaves [root_leaves_active_edge $roots]
+    set rising {}
+    set blocks [lsearch -all -inline -not [::clock_arrival::macros] RM_IHPSG13_*]
+    dict for {clock pins} [rising_latencies $blocks] {
+        dict for {pin corners} $pins {
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            if {$net ne "NULL" && [dict exists $leaves [$net getName]] && [dict exists $corners slow]} {
+                dict lappend rising [$net getName] [expr {1e9 * [dict get $corners slow]}]
+            }
+        }
+    }
+    dict for {name times} $leaves {
+        if {![dict exists $rising $name] || [llength [dict get $rising $name]] != [llength $times]} {
+            error "leaf $name: [llength $times] active-edge latencies, [expr {[dict exists $rising $name] ? [llength [dict get $rising $name]] : 0}] rising-edge ones"
+        }
+    }
+    return $rising
+}

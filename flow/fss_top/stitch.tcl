@@ -146,13 +146,19 @@ proc output_net {inst} {
     return $net
 }
 
-# a latch open while the launching clock is low holds its bit over the next root's edge
+# a latch open while the launching clock is low holds its bit over the next root's edge. It stands
+# beside the launching flop, whose clock net it shares, so that the tree builder clocks it from the
+# launching flop's own branch. Placed midway to the capturing flop, scan_lockup_6 stood 680 um west
+# of its mclk branch (run fss_top_route_13): the routed leaf wire to it was 0.1 ns slower than its
+# estimate, and with the balance's lift the latch was mclk's latest sink by 0.15 ns, which set
+# scan_clk's skew in shift. The latch's output runs to the capturing flop instead, on a shift path
+# of half a scan_clk period
 set masters {}
 foreach name {sg13g2_buf_1 sg13g2_dllrq_1 sg13g2_tiehi sg13g2_dlygate4sd3_1} {
     dict set masters $name [[ord::get_db] findMaster $name]
 }
 set lockups 0
-proc lockup {net launch capture} {
+proc lockup {net launch} {
     set clock_net [[$launch findITerm CLK] getNet]
     set name scan_lockup_$::lockups
     set latch [odb::dbInst_create $::design [dict get $::masters sg13g2_dllrq_1] $name]
@@ -164,8 +170,8 @@ proc lockup {net launch capture} {
     [$latch findITerm RESET_B] connect $tie_net
     set out [odb::dbNet_create $::design ${name}_net]
     [$latch findITerm Q] connect $out
-    place_between $latch $launch $capture
-    place_between $tie $launch $capture
+    place_between $latch $launch $launch
+    place_between $tie $launch $launch
     incr ::lockups
     return $out
 }
@@ -224,7 +230,7 @@ foreach piece $pieces {
         set net [odb::dbNet_create $design scan_${head}_hold_${index}_net]
         [$delay findITerm X] connect $net
         place_between $delay $first $first
-        set net [lockup $net $first $first]
+        set net [lockup $net $first]
         [$first findITerm SCD] connect $net
     } else {
         set buffer [odb::dbInst_create $design [dict get $masters sg13g2_buf_1] scan_in_buffer_$port]
@@ -239,7 +245,7 @@ foreach piece $pieces {
     foreach inst [lrange $chain 1 end] {
         set net [output_net $previous]
         if {[clock_root $previous] ne [clock_root $inst]} {
-            set net [lockup $net $previous $inst]
+            set net [lockup $net $previous]
         }
         [$inst findITerm SCD] connect $net
         set previous $inst

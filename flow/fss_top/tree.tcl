@@ -282,12 +282,13 @@ proc take_out {inst} {
 }
 
 # {leaf net {slow fast}}: the mean latency of the registers on each leaf net of the core root, and
-# {pin {slow fast}} for its SRAM clocks, in ns, from the clock loaded
+# {pin {slow fast}} for its SRAM clocks, in ns, from the clock loaded, by the rising edge that the
+# clock report judges (arrival.tcl)
 proc core_sinks {clock} {
     set leaves {}
     set srams {}
     set skip [lsearch -all -inline -not [::clock_arrival::macros] RM_IHPSG13_*]
-    dict for {name pins} [::clock_arrival::latencies $skip] {
+    dict for {name pins} [rising_latencies $skip] {
         if {$name ne $clock} {
             continue
         }

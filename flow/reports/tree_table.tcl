@@ -6,6 +6,7 @@ set report $::env(REPORT)
 set ::clock_tree_built 1
 read_constraints $mode
 source /opt/signoff/sdc.tcl
+source flow/lib/arrival.tcl
 set_propagated_clock [all_clocks]
 # on a routed level the table reads its per-corner SPEF (SPEF_PREFIX + corner + .spef) instead of
 # the placement estimates
@@ -83,7 +84,7 @@ if {$block eq "fss_top"} {
 
 set skip [lsearch -all -inline -not [::clock_arrival::macros] RM_IHPSG13_*]
 set rows {}
-dict for {clock pins} [::clock_arrival::latencies $skip] {
+dict for {clock pins} [rising_latencies $skip] {
     dict for {pin corners} $pins {
         set iterm [sta::sta_to_db_pin $pin]
         set inst [$iterm getInst]
