@@ -314,13 +314,28 @@ head_final_files := build/fss_head/final/final.gds $(head_views)
 top_final_files := $(head_final_files) build/fss_top/final/final.gds
 signoff_step_files :=
 
+# A step that ended in an earlier make signoff in this build folder keeps its result line when
+# every tracked file but the run records (runs/, README.md) has the same content, as have its
+# prerequisites, and its command is the same: a make signoff that a stop cut short then runs
+# again only its unfinished steps (the mode-switch runs alone take up to 2.7 hours after the top's
+# GDS). Outside a git checkout a step keeps nothing, and SIGNOFF_FRESH=1 runs every step.
+SIGNOFF_FRESH ?=
+signoff_key = { git ls-files -z -- ':!:runs/' ':!:README.md' | xargs -0 -r sha256sum && echo '$(strip $(2))' \
+	&& sha256sum $(1); } | sha256sum | cut -c1-64
+
 # $(1) name, $(2) prerequisites, $(3) command
 define signoff_step
 $(step_dir)/$(1).txt: $(2) FORCE
-	@mkdir -p $(step_dir); rm -f $$@; echo "== $(1): $(strip $(3))"
-	@if $(strip $(3)) > $(step_dir)/$(1).log 2>&1; then result=pass; else result=FAIL; fi; \
+	@mkdir -p $(step_dir); \
+		key=$$$$($(call signoff_key,$(2),$(3))); \
+		if [ -z "$(SIGNOFF_FRESH)" ] && git rev-parse --git-dir >/dev/null 2>&1 \
+				&& [ -f $$@ ] && [ "$$$$(cat $(step_dir)/$(1).key 2>/dev/null)" = "$$$$key" ]; then \
+			echo "== $(1): kept from an earlier run on inputs of the same content: $$$$(cat $$@)"; exit 0; fi; \
+		rm -f $$@ $(step_dir)/$(1).key; echo "== $(1): $(strip $(3))"; \
+		if $(strip $(3)) > $(step_dir)/$(1).log 2>&1; then result=pass; else result=FAIL; fi; \
 		tail -5 $(step_dir)/$(1).log; echo "== $(1): $$$$result"; \
-		printf '%-6s %-22s %s\n' "$$$$result" "$(1)" "$(strip $(3))" > $$@
+		printf '%-6s %-22s %s\n' "$$$$result" "$(1)" "$(strip $(3))" > $$@; \
+		echo "$$$$key" > $(step_dir)/$(1).key
 signoff_step_files += $(step_dir)/$(1).txt
 endef
 

@@ -423,7 +423,13 @@ east and cut in that order into the pieces of head 0, own chain 8, head 1 and
 so on, so that each segment lies north of its head. The 427 mclk flops and the
 38 sequencer flops join the own chain nearest to them, each behind a lockup
 latch. On the RTL of the last top placement every chain held 1,448 or 1,449
-flops with 10 lockup latches.
+flops with 10 lockup latches. A lockup latch shares the launching flop's clock
+net and stands beside that flop, so that the tree builder clocks it from the
+launching flop's own branch; its output runs to the capturing flop, on a shift
+path of half a scan_clk period. Placed midway between the two flops, as up to
+run fss_top_route_13, the latch behind the mclk flops stood 680 um west of its
+mclk branch, on a leaf wire that routing made 0.1 ns slower than its estimate
+(runs/fss_top_route_14.rst).
 
 Placement
 ---------
@@ -697,7 +703,15 @@ clocks came out 0.125 to 0.153 ns ahead of the core's registers.
 The sequencer's and mclk's roots keep the tree builder's trees, with leaves of
 8 within 60 um, and flow/lib/balance.tcl lifts their early leaves to the
 latest register within 0.05 ns: the sequencer's registers spread over 0.45 ns
-and mclk's over 0.43 ns before it.
+and mclk's over 0.43 ns before it. At the top the balance and the trim read
+every register by the clock's rising edge at its pin (flow/lib/arrival.tcl),
+as make clock-report judges it; the sign-off command's clock_arrival helper,
+which the head's balance reads, takes a register at its active edge, the
+falling one at a lockup latch's GATE_N. Where the balance runs (func_lo, before
+the trunk stage's drive buffer) mclk's slow edge reached the mclk latch's
+falling edge 0.152 ns before its rising one, so balanced by the falling edge
+the latch stood after every mclk flip-flop by its rising edge (run
+fss_top_route_13).
 
 flow/fss_top/trunk.tcl then builds the distribution from the pins, reading the
 clocks alone (constraints/fss_top.clocks.sdc) so that each clock reaches every
