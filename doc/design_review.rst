@@ -260,7 +260,12 @@ R14       The head's leaves are lifted to its latest register: lclk  open
           release 1.1's build, not a release) scan_clk spans
           0.688 ns: the mclk registers lie inside the heads' band,
           and the span runs from an SRAM clock at 3.391 ns to the
-          lockup latch scan_lockup_6 at 4.077 ns.
+          lockup latch scan_lockup_6 at 4.077 ns. With the lockup
+          latches beside their launching flops and the top's
+          balance reading the rising edge (fss_top_route_14, built
+          on fss_top_route_13's build, not a release) make
+          clock-report meets all 24 items: scan_clk 0.559 ns at
+          slow, clk_hi 0.525 ns, lclk 0.525 ns.
 R15       The trunks and the H to the heads are pairs of             open
           sg13g2_inv_16. At the tree stage of fss_top_route_9 the
           heads' clk_hi pins see the falling edge 0.012 ns ahead of

@@ -101,6 +101,13 @@ fss_top_route_13, global route   drive buffer at the mclk root's       global ro
 fss_top_route_13, detailed route no violation                          detailed       -0.180    -0.568     +0.093     0                          0      935,730
 fss_top_route_13                 scan_clk skew 0.688 ns (0.967 in      GDS            +0.136    0          +0.157     0                          0      946,550
                                  route_12); not a release
+fss_top_route_14, global route   lockup latches beside launching       global route   -0.871    -1.100     +0.144     0                          none   934,409
+                                 flops, rising-edge balance; built on
+                                 route_13's build (stage's figures)
+fss_top_route_14, detailed route no violation                          detailed       -1.586    -4.855     +0.084     0                          0      935,274
+fss_top_route_14                 all 24 clock items met, scan_clk      GDS            +0.086    0          +0.085     0                          0      946,017
+                                 skew 0.559 ns; not a release (repair
+                                 and flat timing figures)
 ================================ ===================================== ============== ========= ========== ========== ========================== ====== ============
 
 The top's RTL changed between fss_top_synth_1 and the last top row.

@@ -41,12 +41,15 @@ Two miss:
   2.018 ns on release 1.0) and misses scan_clk's skew in scan_shift at slow,
   0.967 ns: the top's mclk registers, which scan_clk reaches through the mclk
   root's scan mux, lie about 0.35 ns behind the rest, because that mux's own
-  small cell drives 467 um of routed wire. The flow of this commit puts a
-  drive buffer after that mux (commit 6ed8686); built on release 1.1's build
-  with the changed stages rebuilt (run fss_top_route_13, not a release) it
-  brings the figure to 0.688 ns, now limited by one lockup latch 0.15 ns
-  behind the mclk registers and by the SRAM clocks' routed spread
-  (runs/fss_top_route_13.rst);
+  small cell drives 467 um of routed wire. The flow of this commit changes
+  two things against it, each built on the build before it with the changed
+  stages rebuilt (not releases): a drive buffer after that mux (commit
+  6ed8686, run fss_top_route_13: 0.688 ns, then limited by one lockup latch
+  0.15 ns behind the mclk registers), and the lockup latches placed beside
+  their launching flops and balanced by the rising edge that the report
+  judges (commit 0275b52, run fss_top_route_14): there every one of the
+  report's 24 items is met, scan_clk's skew 0.559 ns at slow
+  (runs/fss_top_route_14.rst);
 - the mode-switch runs on the final layout miss the pulse bound by a few
   picoseconds: the shortest low phase is 3.563 ns at the top mux and 3.552
   to 3.558 ns at the heads' muxes at slow (3.563 to 3.568 ns at fast),
@@ -58,9 +61,9 @@ Two miss:
   88ccbe0); they were made at that commit on the same layout. The runs with
   the bound lowered by 0.2 ns pass, and are a diagnosis, not a pass.
 
-This README's commit carries that later flow change: `make signoff` here
-builds fss_top_route_13's flow, and release 1.1 is rebuilt from commit
-43ee389.
+This README's commit carries those later flow changes: `make signoff` here
+builds fss_top_route_14's flow, which no make signoff from a clean checkout
+has yet run, and release 1.1 is rebuilt from commit 43ee389.
 
 Release 1.0 (commit bbd6007, figures from commit 9979f66, runs
 fss_head_route_5c and fss_top_route_8) stays buildable from its commit; its
@@ -82,8 +85,9 @@ which kept the unchanged stages of an earlier build, gave byte for byte the
 same final GDS of both levels; the hand-off, power, integration tables, the
 routed tree table and the mode-switch runs were made on that build (the
 mode-switch runs at commit 88ccbe0, whose change is to the layout
-simulation's bench copy only). Figures of run fss_top_route_13 (commit
-6ed8686, not a release) are named as such. Bench, coverage and mutant figures
+simulation's bench copy only). Figures of runs fss_top_route_13 (commit
+6ed8686) and fss_top_route_14 (commit 0275b52), not releases, are named as
+such. Bench, coverage and mutant figures
 are from the last commit.
 
 | target | limit | measured | state | from |
@@ -93,8 +97,8 @@ are from the last commit.
 | setup at the slow corner, every mode | WNS 0 at sign-off | head +0.120 ns; top +0.200 ns (func_hi) | met | fss_head_route_9; fss_top_route_12 |
 | hold at every corner, every mode | 0 at sign-off | head +0.087 ns; top +0.155 ns (repair margin 0.15 ns) | met | same |
 | insertion delay, port to sink | 5.1 ns | across the top and heads at slow: clk_hi 4.239 ns, lclk 3.550 ns, scan_clk 4.349 ns, mclk 2.629 ns (5.431 ns on release 1.0) | met | make clock-report in make signoff, fss_top_route_12 |
-| skew within each clock | 0.6 ns | across the top and heads at slow: clk_hi 0.523 ns, lclk 0.246 ns (func_hi) and 0.499 ns (func_lo), mclk 0.343 ns, scan_clk 0.967 ns in scan_shift (the mclk registers 0.35 ns late, see above); at fast at most 0.305 ns (release 1.0: 2.018 and 0.757 ns). fss_top_route_13: scan_clk 0.688 ns at slow and 0.246 ns at fast, every other skew within 0.017 ns of these | met but for scan_clk at slow | same; make clock-report on fss_top_route_13 |
-| SRAM clocks (plan) | 0.15 ns ahead of the register band, within 0.05 ns | tree stage 0.115 to 0.148 ns ahead; routed 0.151 ns ahead to 0.077 ns behind (func_hi, slow) | met at the tree stage, missed routed | make tree-table, make tree-table-routed |
+| skew within each clock | 0.6 ns | across the top and heads at slow: clk_hi 0.523 ns, lclk 0.246 ns (func_hi) and 0.499 ns (func_lo), mclk 0.343 ns, scan_clk 0.967 ns in scan_shift (the mclk registers 0.35 ns late, see above); at fast at most 0.305 ns (release 1.0: 2.018 and 0.757 ns). fss_top_route_13: scan_clk 0.688 ns at slow. fss_top_route_14: all 24 items met, scan_clk 0.559 ns at slow and 0.223 ns at fast, clk_hi 0.525 ns, lclk 0.525 ns (func_lo), mclk 0.179 ns | met but for scan_clk at slow in release 1.1; met in fss_top_route_14 (not a release) | same; make clock-report on fss_top_route_13 and fss_top_route_14 |
+| SRAM clocks (plan) | 0.15 ns ahead of the register band, within 0.05 ns | tree stage 0.115 to 0.148 ns ahead; routed 0.151 ns ahead to 0.077 ns behind (func_hi, slow); fss_top_route_14 routed 0.157 ns ahead to 0.113 ns behind, following the routed H-tree taps | met at the tree stage, missed routed | make tree-table, make tree-table-routed |
 | throughput | 1,024 core cycles a tile | 919 (workload run) | met in RTL simulation | bench run test=workload |
 | top cells | about 15,000 planned | 27,185 at synthesis; 50,127 in the final top, of them 3,096 hold cells, 8,494 repair cells, 3,159 tree buffers, 779 tree delay cells and 608 gate clones | over plan | synthesis, make cell-kinds on fss_top_route_12 |
 | head cells | about 17,000 planned | 9,675 at synthesis | under plan | synthesis |
@@ -120,7 +124,7 @@ Python 3 with numpy, and rumur (Debian package, for `make model` only).
 | `make ci-flow`, `make check-floorplan` | the head through global placement with its checks, and the floorplan and scan target check |
 | `make xcheck` | the four-state reset check in Icarus |
 | `make abstract-head`, `make final-top` | the head to its GDS and views; the top to its GDS, through the post-route repair (`make eco-top`) |
-| `make -j4 signoff` | every level to its GDS, then `signoff run` on each level and the project's own scripts below, each a step of its own (log and result line in build/signoff/steps/), the head's steps while the top is built; fails if any step fails |
+| `make -j4 signoff` | every level to its GDS, then `signoff run` on each level and the project's own scripts below, each a step of its own (log and result line in build/signoff/steps/), the head's steps while the top is built; a step that ended before on inputs of the same content keeps its result (SIGNOFF_FRESH=1 runs every step); fails if any step fails |
 | `make scan-sim-head`, `make xcheck-netlist-head` | scan shift through every chain and the four-state check, on the head's final netlist (`-top` for the top) |
 | `make spef-head`, `make clock-report-head`, `make flat-timing`, `make clock-report` | per-corner SPEF, the insertion and skew report, flat timing of the top in sta |
 | `bash tb/clock_monitor.sh` | the mode-switch runs with the pulse checker bound into every glitch-free mux |
@@ -172,21 +176,22 @@ Open, each with its figure in signoff/pending or the run records:
   against 0.6 ns on release 1.1 (make clock-report, fss_top_route_12). The
   top's 428 mclk registers sit about 0.35 ns behind the rest, because the
   mclk root's scan mux (an sg13g2_mux2_1) drives 467 um of routed wire with
-  0.79 ns of slew. With a drive buffer after the mux (commit 6ed8686, run
-  fss_top_route_13 on release 1.1's build, not a make signoff from a clean
-  checkout) the figure is 0.688 ns: the mclk registers lie inside the heads'
-  band, and the span runs from an SRAM clock at 3.391 ns to the lockup latch
-  scan_lockup_6 at 4.077 ns, 0.15 ns after the other mclk registers: the
-  tree stage's leaf balance lifted it by its falling edge, which on mclk's
-  path arrives 0.148 ns before its rising edge, the edge that the report
-  judges. In that run
-  scan_clk also
-  spans 0.435 ns at the tree stage, over the 0.4 ns window, and the flow
-  went on to route without stopping at the tree table. Every other item of
-  the report is met, at slow and fast;
+  0.79 ns of slew. Two changes since, each built on the build before it with
+  the changed stages rebuilt, not from a clean checkout: a drive buffer after
+  the mux (commit 6ed8686, run fss_top_route_13: 0.688 ns, the span then
+  ending at the lockup latch scan_lockup_6, 0.15 ns after the other mclk
+  registers), and the lockup latches beside their launching flops, balanced
+  by their rising edge (commit 0275b52, run fss_top_route_14: 0.559 ns, every
+  item of the report met). The latch had stood midway to its capturing flop,
+  680 um from its mclk branch on a leaf wire that routing made 0.1 ns slower
+  than its estimate, and the tree stage's balance had lifted it by its
+  falling edge, 0.152 ns ahead of its rising edge there. The pending row
+  stays until a make signoff from a clean checkout of this flow meets it;
 - the SRAM clocks are 0.15 ns ahead of the register band at the tree stage
-  but spread from 0.151 ns ahead to 0.077 ns behind once routed (hold at
-  their inputs is met at sign-off);
+  but spread from 0.151 ns ahead to 0.077 ns behind once routed
+  (fss_top_route_14: 0.157 ahead to 0.113 behind): each follows the routed
+  arrival at its H-tree tap, and the taps that feed them spread over 0.20 ns
+  once routed (hold at their inputs is met at sign-off);
 - the mode switch on the final layout: the pulse bound of half a clk_hi
   period is missed by 0.006 ns at the top mux and up to 0.017 ns at the
   heads' muxes at slow, in steady state, and no phase at a switch is
@@ -211,11 +216,16 @@ Open, each with its figure in signoff/pending or the run records:
   52,538 um, make clock-layers).
 
 Notes:
-- the tree stage's leaf balance and make tree-table read a lockup latch at
-  its active, falling edge (through the sign-off command's clock_arrival
-  helper), make clock-report at its rising edge; on mclk's path the two
-  differ by 0.148 ns at scan_lockup_6 (runs/fss_top_route_13.rst), which is
-  why that latch ends 0.15 ns late by the report's measure;
+- the top's leaf balance, its trim and make tree-table read every register
+  by its rising edge, as make clock-report does (flow/lib/arrival.tcl, from
+  commit 0275b52); the head's balance still reads its one lockup latch by
+  the sign-off command's clock_arrival helper, at its active, falling edge
+  (the head's clock figures are met);
+- a make signoff that a stop cut short runs again only its unfinished steps:
+  a step keeps its result line when every tracked file but the run records
+  has the same content, as have its prerequisites (SIGNOFF_FRESH=1 runs
+  every step). A clean make signoff takes about 3 h 40 min to the top's GDS,
+  and the mode-switch runs up to 2.7 hours after it;
 - in the make signoff of release 1.1 the sign-off command compared the
   locked limits on both levels (its lock check passes; in release 1.0's run
   the clean checkout had none beside it);
