@@ -162,6 +162,15 @@ through the same helper, therefore shows the latch at 1.993 ns in func_hi and
 4.077 ns in scan_shift. The next change follows: balance the latches by the
 edge that the report judges.
 
+Correction (read on this run's databases for fss_top_route_14): the edge is
+one of two causes. At the tree stage, where the balance runs, the latch's
+falling edge was 0.152 ns ahead of its rising edge (1.964 against 2.116 ns
+after the balance, in func_lo), and the balance left it 0.05 ns after the
+mclk flip-flops by the rising edge; the other 0.1 ns came from its place,
+680 um west of its mclk branch, where the routed leaf wire was slower than
+its estimate. Routed, in scan_shift, its two edges differ by 0.006 ns only
+(runs/fss_top_route_14.rst, The cause).
+
 make tree-table-routed's other figures: clk_hi 3.851 to 4.205 ns
 in func_hi at slow with the SRAM clocks at 3.689 to 3.922 ns (0.162 ns ahead
 to 0.071 ns behind the band); lclk 3.202 to 3.536 ns in func_lo; scan_clk

@@ -179,3 +179,34 @@ make flat-timing (fss_top_route_14.flat.txt): all 12 items met, setup
 make scan-sim-top on the final netlists: 13 passed, 0 failed (twelve chains
 of 1,449 or 1,450 registers shift clean through the latches in their new
 places, 17,389 registers on chains, 50 in the 5 clock muxes unscanned).
+
+``signoff run signoff/fss_top.toml --release`` with its own output folder on
+this layout, in a checkout whose runs/signoff.csv holds release 1.1's figures
+(fss_top_route_14.release.txt): 30 checks pass, DRC, LVS, equivalence on the
+netlist with the latches in their new places, gate-level simulation, mutants,
+IR drop and clock slew among them; 'record' fails on one figure::
+
+   fail excepted_endpoints: 1878, recorded as 1874 (within 0.02)
+   SIGNOFF FAIL fss_top (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
+
+Sign-off's audit of the exceptions, compared with release 1.1's as for
+fss_top_route_13: in func_hi and func_lo the set_max_delay and the
+set_false_path -hold from the scan_in ports (the functional modes' scan_in
+exceptions) each cover 15 endpoints, against 14 in release 1.1 and 13 in
+fss_top_route_13; every other exception covers the same count. Which pin
+joined their reach was not traced. Its figures: setup +0.181 ns, hold
++0.151 ns, cell area 946,040 um2, wire length 5,279,200 um, power 66.9 mW
+(the command's own estimate). A release of this flow records its own figures
+first (--record).
+
+What this run did not reach
+---------------------------
+
+It is not a make signoff from a clean checkout, and its layout is not a
+release. The mode-switch runs, power, the hand-off views and the head's
+sign-off were not run on it (the head is release 1.1's, unchanged; the
+change is below the mclk root and the scan stitching, and leaves clk_hi's
+and lclk's paths to the glitch-free muxes as they were: at the tree stage
+the top mux's rise and fall differ by 0.007 ns at slow, as in
+fss_top_route_13). The next step is make signoff from a clean checkout of
+this flow; the scan_clk row in signoff/pending stays until it has run.
