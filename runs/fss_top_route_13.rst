@@ -199,7 +199,9 @@ its output folder, compared with release 1.1's) places them: in func_hi and
 func_lo the set_max_delay and the set_false_path -hold from the scan_in ports
 (constraints/fss_top.ports.sdc, the functional modes' scan_in exceptions)
 each cover 13 endpoints against 14; every other exception covers the same
-count. Which register pin left their reach was not traced. Its figures: setup
+count. Which register pin left their reach was not traced at the time; it is
+an antenna diode, not a register: this layout has one sg13g2_antennanp on
+the scan_in nets where release 1.1 has two (runs/fss_top_route_14.rst). Its figures: setup
 +0.136 ns, hold +0.157 ns, cell area 946,550 um2, wire length 5,278,300 um.
 A release of this layout would record its own figures first (--record), as
 release 1.1's did.

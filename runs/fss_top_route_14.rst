@@ -193,8 +193,15 @@ Sign-off's audit of the exceptions, compared with release 1.1's as for
 fss_top_route_13: in func_hi and func_lo the set_max_delay and the
 set_false_path -hold from the scan_in ports (the functional modes' scan_in
 exceptions) each cover 15 endpoints, against 14 in release 1.1 and 13 in
-fss_top_route_13; every other exception covers the same count. Which pin
-joined their reach was not traced. Its figures: setup +0.181 ns, hold
+fss_top_route_13; every other exception covers the same count. The pins
+that move the count are antenna diodes: in sta on each layout (func_hi,
+slow, the paths from the scan_in ports to every endpoint), the top-level
+endpoints reached from scan_in are the same flip-flop SCD pins in the three
+layouts plus the input pins of the sg13g2_antennanp cells that the flow's
+antenna repair put on the scan_in nets: two in release 1.1 (ANTENNA_51,
+ANTENNA_315), one in fss_top_route_13 (ANTENNA_52) and three here
+(ANTENNA_51, ANTENNA_279, ANTENNA_381). The figure follows the antenna
+repair, not the design's timing. Its figures: setup +0.181 ns, hold
 +0.151 ns, cell area 946,040 um2, wire length 5,279,200 um, power 66.9 mW
 (the command's own estimate). A release of this flow records its own figures
 first (--record).
