@@ -191,7 +191,7 @@ Open, each with its figure in signoff/pending or the run records:
   but spread from 0.151 ns ahead to 0.077 ns behind once routed
   (fss_top_route_14: 0.157 ahead to 0.113 behind): each follows the routed
   arrival at its H-tree tap, and the taps that feed them spread over 0.20 ns
-  once routed (hold at their inputs is met at sign-off);
+  once routed (fss_top_route_13, scan_shift, slow) (hold at their inputs is met at sign-off);
 - the mode switch on the final layout: the pulse bound of half a clk_hi
   period is missed by 0.006 ns at the top mux and up to 0.017 ns at the
   heads' muxes at slow, in steady state, and no phase at a switch is
