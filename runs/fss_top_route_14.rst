@@ -206,14 +206,52 @@ repair, not the design's timing. Its figures: setup +0.181 ns, hold
 (the command's own estimate). A release of this flow records its own figures
 first (--record).
 
+Mode switch on this layout: a link word corrupted at slow
+---------------------------------------------------------
+
+make mode-switch-layout with mode_switch alone (LAYOUT_TESTS=mode_switch), at
+slow and at fast, at the requirement's bound (fss_top_route_14.mode_switch.txt,
+15:40 to 16:19 UTC; head_switch and the runs with the bound lowered were not
+made):
+
+- at slow the run stops at 171,892 ns on a wrong link word::
+
+     BENCH FAIL at 171892.033 ns: lnk3: word 9 of link3.hex (word 9 of packet seq 0) is dc0d, expected dc4d
+
+  one bit (0x0040) of the ninth word of head 3's first packet. Started again
+  from another random start state (+start_seed=2) it stops at the same time
+  on the same word, so the failure does not follow the registers' power-up
+  values. Up to there the top mux meets the pulse bound at slow (shortest
+  phase 3.570 ns, 4 switches) and the heads' muxes miss it as before (3.558
+  to 3.565 ns);
+- at fast the run ends with every link stream exact (lnk0 to lnk3: 13, 17,
+  17 and 13 packets, no cut, nak or drop, as on release 1.1's layout) and
+  fails on the pulse checker alone (shortest low phase 3.568 ns at the top
+  mux and 3.563 to 3.565 ns at the heads').
+
+The same bench at slow on fss_top_route_13's layout (the same commit's bench,
+started at the same time) was past that point of simulated time with no
+failure when this was written, and release 1.1's slow runs had every stream
+exact. The failure therefore comes with this layout, at slow only, while
+make flat-timing meets setup (+0.086 ns) and hold on both levels and the
+sign-off command's slack and gate-level checks pass. Its cause is not found.
+Places to look first: the paths that the constraints bound by set_max_delay
+-ignore_clock_latency rather than time as synchronous (the crossings between
+mclk, clk_hi and lclk, among them the tile input FIFO, where the latch below
+the mclk root now stands beside its launching flop), and the bench's tile
+input timing against the layout's input paths. Until the cause is found this
+flow is not to be released: a make signoff from a clean checkout of it would
+fail its slow mode-switch step on a link stream, not on the pulse bound alone.
+
 What this run did not reach
 ---------------------------
 
 It is not a make signoff from a clean checkout, and its layout is not a
-release. The mode-switch runs, power, the hand-off views and the head's
-sign-off were not run on it (the head is release 1.1's, unchanged; the
+release. head_switch, the mode-switch runs with the bound lowered, power,
+the hand-off views and the head's sign-off were not run on it (the head is release 1.1's, unchanged; the
 change is below the mclk root and the scan stitching, and leaves clk_hi's
 and lclk's paths to the glitch-free muxes as they were: at the tree stage
 the top mux's rise and fall differ by 0.007 ns at slow, as in
 fss_top_route_13). The next step is make signoff from a clean checkout of
-this flow; the scan_clk row in signoff/pending stays until it has run.
+this flow, once the slow mode-switch failure above is explained; the
+scan_clk row in signoff/pending stays until it has run.

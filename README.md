@@ -63,7 +63,12 @@ Two miss:
 
 This README's commit carries those later flow changes: `make signoff` here
 builds fss_top_route_14's flow, which no make signoff from a clean checkout
-has yet run, and release 1.1 is rebuilt from commit 43ee389.
+has yet run, and release 1.1 is rebuilt from commit 43ee389. On
+fss_top_route_14's layout the mode_switch run at slow stops on a wrong link
+word (one bit of head 3's first packet, at 171,892 ns, from either random
+start state), while the run at fast keeps every stream exact and
+fss_top_route_13's layout passes that point: its cause is not found, and
+this flow is not to be released until it is (runs/fss_top_route_14.rst).
 
 Release 1.0 (commit bbd6007, figures from commit 9979f66, runs
 fss_head_route_5c and fss_top_route_8) stays buildable from its commit; its
@@ -192,6 +197,14 @@ Open, each with its figure in signoff/pending or the run records:
   (fss_top_route_14: 0.157 ahead to 0.113 behind): each follows the routed
   arrival at its H-tree tap, and the taps that feed them spread over 0.20 ns
   once routed (fss_top_route_13, scan_shift, slow) (hold at their inputs is met at sign-off);
+- on fss_top_route_14's layout (this commit's flow, not a release) the
+  mode_switch run at slow stops at 171,892 ns on a wrong link word
+  ('lnk3: word 9 of link3.hex (word 9 of packet seq 0) is dc0d, expected
+  dc4d'), the same from two random start states; at fast every stream is
+  exact. Flat timing and the sign-off command's checks pass on that layout.
+  Cause not found; the crossings that the constraints bound by
+  set_max_delay -ignore_clock_latency and the bench's tile input timing are
+  the first places to look;
 - the mode switch on the final layout: the pulse bound of half a clk_hi
   period is missed by 0.006 ns at the top mux and up to 0.017 ns at the
   heads' muxes at slow, in steady state, and no phase at a switch is
