@@ -235,7 +235,11 @@ failure when this was written, and release 1.1's slow runs had every stream
 exact. The failure therefore comes with this layout, at slow only, while
 make flat-timing meets setup (+0.086 ns) and hold on both levels and the
 sign-off command's slack and gate-level checks pass. Its cause is not found.
-Places to look first: the paths that the constraints bound by set_max_delay
+Read so far: in sta (func_hi, slow) the worst paths between mclk and
+clk_hi and between clk_hi and lclk keep 3.1 ns or more against their 7.0 ns
+bounds on this layout and on fss_top_route_13's alike (mclk to clk_hi: the
+tile FIFO's beat_data at 3.732 ns here, 3.142 ns there). Places to look
+next: the paths that the constraints bound by set_max_delay
 -ignore_clock_latency rather than time as synchronous (the crossings between
 mclk, clk_hi and lclk, among them the tile input FIFO, where the latch below
 the mclk root now stands beside its launching flop), and the bench's tile
