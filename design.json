@@ -4,6 +4,7 @@
   "rtl/fss_pkg.sv",
   "rtl/lib/sync_2ff.sv",
   "rtl/lib/rst_sync.sv",
+  "rtl/lib/rst_edge_sync.sv",
   "rtl/lib/clk_gate.sv",
   "rtl/lib/clk_scan_mux.sv",
   "rtl/lib/clk_gf_mux.sv",

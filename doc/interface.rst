@@ -120,10 +120,13 @@ Rules of the pixel stream:
 * After rst_n or mrst_n, pixel beats are taken and discarded until a beat with
   tin_first arrives, so a frame that was cut by a reset is never placed at the
   wrong coordinates. Configuration beats are applied during that time.
-* tin_ready is low while rst_n or mrst_n is low, and for at most 3 mclk
-  cycles after both are high, while the write side's reset synchroniser
-  releases. Beats taken while the core is still leaving reset wait in the
-  FIFO. Nothing is defined before the first reset.
+* tin_ready falls at once when rst_n falls, and at the second core clock edge
+  after mrst_n falls alone, when the tile input FIFO is emptied. Beats taken
+  before then are discarded with the FIFO. tin_ready then stays low while the
+  reset is low, and for at most 3 mclk cycles after both are high, 3 core
+  clock cycles more after mrst_n alone, while the reset synchronisers release.
+  Beats taken while the core is still leaving reset wait in the FIFO. Nothing
+  is defined before the first reset.
 
 Configuration beats
 ~~~~~~~~~~~~~~~~~~~
@@ -223,7 +226,9 @@ answer                       outcome
 ack s, s in the window       s and every older packet leave the window
 nak s, s in the window       every packet older than s leaves the window; the
                              packet on the pins is finished and sending
-                             restarts at s
+                             restarts at s. The answer is registered, so a
+                             packet chosen in the lclk cycle of the nak or in
+                             the next is still sent first
 ack or nak, s not in window  ignored
 nak during a retransmission  as any nak: the packet on the pins is finished
                              and sending restarts at s
@@ -333,7 +338,7 @@ quiesce       1     in   stop issuing reads
 passed_dsc    9     out  descriptors passed, modulo 512
 passed_pay    11    out  payload words passed, modulo 2,048
 idle          1     out  quiesce seen and every read returned
-link_restart  1     out  one core cycle high after the link side leaves reset
+link_restart  1     out  toggles once each time the link side leaves reset
 lnk_*         -     -    as lnkN_* at the top
 ============= ===== ==== =====================================================
 

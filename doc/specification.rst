@@ -137,7 +137,10 @@ four-phase handshake, so the top takes a head's idle as the answer to quiesce
 only if it has seen that idle low since quiesce last fell.
 
 From step 2 to step 4 no register between the top and a head changes, so the
-few cycles in which the five core clocks differ carry no transfer. A head's
+few cycles in which the five core clocks differ carry no transfer. The one
+exception is link_restart, which a head toggles for each restart of its link
+and which holds its level, so the top takes it at its next edge in whichever
+clock. A head's
 quiesce input register resets to 1, so a head never issues a read before it
 has seen quiesce low.
 
@@ -177,7 +180,26 @@ lrst_n   link side of every head     link output, replay buffer, sequence number
 ======== =========================== ==================================================
 
 Each reset is asserted asynchronously and released through a reset
-synchroniser (rst_sync) in every clock that it reaches. The glitch-free clock
+synchroniser (rst_sync) in every clock that it reaches, with three
+exceptions where one side of a FIFO is cleared while the logic that reads it
+or writes it keeps running. That side is cleared at an edge of the running
+clock, together with the FIFO's other side:
+
+============================ ====================================================
+case                         FIFO cleared
+============================ ====================================================
+mrst_n alone                 tile input FIFO, at the second core clock edge after
+                             the fall
+rst_n alone, head off        each link FIFO of the head, at the second lclk edge
+                             after head_on falls
+lrst_n alone                 each link FIFO's core side, at the second edge of its
+                             head's core clock after the fall (the link side at
+                             once)
+============================ ====================================================
+
+The first stage of each of these synchronisers (rst_edge_sync) is cleared by
+the pin itself, so a reset is taken even while the core clock pauses in a
+change of mode. The glitch-free clock
 muxes are the exception: their request and enable chains run on the raw
 clocks ahead of every reset synchroniser and take rst_n directly. Every
 register of a mux holds 0 at the release until its request chain passes a
@@ -198,7 +220,7 @@ that was not reset discards what it had begun:
   next tin_first.
 * lrst_n alone: every link stops at once, and each head's replay buffer,
   window and sequence number are cleared. Each head's core side discards the
-  rest of the tile it was sending, resumes at the next tile and raises
+  rest of the tile it was sending, resumes at the next tile and toggles
   link_restart. The top then clears the hashes of that head's window, so that
   the console gets the tiles it lost with the replay buffer.
 
@@ -210,12 +232,15 @@ Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
 Every reset must be held low for at least 64 ns, four cycles of lclk, the
-slowest clock that any reset reaches. Assertion is asynchronous, so every
-register is cleared within the first cycle. The four cycles also let each
+slowest clock that any reset reaches. Every register is cleared within the
+first two cycles, at once where assertion is asynchronous and at the second
+edge in the three cases above, except that a core clock paused by a change of
+mode delays those cases to its next two edges. The four cycles also let each
 reset synchroniser and FIFO pointer synchroniser in the domains that the
 reset reaches see the reset, whatever the mode. A port may be used in the
 first cycle after its reset synchroniser releases, which is at most 3 cycles
-of the port's clock after the reset pin rises, and later in the core while the
+of the port's clock after the reset pin rises (for the tile input after
+mrst_n alone, 3 core clock cycles later), and later in the core while the
 hash clear runs.
 
 Data flow

@@ -50,7 +50,9 @@ module fss_head
   logic        core_pin_rst_n;
   logic        core_on_rst_n;
   logic        core_rst_n;
-  logic        core_fifo_on_rst_n;
+  logic        pins_rst_n;
+  logic        fifo_on;
+  logic        lrst_at_core_n;
   logic        link_rst_n;
   logic        fifo_rst_n;
   logic        core_fifo_rst_n;
@@ -153,12 +155,34 @@ module fss_head
     end
   end
 
-  // resets, where the link FIFO is cleared on both sides when either side is reset
-  assign fifo_rst_n = head_on & lrst_n;
+  // The link FIFO is cleared on both sides at once when either pin falls, and at an
+  // edge of the side that keeps running: an lclk edge for rst_n alone or the head
+  // switched off, a core clock edge for lrst_n alone. Both synchronisers' outputs are
+  // cleared directly only while both pins are low, so that neither pin alone reaches
+  // the FIFO between edges.
+  assign pins_rst_n = rst_n | lrst_n | test_mode;
+
+  sync_2ff u_on_sync (
+    .clk  (link_clk),
+    .rst_n(pins_rst_n),
+    .d    (head_on),
+    .q    (fifo_on)
+  );
+
+  rst_edge_sync u_lrst_sync (
+    .clk      (core_clk),
+    .pin_n    (lrst_n),
+    .arst_n   (pins_rst_n),
+    .hold     (~core_rst_n),
+    .test_mode(test_mode),
+    .taken_n  (lrst_at_core_n)
+  );
+
+  assign fifo_rst_n = fifo_on & lrst_at_core_n;
 
   // The core clock is stopped during rst_n and can start after head_on has risen.
   // A head_on that starts low then gives u_rst_core neither an edge nor a clock, so
-  // the core reset also takes rst_n itself, and the FIFO's core side follows it.
+  // the core reset also takes rst_n itself.
   rst_sync u_rst_core_pin (
     .clk      (core_clk),
     .arst_n   (rst_n),
@@ -175,14 +199,14 @@ module fss_head
 
   assign core_rst_n = core_pin_rst_n & core_on_rst_n;
 
+  // The FIFO's core side waits for fifo_rst_n under rst_n alone, frozen with the core
+  // clock, so that its pointer never moves ahead of the link side's reset.
   rst_sync u_rst_core_fifo (
     .clk      (core_clk),
     .arst_n   (fifo_rst_n),
     .test_mode(test_mode),
-    .rst_n    (core_fifo_on_rst_n)
+    .rst_n    (core_fifo_rst_n)
   );
-
-  assign core_fifo_rst_n = core_rst_n & core_fifo_on_rst_n;
 
   rst_sync u_rst_link (
     .clk      (link_clk),
@@ -193,7 +217,7 @@ module fss_head
 
   rst_sync u_rst_link_fifo (
     .clk      (link_clk),
-    .arst_n   (fifo_rst_n),
+    .arst_n   (fifo_rst_n & lrst_n),
     .test_mode(test_mode),
     .rst_n    (link_fifo_rst_n)
   );
@@ -224,13 +248,23 @@ module fss_head
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      link_up_q    <= 1'b1;
-      link_restart <= 1'b0;
-      idle         <= 1'b0;
+      link_up_q <= 1'b1;
+      idle      <= 1'b0;
     end else begin
-      link_up_q    <= link_up;
-      link_restart <= link_up & ~link_up_q;
-      idle         <= quiesce_sync & ~dsc_busy & ~pay_busy;
+      link_up_q <= link_up;
+      idle      <= quiesce_sync & ~dsc_busy & ~pay_busy;
+    end
+  end
+
+  // Each restart of the link toggles link_restart. A level stays until the top's next
+  // edge, which in a change of mode can come several lclk cycles after this head's
+  // last clk_hi edge. Only rst_n resets it, as it does the top's copy, so that
+  // switching the head off reports no restart.
+  always_ff @(posedge core_clk or negedge core_pin_rst_n) begin
+    if (!core_pin_rst_n) begin
+      link_restart <= 1'b0;
+    end else if (link_up && !link_up_q) begin
+      link_restart <= ~link_restart;
     end
   end
 

@@ -399,7 +399,9 @@ module link_tx
 
   // sender
   assign out_take   = ~lnk_valid | lnk_ready;
-  assign start_send = snd_state == S_IDLE && send_next != seq_next;
+  // A packet starts only with the pins free, so that a nak that comes while the last
+  // word of the packet before waits still chooses what follows it.
+  assign start_send = snd_state == S_IDLE && send_next != seq_next && out_take;
   assign send_start = pkt_start[send_next[5:0]];
   assign lane_word  = cur_word[16*lane +: 16];
   assign cur_done   = snd_state == S_DATA && out_take && lane == 2'd3;

@@ -64,7 +64,7 @@ module fss_top
   // resets
   logic         core_rst_n;
   logic         seq_rst_n;
-  logic         tin_arst_n;
+  logic         mrst_at_core_n;
   logic         tin_core_rst_n;
   logic         tin_mclk_rst_n;
 
@@ -205,9 +205,7 @@ module fss_top
     .clk_out  (mclk_root)
   );
 
-  // reset synchronisers; either reset empties the tile input FIFO on both sides
-  assign tin_arst_n = rst_n & mrst_n;
-
+  // reset synchronisers
   rst_sync u_core_rst (
     .clk      (core_clk),
     .arst_n   (rst_n),
@@ -222,16 +220,24 @@ module fss_top
     .rst_n    (seq_rst_n)
   );
 
-  rst_sync u_tin_core_rst (
+  // Either reset empties the tile input FIFO on both sides at once. mrst_n alone is
+  // taken at a core clock edge, because cfg_parse and tile_writer keep running and
+  // sample the read side. The write side takes rst_n directly, so that it leaves a
+  // reset of the whole block without waiting for the core clock.
+  rst_edge_sync u_mrst_sync (
     .clk      (core_clk),
-    .arst_n   (tin_arst_n),
+    .pin_n    (mrst_n),
+    .arst_n   (rst_n),
+    .hold     (~core_rst_n),
     .test_mode(test_mode),
-    .rst_n    (tin_core_rst_n)
+    .taken_n  (mrst_at_core_n)
   );
+
+  assign tin_core_rst_n = core_rst_n & mrst_at_core_n;
 
   rst_sync u_tin_mclk_rst (
     .clk      (mclk_root),
-    .arst_n   (tin_arst_n),
+    .arst_n   (rst_n & mrst_at_core_n),
     .test_mode(test_mode),
     .rst_n    (tin_mclk_rst_n)
   );

@@ -74,6 +74,7 @@ module ring_arb
   logic [HEADS-1:0]       idle_seen;
   logic [HEADS-1:0]       idle_fresh;
   logic [HEADS-1:0]       restart_seen;
+  logic [HEADS-1:0]       restart_last;
   logic                   settled;
 
   // request queues, one per head and port
@@ -250,6 +251,7 @@ module ring_arb
       passed_dsc      <= '0;
       idle_seen       <= '0;
       restart_seen    <= '0;
+      restart_last    <= '0;
     end else begin
       head_commit_pay <= wr_commit_pay;
       head_commit_dsc <= wr_commit_dsc;
@@ -257,10 +259,12 @@ module ring_arb
       passed_dsc      <= head_passed_dsc;
       idle_seen       <= head_idle;
       restart_seen    <= head_link_restart;
+      restart_last    <= restart_seen;
     end
   end
 
-  assign link_restart = restart_seen & head_on;
+  // a head reports each restart by toggling its link_restart
+  assign link_restart = (restart_seen ^ restart_last) & head_on;
 
   // Quiesce and each head's idle form a four-phase handshake. A head's idle
   // answers a quiesce only if it has been seen low since quiesce last fell, so

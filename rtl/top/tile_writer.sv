@@ -50,6 +50,7 @@ module tile_writer
   logic        colour_over;
 
   logic        take;
+  logic        pixel_first;
   logic [9:0]  beat;
   logic        in_tile;
   logic [5:0]  at_x;
@@ -99,12 +100,16 @@ module tile_writer
   assign beat_ready = ~tile_valid & ~cfg_busy & (beat_cfg | ~busy[tile_half]);
   assign take       = beat_valid & beat_ready & ~beat_cfg;
 
-  // position of this beat
-  assign beat     = beat_first ? 10'd0 : beat_count;
+  // Position of this beat. Only a pixel beat at the FIFO output restarts the count:
+  // a configuration beat ignores tin_first, and the output register keeps the
+  // flags of a beat already taken while beat_valid is low.
+  assign pixel_first = beat_valid & ~beat_cfg & beat_first;
+
+  assign beat     = pixel_first ? 10'd0 : beat_count;
   assign in_tile   = ~beat[9];
-  assign at_x     = beat_first ? 6'd0 : tile_x;
-  assign at_y     = beat_first ? 6'd0 : tile_y;
-  assign at_index = beat_first ? 11'd0 : tile_index;
+  assign at_x     = pixel_first ? 6'd0 : tile_x;
+  assign at_y     = pixel_first ? 6'd0 : tile_y;
+  assign at_index = pixel_first ? 11'd0 : tile_index;
   assign whole    = (beat == 10'd511) & (at_y < tiles_y);
 
   // the tile count moves on when a tile is discarded or the hash controller is done
@@ -112,7 +117,7 @@ module tile_writer
   assign row_end = (at_x + 6'd1 == tiles_x);
 
   // crc and colours of the tile so far
-  assign start = beat_first | at_start;
+  assign start = pixel_first | at_start;
 
   always_comb begin
     for (int bit_index = 0; bit_index < 32; bit_index++) begin
