@@ -92,18 +92,24 @@ reason = "a word takes four link cycles on the pins and its successor's read ret
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_rst_core_pin.meta", "u_rst_core_pin.released", "u_rst_on.meta", "u_rst_on.released"]
-reason = "rst_n is released into the core clock through u_rst_core_pin and into the link clock through u_rst_on"
+to = ["u_rst_core_pin.meta", "u_rst_core_pin.released", "u_rst_on.meta", "u_rst_on.released", "u_on_sync.meta", "u_on_sync.q", "u_lrst_sync.meta_n", "u_lrst_sync.last_n"]
+reason = "rst_n is released into the core clock through u_rst_core_pin and into the link clock through u_rst_on. Together with lrst_n it clears u_on_sync and sets u_lrst_sync's output stages only while both pins are low, so that neither pin alone reaches the link FIFO between edges"
 
 [[crossing]]
 scheme = "reset"
 from = ["lrst_n"]
-reason = "lrst_n is released through u_rst_link, and as part of the FIFO reset through u_rst_core_fifo and u_rst_link_fifo"
+reason = "lrst_n is released through u_rst_link and u_rst_link_fifo, clears the first stage of u_lrst_sync, whose two further stages take it into the core clock for the link FIFO's core side, and with rst_n clears u_on_sync and u_lrst_sync only while both pins are low"
 
 [[crossing]]
 scheme = "reset"
 from = ["head_on"]
-reason = "head_on, registered on lclk, clears the core through u_rst_core and both FIFO sides through u_rst_core_fifo and u_rst_link_fifo"
+reason = "head_on, registered on lclk, clears the core through u_rst_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_on_sync.q", "u_lrst_sync.last_n"]
+to = ["u_rst_core_fifo.meta", "u_rst_core_fifo.released", "u_rst_link_fifo.meta", "u_rst_link_fifo.released"]
+reason = "the link FIFO's reset, taken at an lclk edge for rst_n alone or the head switched off and at a core clock edge for lrst_n alone, clears both sides at once and is released in each clock through u_rst_core_fifo and u_rst_link_fifo"
 
 # core mux
 [[crossing]]

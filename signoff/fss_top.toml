@@ -78,14 +78,20 @@ reason = "state is reset asynchronously and only ever assigned its five enumerat
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_rst.meta", "u_core_rst.released", "u_seq_rst.meta", "u_seq_rst.released", "u_tin_core_rst.meta", "u_tin_core_rst.released", "u_tin_mclk_rst.meta", "u_tin_mclk_rst.released"]
-reason = "rst_n is released into the core clock through u_core_rst and into the sequencer's clock through u_seq_rst, and as part of the tile input FIFO reset through u_tin_core_rst and u_tin_mclk_rst"
+to = ["u_core_rst.meta", "u_core_rst.released", "u_seq_rst.meta", "u_seq_rst.released", "u_tin_mclk_rst.meta", "u_tin_mclk_rst.released", "u_mrst_sync.meta_n", "u_mrst_sync.last_n"]
+reason = "rst_n is released into the core clock through u_core_rst, into the sequencer's clock through u_seq_rst and into mclk through u_tin_mclk_rst. It also sets the two output stages of u_mrst_sync, which hold 1 until the core reset has released, so that rst_n reaches the tile input FIFO only through these synchronisers"
 
 [[crossing]]
 scheme = "reset"
 from = ["mrst_n"]
-to = ["u_tin_core_rst.meta", "u_tin_core_rst.released", "u_tin_mclk_rst.meta", "u_tin_mclk_rst.released"]
-reason = "mrst_n empties the tile input FIFO on both sides through u_tin_core_rst and u_tin_mclk_rst"
+to = ["u_mrst_sync.caught_n"]
+reason = "mrst_n clears only the first stage of u_mrst_sync, whose two further stages take it into the core clock, so that the tile input FIFO is cleared on both sides at a core clock edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_mrst_sync.last_n"]
+to = ["u_tin_mclk_rst.meta", "u_tin_mclk_rst.released"]
+reason = "the FIFO's write side is cleared by the core clock's copy of mrst_n, together with the read side, and released on mclk through u_tin_mclk_rst when mrst_n has risen"
 
 # the heads' synchronisers are inside the hardened block and are checked at its own level
 [[crossing]]
@@ -166,7 +172,7 @@ reason = "FIFO words, which the beat register takes only under load, and load co
 [[crossing]]
 scheme = "other"
 from = ["head_commit_pay", "head_commit_dsc", "head_pay_rvalid", "head_pay_rdata", "head_dsc_rvalid", "head_dsc_rdata", "u_head*.pay_req", "u_head*.pay_addr", "u_head*.dsc_req", "u_head*.dsc_addr", "u_head*.passed_pay", "u_head*.passed_dsc", "u_head*.idle", "u_head*.link_restart"]
-reason = "the ring registers of the top and of every head run on the same core clock in each mode, clk_hi in func_hi and lclk in func_lo. The head's views carry the arcs of both modes, so in func_hi its ring pins also show lclk arcs that no running register uses. While quiesce is high during a switch the heads issue no reads, and the top counts a joining head's passed pointers only once quiesce has fallen."
+reason = "the ring registers of the top and of every head run on the same core clock in each mode, clk_hi in func_hi and lclk in func_lo. The head's views carry the arcs of both modes, so in func_hi its ring pins also show lclk arcs that no running register uses. While quiesce is high during a switch the heads issue no reads, and the top counts a joining head's passed pointers only once quiesce has fallen. link_restart is a level that a head toggles once for each restart and holds, so the top takes a change made on a head's last clk_hi edge at its own next edge, in either clock."
 
 # scan
 [[crossing]]
