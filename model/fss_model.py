@@ -46,8 +46,8 @@ def pixel_beat(data, first=False, last=False):
     return int(last) << BIT_LAST | int(first) << BIT_FIRST | (data & DATA_MASK)
 
 
-def config_beat(word):
-    return 1 << BIT_CFG | (word & DATA_MASK)
+def config_beat(word, first=False, last=False):
+    return 1 << BIT_CFG | int(last) << BIT_LAST | int(first) << BIT_FIRST | (word & DATA_MASK)
 
 
 def beat_fields(beat):

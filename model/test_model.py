@@ -229,6 +229,14 @@ def test_stream():
     top.beat(model.tile_beats(flat_pixels(0), True)[0])
     check("geometry is clamped", (top.tiles_x, top.tiles_y) == (1, 34))
 
+    beats = [model.config_beat(model.geometry_word(3, 2))]
+    for index in range(6):
+        if index == 3:
+            beats.append(model.config_beat(9 << 44, first=True))
+        beats += model.tile_beats(flat_pixels(index), index == 0)
+    places = [(event.tile.x, event.tile.y) for event in model.run(beats).top.events]
+    check("tin_first is ignored on a configuration beat", places == [(0, 0), (1, 0), (2, 0), (0, 1), (1, 1), (2, 1)])
+
 
 # generated cases
 
