@@ -11,6 +11,7 @@ MAX_BEATS = 262143
 LINK_WORDS_PER_TILE = 456
 RESET_MARGIN = 16
 DESCRIPTOR_FILL = 254
+UNKNOWN_OPCODE = 9
 
 
 # tile content
@@ -172,9 +173,9 @@ class Stream:
         self.events = {}
         self.step = model.RESET_BASE_STEP
 
-    def config(self, word):
+    def config(self, word, first=False):
         self.configs.append(len(self.beats))
-        self.beats.append(model.config_beat(word))
+        self.beats.append(model.config_beat(word, first))
         if word >> 44 == model.CFG_BASE_STEP:
             self.step = word & 15
 
@@ -558,9 +559,34 @@ def resend_timing():
     return stream
 
 
+def config_first():
+    stream = Stream("config_first", 1717)
+    windows = [(0, 0, 2, 1), (0, 0, 2, 1), (0, 0, 1, 1), (0, 0, 2, 1)]
+    stream.setup(3, 2, 8, windows, [0, 9, 0, 10])
+    kinds = ["glyphs", 40, "bands", "gradient", 30, "checker"]
+    tiles = stream.content(kinds)
+
+    # tin_first on a configuration beat between two tiles must not restart the tile count
+    for index, pixels in enumerate(tiles):
+        if index == 3:
+            stream.mark("config_first_0")
+            stream.config(UNKNOWN_OPCODE << 44, first=True)
+        stream.tile(pixels, index == 0)
+
+    # frame 1 unchanged, then tile 1 alone changes
+    stream.frame(tiles)
+    tiles[1] = glyphs(stream.rng)
+    for index, pixels in enumerate(tiles):
+        if index == 5:
+            stream.mark("config_first_1")
+            stream.config(UNKNOWN_OPCODE << 44, first=True)
+        stream.tile(pixels, index == 0)
+    return stream
+
+
 CASES = [workload, mode_switch, reset_alone, reset_sweep, contention, ring_full,
          steps, head_switch, retransmit, order, refresh, noise_case, queue_full,
-         commit_timing, reclaim_timing, resend_timing]
+         commit_timing, reclaim_timing, resend_timing, config_first]
 
 
 # output

@@ -49,10 +49,11 @@ reason = "scan is inserted in the layout flow, after synthesis"
 # sequencer's 16 lclk cycles and quiesce is held until the top's idle shows it
 # queue_full, in which the oldest read of head 2 waits four cycles at its bank
 # commit_timing, in which two configuration descriptors are written back to back after a commit
+# config_first, in which a configuration beat with tin_first comes between two tiles of a frame
 [[extra_bench]]
 top = "fss_tb"
 files = ["tb/fss_tb_pkg.sv", "tb/fss_link_partner.sv", "tb/fss_tb.sv"]
-plusargs = ["+test=head_switch +clk_hi_ns=30", "+test=queue_full", "+test=commit_timing"]
+plusargs = ["+test=head_switch +clk_hi_ns=30", "+test=queue_full", "+test=commit_timing", "+test=config_first"]
 
 [[coverage.exclude]]
 module = "link_tx"

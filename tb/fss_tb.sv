@@ -1428,6 +1428,9 @@ module fss_tb;
         link_stall_permille[0] = 250;
         link_stall_longest[0] = 12;
       end
+      // the configuration beat reaches the core while the tile before it is still being hashed
+      "config_first":
+        gap_permille = 0;
       "retransmit":
         for (int head = 0; head < 4; head++) begin
           link_ack_delay_max[head] = 40;
