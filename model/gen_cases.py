@@ -584,9 +584,17 @@ def config_first():
     return stream
 
 
+def nak_last_word():
+    stream = Stream("nak_last_word", 1818)
+    windows = [(0, 0, 1, 0), (1, 0, 1, 0), (1, 0, 1, 0), (1, 0, 1, 0)]
+    stream.setup(2, 1, 2, windows, [0, 15, 15, 15])
+    stream.frame([noise(stream.rng), flat(stream.rng)])
+    return stream
+
+
 CASES = [workload, mode_switch, reset_alone, reset_sweep, contention, ring_full,
          steps, head_switch, retransmit, order, refresh, noise_case, queue_full,
-         commit_timing, reclaim_timing, resend_timing, config_first]
+         commit_timing, reclaim_timing, resend_timing, config_first, nak_last_word]
 
 
 # output

@@ -50,10 +50,12 @@ reason = "scan is inserted in the layout flow, after synthesis"
 # queue_full, in which the oldest read of head 2 waits four cycles at its bank
 # commit_timing, in which two configuration descriptors are written back to back after a commit
 # config_first, in which a configuration beat with tin_first comes between two tiles of a frame
+# nak_last_word, in which a nak arrives while the last word of the packet on the pins waits
 [[extra_bench]]
 top = "fss_tb"
 files = ["tb/fss_tb_pkg.sv", "tb/fss_link_partner.sv", "tb/fss_tb.sv"]
-plusargs = ["+test=head_switch +clk_hi_ns=30", "+test=queue_full", "+test=commit_timing", "+test=config_first"]
+plusargs = ["+test=head_switch +clk_hi_ns=30", "+test=queue_full", "+test=commit_timing", "+test=config_first",
+            "+test=nak_last_word"]
 
 [[coverage.exclude]]
 module = "link_tx"

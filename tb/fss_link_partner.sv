@@ -74,6 +74,15 @@ module fss_link_partner #(
   longint      copy_start_lclk = -1;
   longint      copy_end_lclk = -1;
 
+  // scripted nak on a waiting last word
+  localparam int RESTART_FILL_LCLK = 400;
+  localparam int RESTART_HOLD_LCLK = 100;
+  typedef enum {RESTART_OFF, RESTART_ARMED, RESTART_HELD, RESTART_GIVEN, RESTART_DONE} restart_t;
+  restart_t    restart_state = RESTART_OFF;
+  logic [7:0]  restart_seq;
+  longint      restart_nak_due = -1;
+  int          restart_low_left = 0;
+
   // tile being assembled
   bit          tile_open = 0;
   int          tile_disturb = 0;
@@ -455,6 +464,8 @@ module fss_link_partner #(
       end
       nak_pending = 0;
       accept_packet(crc);
+      if (restart_state == RESTART_ARMED && seq == restart_seq)
+        link_hold_acks[HEAD] = 1;
       if (resend_active || link_hold_acks[HEAD])
         ack_deferred = 1;
       else if (link_renak_permille[HEAD] > 0 && acked_upto != expected_seq && random_below(1000) < link_renak_permille[HEAD]) begin
@@ -519,6 +530,13 @@ module fss_link_partner #(
       end
       if (seq_ahead(word[15:8], window_high) < 128)
         window_high = word[15:8] + 1;
+
+      if (restart_state == RESTART_GIVEN) begin
+        if (word[15:8] != restart_seq)
+          bench_fail($sformatf("lnk%0d: packet seq %0d follows seq %0d, but a nak of seq %0d came while its last word waited, so sending must restart at seq %0d",
+                               HEAD, word[15:8], restart_seq + 8'd1, restart_seq, restart_seq));
+        restart_state = RESTART_DONE;
+      end
     end
     packet[packet_fill] = word;
     packet_fill++;
@@ -530,10 +548,26 @@ module fss_link_partner #(
       if (packet_length < 1 || packet_length > 254)
         bench_fail($sformatf("lnk%0d: packet seq %0d has a length of %0d words", HEAD, packet[0][15:8], packet_length));
     end
+
+    // the wait on the first word lets the packet after it be assembled whole in the replay buffer
+    if (restart_state == RESTART_ARMED && packet[0][15:8] == restart_seq + 8'd1) begin
+      if (packet_fill == 1)
+        restart_low_left = RESTART_FILL_LCLK;
+      if (packet_fill > 3 && packet_fill == packet_length + 5) begin
+        restart_low_left = RESTART_HOLD_LCLK;
+        restart_nak_due = cycle + 1;
+        restart_state = RESTART_HELD;
+      end
+    end
     if (packet_fill > 3 && packet_fill == packet_length + 6) begin
       packet_done();
       packet_fill = 0;
     end
+  endfunction
+
+  function automatic void arm_restart(logic [7:0] seq);
+    restart_seq = seq;
+    restart_state = RESTART_ARMED;
   endfunction
 
   // queries and checks at the end of the run
@@ -563,6 +597,12 @@ module fss_link_partner #(
       bench_fail($sformatf("lnk%0d: a retransmission that was asked for never came", HEAD));
     if (answer_count != 0)
       bench_fail($sformatf("lnk%0d: %0d answers were never sent", HEAD, answer_count));
+    if (restart_state == RESTART_ARMED)
+      bench_fail($sformatf("lnk%0d: the last word of packet seq %0d never waited for a nak of seq %0d", HEAD,
+                           restart_seq + 8'd1, restart_seq));
+    else if (restart_state != RESTART_OFF && restart_state != RESTART_DONE)
+      bench_fail($sformatf("lnk%0d: no packet followed seq %0d after the nak of seq %0d", HEAD, restart_seq + 8'd1,
+                           restart_seq));
     if (exact && expect_pos != expect_end)
       bench_fail($sformatf("lnk%0d: %0d of the %0d words of link%0d.hex arrived", HEAD, expect_pos, expect_end, HEAD));
   endfunction
@@ -616,6 +656,10 @@ module fss_link_partner #(
       lnk_ready = random_below(2) == 1;
     else if (release_cycles > 0 || $realtime - reset_rise_ns < 40.0)
       lnk_ready = 1;
+    else if (restart_low_left > 0) begin
+      lnk_ready = 0;
+      restart_low_left--;
+    end
     else if (link_stall[HEAD])
       lnk_ready = 0;
     else if (stall_left > 0) begin
@@ -639,6 +683,16 @@ module fss_link_partner #(
     end else if (release_cycles == 2) begin
       lnk_ack_valid = 1;
       lnk_ack_seq = 8'd0;
+    end else if (restart_state == RESTART_HELD && cycle > restart_nak_due) begin
+      lnk_ack_valid = 1;
+      lnk_ack_nak = 1;
+      lnk_ack_seq = restart_seq;
+      resend_low = restart_seq;
+      resend_active = 1;
+      window_low = restart_seq;
+      link_hold_acks[HEAD] = 0;
+      naks_sent++;
+      restart_state = RESTART_GIVEN;
     end else if (copy_ack_due >= 0 && cycle > copy_ack_due) begin
       lnk_ack_valid = 1;
       lnk_ack_seq = copy_ack_seq;

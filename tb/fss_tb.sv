@@ -1431,6 +1431,10 @@ module fss_tb;
       // the configuration beat reaches the core while the tile before it is still being hashed
       "config_first":
         gap_permille = 0;
+      "nak_last_word": begin
+        link_stall_permille[0] = 0;
+        u_partner0.arm_restart(8'd5);
+      end
       "retransmit":
         for (int head = 0; head < 4; head++) begin
           link_ack_delay_max[head] = 40;
