@@ -229,6 +229,14 @@ def test_stream():
     top.beat(model.tile_beats(flat_pixels(0), True)[0])
     check("geometry is clamped", (top.tiles_x, top.tiles_y) == (1, 34))
 
+    beats = [model.config_beat(model.geometry_word(3, 2))]
+    for index in range(6):
+        if index == 3:
+            beats.append(model.config_beat(9 << 44, first=True))
+        beats += model.tile_beats(flat_pixels(index), index == 0)
+    places = [(event.tile.x, event.tile.y) for event in model.run(beats).top.events]
+    check("tin_first is ignored on a configuration beat", places == [(0, 0), (1, 0), (2, 0), (0, 1), (1, 1), (2, 1)])
+
 
 # generated cases
 
@@ -262,9 +270,9 @@ def read_library(path):
 
 def test_cases():
     names = sorted(name for name in os.listdir(CASES) if os.path.isdir(os.path.join(CASES, name)))
-    expected = ["commit_timing", "contention", "head_switch", "mode_switch", "noise", "order", "queue_full",
-                "reclaim_timing", "refresh", "resend_timing", "reset_alone", "reset_sweep", "retransmit",
-                "ring_full", "steps", "workload"]
+    expected = ["commit_timing", "config_first", "contention", "head_switch", "mode_switch", "nak_last_word",
+                "noise", "order", "queue_full", "reclaim_timing", "refresh", "resend_timing", "reset_alone",
+                "reset_sweep", "retransmit", "ring_full", "steps", "workload"]
     check("every case is generated", names == expected)
     for name in names:
         folder = os.path.join(CASES, name)
