@@ -1353,6 +1353,59 @@ module fss_tb;
     $display("FIGURE cycles_per_tile %0d", (cycles + coded - 1) / coded);
   endtask
 
+  // link load: words taken against lclk cycles on each link, between 10% and 90% of its stream,
+  // with the tile input held by tin_ready for part of that stretch as the sign of a full ring
+  string  link_load = "";
+  longint load_cycles [4] = '{default: 0};
+  longint load_words [4] = '{default: 0};
+  longint load_mclk [4] = '{default: 0};
+  longint load_held [4] = '{default: 0};
+  int     load_taken [4] = '{default: 0};
+  int     load_gap [4] = '{default: 0};
+  int     load_gap_max [4] = '{default: 0};
+
+  function automatic bit in_load_stretch(int head);
+    return link_load != "" && load_taken[head] * 10 >= info_value($sformatf("words_%0d", head)) &&
+           load_taken[head] * 10 < info_value($sformatf("words_%0d", head)) * 9;
+  endfunction
+
+  always @(posedge lclk)
+    for (int head = 0; head < 4; head++) begin
+      if (in_load_stretch(head)) begin
+        load_cycles[head]++;
+        if (lnk_valid[head] && lnk_ready[head]) begin
+          load_words[head]++;
+          load_gap[head] = 0;
+        end else begin
+          load_gap[head]++;
+          if (load_gap[head] > load_gap_max[head])
+            load_gap_max[head] = load_gap[head];
+        end
+      end
+      if (lnk_valid[head] && lnk_ready[head])
+        load_taken[head]++;
+    end
+
+  always @(posedge mclk)
+    for (int head = 0; head < 4; head++)
+      if (in_load_stretch(head)) begin
+        load_mclk[head]++;
+        if (tin_valid && !tin_ready)
+          load_held[head]++;
+      end
+
+  function automatic void report_link_load();
+    for (int head = 0; head < 4; head++) begin
+      if (load_cycles[head] == 0) begin
+        $display("link load, %s, lnk%0d: no stretch measured", link_load, head);
+        continue;
+      end
+      $display("link load, %s, lnk%0d: %0d words in %0d lclk cycles, %0.1f%%, longest gap %0d; tile input held in %0.1f%% of its cycles",
+               link_load, head, load_words[head], load_cycles[head], 100.0 * load_words[head] / load_cycles[head],
+               load_gap_max[head], 100.0 * load_held[head] / load_mclk[head]);
+    end
+  endfunction
+
   // main
 
   initial begin
@@ -1438,6 +1491,23 @@ module fss_tb;
         end
       default: ;
     endcase
+
+    // the case's stream alone, with the input always valid, the links always ready and answered at once
+    if ($value$plusargs("link_load=%s", link_load)) begin
+      if (link_load != "func_hi" && link_load != "func_lo")
+        bench_fail($sformatf("link_load is %s, expected func_hi or func_lo", link_load));
+      rate_lo = link_load == "func_lo";
+      gap_permille = 0;
+      for (int head = 0; head < 4; head++) begin
+        link_stall_permille[head] = 0;
+        link_ack_delay_max[head] = 0;
+        link_nak_permille[head] = 0;
+        link_renak_permille[head] = 0;
+        link_stray_permille[head] = 0;
+        link_skip_permille[head] = 0;
+        link_hold_acks[head] = 0;
+      end
+    end
     $display("%s: %0d beats, %0d frames, head_en %04b, seed %0d", test, beats, frame_beat.size(), head_en, seed);
 
     // a first reset of the minimum length from a random state
@@ -1447,22 +1517,24 @@ module fss_tb;
     apply_reset(1, 1, 1);
     last_progress_ns = $realtime;
 
-    case (test)
-      "mode_switch": begin
-        plan_stream_rules();
-        run_mode_switch();
-      end
-      "contention": run_contention();
-      "queue_full": run_queue_full();
-      "reclaim_timing": run_reclaim_timing();
-      "resend_timing": run_resend_timing();
-      "reset_alone": run_reset_alone();
-      "reset_sweep": run_reset_sweep();
-      "head_switch": run_head_switch();
-      "retransmit": run_retransmit();
-      "order": run_order();
-      default: ;
-    endcase
+    if (link_load == "") begin
+      case (test)
+        "mode_switch": begin
+          plan_stream_rules();
+          run_mode_switch();
+        end
+        "contention": run_contention();
+        "queue_full": run_queue_full();
+        "reclaim_timing": run_reclaim_timing();
+        "resend_timing": run_resend_timing();
+        "reset_alone": run_reset_alone();
+        "reset_sweep": run_reset_sweep();
+        "head_switch": run_head_switch();
+        "retransmit": run_retransmit();
+        "order": run_order();
+        default: ;
+      endcase
+    end
     wait_beat(input_end);
     finish_run();
     if (test == "reset_sweep")
@@ -1470,16 +1542,20 @@ module fss_tb;
     if (insert_index.size() > 0 || (cut_at >= 0 && beat_index <= cut_at))
       bench_fail($sformatf("%0d inserted beats and the cut at beat %0d were not all presented", insert_index.size(),
                            cut_at));
-    if (test == "retransmit" && u_partner0.skips_sent + u_partner1.skips_sent + u_partner2.skips_sent +
-        u_partner3.skips_sent == 0)
-      bench_fail("retransmit: no retransmission was long enough to be acknowledged ahead");
-    if (test == "head_switch" && !ring_filled)
-      bench_fail("head_switch: the tile input never stalled behind the stalled link, so no head was switched on with a full ring");
-    if (test == "queue_full" && !writer_parked)
-      bench_fail("queue_full: the tile input was not held behind the parked writer when the change pair began");
+    if (link_load != "")
+      report_link_load();
+    else begin
+      if (test == "retransmit" && u_partner0.skips_sent + u_partner1.skips_sent + u_partner2.skips_sent +
+          u_partner3.skips_sent == 0)
+        bench_fail("retransmit: no retransmission was long enough to be acknowledged ahead");
+      if (test == "head_switch" && !ring_filled)
+        bench_fail("head_switch: the tile input never stalled behind the stalled link, so no head was switched on with a full ring");
+      if (test == "queue_full" && !writer_parked)
+        bench_fail("queue_full: the tile input was not held behind the parked writer when the change pair began");
+      check_timing();
+    end
     if (test == "workload")
       report_throughput();
-    check_timing();
     run_complete = 1;
     $finish;
   end
