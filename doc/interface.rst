@@ -49,6 +49,9 @@ lnkN_ack_nak   1     in   with lnkN_ack_valid: 1 asks for a retransmission
 lnkN_ack_seq   8     in   with lnkN_ack_valid: the sequence number answered
 ============== ===== ==== ======================================================
 
+lnkN_valid and lnkN_data hold until the word is taken, and the words of a
+packet follow without a gap.
+
 Clocks, modes and test, west edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -95,7 +98,7 @@ Tile input
 A frame is a sequence of tiles in tile order: rows of tiles from the top, each
 row from the left. A tile is 32 by 32 pixels sent as 512 beats. Each beat
 carries two horizontally adjacent pixels of one row, row by row from the top
-of the tile, left to right.
+of the tile, left to right. mclk may stop, or run below 100 MHz, at any time.
 
 ================ ============================================================
 tin_data bits    contents of a pixel beat
