@@ -147,21 +147,25 @@ opcode   name         fields
 5        refresh      [5:0] x0, [11:6] y0, [17:12] x1, [23:18] y1
 ======== ============ ======================================================
 
+The rectangle of a head window or a refresh holds the tiles x0 to x1 and y0 to
+y1, inclusive. A rectangle with x1 below x0 or y1 below y0 is empty.
+
 * Geometry takes effect at the next tin_first and clears every hash at once.
   tiles_x is 1 to 60 and tiles_y 1 to 34; values outside that range are
   clamped to it. After rst_n the geometry is 60 by 34.
 * The base step applies to every tile whose last beat comes after the
   configuration beat. A base step below 5 is taken as 5 (the minimum, see the
   specification, section Quantisation). After rst_n it is 8.
-* A head window is the rectangle of tiles x0 to x1 and y0 to y1, inclusive. A
-  window with x1 below x0 or y1 below y0 is empty. After rst_n every window is
-  0 to 63 in both directions, so it covers the whole frame.
+* After rst_n every head window is 0 to 63 in both directions, so it covers
+  the whole frame.
 * A rate step of 0, or one at or below the base step, sends the levels at the
   base step. After rst_n every rate step is 0.
 * A window or rate step is passed to its head as a configuration descriptor in
   stream order with the tiles, so the head applies it exactly between the
-  tiles that came before and after it. After a window changes, the hashes of
-  the tiles in the new window are cleared, so that the console is sent its
+  tiles that came before and after it. A window or rate step given between the
+  beats of a tile applies from that tile on, as the base step does.
+* Every head window beat clears the hashes of its rectangle, also when the
+  window is unchanged or its head is off, so that the console is sent its
   whole new window.
 * Refresh clears the hash of every tile in the rectangle, so those tiles are
   coded and sent when they next arrive. The next tile after the refresh beat
