@@ -234,6 +234,10 @@ nak s, s in the window       every packet older than s leaves the window; the
 ack or nak, s not in window  ignored
 nak during a retransmission  as any nak: the packet on the pins is finished
                              and sending restarts at s
+ack ahead of the restart     an ack that takes the packet asked for by a nak
+                             out of the window before it is sent again moves
+                             the restart to the oldest packet still in the
+                             window
 answer during lrst_n         ignored
 ============================ ================================================
 
