@@ -70,9 +70,18 @@ scan_out    12    out  chain outputs, numbered as scan_in
 =========== ===== ==== ==========================================================
 
 rate_lo and head_en can change at any time. A change takes effect through the
-mode sequencer (specification, section Mode sequencer) within about 60 lclk
-cycles when every read in flight returns promptly. The pins are sampled again
-after each change, so the block always ends in the state that the pins give.
+mode sequencer (specification, section Mode sequencer) when quiesce falls with
+the new selects in force. Under any load, with every read returning within
+10 + 5k core cycles (section Head ports), that is at most 24 lclk cycles plus
+31 core cycles after the pin change, in the core clock of the mode that the
+change leaves (38 lclk cycles in func_hi, 55 in func_lo). A pin that changes
+while a change is under way waits for it, and takes effect at most 25 lclk
+cycles plus 35 core cycles after that change has ended (41 and 60 lclk
+cycles), so within 60 lclk cycles of the pin change in func_hi and 79 in
+func_lo. These bounds hold at the stated clock periods, at which a head
+switched on is idle within the sequencer's 16 lclk cycles. The pins are sampled
+again after each change, so the block always ends in the state that the pins
+give.
 
 Port timing
 ~~~~~~~~~~~
