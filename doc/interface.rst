@@ -376,8 +376,14 @@ refresh clear of a tile with a pending hash     the clear is applied after the w
 write                                           tile is sent when it next arrives
 refresh clear and a later tile of the stream    the lookup of the later tile waits until the
 in the rectangle                                clear has finished
-window or join clear against lookups            order free: a tile in the window is sent in
-                                                this frame or the next
+window, join or link restart clear and lookups  a window clear holds every later lookup until
+                                                it has finished, while a join or link restart
+                                                clear runs beside the lookups, order free.
+                                                Either way every tile of the window is sent in
+                                                the frame in progress or the next, counted
+                                                from the configuration beat being taken, from
+                                                the change taking effect, or from lrst_n
+                                                rising
 lookup during the clear after rst_n             the lookup waits until all 1,024 words are clear
 five requesters on one payload bank             one grant a cycle, round robin over the writer
                                                 and the four heads, starting after the last one
