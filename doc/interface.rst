@@ -393,7 +393,10 @@ writer and a head on one word                   cannot happen: a head reads only
                                                 pointer and before reclaim
 head switched on during traffic                 it starts at the commit pointers held during the
                                                 switch, gets its configuration descriptor first,
-                                                and the hashes of its window are cleared
+                                                and the hashes of its window are cleared. That
+                                                descriptor holds the latest window and rate step
+                                                taken, which also apply to tiles committed after
+                                                the switch whose beats came before them
 head switched off during traffic                its requests are ignored, it leaves reclaim at
                                                 the switch, and a packet it had begun is lost
                                                 before the pins

@@ -151,8 +151,9 @@ quiesce high past its 16 lclk cycles until the top's idle shows it, however
 long the head takes to start. The first descriptor it reads is its
 configuration, which the top writes from its copy of that head's latest window
 and rate step, and the hashes of its window are cleared so that its console
-gets a whole picture. With no head enabled, reclaim follows the commit
-pointers.
+gets a whole picture. That window and rate step therefore also apply to the
+tiles committed after the switch whose beats came before them. With no head
+enabled, reclaim follows the commit pointers.
 
 A change under traffic must never put a pulse shorter than half a clk_hi
 period (3.571 ns) on any of the five glitch-free mux outputs, and must never
