@@ -192,11 +192,14 @@ that was not reset discards what it had begun:
   cleared in 256 cycles before the first lookup. The tile input's write side
   discards pixel beats until the next tin_first, so the frame count starts
   again at a frame boundary. Each head's link side drops the packet it was
-  assembling, finishes the packet on its pins, keeps its window of sent
-  packets and goes on answering acknowledges.
+  assembling, finishes the packet on its pins, sends the packets it has
+  already assembled, keeps its window of sent packets and goes on answering
+  acknowledges.
 * mrst_n alone: the tile input FIFO is emptied. The core discards the tile it
   had begun, keeps its configuration, and takes pixel beats again from the
-  next tin_first.
+  next tin_first. Configuration beats among the last nine beats taken before
+  mrst_n (the FIFO's 8 entries and its output register) may be lost and must
+  be given again.
 * lrst_n alone: every link stops at once, and each head's replay buffer,
   window and sequence number are cleared. Each head's core side discards the
   rest of the tile it was sending, resumes at the next tile and raises
