@@ -483,6 +483,23 @@ tile's commit, divided by the number of coded tiles, with the tile input
 always valid and nothing downstream backing up the ring. It prints
 ``FIGURE cycles_per_tile N``, which must be at most 1,024.
 
+With tiles waiting in the ring and the link partner always ready, a head sends
+a word in 98% of lclk cycles in both modes. The other cycles are the four idle
+cycles between packets, in which link_tx starts the next packet from the
+replay buffer. The next packet, also the first of the next tile, is assembled
+while the one before is on the pins, so it is whole by the time it is due.
+
+========= ============================ ====================
+mode      words in lclk cycles         link use
+========= ============================ ====================
+func_hi   16,741 in 17,037             98.3%
+func_lo   16,741 in 17,037             98.3%
+========= ============================ ====================
+
+The figures are the testbench's link load measurement (Testbench, section
+Link load), on every link of the contention stream between 10% and 90% of its
+words.
+
 Size estimate
 -------------
 
