@@ -49,6 +49,9 @@ lnkN_ack_nak   1     in   with lnkN_ack_valid: 1 asks for a retransmission
 lnkN_ack_seq   8     in   with lnkN_ack_valid: the sequence number answered
 ============== ===== ==== ======================================================
 
+lnkN_valid and lnkN_data hold until the word is taken, and the words of a
+packet follow without a gap.
+
 Clocks, modes and test, west edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -67,9 +70,18 @@ scan_out    12    out  chain outputs, numbered as scan_in
 =========== ===== ==== ==========================================================
 
 rate_lo and head_en can change at any time. A change takes effect through the
-mode sequencer (specification, section Mode sequencer) within about 60 lclk
-cycles when every read in flight returns promptly. The pins are sampled again
-after each change, so the block always ends in the state that the pins give.
+mode sequencer (specification, section Mode sequencer) when quiesce falls with
+the new selects in force. Under any load, with every read returning within
+10 + 5k core cycles (section Head ports), that is at most 24 lclk cycles plus
+31 core cycles after the pin change, in the core clock of the mode that the
+change leaves (38 lclk cycles in func_hi, 55 in func_lo). A pin that changes
+while a change is under way waits for it, and takes effect at most 25 lclk
+cycles plus 35 core cycles after that change has ended (41 and 60 lclk
+cycles), so within 60 lclk cycles of the pin change in func_hi and 79 in
+func_lo. These bounds hold at the stated clock periods, at which a head
+switched on is idle within the sequencer's 16 lclk cycles. The pins are sampled
+again after each change, so the block always ends in the state that the pins
+give.
 
 Port timing
 ~~~~~~~~~~~
@@ -95,7 +107,7 @@ Tile input
 A frame is a sequence of tiles in tile order: rows of tiles from the top, each
 row from the left. A tile is 32 by 32 pixels sent as 512 beats. Each beat
 carries two horizontally adjacent pixels of one row, row by row from the top
-of the tile, left to right.
+of the tile, left to right. mclk may stop, or run below 100 MHz, at any time.
 
 ================ ============================================================
 tin_data bits    contents of a pixel beat
@@ -147,21 +159,25 @@ opcode   name         fields
 5        refresh      [5:0] x0, [11:6] y0, [17:12] x1, [23:18] y1
 ======== ============ ======================================================
 
+The rectangle of a head window or a refresh holds the tiles x0 to x1 and y0 to
+y1, inclusive. A rectangle with x1 below x0 or y1 below y0 is empty.
+
 * Geometry takes effect at the next tin_first and clears every hash at once.
   tiles_x is 1 to 60 and tiles_y 1 to 34; values outside that range are
   clamped to it. After rst_n the geometry is 60 by 34.
 * The base step applies to every tile whose last beat comes after the
   configuration beat. A base step below 5 is taken as 5 (the minimum, see the
   specification, section Quantisation). After rst_n it is 8.
-* A head window is the rectangle of tiles x0 to x1 and y0 to y1, inclusive. A
-  window with x1 below x0 or y1 below y0 is empty. After rst_n every window is
-  0 to 63 in both directions, so it covers the whole frame.
+* After rst_n every head window is 0 to 63 in both directions, so it covers
+  the whole frame.
 * A rate step of 0, or one at or below the base step, sends the levels at the
   base step. After rst_n every rate step is 0.
 * A window or rate step is passed to its head as a configuration descriptor in
   stream order with the tiles, so the head applies it exactly between the
-  tiles that came before and after it. After a window changes, the hashes of
-  the tiles in the new window are cleared, so that the console is sent its
+  tiles that came before and after it. A window or rate step given between the
+  beats of a tile applies from that tile on, as the base step does.
+* Every head window beat clears the hashes of its rectangle, also when the
+  window is unchanged or its head is off, so that the console is sent its
   whole new window.
 * Refresh clears the hash of every tile in the rectangle, so those tiles are
   coded and sent when they next arrive. The next tile after the refresh beat
@@ -232,6 +248,10 @@ nak s, s in the window       every packet older than s leaves the window; the
 ack or nak, s not in window  ignored
 nak during a retransmission  as any nak: the packet on the pins is finished
                              and sending restarts at s
+ack ahead of the restart     an ack that takes the packet asked for by a nak
+                             out of the window before it is sent again moves
+                             the restart to the oldest packet still in the
+                             window
 answer during lrst_n         ignored
 ============================ ================================================
 
@@ -361,8 +381,14 @@ refresh clear of a tile with a pending hash     the clear is applied after the w
 write                                           tile is sent when it next arrives
 refresh clear and a later tile of the stream    the lookup of the later tile waits until the
 in the rectangle                                clear has finished
-window or join clear against lookups            order free: a tile in the window is sent in
-                                                this frame or the next
+window, join or link restart clear and lookups  a window clear holds every later lookup until
+                                                it has finished, while a join or link restart
+                                                clear runs beside the lookups, order free.
+                                                Either way every tile of the window is sent in
+                                                the frame in progress or the next, counted
+                                                from the configuration beat being taken, from
+                                                the change taking effect, or from lrst_n
+                                                rising
 lookup during the clear after rst_n             the lookup waits until all 1,024 words are clear
 five requesters on one payload bank             one grant a cycle, round robin over the writer
                                                 and the four heads, starting after the last one
@@ -372,7 +398,10 @@ writer and a head on one word                   cannot happen: a head reads only
                                                 pointer and before reclaim
 head switched on during traffic                 it starts at the commit pointers held during the
                                                 switch, gets its configuration descriptor first,
-                                                and the hashes of its window are cleared
+                                                and the hashes of its window are cleared. That
+                                                descriptor holds the latest window and rate step
+                                                taken, which also apply to tiles committed after
+                                                the switch whose beats came before them
 head switched off during traffic                its requests are ignored, it leaves reclaim at
                                                 the switch, and a packet it had begun is lost
                                                 before the pins

@@ -154,8 +154,9 @@ quiesce high past its 16 lclk cycles until the top's idle shows it, however
 long the head takes to start. The first descriptor it reads is its
 configuration, which the top writes from its copy of that head's latest window
 and rate step, and the hashes of its window are cleared so that its console
-gets a whole picture. With no head enabled, reclaim follows the commit
-pointers.
+gets a whole picture. That window and rate step therefore also apply to the
+tiles committed after the switch whose beats came before them. With no head
+enabled, reclaim follows the commit pointers.
 
 A change under traffic must never put a pulse shorter than half a clk_hi
 period (3.571 ns) on any of the five glitch-free mux outputs, and must never
@@ -213,11 +214,14 @@ that was not reset discards what it had begun:
   cleared in 256 cycles before the first lookup. The tile input's write side
   discards pixel beats until the next tin_first, so the frame count starts
   again at a frame boundary. Each head's link side drops the packet it was
-  assembling, finishes the packet on its pins, keeps its window of sent
-  packets and goes on answering acknowledges.
+  assembling, finishes the packet on its pins, sends the packets it has
+  already assembled, keeps its window of sent packets and goes on answering
+  acknowledges.
 * mrst_n alone: the tile input FIFO is emptied. The core discards the tile it
   had begun, keeps its configuration, and takes pixel beats again from the
-  next tin_first.
+  next tin_first. Configuration beats among the last nine beats taken before
+  mrst_n (the FIFO's 8 entries and its output register) may be lost and must
+  be given again.
 * lrst_n alone: every link stops at once, and each head's replay buffer,
   window and sequence number are cleared. Each head's core side discards the
   rest of the tile it was sending, resumes at the next tile and toggles
@@ -503,6 +507,23 @@ from the first coded tile's first beat entering the core to the last coded
 tile's commit, divided by the number of coded tiles, with the tile input
 always valid and nothing downstream backing up the ring. It prints
 ``FIGURE cycles_per_tile N``, which must be at most 1,024.
+
+With tiles waiting in the ring and the link partner always ready, a head sends
+a word in 98% of lclk cycles in both modes. The other cycles are the four idle
+cycles between packets, in which link_tx starts the next packet from the
+replay buffer. The next packet, also the first of the next tile, is assembled
+while the one before is on the pins, so it is whole by the time it is due.
+
+========= ============================ ====================
+mode      words in lclk cycles         link use
+========= ============================ ====================
+func_hi   16,741 in 17,037             98.3%
+func_lo   16,741 in 17,037             98.3%
+========= ============================ ====================
+
+The figures are the testbench's link load measurement (Testbench, section
+Link load), on every link of the contention stream between 10% and 90% of its
+words.
 
 Size estimate
 -------------
