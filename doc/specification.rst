@@ -220,8 +220,8 @@ that was not reset discards what it had begun:
 * mrst_n alone: the tile input FIFO is emptied. The core discards the tile it
   had begun, keeps its configuration, and takes pixel beats again from the
   next tin_first. Configuration beats among the last nine beats taken before
-  mrst_n (the FIFO's 8 entries and its output register) may be lost and must
-  be given again.
+  the FIFO is emptied (its 8 entries and its output register) may be lost and
+  must be given again.
 * lrst_n alone: every link stops at once, and each head's replay buffer,
   window and sequence number are cleared. Each head's core side discards the
   rest of the tile it was sending, resumes at the next tile and toggles
