@@ -10,6 +10,7 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 -include tests/xcheck/xcheck.mk
 -include tests/scan/scan.mk
 -include tests/formal/formal.mk
+-include tb/bench.mk
 
 .PHONY: all synth-head floorplan-head global-head place-head scan-head cts-head global-route-head route-head eco-head final-head eco-top \
 	abstract-head synth-top floorplan-top global-top place-top scan-top cts-top global-route-top route-top final-top \
