@@ -558,9 +558,22 @@ def resend_timing():
     return stream
 
 
+def restart_switch():
+    stream = Stream("restart_switch", 1212, library=True)
+    kinds = [40, "glyphs"]
+    windows = [(1, 0, 1, 0), (0, 0, 0, 0), (1, 0, 1, 0), (1, 0, 1, 0)]
+    stream.setup(2, 1, 8, windows, [0, 9, 0, 9])
+    tiles = stream.content(kinds)
+
+    # one new frame and ten still ones, so that only a link restart's clear sends a tile again
+    for _ in range(11):
+        stream.frame(tiles)
+    return stream
+
+
 CASES = [workload, mode_switch, reset_alone, reset_sweep, contention, ring_full,
          steps, head_switch, retransmit, order, refresh, noise_case, queue_full,
-         commit_timing, reclaim_timing, resend_timing]
+         commit_timing, reclaim_timing, resend_timing, restart_switch]
 
 
 # output
