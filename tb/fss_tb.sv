@@ -1353,6 +1353,10 @@ module fss_tb;
     $display("FIGURE cycles_per_tile %0d", (cycles + coded - 1) / coded);
   endtask
 
+`ifdef FSS_RESTART_SWITCH
+`include "fss_restart_switch.svh"
+`endif
+
   // main
 
   initial begin
@@ -1377,7 +1381,7 @@ module fss_tb;
     read_info();
     read_stim();
     case (test)
-      "reset_alone", "reset_sweep", "head_switch": link_compare = COMPARE_LIBRARY;
+      "reset_alone", "reset_sweep", "head_switch", "restart_switch": link_compare = COMPARE_LIBRARY;
       "retransmit": link_compare = COMPARE_EXACT | COMPARE_LIBRARY;
       default: link_compare = COMPARE_EXACT;
     endcase
@@ -1459,6 +1463,11 @@ module fss_tb;
       "reset_alone": run_reset_alone();
       "reset_sweep": run_reset_sweep();
       "head_switch": run_head_switch();
+`ifdef FSS_RESTART_SWITCH
+      "restart_switch": run_restart_switch();
+`else
+      "restart_switch": bench_fail("restart_switch reaches inside the design and runs only in the build of tb/restart_switch.sh");
+`endif
       "retransmit": run_retransmit();
       "order": run_order();
       default: ;
