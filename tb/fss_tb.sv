@@ -326,6 +326,65 @@ module fss_tb;
     return !rst_n || !mrst_n;
   endfunction
 
+  // mrst_n alone
+  localparam int  MODE_SETTLE_CYCLES = 200;
+  localparam real CORE_START_NS = 200.0;
+
+  real    rate_moved_ns = -1.0e9;
+  real    core_start_ns = -1.0e9;
+  bit     mrst_judged = 0;
+  int     mrst_edges = 0;
+  real    mrst_cleared_ns = 0.0;
+  bit     mrst_releasing = 0;
+  real    mrst_deadline_ns = 0.0;
+  real    tin_ready_rise_ns = 0.0;
+
+  function automatic real core_period_ns();
+    return rate_lo ? lclk_ns : clk_hi_ns;
+  endfunction
+
+  // the core clock pauses in a change of mode for as long as the heads take to go idle, and after rst_n
+  // it is stopped until the sequencer applies the pins (about 100 ns on clk_hi, 135 ns on lclk). An mrst_n
+  // that falls in either time is not judged, because the bench cannot place its core clock edges then.
+  function automatic bit core_clock_known();
+    return $realtime - rate_moved_ns >= MODE_SETTLE_CYCLES * lclk_ns && $realtime - core_start_ns >= CORE_START_NS;
+  endfunction
+
+  function automatic void leave_mrst_unjudged(string why);
+    if (mrst_judged)
+      $display("%0.3f ns: mrst_n at %0.3f ns is not judged, %s", $realtime, reset_fall_ns, why);
+    mrst_judged = 0;
+    mrst_releasing = 0;
+  endfunction
+
+  always @(rate_lo) begin
+    rate_moved_ns = $realtime;
+    leave_mrst_unjudged("rate_lo moved");
+  end
+
+  always @(posedge rst_n)
+    core_start_ns = $realtime;
+
+  always @(posedge tin_ready)
+    tin_ready_rise_ns = $realtime;
+
+  // edges after the fall, at the same instant excluded
+  function automatic void count_core_edge();
+    if (mrst_judged && !mrst_n && mrst_edges < 2 && $realtime > reset_fall_ns) begin
+      mrst_edges++;
+      if (mrst_edges == 2)
+        mrst_cleared_ns = $realtime;
+    end
+  endfunction
+
+  always @(posedge clk_hi)
+    if (!rate_lo)
+      count_core_edge();
+
+  always @(posedge lclk)
+    if (rate_lo)
+      count_core_edge();
+
   // edits of the case's stream: beats presented ahead of a case beat, and a tile cut short
   int          insert_index [$];
   logic [51:0] insert_beat [$];
@@ -367,12 +426,10 @@ module fss_tb;
 
   always @(posedge mclk) begin
     tin_taken = tin_valid && tin_ready;
-    if (armed && tin_in_reset() && $realtime > reset_fall_ns && tin_ready) begin
-      if (rst_n)
-        bench_fail("tin_ready is high while mrst_n is low");
-      else
-        bench_fail("tin_ready is high while rst_n is low");
-    end
+    if (armed && !rst_n && $realtime > reset_fall_ns && tin_ready)
+      bench_fail("tin_ready is high while rst_n is low");
+    if (mrst_judged && !mrst_n && mrst_edges == 2 && $realtime > mrst_cleared_ns && tin_ready)
+      bench_fail("tin_ready is high while mrst_n is low, after the second core clock edge");
     if (tin_taken) begin
       if (first_beat_cycle < 0 && !tin_cfg)
         first_beat_cycle = core_cycle;
@@ -394,6 +451,17 @@ module fss_tb;
         beat_index = cut_resume;
       else
         beat_index++;
+    end
+
+    if (mrst_releasing) begin
+      if (tin_ready) begin
+        step($sformatf("tin_ready rose %0.3f ns after mrst_n, %0.3f ns allowed", tin_ready_rise_ns - reset_rise_ns,
+                       mrst_deadline_ns - reset_rise_ns));
+        mrst_releasing = 0;
+        mrst_judged = 0;
+      end else if ($realtime > mrst_deadline_ns)
+        bench_fail($sformatf("tin_ready still low %0.3f ns after mrst_n rose, beyond 3 core clock and 3 mclk cycles",
+                             $realtime - reset_rise_ns));
     end
 
     // the beat presented at a reset release must be taken within the limit
@@ -553,8 +621,13 @@ module fss_tb;
       mux_armed = 0;
       rst_n = 0;
     end
-    if (tile_input)
+    if (tile_input) begin
+      mrst_judged = !core;
+      if (!core && !core_clock_known())
+        leave_mrst_unjudged("the core clock may be paused");
+      mrst_edges = 0;
       mrst_n = 0;
+    end
     if (link)
       lrst_n = 0;
     if (core || tile_input)
@@ -567,6 +640,12 @@ module fss_tb;
     lrst_n = 1;
     reset_rise_ns = $realtime;
     resets_applied++;
+    if (mrst_judged && mrst_edges < 2)
+      bench_fail("mrst_n rose before the second core clock edge after its fall");
+    if (mrst_judged) begin
+      mrst_releasing = 1;
+      mrst_deadline_ns = $realtime + 3 * core_period_ns() + 3 * mclk_ns;
+    end
     if (core)
       demand_window(4'hF, name);
     else if (link)
@@ -576,9 +655,11 @@ module fss_tb;
     if ((core || tile_input) && beat_index < input_end) begin
       gap_left = 0;
       present_beat();
-      release_edges = 0;
-      release_limit = core ? 16 : 4;
-      release_name = name;
+      if (core) begin
+        release_edges = 0;
+        release_limit = 16;
+        release_name = name;
+      end
     end
     if (core)
       fork
@@ -707,7 +788,7 @@ module fss_tb;
   endfunction
 
   task automatic settle_and_check_muxes(string when);
-    repeat (200)
+    repeat (MODE_SETTLE_CYCLES)
       @(posedge lclk);
     check_clock_muxes(when);
   endtask
