@@ -12,7 +12,8 @@ sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 faults="no_interlock@rtl/top/hash_ctl.sv@assign lookup_free = ~full_pending & ~full_active & ~rect_blocking & ~lookup_blocked & ~(&slot_valid);@assign lookup_free = ~full_pending & ~full_active & ~rect_blocking & ~(&slot_valid);@order
 tile_before_join@rtl/top/ring_writer.sv@assign join_waiting  = (join_pending != '0);@assign join_waiting  = (join_pending != '0) & ~tile_ready;@head_switch
 no_tile_discard@rtl/head/pkt_build.sv@        drop <= in_tile;@        drop <= 1'b0;@retransmit
-stale_idle_taken@rtl/top/ring_arb.sv@idle_fresh <= ~idle_seen | (idle_fresh & {HEADS{quiesce}});@idle_fresh <= {HEADS{1'b1}};@mode_switch"
+stale_idle_taken@rtl/top/ring_arb.sv@idle_fresh <= ~idle_seen | (idle_fresh & {HEADS{quiesce}});@idle_fresh <= {HEADS{1'b1}};@mode_switch
+tin_ready_no_mrst@rtl/top/fss_top.sv@    .arst_n   (rst_n & mrst_at_core_n),@    .arst_n   (rst_n),@reset_alone"
 
 status=0
 echo "$faults" | while IFS='@' read -r name file original changed test; do
