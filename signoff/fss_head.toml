@@ -92,7 +92,7 @@ reason = "a word takes four link cycles on the pins and its successor's read ret
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_rst_core_pin.meta", "u_rst_core_pin.released", "u_rst_on.meta", "u_rst_on.released", "u_on_sync.meta", "u_on_sync.q", "u_lrst_sync.meta_n", "u_lrst_sync.last_n"]
+to = ["u_rst_core_pin.meta", "u_rst_core_pin.released", "u_rst_on.meta", "u_rst_on.released", "u_on_sync.meta", "fifo_on", "u_lrst_sync.meta_n", "u_lrst_sync.last_n"]
 reason = "rst_n is released into the core clock through u_rst_core_pin and into the link clock through u_rst_on. Together with lrst_n it clears u_on_sync and sets u_lrst_sync's output stages only while both pins are low, so that neither pin alone reaches the link FIFO between edges"
 
 [[crossing]]
@@ -107,7 +107,7 @@ reason = "head_on, registered on lclk, clears the core through u_rst_core"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_on_sync.q", "u_lrst_sync.last_n"]
+from = ["fifo_on", "u_lrst_sync.last_n"]
 to = ["u_rst_core_fifo.meta", "u_rst_core_fifo.released", "u_rst_link_fifo.meta", "u_rst_link_fifo.released"]
 reason = "the link FIFO's reset, taken at an lclk edge for rst_n alone or the head switched off and at a core clock edge for lrst_n alone, clears both sides at once and is released in each clock through u_rst_core_fifo and u_rst_link_fifo"
 
