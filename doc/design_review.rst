@@ -57,7 +57,9 @@ First review
        number, length and CRC on the link side, and sends only whole
        packets.
      - runs head_switch and reset_alone: rst_n alone, a head switched off in
-       mid-packet, lrst_n alone, with framing and sequence numbers checked
+       mid-packet, lrst_n alone, with framing and sequence numbers checked;
+       tb/reset_edges.sh: each FIFO side cleared at an edge of the clock
+       that keeps running
    * - R5
      - high
      - Quiesce reaches a head a cycle or more after the top stops granting.
@@ -408,8 +410,8 @@ each fix is now in the specification.
        and every later frame is displaced on every console.
      - tin_first marks the first beat of each frame and zeroes the tile
        count. After either reset, pixel beats are discarded until tin_first
-       arrives.
-     - run reset_alone
+       arrives. tin_first and tin_last are ignored on a configuration beat.
+     - runs reset_alone and config_first
    * - S4
      - high
      - A 780-word DCT tile takes 13 packets with the same kind, x, y and step,
@@ -430,7 +432,8 @@ each fix is now in the specification.
      - The head reports the end of lrst_n as link_restart, and the top then
        clears the hashes of that head's window. After a window change's
        descriptor is queued, the hashes of the new window are cleared.
-     - runs reset_alone and refresh
+     - runs reset_alone and refresh; restart_switch (tb/restart_switch.sh),
+       with a restart raised as the core clocks change mode
 
 Protocol model findings
 -----------------------
