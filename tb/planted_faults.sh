@@ -8,15 +8,17 @@ rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['fi
 bench=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))") || exit 1
 sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
-# name@file@original text@changed text@run
+# name@file@original text@changed text@run@start of the failure message, when one is required
 faults="no_interlock@rtl/top/hash_ctl.sv@assign lookup_free = ~full_pending & ~full_active & ~rect_blocking & ~lookup_blocked & ~(&slot_valid);@assign lookup_free = ~full_pending & ~full_active & ~rect_blocking & ~(&slot_valid);@order
 tile_before_join@rtl/top/ring_writer.sv@assign join_waiting  = (join_pending != '0);@assign join_waiting  = (join_pending != '0) & ~tile_ready;@head_switch
 no_tile_discard@rtl/head/pkt_build.sv@        drop <= in_tile;@        drop <= 1'b0;@retransmit
 stale_idle_taken@rtl/top/ring_arb.sv@idle_fresh <= ~idle_seen | (idle_fresh & {HEADS{quiesce}});@idle_fresh <= {HEADS{1'b1}};@mode_switch
-tin_ready_no_mrst@rtl/top/fss_top.sv@    .arst_n   (rst_n & mrst_at_core_n),@    .arst_n   (rst_n),@reset_alone"
+tin_ready_no_mrst@rtl/top/fss_top.sv@    .arst_n   (rst_n & mrst_at_core_n),@    .arst_n   (rst_n),@reset_alone
+config_beat_first@rtl/top/tile_writer.sv@  assign pixel_first = beat_valid & ~beat_cfg & beat_first;@  assign pixel_first = beat_first;@config_first@lnk3: word 175 of link3.hex (word 1 of packet seq 3) is 040a, expected 001a
+start_while_busy@rtl/head/link_tx.sv@  assign start_send = snd_state == S_IDLE && send_next != seq_next && out_take;@  assign start_send = snd_state == S_IDLE && send_next != seq_next;@nak_last_word@lnk0: packet seq 7 follows seq 6"
 
 status=0
-echo "$faults" | while IFS='@' read -r name file original changed test; do
+echo "$faults" | while IFS='@' read -r name file original changed test message; do
   mkdir -p $out/$name
   copy=$out/$name/$(basename $file)
   python3 - "$file" "$copy" "$original" "$changed" <<'PY' || { echo "planted fault $name: FAIL, the original text is not in $file"; echo miss >> $out/misses; continue; }
@@ -45,9 +47,12 @@ PY
   if [ "$last" = "BENCH PASS" ] || [ -z "$first" ]; then
     echo "planted fault $name: FAIL, $test does not catch it ($last)"
     echo miss >> $out/misses
-  else
-    echo "planted fault $name: caught by $test, $first"
+    continue
   fi
+  case "$first" in
+    *"ns: $message"*) echo "planted fault $name: caught by $test, $first" ;;
+    *) echo "planted fault $name: FAIL, $test fails with another message, $first"; echo miss >> $out/misses ;;
+  esac
 done
 if [ -f $out/misses ]; then
   rm -f $out/misses
