@@ -134,8 +134,9 @@ Python 3 with numpy, and rumur (Debian package, for `make model` only).
 | `make spef-head`, `make clock-report-head`, `make flat-timing`, `make clock-report` | per-corner SPEF, the insertion and skew report, flat timing of the top in sta |
 | `bash tb/clock_monitor.sh` | the mode-switch runs with the pulse checker bound into every glitch-free mux |
 | `bash tb/ring_monitor.sh`, `bash tb/ring_monitor.sh fault` | every bench run with the ring port monitor bound into every head, and its planted faults |
-| `make reset-edges` | the runs that assert one reset alone, with a checker that each FIFO side's reset falls at an edge of the clock of the logic that keeps running (tb/reset_edges.sh) |
-| `make restart-switch` | link restarts raised as a change to func_lo takes effect, with head 1's select 2 ns late, each followed by a check that head 1's window is sent again (tb/restart_switch.sh) |
+| `make planted-faults` | each directed bench case on an RTL copy with the fault it was written for (tb/planted_faults.sh) |
+| `make reset-edges`, `make reset-edges-fault` | the runs that assert one reset alone, with a checker that each FIFO side's reset falls at an edge of the clock of the logic that keeps running, and reset_alone on RTL copies with those resets taken from the pins (tb/reset_edges.sh) |
+| `make restart-switch`, `make restart-switch-fault` | link restarts raised as a change to func_lo takes effect, with head 1's select 2 ns late, each followed by a check that head 1's window is sent again, and the same on an RTL copy whose link_restart is a one-cycle pulse (tb/restart_switch.sh) |
 | `make mode-switch-layout` | the mode_switch and head_switch runs on the final netlists with SDF from the routed layout (`LAYOUT_CORNER=slow` or `fast`), outside CI |
 | `make formal`, `make formal-fault` | the equivalence and reachability proofs of the mutant survivors, and their planted faults |
 | `make cell-kinds` | the placed cells of each final level by the step that added them |
