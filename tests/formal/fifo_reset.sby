@@ -18,7 +18,7 @@ cover: smtbmc yices
 
 [script]
 read_slang -j 1 --ignore-timing fss_pkg.sv pkt_build.sv
-read_verilog -sv rst_sync.sv rst_sync_mutant.sv sync_2ff.sv link_fifo.sv
+read_verilog -sv rst_sync.sv rst_sync_mutant.sv rst_edge_sync.sv sync_2ff.sv link_fifo.sv
 prove: read_verilog -sv -formal fifo_reset_miter.sv
 cover: read_verilog -sv -formal fifo_reset_miter.sv
 fault: read_verilog -sv -formal -DFAULT fifo_reset_miter.sv
@@ -88,6 +88,7 @@ opt_clean
 fss_pkg.sv
 rst_sync.sv
 rst_sync_mutant.sv
+rst_edge_sync.sv
 sync_2ff.sv
 pkt_build.sv
 link_fifo.sv

@@ -15,13 +15,15 @@ module fifo_reset_miter (
   // reset wiring of fss_head, with the FIFO's core-side synchroniser in both forms
   logic        on_rst_n;
   logic        head_on;
+  logic        pins_rst_n;
+  logic        fifo_on;
+  logic        lrst_at_core_n;
   logic        fifo_rst_n;
   logic        core_pin_rst_n;
   logic        core_on_rst_n;
   logic        core_rst_n;
-  logic        core_fifo_on_rst_n;
-  logic        core_fifo_on_rst_n_mutant;
   logic        core_fifo_rst_n;
+  logic        core_fifo_on_rst_n_mutant;
   logic        core_fifo_rst_n_mutant;
   logic        link_rst_n;
   logic        link_fifo_rst_n;
@@ -36,18 +38,22 @@ module fifo_reset_miter (
     else
       head_on <= selected;
 
-  assign fifo_rst_n = head_on & lrst_n;
+  assign pins_rst_n = rst_n | lrst_n;
+
+  sync_2ff u_on_sync (.clk(link_clk), .rst_n(pins_rst_n), .d(head_on), .q(fifo_on));
+  rst_edge_sync u_lrst_sync (.clk(core_clk), .pin_n(lrst_n), .arst_n(pins_rst_n), .hold(~core_rst_n),
+                             .test_mode(1'b0), .taken_n(lrst_at_core_n));
+
+  assign fifo_rst_n = fifo_on & lrst_at_core_n;
 
   rst_sync u_rst_core_pin (.clk(core_clk), .arst_n(rst_n), .test_mode(1'b0), .rst_n(core_pin_rst_n));
   rst_sync u_rst_core (.clk(core_clk), .arst_n(head_on), .test_mode(1'b0), .rst_n(core_on_rst_n));
 
   assign core_rst_n = core_pin_rst_n & core_on_rst_n;
 
-  rst_sync u_rst_core_fifo (.clk(core_clk), .arst_n(fifo_rst_n), .test_mode(1'b0), .rst_n(core_fifo_on_rst_n));
+  rst_sync u_rst_core_fifo (.clk(core_clk), .arst_n(fifo_rst_n), .test_mode(1'b0), .rst_n(core_fifo_rst_n));
   rst_sync_mutant u_rst_core_fifo_mutant (.clk(core_clk), .arst_n(fifo_rst_n), .test_mode(1'b0),
                                           .rst_n(core_fifo_on_rst_n_mutant));
-
-  assign core_fifo_rst_n = core_rst_n & core_fifo_on_rst_n;
 
   // the planted fault leaves the copy's FIFO core side out of every link reset
 `ifdef FAULT
@@ -55,11 +61,11 @@ module fifo_reset_miter (
 
   assign core_fifo_rst_n_mutant = core_rst_n;
 `else
-  assign core_fifo_rst_n_mutant = core_rst_n & core_fifo_on_rst_n_mutant;
+  assign core_fifo_rst_n_mutant = core_fifo_on_rst_n_mutant;
 `endif
 
   rst_sync u_rst_link (.clk(link_clk), .arst_n(lrst_n), .test_mode(1'b0), .rst_n(link_rst_n));
-  rst_sync u_rst_link_fifo (.clk(link_clk), .arst_n(fifo_rst_n), .test_mode(1'b0), .rst_n(link_fifo_rst_n));
+  rst_sync u_rst_link_fifo (.clk(link_clk), .arst_n(fifo_rst_n & lrst_n), .test_mode(1'b0), .rst_n(link_fifo_rst_n));
 
   always_ff @(posedge link_clk or negedge link_rst_n)
     if (!link_rst_n)
@@ -185,6 +191,7 @@ module fifo_reset_miter (
       assert (wr_gray_at_rd == wr_gray_at_rd_mutant && wr_gray_meta == wr_gray_meta_mutant);
       cover (wr_open_mutant && !wr_open && lrst_n && rst_n);
       cover (rd_valid && rd_pop && lrst_edges == 2'd0 && rst_edges == 2'd0);
+      cover ((entry_valid_mutant && entry_ready_mutant) && !(entry_valid && entry_ready));
     end
 
 endmodule

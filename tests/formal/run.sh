@@ -86,13 +86,13 @@ case "$check" in
     ;;
 
   fifo_reset)
-    # top survivor 27: head 2's link FIFO core-side reset synchroniser with meta not reset
+    # top survivor 28: head 2's link FIFO core-side reset synchroniser with meta not reset
     work=build/formal/fifo_reset${fault:+_fault}
     fresh "$work"
     original="      meta     <= 1'b0;
       released <= 1'b0;"
     changed="      released <= 1'b0;"
-    cp rtl/fss_pkg.sv rtl/lib/rst_sync.sv rtl/lib/sync_2ff.sv rtl/head/pkt_build.sv rtl/head/link_fifo.sv \
+    cp rtl/fss_pkg.sv rtl/lib/rst_sync.sv rtl/lib/rst_edge_sync.sv rtl/lib/sync_2ff.sv rtl/head/pkt_build.sv rtl/head/link_fifo.sv \
       $here/fifo_reset_miter.sv $here/fifo_reset.sby "$work/"
     changed_copy rtl/lib/rst_sync.sv "$work/rst_sync_mutant.sv" "$original" "$changed" rst_sync_mutant || exit 1
     (cd "$work" && timeout 2400 sby -f fifo_reset.sby "${fault:-prove}" > prove.log 2>&1)
