@@ -272,7 +272,7 @@ def test_cases():
     names = sorted(name for name in os.listdir(CASES) if os.path.isdir(os.path.join(CASES, name)))
     expected = ["commit_timing", "config_first", "contention", "head_switch", "mode_switch", "nak_last_word",
                 "noise", "order", "queue_full", "reclaim_timing", "refresh", "resend_timing", "reset_alone",
-                "reset_sweep", "retransmit", "ring_full", "steps", "workload"]
+                "reset_sweep", "restart_switch", "retransmit", "ring_full", "steps", "workload"]
     check("every case is generated", names == expected)
     for name in names:
         folder = os.path.join(CASES, name)
