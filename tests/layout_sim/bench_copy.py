@@ -150,24 +150,31 @@ EDITS = {
 def string_cases(text):
     """case on a string compares at the wrong width in Icarus 13, so each case (test) becomes an if chain"""
     def convert(match):
+        indent = match.group(1)
         lines = []
         first = True
-        for line in match.group(1).splitlines():
-            item = re.match(r'      ((?:"\w+"(?:, )?)+|default):(.*)$', line)
+        for line in match.group(2).splitlines():
+            item = re.match(rf'{indent}  ((?:"\w+"(?:, )?)+|default):(.*)$', line)
             if not item:
                 lines.append(line)
                 continue
             body = item.group(2).strip()
             if item.group(1) == "default":
                 if body != ";":
-                    lines.append(f"    else {body}")
+                    lines.append(f"{indent}else {body}")
                 continue
             names = re.findall(r'"\w+"', item.group(1))
             condition = " || ".join(f"test == {name}" for name in names)
-            lines.append(f"    {'if' if first else 'else if'} ({condition}){' ' + body if body else ''}")
+            lines.append(f"{indent}{'if' if first else 'else if'} ({condition}){' ' + body if body else ''}")
             first = False
         return "\n".join(lines) + "\n"
-    return re.subn(r"    case \(test\)\n(.*?)    endcase\n", convert, text, flags=re.S)
+    return re.subn(r"^( +)case \(test\)\n(.*?)^\1endcase\n", convert, text, flags=re.S | re.M)
+
+
+def default_fills(text):
+    """Icarus 13 does not take an assignment pattern with default as an array's initial value; the
+    arrays so filled are two-state and start at 0 anyway"""
+    return re.subn(r"^(  (?:longint|int) +\w+ \[\d+\]) = '\{default: 0\};$", r"\1;", text, flags=re.M)
 
 
 def hoist_loops(text):
@@ -193,6 +200,7 @@ def main():
         text = pathlib.Path(name).read_text()
         text, _ = hoist_loops(text)
         if name == "tb/fss_tb.sv":
+            text, _ = default_fills(text)
             text, count = string_cases(text)
             # the run's test, the link comparison, the stall settings and the timing cases' outcome
             if count != 4:
