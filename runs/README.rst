@@ -108,6 +108,14 @@ fss_top_route_14, detailed route no violation                          detailed 
 fss_top_route_14                 all 24 clock items met, scan_clk      GDS            +0.086    0          +0.085     0                          0      946,017
                                  skew 0.559 ns; not a release (repair
                                  and flat timing figures)
+fss_head_route_10                RTL mends of 9bbe9d0, route_14's      GDS            +0.118    0          +0.082     0                          0      303,337
+                                 flow, empty build folder, 8 threads;
+                                 SIGNOFF PASS
+fss_top_route_15, global route   same build, top                       global route   -0.425    -0.425     +0.145     0                          none   937,936
+fss_top_route_15, detailed route no violation                          detailed       -0.927    -4.174     +0.090     0                          0      938,878
+fss_top_route_15                 one func_hi repair session; the       GDS            +0.062    0          +0.140     0                          0      950,158
+                                 repair's figures (sign-off's had not
+                                 ended); electrical fails on one net
 ================================ ===================================== ============== ========= ========== ========== ========================== ====== ============
 
 The top's RTL changed between fss_top_synth_1 and the last top row.

@@ -18,9 +18,47 @@ Tcl flow, sign-off configuration, documents and run records.
 
 **Release 1.1 is the released layout: runs fss_head_route_9 and
 fss_top_route_12, built by one `make -j4 signoff` from a clean checkout of
-commit 43ee389, which rebuilds them. The sign-off command passes both levels
-with the release bars. The design is not signed off:** two of the project's
-own scripts miss their targets, listed in signoff/pending with their causes.
+commit 43ee389, which rebuilds them, with the RTL frozen at 8be81ed. The
+sign-off command passes both levels with the release bars. The design is not
+signed off:** two of the project's own scripts miss their targets, listed in
+signoff/pending with their causes.
+
+Since release 1.1 the RTL has four mends against the specification and the
+interface (commit 9bbe9d0), each with a test that fails on the RTL before it,
+kept as a planted fault:
+
+- a configuration beat with tin_first between two tiles no longer restarts
+  the tile count (tile_writer; run config_first);
+- a nak given while the last word of the packet on the pins waits now
+  chooses the next packet (link_tx; run nak_last_word);
+- a FIFO side that one reset clears while the logic reading or writing it
+  keeps running is cleared at an edge of the running clock: the tile input
+  FIFO for mrst_n alone, each link FIFO for rst_n alone, a head switched
+  off or lrst_n alone (rst_edge_sync and u_on_sync; `make reset-edges`);
+- link_restart is a level that a head toggles once per restart, so that a
+  restart raised as the core clocks change mode still clears the head's
+  window (`make restart-switch`).
+
+The layout of that RTL is runs fss_head_route_10 and fss_top_route_15
+(runs/fss_top_route_15.rst), with the flow of fss_top_route_14 unchanged.
+The layout was built by make from an empty build folder, 8 threads, and
+signed off by make signoff in the same checkout at commit e84bcd2 (the
+mode-switch steps again at commit 6a69420, which fixes the layout
+simulation's copy of the bench): fss_head SIGNOFF PASS (setup +0.118 ns,
+hold +0.082 ns), fss_top fails one item so far, the electrical
+check's maximum capacitance at slow on one net (fanout37000, an sg13g2_buf_1
+whose ten loads include five antenna diodes that the post-route repair put
+in, 313.5 fF against 300 fF), while lock, design, size, structure,
+placement, crossings, grid, equiv, antenna, routing, power, LVS, IR,
+coverage, bench, parasitics, corners and slack pass, and its other checks
+(gatesim, DRC and mutants among them) were still running at this commit; flat timing across both levels
+meets its 12 items (setup +0.063 ns, hold +0.090 ns); the insertion and skew
+report meets all 24 of its items, the first make signoff to do so (clk_hi
+4.199 ns of insertion and 0.499 ns of skew at slow, scan_clk 0.535 ns of
+skew in scan_shift); scan shift and the four-state check pass on both
+levels. The mode-switch runs at slow and fast, and the
+diagnosis runs with the bound lowered, had simulated for 55 minutes at this
+commit with no failure printed; their results are not known. This layout is not released.
 
 Release 1.1 has the clock structure planned after release 1.0 (doc/flow.rst,
 Clock latency budget and Top clock tree): paired-inverter trunks and a
@@ -61,14 +99,13 @@ Two miss:
   88ccbe0); they were made at that commit on the same layout. The runs with
   the bound lowered by 0.2 ns pass, and are a diagnosis, not a pass.
 
-This README's commit carries those later flow changes: `make signoff` here
-builds fss_top_route_14's flow, which no make signoff from a clean checkout
-has yet run, and release 1.1 is rebuilt from commit 43ee389. On
-fss_top_route_14's layout the mode_switch run at slow stops on a wrong link
-word (one bit of head 3's first packet, at 171,892 ns, from either random
-start state), while the run at fast keeps every stream exact and
-fss_top_route_13's layout passes that point: its cause is not found, and
-this flow is not to be released until it is (runs/fss_top_route_14.rst).
+This README's commit carries fss_top_route_14's flow and the RTL mends:
+`make signoff` here builds fss_head_route_10 and fss_top_route_15, and
+release 1.1 is rebuilt from commit 43ee389. On fss_top_route_14's layout
+(this flow, release 1.1's RTL) the mode_switch run at slow stopped on a
+wrong link word (one bit of head 3's first packet, at 171,892 ns, from
+either random start state), while the run at fast kept every stream exact;
+its cause was not found (runs/fss_top_route_14.rst).
 
 Release 1.0 (commit bbd6007, figures from commit 9979f66, runs
 fss_head_route_5c and fss_top_route_8) stays buildable from its commit; its
@@ -78,7 +115,8 @@ the post-route repair of the first make signoff of this structure stopped
 rule, which is therefore no longer applied), are in runs/README.rst and
 runs/fss_top_route_11.rst.
 
-The RTL is frozen at commit 8be81ed (specification, RTL freeze).
+The RTL was frozen at commit 8be81ed (specification, RTL freeze) and has
+changed since only by the four mends of commit 9bbe9d0.
 
 ## Targets and measured results
 
@@ -92,8 +130,9 @@ routed tree table and the mode-switch runs were made on that build (the
 mode-switch runs at commit 88ccbe0, whose change is to the layout
 simulation's bench copy only). Figures of runs fss_top_route_13 (commit
 6ed8686) and fss_top_route_14 (commit 0275b52), not releases, are named as
-such. Bench, coverage and mutant figures
-are from the last commit.
+such, and so are those of runs fss_head_route_10 and fss_top_route_15 (the
+RTL mends, make signoff at commit e84bcd2). Bench, coverage and mutant
+figures are from the last commit.
 
 | target | limit | measured | state | from |
 |---|---|---|---|---|
@@ -101,17 +140,17 @@ are from the last commit.
 | outline | die at most 7.30 mm2, 3.95 to 4.05 : 1 | top 5,400 x 1,350 um (7.29 mm2, 4.00 : 1); head 1,300 x 630 um | met in the floorplan | make check-floorplan, fss_top_route_4 |
 | setup at the slow corner, every mode | WNS 0 at sign-off | head +0.120 ns; top +0.200 ns (func_hi) | met | fss_head_route_9; fss_top_route_12 |
 | hold at every corner, every mode | 0 at sign-off | head +0.087 ns; top +0.155 ns (repair margin 0.15 ns) | met | same |
-| insertion delay, port to sink | 5.1 ns | across the top and heads at slow: clk_hi 4.239 ns, lclk 3.550 ns, scan_clk 4.349 ns, mclk 2.629 ns (5.431 ns on release 1.0) | met | make clock-report in make signoff, fss_top_route_12 |
-| skew within each clock | 0.6 ns | across the top and heads at slow: clk_hi 0.523 ns, lclk 0.246 ns (func_hi) and 0.499 ns (func_lo), mclk 0.343 ns, scan_clk 0.967 ns in scan_shift (the mclk registers 0.35 ns late, see above); at fast at most 0.305 ns (release 1.0: 2.018 and 0.757 ns). fss_top_route_13: scan_clk 0.688 ns at slow. fss_top_route_14: all 24 items met, scan_clk 0.559 ns at slow and 0.223 ns at fast, clk_hi 0.525 ns, lclk 0.525 ns (func_lo), mclk 0.179 ns | met but for scan_clk at slow in release 1.1; met in fss_top_route_14 (not a release) | same; make clock-report on fss_top_route_13 and fss_top_route_14 |
+| insertion delay, port to sink | 5.1 ns | across the top and heads at slow: clk_hi 4.239 ns, lclk 3.550 ns, scan_clk 4.349 ns, mclk 2.629 ns (5.431 ns on release 1.0) | met | make clock-report in make signoff, fss_top_route_12; fss_top_route_15: clk_hi 4.199 ns, lclk 3.570 ns, scan_clk 3.950 ns, mclk 2.108 ns |
+| skew within each clock | 0.6 ns | across the top and heads at slow: clk_hi 0.523 ns, lclk 0.246 ns (func_hi) and 0.499 ns (func_lo), mclk 0.343 ns, scan_clk 0.967 ns in scan_shift (the mclk registers 0.35 ns late, see above); at fast at most 0.305 ns (release 1.0: 2.018 and 0.757 ns). fss_top_route_13: scan_clk 0.688 ns at slow. fss_top_route_14: all 24 items met, scan_clk 0.559 ns at slow and 0.223 ns at fast, clk_hi 0.525 ns, lclk 0.525 ns (func_lo), mclk 0.179 ns | met but for scan_clk at slow in release 1.1; met in fss_top_route_14 and, in a make signoff, in fss_top_route_15 (all 24 items: clk_hi 0.499 ns, lclk 0.508 ns in func_lo, mclk 0.193 ns, scan_clk 0.535 ns at slow; at most 0.202 ns at fast); neither is a release | same; make clock-report on fss_top_route_13 and fss_top_route_14, and in make signoff on fss_top_route_15 |
 | SRAM clocks (plan) | 0.15 ns ahead of the register band, within 0.05 ns | tree stage 0.115 to 0.148 ns ahead; routed 0.151 ns ahead to 0.077 ns behind (func_hi, slow); fss_top_route_14 routed 0.157 ns ahead to 0.113 ns behind, following the routed H-tree taps | met at the tree stage, missed routed | make tree-table, make tree-table-routed |
 | throughput | 1,024 core cycles a tile | 919 (workload run) | met in RTL simulation | bench run test=workload |
-| top cells | about 15,000 planned | 27,185 at synthesis; 50,127 in the final top, of them 3,096 hold cells, 8,494 repair cells, 3,159 tree buffers, 779 tree delay cells and 608 gate clones | over plan | synthesis, make cell-kinds on fss_top_route_12 |
+| top cells | about 15,000 planned | 27,185 at synthesis (release 1.1's RTL); 50,127 in the final top of fss_top_route_12 (50,433 in fss_top_route_15), of them 3,096 hold cells, 8,494 repair cells, 3,159 tree buffers, 779 tree delay cells and 608 gate clones | over plan | synthesis, make cell-kinds on fss_top_route_12 |
 | head cells | about 17,000 planned | 9,675 at synthesis | under plan | synthesis |
 | mode switch: no mux pulse under half a clk_hi period, no lost tile | specification, Mode sequencer | RTL: shortest phase 3.571 ns, streams exact; final layout: shortest low phase 3.563 ns at the top mux and 3.552 ns at head 1's at slow, 3.563 ns at fast, against 3.569 ns, in steady state and no shorter at a switch, from the muxes' rise and fall delays (3.544 and 3.421 ns on release 1.0); every link stream exact; with the bound lowered by 0.2 ns (a diagnosis) all four runs pass | met in RTL simulation, open on the layout | tb/clock_monitor.sh; make mode-switch-layout on fss_top_route_12 |
 | static IR drop | 2% top, 1% head | head and top sign-off pass | met | sign-off ir, fss_top_route_12 |
 | scan chains within 10% | specification, Test | twelve chains of 1,449 or 1,450 registers shift clean in the final netlists (17,389 registers on chains, 50 in the clock muxes unscanned); the head's two chains in its own | met | make scan-sim-top and make scan-sim-head in make signoff |
-| coverage | 90% lines and branches | top 100% / 99.6%, head 100% / 100% | met | signoff --only coverage (CI) |
-| mutants | survivors get better tests | top 28 of 30 (19 of 20 control): 24 caught by commit_timing, 94's change caught by the ring port monitor only in its own build (tb/ring_monitor.sh); head 29 of 30 (17 of 20): 9 and 19 caught by reclaim_timing and resend_timing, 100 and 104 proved equivalent outside sign-off's count, 4 not equivalent and argued, 107 open | top 94 and head 4 and 107 open; top 14 and 27, head 100 and 104 proved equivalent | tb/README.rst, Mutants; signoff --only mutants |
+| coverage | 90% lines and branches | top 100% / 99.7%, head 100% / 100% | met | signoff --only coverage (CI) |
+| mutants | survivors get better tests | numbers of the draw on the mended RTL: top 28 of 30 (19 of 20 control): 25 caught by commit_timing, 94's change caught by the ring port monitor only in its own build (tb/ring_monitor.sh), 28 (head 2's FIFO core-side reset synchroniser) no longer equivalent on the new reset wiring and not caught; head 29 of 30 (17 of 20): 9 and 18 caught by reclaim_timing and resend_timing, 100 and 104 proved equivalent outside sign-off's count, 5 not equivalent and argued, 109 open | top 28 and 94, head 5 and 109 open; top 15, head 100 and 104 proved equivalent | tb/README.rst, Mutants; signoff --only mutants |
 
 ## Tools
 
@@ -168,62 +207,70 @@ committed files.
 
 Closed: the specification and interface, the reference model and the test
 cases, the RTL of every unit at full size with all 17 SRAMs (frozen at
-8be81ed), the testbench (every run passes, in CI), the per-mode constraints
-of both levels, the 4:1 top outline, both levels rebuilt to GDS by one
-`make -j4 signoff` from a clean checkout and signed off by the sign-off
-command (SIGNOFF PASS, every check, and with --release; release 1.1), flat timing met
-across both levels in every mode and corner, scan shift and the four-state
-check on both final netlists, the hand-off views, power and the integration
-tables (now regenerated from the release 1.1 build, run fss_top_route_12), and the project's scripts for scan shift,
-four-state netlist simulation, per-corner SPEF, flat timing, the insertion
-and skew report, the ring port monitor, the hand-off views and power, each
-seen to fail on a planted fault. CI (`bash .ci/run`) passes: 16 steps.
+8be81ed, and changed since only by the four mends of 9bbe9d0, each with a
+test that fails on the RTL before it and is kept as a planted fault), the
+testbench (every run passes, in CI), the per-mode constraints of both levels,
+the 4:1 top outline, both levels rebuilt to GDS by one `make -j4 signoff`
+from a clean checkout and signed off by the sign-off command (SIGNOFF PASS,
+every check, and with --release; release 1.1), flat timing met across both
+levels in every mode and corner, scan shift and the four-state check on both
+final netlists, the hand-off views, power and the integration tables (from
+the release 1.1 build, run fss_top_route_12; not made again on
+fss_top_route_15), and the project's scripts for scan shift, four-state
+netlist simulation, per-corner SPEF, flat timing, the insertion and skew
+report, the ring port monitor, the reset edges, the restart across a change
+of mode, the hand-off views and power, each seen to fail on a planted fault.
+CI (`bash .ci/run`) passes: 16 steps.
 
 Open, each with its figure in signoff/pending or the run records:
+- the layout of the RTL mends (fss_head_route_10, fss_top_route_15) is not
+  released: the top fails the sign-off command's
+  electrical check on one net (above), which wants an ECO on the routed
+  database (a stronger driver); the sign-off command's remaining checks and
+  the mode-switch runs had not ended at this commit; the hand-off views,
+  power and integration tables are not made on it;
 - scan_clk's skew across the top and heads in scan_shift at slow: 0.967 ns
-  against 0.6 ns on release 1.1 (make clock-report, fss_top_route_12). The
-  top's 428 mclk registers sit about 0.35 ns behind the rest, because the
-  mclk root's scan mux (an sg13g2_mux2_1) drives 467 um of routed wire with
-  0.79 ns of slew. Two changes since, each built on the build before it with
-  the changed stages rebuilt, not from a clean checkout: a drive buffer after
-  the mux (commit 6ed8686, run fss_top_route_13: 0.688 ns, the span then
-  ending at the lockup latch scan_lockup_6, 0.15 ns after the other mclk
-  registers), and the lockup latches beside their launching flops, balanced
-  by their rising edge (commit 0275b52, run fss_top_route_14: 0.559 ns, every
-  item of the report met). The latch had stood midway to its capturing flop,
-  680 um from its mclk branch on a leaf wire that routing made 0.1 ns slower
-  than its estimate, and the tree stage's balance had lifted it by its
-  falling edge, 0.152 ns ahead of its rising edge there. The pending row
-  stays until a make signoff from a clean checkout of this flow meets it;
+  against 0.6 ns on release 1.1 (make clock-report, fss_top_route_12), met
+  since by the flow of commit 0275b52 (fss_top_route_14: 0.559 ns) and, in a
+  make signoff from an empty build folder, by fss_top_route_15 (0.535 ns),
+  neither a release. The top's 428 mclk registers sat about 0.35 ns behind
+  the rest in release 1.1, because the mclk root's scan mux (an
+  sg13g2_mux2_1) drives 467 um of routed wire; a drive buffer after the mux
+  (commit 6ed8686) and the lockup latches beside their launching flops,
+  balanced by their rising edge (commit 0275b52), remove the lag
+  (runs/fss_top_route_13.rst, runs/fss_top_route_14.rst);
 - the SRAM clocks are 0.15 ns ahead of the register band at the tree stage
   but spread from 0.151 ns ahead to 0.077 ns behind once routed
-  (fss_top_route_14: 0.157 ahead to 0.113 behind): each follows the routed
-  arrival at its H-tree tap, and the taps that feed them spread over 0.20 ns
-  once routed (fss_top_route_13, scan_shift, slow) (hold at their inputs is met at sign-off);
-- on fss_top_route_14's layout (this commit's flow, not a release) the
-  mode_switch run at slow stops at 171,892 ns on a wrong link word
-  ('lnk3: word 9 of link3.hex (word 9 of packet seq 0) is dc0d, expected
-  dc4d'), the same from two random start states; at fast every stream is
-  exact. Flat timing and the sign-off command's checks pass on that layout.
-  Cause not found; the crossings that the constraints bound by
-  set_max_delay -ignore_clock_latency and the bench's tile input timing are
-  the first places to look;
+  (fss_top_route_14: 0.157 ahead to 0.113 behind; not measured on
+  fss_top_route_15): each follows the routed arrival at its H-tree tap
+  (hold at their inputs is met at sign-off);
+- on fss_top_route_14's layout the mode_switch run at slow stopped at
+  171,892 ns on a wrong link word ('lnk3: word 9 of link3.hex (word 9 of
+  packet seq 0) is dc0d, expected dc4d'), from two random start states,
+  while at fast every stream was exact; flat timing and the sign-off
+  command's checks passed on that layout. Cause not found. The layout
+  simulation leaves out wires from one driver to several SRAM bus pins (at
+  most 0.127 ns on fss_top_route_15), which cannot explain a failure at
+  slow, where every hold slack is at least 0.28 ns;
 - the mode switch on the final layout: the pulse bound of half a clk_hi
   period is missed by 0.006 ns at the top mux and up to 0.017 ns at the
-  heads' muxes at slow, in steady state, and no phase at a switch is
-  shorter (pending row mode-switch-layout/pulse, with the measured phases);
-  the pulse checker is the runs' only failed check. In the one make signoff
-  the four mode-switch steps failed before simulating, on the layout
-  simulation's bench copy; fixed in commit 88ccbe0 and run at that commit on
-  the same layout, not inside a make signoff;
-- the top's mutant 94 survives in sign-off's count (tb/README.rst,
-  Mutants); its change is caught by the ring port monitor, which the
-  sign-off bench cannot hold. The head's 4 is not equivalent (a packet at a
-  head switch-off may be sent or dropped, as the specification allows) and
-  stays argued, and 107 (timing only) is not given a test. Top 24 and head 9
-  and 19 are caught by timing cases that pin the design's own cycle counts,
-  since the specification fixes no latency there, and head 100 and 104 are
-  proved equivalent by make formal, which sign-off's count does not read;
+  heads' muxes at slow on release 1.1, in steady state, and no phase at a
+  switch is shorter (pending row mode-switch-layout/pulse, with the measured
+  phases);
+- mutants (numbers of the draw on the mended RTL): the top's 94 survives in
+  sign-off's count; its change is caught by the ring port monitor, which the
+  sign-off bench cannot hold. The top's 28 (head 2's FIFO core-side reset
+  synchroniser with meta not reset) was proved equivalent on release 1.1's
+  reset wiring; on the new wiring the proof does not close and a cover
+  reaches a write that only the copy takes, under the check's rules, while
+  no run of the bench, with the change in head 2 alone, moved a link word
+  (tb/README.rst, Mutants), so it stays open and make formal-fifo-reset
+  fails. The head's 5 is not equivalent (a packet at a head switch-off may
+  be sent or dropped, as the specification allows) and stays argued, and
+  109 (timing only) is not given a test. Top 25 and head 9 and 18 are caught
+  by timing cases that pin the design's own cycle counts, since the
+  specification fixes no latency there, and head 100 and 104 are proved
+  equivalent by make formal, which sign-off's count does not read;
 - the trunks, the H and the core H-trees carry no non-default rule of double
   width and spacing, which the release's plan asked for: under it the
   router did not read back its own wiring and the post-route repair broke
