@@ -96,7 +96,7 @@ scan-sim-head        pass
 xcheck-netlist-head  pass
 signoff-top          FAIL   electrical: fanout37000/X 313.5 fF against 300 fF at slow
                             (an sg13g2_buf_1, five of its ten loads antenna diodes);
-                            18 checks passed (slack 60 of 60), the others had not
+                            21 checks passed (slack 60 of 60), the others had not
                             ended at landing
 scan-sim-top         pass
 xcheck-netlist-top   pass

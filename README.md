@@ -50,7 +50,8 @@ check's maximum capacitance at slow on one net (fanout37000, an sg13g2_buf_1
 whose ten loads include five antenna diodes that the post-route repair put
 in, 313.5 fF against 300 fF), while lock, design, size, structure,
 placement, crossings, grid, equiv, antenna, routing, power, LVS, IR,
-coverage, bench, parasitics, corners and slack pass, and its other checks
+coverage, bench, parasitics, corners, slack, clocks, constrained and sdc
+pass, and its other checks
 (gatesim, DRC and mutants among them) were still running at this commit; flat timing across both levels
 meets its 12 items (setup +0.063 ns, hold +0.090 ns); the insertion and skew
 report meets all 24 of its items, the first make signoff to do so (clk_hi
