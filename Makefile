@@ -12,7 +12,7 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 -include tests/formal/formal.mk
 -include tb/bench.mk
 
-.PHONY: all synth-head floorplan-head global-head place-head scan-head cts-head global-route-head route-head eco-head final-head eco-top \
+.PHONY: all synth-head floorplan-head global-head place-head scan-head cts-head global-route-head route-head eco-head final-head eco-top electrical-top electrical-fault-top \
 	abstract-head synth-top floorplan-top global-top place-top scan-top cts-top global-route-top route-top final-top \
 	ci-flow ci-flow-fault check-floorplan check-floorplan-top check-floorplan-fault early early-head early-top \
 	runs-images clean-flow signoff FORCE
@@ -240,11 +240,32 @@ build/fss_top/eco/eco.odb: build/fss_top/eco/inputs.sha | build/fss_top/route/de
 	awk '$$1 == "setup_wns_ns" {print "eco: func_hi setup", $$2, "ns after", r, "sessions"}' r=$$round $(@D)/func_hi.summary; \
 	cp $$input $@
 
-build/fss_top/final/inputs.sha: build/fss_top/eco/inputs.sha FORCE | build/fss_head/final/final.gds
+# electrical repair after the post-route repair's antenna diodes, and the check of its routed and
+# extracted result (flow/lib/electrical.tcl)
+build/fss_top/electrical/inputs.sha: build/fss_top/eco/inputs.sha FORCE
+	$(call stamp,$< $(top_common) flow/lib/electrical.tcl flow/lib/extract.tcl,threads=$(THREADS))
+
+build/fss_top/electrical/electrical.odb: build/fss_top/electrical/inputs.sha | build/fss_top/eco/eco.odb
+	BLOCK=fss_top INPUT=build/fss_top/eco/eco.odb OUTPUT=$@ $(call run_stage,$(@D)/electrical.log,flow/lib/electrical.tcl)
+
+# the stage's check alone on the post-route repair's output with 0.4 pF planted on the net nearest
+# its driver's limit: the target passes only if the check fails on it. It reads the built database
+# without building it, at a thread count of its own, so that it never rebuilds a stage
+electrical-fault-top:
+	@test -f build/fss_top/eco/eco.odb || { echo "electrical check: build/fss_top/eco/eco.odb not built"; exit 1; }
+	@mkdir -p build/fss_top/electrical/check_input
+	@if BLOCK=fss_top INPUT=build/fss_top/eco/eco.odb ELECTRICAL_CHECK_ONLY=1 ELECTRICAL_FAULT=0.4 \
+			openroad -no_init -exit -threads 4 flow/lib/electrical.tcl > build/fss_top/electrical/check_input/fault.log 2>&1; then \
+		echo "electrical check: passed a planted fault"; exit 1; fi; \
+	grep -q 'pins over their capacitance or slew limit' build/fss_top/electrical/check_input/fault.log \
+		|| { tail -20 build/fss_top/electrical/check_input/fault.log; echo "electrical check: stopped for another reason"; exit 1; }; \
+	grep 'planted fault\|pins over' build/fss_top/electrical/check_input/fault.log
+
+build/fss_top/final/inputs.sha: build/fss_top/electrical/inputs.sha FORCE | build/fss_head/final/final.gds
 	$(call stamp,$< $(top_common) flow/fss_top/final.tcl flow/lib/stream.py build/fss_head/final/final.gds \
 		$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp,threads=$(THREADS))
 
-build/fss_top/final/final.odb build/fss_top/final/final.gds &: build/fss_top/final/inputs.sha | build/fss_top/eco/eco.odb
+build/fss_top/final/final.odb build/fss_top/final/final.gds &: build/fss_top/final/inputs.sha | build/fss_top/electrical/electrical.odb
 	BLOCK=fss_top $(call run_stage,build/fss_top/final/final.log,flow/fss_top/final.tcl)
 
 scan-top: build/fss_top/stitch/stitch.odb
@@ -252,6 +273,7 @@ cts-top: build/fss_top/cts/cts.odb
 global-route-top: build/fss_top/route/global.odb
 route-top: build/fss_top/route/detail.odb
 eco-top: build/fss_top/eco/eco.odb
+electrical-top: build/fss_top/electrical/electrical.odb
 final-top: build/fss_top/final/final.gds
 
 # head views for the top: abstract from the final database, Liberty in one session a corner

@@ -66,6 +66,8 @@ cts        build/fss_head/cts/tree.odb,         clock trees and link root delay,
            cts.odb                              timing and hold repair
 groute     build/fss_head/route/global.odb      global routes, repair, antenna diodes
 droute     build/fss_head/route/detail.odb      fill cells, detailed routes
+electrical build/fss_top/electrical/            stronger drivers over 90% of their
+           electrical.odb                       capacitance limit, at the top only
 final      build/fss_head/final/final.odb       final database, final.gds, final.def,
                                                 final.v
 abstract   build/fss_head/abstract/             fss_head.lef, fss_head_slow.lib,
@@ -955,6 +957,30 @@ at +0.088 ns (the run record has every session). The drivers on the failing
 paths are taken in name order: sorted as OpenSTA pin handles, whose text holds
 a memory address, their order changed from run to run, and with it the
 result (runs/fss_top_route_8.rst, Correction).
+
+Electrical repair
+-----------------
+
+The post-route repair places its antenna diodes after its own electrical
+repair, and a diode's pin capacitance counts against the driver's limit. On
+run fss_top_route_15 five diodes on the net of fanout37000, an sg13g2_buf_1
+with ten loads, gave 313.5 fF against 300 fF at slow, which sign-off's
+electrical check failed. flow/lib/electrical.tcl (make electrical-top) therefore
+follows the top's post-route repair. It reads the input's extraction, and
+every driver whose load is above 90% of its capacitance limit takes the next
+stronger cell of its kind until it is below. A macro pin is left as it is,
+since it has no stronger cell, and a clock net stops the stage. The resized
+cells alone are legalised, their nets are routed again as in the post-route
+repair, and the stage stops on any antenna violation. It then extracts its
+output and fails if any pin is over its capacitance or slew limit at any
+corner. make electrical-fault-top runs that check alone on the post-route
+repair's output with 0.4 pF added to the net nearest its driver's limit, and
+passes only if the check fails.
+
+On fss_top_route_16 the stage resized fanout37000 to sg13g2_buf_2 and routed
+two nets again in about 15 minutes, with the func_hi figures unchanged (setup
++0.062 ns, hold +0.140 ns). One macro pin stayed above 90% of its limit
+(u_hash_ctl.g_bank[0].u_sram.u_macro/A_DOUT[12], 60.3 fF against 64 fF).
 
 Wire parasitics
 ---------------

@@ -2,7 +2,7 @@
 source flow/lib/setup.tcl
 source flow/lib/checks.tcl
 source flow/lib/report.tcl
-load_database $build/eco/eco.odb
+load_database $build/electrical/electrical.odb
 set ::clock_tree_built 1
 read_constraints $main_mode
 
