@@ -11,6 +11,7 @@ MAX_BEATS = 262143
 LINK_WORDS_PER_TILE = 456
 RESET_MARGIN = 16
 DESCRIPTOR_FILL = 254
+RESTART_FRAMES = 14
 UNKNOWN_OPCODE = 9
 
 
@@ -493,7 +494,7 @@ def noise_case():
 
 
 def queue_full():
-    stream = Stream("queue_full", 1313)
+    stream = Stream("queue_full", 1313, library=True)
     whole = [(0, 0, 3, 0)] * 4
     stream.setup(4, 1, 8, whole, [0] * 4)
     long_tile = sized(stream.rng, 580, 8)
@@ -515,6 +516,15 @@ def queue_full():
     stream.tile(after)
     stream.tile(small[0])
     stream.tile(small[1])
+
+    # link restarts in the pause of a change: a long tile fills most of each replay buffer, so that
+    # every head stops with solid tiles of three ring words in its pipeline
+    stream.mark("restart_frames")
+    stream.config(model.geometry_word(8, 1))
+    for head in range(model.HEADS):
+        stream.config(model.window_word(head, 0, 0, 7, 0))
+    for _ in range(RESTART_FRAMES):
+        stream.frame([sized(stream.rng, 180, 8)] + [flat(stream.rng) for _ in range(7)])
     return stream
 
 

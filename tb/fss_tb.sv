@@ -604,7 +604,7 @@ module fss_tb;
       prefix_end_ns = $realtime;
   endfunction
 
-  task automatic apply_reset(bit core, bit tile_input, bit link);
+  task automatic apply_reset(bit core, bit tile_input, bit link, real length_ns = 0.0);
     string name;
     if (core && tile_input && link)
       name = "all resets";
@@ -634,7 +634,7 @@ module fss_tb;
       tin_valid = 0;
     disturb(core || link ? 4'hF : 4'h0);
     note_clear();
-    #(reset_ns);
+    #(length_ns > 0.0 ? length_ns : reset_ns);
     rst_n = 1;
     mrst_n = 1;
     lrst_n = 1;
@@ -964,6 +964,110 @@ module fss_tb;
       @(posedge lclk);
     rate_lo = 0;
     settle_and_check_muxes("after the change pair");
+  endtask
+
+  // Link restarts in the pause of a change. The acknowledges are held again, so that every head stops
+  // at the same packet with the same solid tiles in its pipeline. lrst_n rises 135 ns after rate_lo, when
+  // the heads' muxes are about to stop clk_hi, so that the link comes up while the core clock pauses and
+  // the core side of each link FIFO still waits for its own edges. Each change lets lrst_n fall a little
+  // later, so that the heads have dropped fewer symbols when the link comes up.
+  localparam int  RESTART_CHANGES = 12;
+  localparam real RESTART_RISE_NS = 135.0;
+  localparam real RESTART_STEP_NS = 3.571;
+
+  bit     restart_watch = 0;
+  longint restart_cycle = 0;
+  longint restart_first [4];
+  int     restarts_together = 0;
+
+  always @(posedge lclk) begin
+    restart_cycle++;
+    if (restart_watch && lrst_n)
+      for (int head = 0; head < 4; head++)
+        if (restart_first[head] < 0 && lnk_valid[head] && lnk_ready[head])
+          restart_first[head] = restart_cycle;
+  end
+
+  // The heads hold the same tiles and their partners answer alike, so a packet already whole in every
+  // pipeline starts on every link in one cycle, and one that needs reads starts in head order, one
+  // cycle apart, because their first reads meet at one bank where the writer was served last.
+  function automatic void check_restart_order(int change);
+    string line;
+    line = "";
+    for (int head = 0; head < 4; head++) begin
+      if (restart_first[head] < 0)
+        bench_fail($sformatf("lnk%0d sent no word within 2,000 lclk cycles of the lrst_n of restart %0d", head,
+                             change));
+      line = {line, $sformatf(" %0d", restart_first[head] - restart_first[0])};
+    end
+    $display("queue_full restart %0d: lrst_n low %0.3f ns, released at %0.3f ns; first words of lnk0 to lnk3 at lclk cycles%s",
+             change, reset_rise_ns - reset_fall_ns, reset_rise_ns, line);
+    for (int head = 1; head < 4; head++)
+      if (restart_first[head] < restart_first[head - 1])
+        bench_fail($sformatf("lnk%0d: the first word after the lrst_n released at %0.3f ns came %0d lclk cycles before that of lnk%0d",
+                             head, reset_rise_ns, restart_first[head - 1] - restart_first[head], head - 1));
+    if (restart_first[0] == restart_first[3])
+      restarts_together++;
+  endfunction
+
+  task automatic run_restart_changes();
+    real low_ns;
+    int  words;
+    for (int head = 0; head < 4; head++)
+      link_hold_acks[head] = 1;
+    words = u_partner2.words_taken;
+    for (int change = 0; change < RESTART_CHANGES; change++) begin
+      // a restart empties the window, which fills again with more than 764 words before the link stops
+      while (u_partner2.words_taken < words + 700)
+        @(posedge lclk);
+      wait_links_quiet(1500.0);
+      @(posedge lclk);
+      #1;
+
+      // the streams are exact up to the first restart and judged by the library after it
+      if (change == 0) begin
+        link_compare = COMPARE_LIBRARY;
+        u_partner0.exact = 0;
+        u_partner1.exact = 0;
+        u_partner2.exact = 0;
+        u_partner3.exact = 0;
+        for (int head = 0; head < 4; head++)
+          link_finished[head] = 1;
+      end
+
+      low_ns = RESTART_RISE_NS - (change % 8) * RESTART_STEP_NS;
+      step($sformatf("restart %0d: lrst_n low for %0.3f ns, rate_lo %0.3f ns before its rise", change, low_ns,
+                     RESTART_RISE_NS));
+      for (int head = 0; head < 4; head++)
+        restart_first[head] = -1;
+      restart_watch = 1;
+      fork
+        begin
+          #(RESTART_RISE_NS - low_ns);
+          apply_reset(0, 0, 1, low_ns);
+        end
+        rate_lo = 1;
+      join
+      words = u_partner2.words_taken;
+      repeat (2000) begin
+        @(posedge lclk);
+        if (restart_first[0] >= 0 && restart_first[1] >= 0 && restart_first[2] >= 0 && restart_first[3] >= 0)
+          break;
+      end
+      restart_watch = 0;
+      check_restart_order(change);
+
+      settle_and_check_muxes($sformatf("after restart %0d", change));
+      wait_links_quiet(1500.0);
+      rate_lo = 0;
+      settle_and_check_muxes($sformatf("after rate_lo fell again from restart %0d", change));
+    end
+    for (int head = 0; head < 4; head++)
+      link_hold_acks[head] = 0;
+    $display("queue_full: %0d of %0d restarts with the first packet on every link in one cycle", restarts_together,
+             RESTART_CHANGES);
+    if (restarts_together == 0)
+      bench_fail("queue_full: no restart found a packet whole in every head's pipeline");
   endtask
 
   // The timing cases run with the core on lclk, the tile input never empty at the core and every link
@@ -1515,7 +1619,7 @@ module fss_tb;
     read_stim();
     case (test)
       "reset_alone", "reset_sweep", "head_switch", "restart_switch": link_compare = COMPARE_LIBRARY;
-      "retransmit": link_compare = COMPARE_EXACT | COMPARE_LIBRARY;
+      "retransmit", "queue_full": link_compare = COMPARE_EXACT | COMPARE_LIBRARY;
       default: link_compare = COMPARE_EXACT;
     endcase
     u_partner0.load(case_dir);
@@ -1615,7 +1719,10 @@ module fss_tb;
           run_mode_switch();
         end
         "contention": run_contention();
-        "queue_full": run_queue_full();
+        "queue_full": begin
+          run_queue_full();
+          run_restart_changes();
+        end
         "reclaim_timing": run_reclaim_timing();
         "resend_timing": run_resend_timing();
         "reset_alone": run_reset_alone();
