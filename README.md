@@ -151,7 +151,7 @@ figures are from the last commit.
 | static IR drop | 2% top, 1% head | head and top sign-off pass | met | sign-off ir, fss_top_route_12 |
 | scan chains within 10% | specification, Test | twelve chains of 1,449 or 1,450 registers shift clean in the final netlists (17,389 registers on chains, 50 in the clock muxes unscanned); the head's two chains in its own | met | make scan-sim-top and make scan-sim-head in make signoff |
 | coverage | 90% lines and branches | top 100% / 99.7%, head 100% / 100% | met | signoff --only coverage (CI) |
-| mutants | survivors get better tests | numbers of the draw on the mended RTL: top 28 of 30 (19 of 20 control): 25 caught by commit_timing, 94's change caught by the ring port monitor only in its own build (tb/ring_monitor.sh), 28 (head 2's FIFO core-side reset synchroniser) no longer equivalent on the new reset wiring and not caught; head 29 of 30 (17 of 20): 9 and 18 caught by reclaim_timing and resend_timing, 100 and 104 proved equivalent outside sign-off's count, 5 not equivalent and argued, 109 open | top 28 and 94, head 5 and 109 open; top 15, head 100 and 104 proved equivalent | tb/README.rst, Mutants; signoff --only mutants |
+| mutants | survivors get better tests | numbers of the draw on the mended RTL: top 29 of 30 (19 of 20 control): 25 caught by commit_timing, 28 (head 2's FIFO core-side reset synchroniser) by queue_full's link restarts in the pause of a change, 94's change caught by the ring port monitor only in its own build (tb/ring_monitor.sh); head 29 of 30 (17 of 20): 9 and 18 caught by reclaim_timing and resend_timing, 100 and 104 proved equivalent outside sign-off's count, 5 not equivalent and argued, 109 open | top 94, head 5 and 109 open; top 15, head 100 and 104 proved equivalent | tb/README.rst, Mutants; signoff --only mutants |
 
 ## Tools
 
@@ -261,13 +261,13 @@ Open, each with its figure in signoff/pending or the run records:
 - mutants (numbers of the draw on the mended RTL): the top's 94 survives in
   sign-off's count; its change is caught by the ring port monitor, which the
   sign-off bench cannot hold. The top's 28 (head 2's FIFO core-side reset
-  synchroniser with meta not reset) was proved equivalent on release 1.1's
-  reset wiring; on the new wiring the proof does not close and a cover
-  reaches a write that only the copy takes, under the check's rules, while
-  no run of the bench, with the change in head 2 alone, moved a link word
-  (tb/README.rst, Mutants), so it stays open and make formal-fifo-reset
-  fails. The head's 5 is not equivalent (a packet at a head switch-off may
-  be sent or dropped, as the specification allows) and stays argued, and
+  synchroniser with meta not reset) is caught by queue_full, whose link
+  restarts in the pause of a change bring lnk2's first packet one lclk
+  cycle early (tb/README.rst, Restart in the pause of a change); the change
+  is one of timing only, and make formal-fifo-reset, whose proof of
+  equivalence does not close, stays in as a failing check. The head's 5 is
+  not equivalent (a packet at a head switch-off may be
+  sent or dropped, as the specification allows) and stays argued, and
   109 (timing only) is not given a test. Top 25 and head 9 and 18 are caught
   by timing cases that pin the design's own cycle counts, since the
   specification fixes no latency there, and head 100 and 104 are proved
