@@ -1041,13 +1041,9 @@ module fss_tb;
       for (int head = 0; head < 4; head++)
         restart_first[head] = -1;
       restart_watch = 1;
-      fork
-        begin
-          #(RESTART_RISE_NS - low_ns);
-          apply_reset(0, 0, 1, low_ns);
-        end
-        rate_lo = 1;
-      join
+      rate_lo = 1;
+      #(RESTART_RISE_NS - low_ns);
+      apply_reset(0, 0, 1, low_ns);
       words = u_partner2.words_taken;
       repeat (2000) begin
         @(posedge lclk);
