@@ -39,27 +39,25 @@ kept as a planted fault:
   restart raised as the core clocks change mode still clears the head's
   window (`make restart-switch`).
 
-The layout of that RTL is runs fss_head_route_10 and fss_top_route_15
-(runs/fss_top_route_15.rst), with the flow of fss_top_route_14 unchanged.
-The layout was built by make from an empty build folder, 8 threads, and
-signed off by make signoff in the same checkout at commit e84bcd2 (the
-mode-switch steps again at commit 6a69420, which fixes the layout
-simulation's copy of the bench): fss_head SIGNOFF PASS (setup +0.118 ns,
-hold +0.082 ns), fss_top fails one item so far, the electrical
-check's maximum capacitance at slow on one net (fanout37000, an sg13g2_buf_1
-whose ten loads include five antenna diodes that the post-route repair put
-in, 313.5 fF against 300 fF), while lock, design, size, structure,
-placement, crossings, grid, equiv, antenna, routing, power, LVS, IR,
-coverage, bench, parasitics, corners, slack, clocks, constrained and sdc
-pass, and its other checks
-(gatesim, DRC and mutants among them) were still running at this commit; flat timing across both levels
-meets its 12 items (setup +0.063 ns, hold +0.090 ns); the insertion and skew
-report meets all 24 of its items, the first make signoff to do so (clk_hi
-4.199 ns of insertion and 0.499 ns of skew at slow, scan_clk 0.535 ns of
-skew in scan_shift); scan shift and the four-state check pass on both
-levels. The mode-switch runs at slow and fast, and the
-diagnosis runs with the bound lowered, had simulated for 55 minutes at this
-commit with no failure printed; their results are not known. This layout is not released.
+The layout of that RTL is runs fss_head_route_10 and fss_top_route_16
+(runs/fss_top_route_15.rst, runs/fss_top_route_16.rst): fss_top_route_14's
+flow built from an empty build folder at 8 threads (fss_top_route_15), with
+a stage added after the top's post-route repair that gives a stronger cell
+to every driver above 90% of its capacitance limit (commit 27a3ffd; on
+fss_top_route_15 five antenna diodes had taken fanout37000 to 313.5 fF
+against 300 fF). **make signoff at commit 27a3ffd: fss_head SIGNOFF PASS
+(setup +0.118 ns, hold +0.082 ns) and fss_top SIGNOFF PASS (30 checks,
+setup +0.125 ns, hold +0.133 ns)**; flat timing meets its 12 items (setup
++0.063 ns, hold +0.090 ns); the insertion and skew report meets all 24 of
+its items (clk_hi 4.199 ns of insertion and 0.499 ns of skew at slow,
+scan_clk 0.535 ns of skew in scan_shift); scan shift and the four-state
+check pass on both levels; the mode-switch runs keep every link stream
+exact at slow and fast and miss only the pulse bound (top mux 3.565 ns,
+heads' muxes 3.559 to 3.560 ns at slow, against 3.569 ns; signoff/pending),
+and the runs with the bound lowered pass as a diagnosis. The head's
+`--release` run passes (29 checks, at 27a3ffd); the top's `--release` run
+was not made, so this layout is not yet a release. The hand-off views,
+power and the integration tables are made from it.
 
 Release 1.1 has the clock structure planned after release 1.0 (doc/flow.rst,
 Clock latency budget and Top clock tree): paired-inverter trunks and a
@@ -100,8 +98,10 @@ Two miss:
   88ccbe0); they were made at that commit on the same layout. The runs with
   the bound lowered by 0.2 ns pass, and are a diagnosis, not a pass.
 
-This README's commit carries fss_top_route_14's flow and the RTL mends:
-`make signoff` here builds fss_head_route_10 and fss_top_route_15, and
+This README's commit carries the RTL mends and the flow of
+fss_top_route_16: `make signoff` here builds fss_head_route_10 and
+fss_top_route_16 (the bench has changed since 27a3ffd; the sign-off
+command's bench, mutants and coverage pass at commit 528f2f3), and
 release 1.1 is rebuilt from commit 43ee389. On fss_top_route_14's layout
 (this flow, release 1.1's RTL) the mode_switch run at slow stopped on a
 wrong link word (one bit of head 3's first packet, at 171,892 ns, from
@@ -131,18 +131,18 @@ routed tree table and the mode-switch runs were made on that build (the
 mode-switch runs at commit 88ccbe0, whose change is to the layout
 simulation's bench copy only). Figures of runs fss_top_route_13 (commit
 6ed8686) and fss_top_route_14 (commit 0275b52), not releases, are named as
-such, and so are those of runs fss_head_route_10 and fss_top_route_15 (the
+such, and so are those of runs fss_head_route_10, fss_top_route_15 and fss_top_route_16 (the
 RTL mends, make signoff at commit e84bcd2). Bench, coverage and mutant
 figures are from the last commit.
 
 | target | limit | measured | state | from |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS on each level | head PASS (28 checks; 29 with --release); top PASS (30 checks with --record; 31 with --release, record 17 of 17) | met | make signoff, fss_head_route_9 and fss_top_route_12 |
+| sign-off | SIGNOFF PASS on each level | head PASS (28 checks; 29 with --release); top PASS (30 checks with --record; 31 with --release, record 17 of 17); on the layout of the RTL mends, head PASS (28; 29 with --release) and top PASS (30; --release not run) | met | make signoff, fss_head_route_9 and fss_top_route_12; make signoff at 27a3ffd, fss_head_route_10 and fss_top_route_16 |
 | outline | die at most 7.30 mm2, 3.95 to 4.05 : 1 | top 5,400 x 1,350 um (7.29 mm2, 4.00 : 1); head 1,300 x 630 um | met in the floorplan | make check-floorplan, fss_top_route_4 |
 | setup at the slow corner, every mode | WNS 0 at sign-off | head +0.120 ns; top +0.200 ns (func_hi) | met | fss_head_route_9; fss_top_route_12 |
 | hold at every corner, every mode | 0 at sign-off | head +0.087 ns; top +0.155 ns (repair margin 0.15 ns) | met | same |
 | insertion delay, port to sink | 5.1 ns | across the top and heads at slow: clk_hi 4.239 ns, lclk 3.550 ns, scan_clk 4.349 ns, mclk 2.629 ns (5.431 ns on release 1.0) | met | make clock-report in make signoff, fss_top_route_12; fss_top_route_15: clk_hi 4.199 ns, lclk 3.570 ns, scan_clk 3.950 ns, mclk 2.108 ns |
-| skew within each clock | 0.6 ns | across the top and heads at slow: clk_hi 0.523 ns, lclk 0.246 ns (func_hi) and 0.499 ns (func_lo), mclk 0.343 ns, scan_clk 0.967 ns in scan_shift (the mclk registers 0.35 ns late, see above); at fast at most 0.305 ns (release 1.0: 2.018 and 0.757 ns). fss_top_route_13: scan_clk 0.688 ns at slow. fss_top_route_14: all 24 items met, scan_clk 0.559 ns at slow and 0.223 ns at fast, clk_hi 0.525 ns, lclk 0.525 ns (func_lo), mclk 0.179 ns | met but for scan_clk at slow in release 1.1; met in fss_top_route_14 and, in a make signoff, in fss_top_route_15 (all 24 items: clk_hi 0.499 ns, lclk 0.508 ns in func_lo, mclk 0.193 ns, scan_clk 0.535 ns at slow; at most 0.202 ns at fast); neither is a release | same; make clock-report on fss_top_route_13 and fss_top_route_14, and in make signoff on fss_top_route_15 |
+| skew within each clock | 0.6 ns | across the top and heads at slow: clk_hi 0.523 ns, lclk 0.246 ns (func_hi) and 0.499 ns (func_lo), mclk 0.343 ns, scan_clk 0.967 ns in scan_shift (the mclk registers 0.35 ns late, see above); at fast at most 0.305 ns (release 1.0: 2.018 and 0.757 ns). fss_top_route_13: scan_clk 0.688 ns at slow. fss_top_route_14: all 24 items met, scan_clk 0.559 ns at slow and 0.223 ns at fast, clk_hi 0.525 ns, lclk 0.525 ns (func_lo), mclk 0.179 ns | met but for scan_clk at slow in release 1.1; met in fss_top_route_14 and, in a make signoff, in fss_top_route_15 and fss_top_route_16 (all 24 items: clk_hi 0.499 ns, lclk 0.508 ns in func_lo, mclk 0.193 ns, scan_clk 0.535 ns at slow; at most 0.202 ns at fast); neither is a release | same; make clock-report on fss_top_route_13 and fss_top_route_14, and in make signoff on fss_top_route_15 |
 | SRAM clocks (plan) | 0.15 ns ahead of the register band, within 0.05 ns | tree stage 0.115 to 0.148 ns ahead; routed 0.151 ns ahead to 0.077 ns behind (func_hi, slow); fss_top_route_14 routed 0.157 ns ahead to 0.113 ns behind, following the routed H-tree taps | met at the tree stage, missed routed | make tree-table, make tree-table-routed |
 | throughput | 1,024 core cycles a tile | 919 (workload run) | met in RTL simulation | bench run test=workload |
 | top cells | about 15,000 planned | 27,185 at synthesis (release 1.1's RTL); 50,127 in the final top of fss_top_route_12 (50,433 in fss_top_route_15), of them 3,096 hold cells, 8,494 repair cells, 3,159 tree buffers, 779 tree delay cells and 608 gate clones | over plan | synthesis, make cell-kinds on fss_top_route_12 |
@@ -224,26 +224,13 @@ of mode, the hand-off views and power, each seen to fail on a planted fault.
 CI (`bash .ci/run`) passes: 16 steps.
 
 Open, each with its figure in signoff/pending or the run records:
-- the layout of the RTL mends (fss_head_route_10, fss_top_route_15) is not
-  released: the top fails the sign-off command's
-  electrical check on one net (above), which wants an ECO on the routed
-  database (a stronger driver); the sign-off command's remaining checks and
-  the mode-switch runs had not ended at this commit; the hand-off views,
-  power and integration tables are not made on it;
-- scan_clk's skew across the top and heads in scan_shift at slow: 0.967 ns
-  against 0.6 ns on release 1.1 (make clock-report, fss_top_route_12), met
-  since by the flow of commit 0275b52 (fss_top_route_14: 0.559 ns) and, in a
-  make signoff from an empty build folder, by fss_top_route_15 (0.535 ns),
-  neither a release. The top's 428 mclk registers sat about 0.35 ns behind
-  the rest in release 1.1, because the mclk root's scan mux (an
-  sg13g2_mux2_1) drives 467 um of routed wire; a drive buffer after the mux
-  (commit 6ed8686) and the lockup latches beside their launching flops,
-  balanced by their rising edge (commit 0275b52), remove the lag
-  (runs/fss_top_route_13.rst, runs/fss_top_route_14.rst);
+- the layout of the RTL mends (fss_head_route_10, fss_top_route_16) is
+  signed off by make signoff but not released: the top's `--release` run
+  (the comparison with the recorded figures) was not made;
 - the SRAM clocks are 0.15 ns ahead of the register band at the tree stage
   but spread from 0.151 ns ahead to 0.077 ns behind once routed
-  (fss_top_route_14: 0.157 ahead to 0.113 behind; not measured on
-  fss_top_route_15): each follows the routed arrival at its H-tree tap
+  (fss_top_route_14: 0.157 ahead to 0.113 behind; fss_top_route_16: 0.149
+  ahead to 0.082 behind): each follows the routed arrival at its H-tree tap
   (hold at their inputs is met at sign-off);
 - on fss_top_route_14's layout the mode_switch run at slow stopped at
   171,892 ns on a wrong link word ('lnk3: word 9 of link3.hex (word 9 of
