@@ -116,6 +116,9 @@ fss_top_route_15, detailed route no violation                          detailed 
 fss_top_route_15                 one func_hi repair session; the       GDS            +0.062    0          +0.140     0                          0      950,158
                                  repair's figures (sign-off's had not
                                  ended); electrical fails on one net
+fss_top_route_16                 route_15 with the electrical repair   GDS            +0.125    0          +0.133     0                          0      950,160
+                                 stage (27a3ffd); SIGNOFF PASS, 30
+                                 checks, make signoff; not a release
 ================================ ===================================== ============== ========= ========== ========== ========================== ====== ============
 
 The top's RTL changed between fss_top_synth_1 and the last top row.
