@@ -6,7 +6,7 @@ set_false_path -hold -from [get_clocks clk_hi] -to [get_clocks lclk]
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks lclk] -to [get_clocks clk_hi]
 set_false_path -hold -from [get_clocks lclk] -to [get_clocks clk_hi]
 
-# mclk and the core clock are asynchronous: tile input FIFO pointers and words
+# mclk and the core clock are asynchronous: tile input FIFO pointers, words and clear handshake
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks mclk] -to [get_clocks {clk_hi lclk}]
 set_false_path -hold -from [get_clocks mclk] -to [get_clocks {clk_hi lclk}]
 # same FIFO, read pointer back to mclk

@@ -64,9 +64,12 @@ module fss_top
   // resets
   logic         core_rst_n;
   logic         seq_rst_n;
-  logic         mrst_at_core_n;
   logic         tin_core_rst_n;
   logic         tin_mclk_rst_n;
+  logic         tin_ptr_rst_n;
+  logic         tin_clear_req;
+  logic         tin_clear_at_core;
+  logic         tin_clear_ack;
 
   // mode sequencer
   logic         quiesce;
@@ -220,26 +223,39 @@ module fss_top
     .rst_n    (seq_rst_n)
   );
 
-  // Either reset empties the tile input FIFO on both sides at once. mrst_n alone is
-  // taken at a core clock edge, because cfg_parse and tile_writer keep running and
-  // sample the read side. The write side takes rst_n directly, so that it leaves a
-  // reset of the whole block without waiting for the core clock.
-  rst_edge_sync u_mrst_sync (
-    .clk      (core_clk),
-    .pin_n    (mrst_n),
-    .arst_n   (rst_n),
-    .hold     (~core_rst_n),
-    .test_mode(test_mode),
-    .taken_n  (mrst_at_core_n)
-  );
-
-  assign tin_core_rst_n = core_rst_n & mrst_at_core_n;
-
+  // tile input FIFO resets
+  // The write side closes as soon as rst_n or mrst_n falls. Its pointer takes only
+  // rst_n directly. After mrst_n alone the FIFO is emptied by a request and
+  // acknowledge through u_tin_clear_sync and u_tin_ack_sync, so that the read side
+  // is cleared at a core clock edge, because cfg_parse and tile_writer keep running.
   rst_sync u_tin_mclk_rst (
     .clk      (mclk_root),
-    .arst_n   (rst_n & mrst_at_core_n),
+    .arst_n   (rst_n & mrst_n),
     .test_mode(test_mode),
     .rst_n    (tin_mclk_rst_n)
+  );
+
+  rst_sync u_tin_ptr_rst (
+    .clk      (mclk_root),
+    .arst_n   (rst_n),
+    .test_mode(test_mode),
+    .rst_n    (tin_ptr_rst_n)
+  );
+
+  sync_2ff #(.RESET_VALUE(1'b1)) u_tin_clear_sync (
+    .clk  (core_clk),
+    .rst_n(core_rst_n),
+    .d    (tin_clear_req),
+    .q    (tin_clear_at_core)
+  );
+
+  assign tin_core_rst_n = core_rst_n & (~tin_clear_at_core | test_mode);
+
+  sync_2ff #(.RESET_VALUE(1'b1)) u_tin_ack_sync (
+    .clk  (mclk_root),
+    .rst_n(tin_ptr_rst_n),
+    .d    (tin_clear_at_core),
+    .q    (tin_clear_ack)
   );
 
   // mode sequencer and its view in the top core
@@ -275,13 +291,16 @@ module fss_top
   // tile input
   tin_fifo u_tin_fifo (
     .wclk      (mclk_root),
-    .wrst_n    (tin_mclk_rst_n),
+    .wrst_n    (tin_ptr_rst_n),
+    .wclose_n  (tin_mclk_rst_n),
     .tin_data  (tin_data),
     .tin_valid (tin_valid),
     .tin_first (tin_first),
     .tin_last  (tin_last),
     .tin_cfg   (tin_cfg),
     .tin_ready (tin_ready),
+    .clear_req (tin_clear_req),
+    .clear_ack (tin_clear_ack),
     .rclk      (core_clk),
     .rrst_n    (tin_core_rst_n),
     .beat_valid(beat_valid),

@@ -2,12 +2,15 @@ module tin_fifo (
   // write side, mclk
   input  logic        wclk,
   input  logic        wrst_n,
+  input  logic        wclose_n,
   input  logic [47:0] tin_data,
   input  logic        tin_valid,
   input  logic        tin_first,
   input  logic        tin_last,
   input  logic        tin_cfg,
   output logic        tin_ready,
+  output logic        clear_req,
+  input  logic        clear_ack,
 
   // read side, core clock
   input  logic        rclk,
@@ -32,6 +35,8 @@ module tin_fifo (
   logic        framed;
   logic        accept;
   logic        write;
+  logic        clear;
+  logic        req_next;
 
   logic [3:0]  rbin;
   logic [3:0]  rgray;
@@ -45,20 +50,41 @@ module tin_fifo (
   // pixel beats are dropped until the first tin_first after a reset
   assign write = accept & (tin_cfg | tin_first | framed);
 
-  assign wbin_next  = wbin + 4'(write);
+  // Either reset closes the write side at once and raises clear_req. The write
+  // pointer returns to 0 at the release, once clear_ack shows the read side in
+  // reset, so that it never moves under a running read side. A clear that the core
+  // has not yet taken, in a pause of its clock, keeps tin_ready low until it has.
+  always_ff @(posedge wclk or negedge wclose_n) begin
+    if (!wclose_n) begin
+      clear_req <= 1'b1;
+    end else begin
+      clear_req <= req_next;
+    end
+  end
+
+  assign req_next = clear_req & ~clear_ack;
+  assign clear    = clear_req & clear_ack & wclose_n;
+
+  assign wbin_next  = clear ? 4'd0 : wbin + 4'(write);
   assign wgray_next = wbin_next ^ (wbin_next >> 1);
 
   always_ff @(posedge wclk or negedge wrst_n) begin
     if (!wrst_n) begin
-      wbin      <= '0;
-      wgray     <= '0;
+      wbin  <= '0;
+      wgray <= '0;
+    end else begin
+      wbin  <= wbin_next;
+      wgray <= wgray_next;
+    end
+  end
+
+  always_ff @(posedge wclk or negedge wclose_n) begin
+    if (!wclose_n) begin
       framed    <= 1'b0;
       tin_ready <= 1'b0;
     end else begin
-      wbin      <= wbin_next;
-      wgray     <= wgray_next;
       framed    <= framed | (accept & ~tin_cfg & tin_first);
-      tin_ready <= (wgray_next != {~rgray_at_w[3:2], rgray_at_w[1:0]});
+      tin_ready <= ~req_next & (wgray_next != {~rgray_at_w[3:2], rgray_at_w[1:0]});
     end
   end
 
@@ -71,7 +97,7 @@ module tin_fifo (
   for (genvar index = 0; index < 4; index++) begin : g_rgray_sync
     sync_2ff u_sync (
       .clk  (wclk),
-      .rst_n(wrst_n),
+      .rst_n(wclose_n),
       .d    (rgray[index]),
       .q    (rgray_at_w[index])
     );
