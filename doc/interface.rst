@@ -132,13 +132,14 @@ Rules of the pixel stream:
 * After rst_n or mrst_n, pixel beats are taken and discarded until a beat with
   tin_first arrives, so a frame that was cut by a reset is never placed at the
   wrong coordinates. Configuration beats are applied during that time.
-* tin_ready falls at once when rst_n falls, and at the second core clock edge
-  after mrst_n falls alone, when the tile input FIFO is emptied. Beats taken
-  before then are discarded with the FIFO. tin_ready then stays low while the
-  reset is low, and for at most 3 mclk cycles after both are high, 3 core
-  clock cycles more after mrst_n alone, while the reset synchronisers release.
-  Beats taken while the core is still leaving reset wait in the FIFO. Nothing
-  is defined before the first reset.
+* tin_ready is low while rst_n or mrst_n is low, and for at most 3 mclk
+  cycles after both are high, while the write side's reset synchroniser
+  releases. It falls at once with either pin, so no beat is taken while a
+  reset is low. Beats taken while the core is still leaving reset wait in the
+  FIFO. When mrst_n falls and rises while the core clock pauses in a change
+  of mode, tin_ready rises instead within 3 mclk cycles after the second core
+  clock edge that follows the pause, so that the FIFO is emptied before the
+  next beat is taken. Nothing is defined before the first reset.
 
 Configuration beats
 ~~~~~~~~~~~~~~~~~~~

@@ -175,7 +175,8 @@ reset    reaches                     clears
 rst_n    top core, head cores, mode  pipelines, rings and pointers; the core side of
          sequencer, clock muxes      the tile input FIFO and of each link FIFO; then
                                      starts the hash clear
-mrst_n   mclk domain                 the write side of the tile input FIFO
+mrst_n   mclk domain                 the write side of the tile input FIFO, and through
+                                     its clear request the read side
 lrst_n   link side of every head     link output, replay buffer, sequence numbers, the
                                      link side of each link FIFO
 ======== =========================== ==================================================
@@ -189,8 +190,9 @@ clock, together with the FIFO's other side:
 ============================ ====================================================
 case                         FIFO cleared
 ============================ ====================================================
-mrst_n alone                 tile input FIFO, at the second core clock edge after
-                             the fall
+mrst_n alone                 tile input FIFO's read side, at the second core
+                             clock edge after the fall; its write pointer when
+                             the write side is released
 rst_n alone, head off        each link FIFO of the head, at the second lclk edge
                              after head_on falls
 lrst_n alone                 each link FIFO's core side, at the second edge of its
@@ -198,11 +200,19 @@ lrst_n alone                 each link FIFO's core side, at the second edge of i
                              once)
 ============================ ====================================================
 
-The first stage of each of these synchronisers (rst_edge_sync) is cleared by
+The first stage of the heads' two synchronisers (rst_edge_sync) is cleared by
 the pin itself, so a reset is taken even while the core clock pauses in a
-change of mode. The glitch-free clock
-muxes are the exception: their request and enable chains run on the raw
-clocks ahead of every reset synchroniser and take rst_n directly. Every
+change of mode. The tile input holds its reset as a request instead. Either
+rst_n or mrst_n closes the write side at once (tin_ready low) and sets a clear
+request on mclk. The core takes the request at its second edge and holds the
+read side in reset until the request falls. The request falls, and the write
+pointer returns to 0, at the release of the write side once the read side's
+state has come back to mclk as an acknowledge. So the write pointer never
+moves while the read side runs, and a pause of the core clock delays the
+release of the write side instead of emptying beats taken after it.
+
+The glitch-free clock muxes take rst_n directly, because their request and
+enable chains run on the raw clocks ahead of every reset synchroniser. Every
 register of a mux holds 0 at the release until its request chain passes a
 new select, so no chain changes on the release edge. In test_mode every
 reset is held released, so scan owns every register.
@@ -220,7 +230,7 @@ that was not reset discards what it had begun:
 * mrst_n alone: the tile input FIFO is emptied. The core discards the tile it
   had begun, keeps its configuration, and takes pixel beats again from the
   next tin_first. Configuration beats among the last nine beats taken before
-  the FIFO is emptied (its 8 entries and its output register) may be lost and
+  mrst_n falls (the FIFO's 8 entries and its output register) may be lost and
   must be given again.
 * lrst_n alone: every link stops at once, and each head's replay buffer,
   window and sequence number are cleared. Each head's core side discards the
@@ -229,8 +239,9 @@ that was not reset discards what it had begun:
   the console gets the tiles it lost with the replay buffer.
 
 No port accepts a transfer while the logic behind it is in reset: tin_ready
-is low while the tile input FIFO is in reset, lnkN_valid is low while the link
-side is in reset, and acknowledges are ignored then.
+is low while rst_n or mrst_n is low and until the write side is released,
+lnkN_valid is low while the link side is in reset, and acknowledges are
+ignored then.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
@@ -243,9 +254,11 @@ mode delays those cases to its next two edges. The four cycles also let each
 reset synchroniser and FIFO pointer synchroniser in the domains that the
 reset reaches see the reset, whatever the mode. A port may be used in the
 first cycle after its reset synchroniser releases, which is at most 3 cycles
-of the port's clock after the reset pin rises (for the tile input after
-mrst_n alone, 3 core clock cycles later), and later in the core while the
-hash clear runs.
+of the port's clock after the reset pin rises, and later in the core while the
+hash clear runs. The tile input's clear request and its acknowledge take two
+core clock edges and two mclk edges, about 62 ns in func_lo, so they are done
+within the 64 ns and tin_ready rises by the third mclk edge after both pins
+are high. Only a core clock paused during the reset delays it.
 
 Data flow
 ---------

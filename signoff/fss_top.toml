@@ -81,20 +81,26 @@ reason = "state is reset asynchronously and only ever assigned its five enumerat
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_rst.meta", "u_core_rst.released", "u_seq_rst.meta", "u_seq_rst.released", "u_tin_mclk_rst.meta", "u_tin_mclk_rst.released", "u_mrst_sync.meta_n", "u_mrst_sync.last_n"]
-reason = "rst_n is released into the core clock through u_core_rst, into the sequencer's clock through u_seq_rst and into mclk through u_tin_mclk_rst. It also sets the two output stages of u_mrst_sync, which hold 1 until the core reset has released, so that rst_n reaches the tile input FIFO only through these synchronisers"
+to = ["u_core_rst.meta", "u_core_rst.released", "u_seq_rst.meta", "u_seq_rst.released", "u_tin_mclk_rst.meta", "u_tin_mclk_rst.released", "u_tin_ptr_rst.meta", "u_tin_ptr_rst.released"]
+reason = "rst_n is released into the core clock through u_core_rst, into the sequencer's clock through u_seq_rst and into mclk through u_tin_mclk_rst, which closes the tile input's write side, and u_tin_ptr_rst, which clears its write pointer. Both sides of the tile input FIFO are then in reset together, the read side through core_rst_n"
 
 [[crossing]]
 scheme = "reset"
 from = ["mrst_n"]
-to = ["u_mrst_sync.caught_n"]
-reason = "mrst_n clears only the first stage of u_mrst_sync, whose two further stages take it into the core clock, so that the tile input FIFO is cleared on both sides at a core clock edge"
+to = ["u_tin_mclk_rst.meta", "u_tin_mclk_rst.released"]
+reason = "mrst_n closes the tile input's write side at once through u_tin_mclk_rst, with rst_n, and is released on mclk. It reaches the read side and the write pointer only through the clear request, so that neither moves between edges of the other side's clock"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_mrst_sync.last_n"]
-to = ["u_tin_mclk_rst.meta", "u_tin_mclk_rst.released"]
-reason = "the FIFO's write side is cleared by the core clock's copy of mrst_n, together with the read side, and released on mclk through u_tin_mclk_rst when mrst_n has risen"
+scheme = "synchroniser"
+from = ["tin_clear_req"]
+to = ["u_tin_clear_sync.meta"]
+reason = "the tile input FIFO's clear request, a level held on mclk from either reset until the read side has been seen in reset, so that the core takes it at its next two edges even after a pause of its clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["tin_clear_at_core"]
+to = ["u_tin_ack_sync.meta"]
+reason = "the read side's clear state back to mclk, a level that falls only after the request has fallen, so that the write pointer is cleared only while the read side is held in reset"
 
 # the heads' synchronisers are inside the hardened block and are checked at its own level
 [[crossing]]

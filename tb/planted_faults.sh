@@ -13,7 +13,7 @@ faults="no_interlock@rtl/top/hash_ctl.sv@assign lookup_free = ~full_pending & ~f
 tile_before_join@rtl/top/ring_writer.sv@assign join_waiting  = (join_pending != '0);@assign join_waiting  = (join_pending != '0) & ~tile_ready;@head_switch
 no_tile_discard@rtl/head/pkt_build.sv@        drop <= in_tile;@        drop <= 1'b0;@retransmit
 stale_idle_taken@rtl/top/ring_arb.sv@idle_fresh <= ~idle_seen | (idle_fresh & {HEADS{quiesce}});@idle_fresh <= {HEADS{1'b1}};@mode_switch
-tin_ready_no_mrst@rtl/top/fss_top.sv@    .arst_n   (rst_n & mrst_at_core_n),@    .arst_n   (rst_n),@reset_alone
+tin_ready_no_mrst@rtl/top/fss_top.sv@    .arst_n   (rst_n & mrst_n),@    .arst_n   (rst_n),@reset_alone
 config_beat_first@rtl/top/tile_writer.sv@  assign pixel_first = beat_valid & ~beat_cfg & beat_first;@  assign pixel_first = beat_first;@config_first@lnk3: word 175 of link3.hex (word 1 of packet seq 3) is 040a, expected 001a
 start_while_busy@rtl/head/link_tx.sv@  assign start_send = snd_state == S_IDLE && send_next != seq_next && out_take;@  assign start_send = snd_state == S_IDLE && send_next != seq_next;@nak_last_word@lnk0: packet seq 7 follows seq 6"
 

@@ -22,7 +22,7 @@ build() {
 
 # fault@file@original text@changed text@net that must fall between edges in reset_alone
 if [ "$1" = fault ]; then
-  faults="tin_read_from_pin@rtl/top/fss_top.sv@  assign tin_core_rst_n = core_rst_n & mrst_at_core_n;@  assign tin_core_rst_n = core_rst_n & mrst_n;@tin_core_rst_n
+  faults="tin_read_from_pin@rtl/top/fss_top.sv@  assign tin_core_rst_n = core_rst_n & (~tin_clear_at_core | test_mode);@  assign tin_core_rst_n = core_rst_n & mrst_n;@tin_core_rst_n
 link_fifo_from_head_on@rtl/head/fss_head.sv@  assign fifo_rst_n = fifo_on & lrst_at_core_n;@  assign fifo_rst_n = head_on & lrst_at_core_n;@link_fifo_rst_n
 link_fifo_from_lrst@rtl/head/fss_head.sv@  assign fifo_rst_n = fifo_on & lrst_at_core_n;@  assign fifo_rst_n = fifo_on & lrst_n;@core_fifo_rst_n"
   rm -f $out/misses

@@ -1,11 +1,12 @@
 .PHONY: formal formal-fault formal-reclaim formal-reclaim-fault formal-tile-buf formal-tile-buf-fault \
 	formal-fifo-reset formal-fifo-reset-fault formal-queue formal-queue-fault formal-drop-reset \
-	formal-drop-reset-fault formal-next-valid formal-next-valid-fault
+	formal-drop-reset-fault formal-next-valid formal-next-valid-fault formal-tin-clear formal-tin-clear-fault
 
-formal: formal-reclaim formal-tile-buf formal-fifo-reset formal-queue formal-drop-reset formal-next-valid
+formal: formal-reclaim formal-tile-buf formal-fifo-reset formal-queue formal-drop-reset formal-next-valid \
+	formal-tin-clear
 
 formal-fault: formal-reclaim-fault formal-tile-buf-fault formal-fifo-reset-fault formal-queue-fault \
-	formal-drop-reset-fault formal-next-valid-fault
+	formal-drop-reset-fault formal-next-valid-fault formal-tin-clear-fault
 
 # top survivor 24: the mutant's room flags never allow a write that ring_reclaim refuses
 formal-reclaim:
@@ -54,3 +55,11 @@ formal-next-valid:
 # the same proof on a copy whose next_valid also stays set when a word is loaded, which must fail
 formal-next-valid-fault:
 	bash tests/formal/run.sh next_valid fault
+
+# the tile input FIFO's clear handshake: beats read in order from the first beat after each reset
+formal-tin-clear:
+	bash tests/formal/run.sh tin_clear
+
+# the same with the request answered on mclk without the core, which must fail
+formal-tin-clear-fault:
+	bash tests/formal/run.sh tin_clear fault

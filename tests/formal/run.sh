@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: tests/formal/run.sh reclaim|tile_buf|fifo_reset|queue|drop_reset|next_valid [fault]
+# usage: tests/formal/run.sh reclaim|tile_buf|fifo_reset|queue|drop_reset|next_valid|tin_clear [fault]
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -8,7 +8,7 @@ fault=${2:-}
 here=tests/formal
 command -v sby >/dev/null || { echo "formal: sby is missing"; exit 1; }
 if [ -n "$fault" ] && [ "$fault" != fault ]; then
-  echo "usage: run.sh reclaim|tile_buf|fifo_reset|queue|drop_reset|next_valid [fault]"
+  echo "usage: run.sh reclaim|tile_buf|fifo_reset|queue|drop_reset|next_valid|tin_clear [fault]"
   exit 1
 fi
 
@@ -172,6 +172,27 @@ case "$check" in
     fi
     ;;
 
+  tin_clear)
+    # the tile input FIFO's clear handshake, bounded in depth; the fault answers the
+    # request on mclk without the core
+    work=build/formal/tin_clear${fault:+_fault}
+    fresh "$work"
+    cp rtl/lib/rst_sync.sv rtl/lib/sync_2ff.sv rtl/top/tin_fifo.sv $here/tin_clear_miter.sv $here/tin_clear.sby "$work/"
+    (cd "$work" && timeout 3600 sby -f tin_clear.sby "${fault:-bmc}" > prove.log 2>&1)
+    proof=$(verdict "$work/prove.log")
+    cover=skipped
+    if [ -z "$fault" ]; then
+      (cd "$work" && timeout 1800 sby -f tin_clear.sby cover > cover.log 2>&1)
+      cover=$(verdict "$work/cover.log")
+    fi
+    echo "formal tin_clear${fault:+ fault}: bounded check ${proof:-no verdict}, cover ${cover:-no verdict} (logs in $work)"
+    if [ -n "$fault" ]; then
+      [ "$proof" = FAIL ]
+    else
+      [ "$proof" = PASS ] && [ "$cover" = PASS ]
+    fi
+    ;;
+
   next_valid)
     # head survivor 100: link_tx's next_valid set where it would hold
     work=build/formal/next_valid${fault:+_fault}
@@ -213,7 +234,7 @@ case "$check" in
     ;;
 
   *)
-    echo "usage: run.sh reclaim|tile_buf|fifo_reset|queue|drop_reset|next_valid [fault]"
+    echo "usage: run.sh reclaim|tile_buf|fifo_reset|queue|drop_reset|next_valid|tin_clear [fault]"
     exit 1
     ;;
 esac
