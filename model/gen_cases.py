@@ -13,6 +13,7 @@ RESET_MARGIN = 16
 DESCRIPTOR_FILL = 254
 RESTART_FRAMES = 14
 UNKNOWN_OPCODE = 9
+MRST_PULSES = 6
 
 
 # tile content
@@ -172,6 +173,7 @@ class Stream:
         self.frames = []
         self.configs = []
         self.events = {}
+        self.cuts = []
         self.step = model.RESET_BASE_STEP
 
     def config(self, word, first=False):
@@ -208,6 +210,15 @@ class Stream:
     def frame(self, tiles):
         for index, pixels in enumerate(tiles):
             self.tile(pixels, index == 0)
+
+    def accepted(self):
+        """Beats that reach the core, without the pixel beats that the tile input discards after mrst_n."""
+        beats = []
+        for index, beat in enumerate(self.beats):
+            cfg, _, _, _ = model.beat_fields(beat)
+            if cfg or not any(start <= index < end for start, end in self.cuts):
+                beats.append(beat)
+        return beats
 
     def content(self, kinds, step=None):
         step = self.step if step is None else step
@@ -615,10 +626,50 @@ def restart_switch():
     return stream
 
 
+def mrst_alone_traffic():
+    stream = Stream("mrst_alone_traffic", 1919)
+    kinds = ["glyphs", 40, "bands", "gradient", 30, "checker", "stripes", 50]
+    windows = [(0, 0, 3, 1), (0, 0, 1, 1), (2, 0, 3, 1), (1, 0, 2, 0)]
+    stream.setup(4, 2, 8, windows, [0, 9, 0, 10])
+    tiles = stream.content(kinds)
+    stream.frame(tiles)
+
+    # mrst_n falls in mid-tile in frames 1 to 6, and the rest of each of these frames is discarded
+    for pulse in range(MRST_PULSES):
+        tiles = stream.change(tiles, kinds, 4)
+        cut_start = len(stream.beats) + (1 + pulse) * model.TILE_BEATS
+        stream.events[f"mrst_{pulse}"] = cut_start + 128 + 40 * pulse
+        stream.frame(tiles)
+        stream.cuts.append((cut_start, len(stream.beats)))
+    stream.frame(stream.change(tiles, kinds, 4))
+    return stream
+
+
+def reset_overlap_config():
+    stream = Stream("reset_overlap_config", 2020, library=True)
+    kinds = ["bands", 60, "glyphs", "gradient", 45, "stripes", "checker", 35]
+    stream.setup(4, 2, 8, [(0, 0, 63, 63)] * 4, [0, 0, 0, 0])
+    tiles = stream.content(kinds)
+    stream.frame(tiles)
+    stream.frame(stream.change(tiles, kinds, 4))
+
+    # the settings ahead of the first 2x2 frame are those of rst_n, so the model needs no reset
+    stream.mark("overlap_config")
+    stream.config(model.geometry_word(2, 2))
+    stream.config(model.window_word(0, 1, 0, 1, 1))
+    kinds = ["glyphs3", 50, "stripes3", "gradient"]
+    tiles = stream.content(kinds)
+    stream.frame(tiles)
+    for _ in range(2):
+        tiles = stream.change(tiles, kinds, 2)
+        stream.frame(tiles)
+    return stream
+
+
 CASES = [workload, mode_switch, reset_alone, reset_sweep, contention, ring_full,
          steps, head_switch, retransmit, order, refresh, noise_case, queue_full,
          commit_timing, reclaim_timing, resend_timing, config_first, nak_last_word,
-         restart_switch]
+         restart_switch, mrst_alone_traffic, reset_overlap_config]
 
 
 # output
@@ -633,7 +684,7 @@ def write_case(stream):
     os.makedirs(folder, exist_ok=True)
     assert len(stream.beats) <= MAX_BEATS, stream.name
 
-    result = model.run(stream.beats, stream.head_en)
+    result = model.run(stream.accepted(), stream.head_en)
     top = result.top
     model.write_stim(os.path.join(folder, "stim.hex"), stream.beats)
 
