@@ -330,22 +330,21 @@ module fss_tb;
   localparam int  MODE_SETTLE_CYCLES = 200;
   localparam real CORE_START_NS = 200.0;
 
+  localparam int  RELEASE_MCLK_EDGES = 3;
+
   real    rate_moved_ns = -1.0e9;
   real    core_start_ns = -1.0e9;
   bit     mrst_judged = 0;
-  int     mrst_edges = 0;
-  real    mrst_cleared_ns = 0.0;
   bit     mrst_releasing = 0;
-  real    mrst_deadline_ns = 0.0;
+  int     mrst_release_edges = 0;
   real    tin_ready_rise_ns = 0.0;
 
-  function automatic real core_period_ns();
-    return rate_lo ? lclk_ns : clk_hi_ns;
-  endfunction
+  // tin_valid stays high through a reset in the runs that set this
+  bit     valid_in_reset = 0;
 
   // the core clock pauses in a change of mode for as long as the heads take to go idle, and after rst_n
-  // it is stopped until the sequencer applies the pins (about 100 ns on clk_hi, 135 ns on lclk). An mrst_n
-  // that falls in either time is not judged, because the bench cannot place its core clock edges then.
+  // it is stopped until the sequencer applies the pins (about 100 ns on clk_hi, 135 ns on lclk). The core
+  // may take an mrst_n that meets either time later, so its release is not judged.
   function automatic bit core_clock_known();
     return $realtime - rate_moved_ns >= MODE_SETTLE_CYCLES * lclk_ns && $realtime - core_start_ns >= CORE_START_NS;
   endfunction
@@ -367,23 +366,6 @@ module fss_tb;
 
   always @(posedge tin_ready)
     tin_ready_rise_ns = $realtime;
-
-  // edges after the fall, at the same instant excluded
-  function automatic void count_core_edge();
-    if (mrst_judged && !mrst_n && mrst_edges < 2 && $realtime > reset_fall_ns) begin
-      mrst_edges++;
-      if (mrst_edges == 2)
-        mrst_cleared_ns = $realtime;
-    end
-  endfunction
-
-  always @(posedge clk_hi)
-    if (!rate_lo)
-      count_core_edge();
-
-  always @(posedge lclk)
-    if (rate_lo)
-      count_core_edge();
 
   // edits of the case's stream: beats presented ahead of a case beat, and a tile cut short
   int          insert_index [$];
@@ -408,7 +390,7 @@ module fss_tb;
 
   // nothing is presented before the first reset, because a beat taken from the power-up state is lost to it
   function automatic void drive_tin();
-    if (!armed || tin_in_reset())
+    if (!armed || (tin_in_reset() && !valid_in_reset))
       tin_valid = 0;
     else if (tin_valid && !tin_taken)
       ;
@@ -426,10 +408,9 @@ module fss_tb;
 
   always @(posedge mclk) begin
     tin_taken = tin_valid && tin_ready;
-    if (armed && !rst_n && $realtime > reset_fall_ns && tin_ready)
-      bench_fail("tin_ready is high while rst_n is low");
-    if (mrst_judged && !mrst_n && mrst_edges == 2 && $realtime > mrst_cleared_ns && tin_ready)
-      bench_fail("tin_ready is high while mrst_n is low, after the second core clock edge");
+    if (armed && tin_in_reset() && $realtime > reset_fall_ns && tin_ready)
+      bench_fail($sformatf("tin_ready is high while %s is low, %0.3f ns after the fall%s", rst_n ? "mrst_n" : "rst_n",
+                           $realtime - reset_fall_ns, tin_valid ? ", and the beat presented is taken" : ""));
     if (tin_taken) begin
       if (first_beat_cycle < 0 && !tin_cfg)
         first_beat_cycle = core_cycle;
@@ -453,15 +434,17 @@ module fss_tb;
         beat_index++;
     end
 
-    if (mrst_releasing) begin
+    // tin_ready is sampled before the edge's own update, so a rise at the third edge is seen at the fourth
+    if (mrst_releasing && $realtime > reset_rise_ns) begin
+      mrst_release_edges++;
       if (tin_ready) begin
-        step($sformatf("tin_ready rose %0.3f ns after mrst_n, %0.3f ns allowed", tin_ready_rise_ns - reset_rise_ns,
-                       mrst_deadline_ns - reset_rise_ns));
+        step($sformatf("tin_ready rose %0.3f ns after mrst_n, seen at mclk edge %0d", tin_ready_rise_ns - reset_rise_ns,
+                       mrst_release_edges));
         mrst_releasing = 0;
         mrst_judged = 0;
-      end else if ($realtime > mrst_deadline_ns)
-        bench_fail($sformatf("tin_ready still low %0.3f ns after mrst_n rose, beyond 3 core clock and 3 mclk cycles",
-                             $realtime - reset_rise_ns));
+      end else if (mrst_release_edges > RELEASE_MCLK_EDGES)
+        bench_fail($sformatf("tin_ready did not rise by the third mclk edge after mrst_n rose at %0.3f ns, still low %0.3f ns later",
+                             reset_rise_ns, $realtime - reset_rise_ns));
     end
 
     // the beat presented at a reset release must be taken within the limit
@@ -625,12 +608,11 @@ module fss_tb;
       mrst_judged = !core;
       if (!core && !core_clock_known())
         leave_mrst_unjudged("the core clock may be paused");
-      mrst_edges = 0;
       mrst_n = 0;
     end
     if (link)
       lrst_n = 0;
-    if (core || tile_input)
+    if ((core || tile_input) && !valid_in_reset)
       tin_valid = 0;
     disturb(core || link ? 4'hF : 4'h0);
     note_clear();
@@ -640,11 +622,11 @@ module fss_tb;
     lrst_n = 1;
     reset_rise_ns = $realtime;
     resets_applied++;
-    if (mrst_judged && mrst_edges < 2)
-      bench_fail("mrst_n rose before the second core clock edge after its fall");
+    if (mrst_judged && !core_clock_known())
+      leave_mrst_unjudged("the core clock may be paused at the release");
     if (mrst_judged) begin
       mrst_releasing = 1;
-      mrst_deadline_ns = $realtime + 3 * core_period_ns() + 3 * mclk_ns;
+      mrst_release_edges = 0;
     end
     if (core)
       demand_window(4'hF, name);
@@ -1236,6 +1218,89 @@ module fss_tb;
     apply_reset(0, 1, 0);
   endtask
 
+  // mrst_n alone in mid-tile with a beat presented in every mclk cycle, falling at a sweep of phases
+  // after the edge that took beat mrst_N and held 64 ns or more
+  task automatic run_mrst_alone_traffic();
+    int  pulses;
+    int  target;
+    real phase;
+    pulses = 0;
+    while (info.exists($sformatf("mrst_%0d", pulses)))
+      pulses++;
+    if (pulses < 2)
+      bench_fail("mrst_alone_traffic: the case gives fewer than two mrst_n beats");
+    valid_in_reset = 1;
+    for (int pulse = 0; pulse < pulses; pulse++) begin
+      target = info_value($sformatf("mrst_%0d", pulse));
+      wait_beat(target);
+      if (beat_index != target)
+        bench_fail($sformatf("mrst_alone_traffic: pulse %0d meets beat %0d, not %0d", pulse, beat_index, target));
+      phase = 0.3 + pulse * (mclk_ns - 0.8) / (pulses - 1);
+      #(phase);
+      step($sformatf("mrst_n pulse %0d, %0.3f ns after the mclk edge", pulse, phase));
+      apply_reset(0, 1, 0, reset_ns + pulse * 6.7);
+    end
+  endtask
+
+  // rst_n and mrst_n fall together, and the capture side presents its configuration for the next frames
+  // at once. rst_n rises first, and the beats must wait for mrst_n.
+  task automatic run_reset_overlap_config();
+    int  config_beat;
+    real core_ns;
+    real tile_input_ns;
+    config_beat = info_value("overlap_config");
+    input_end = config_beat;
+    wait_beat(config_beat);
+    wait_traffic(20000);
+    core_ns = 64.0 + random_below(136000) / 1000.0;
+    tile_input_ns = 300.0 + random_below(1700000) / 1000.0;
+    step($sformatf("rst_n and mrst_n asserted, rst_n for %0.3f ns and mrst_n %0.3f ns longer", core_ns,
+                   tile_input_ns));
+    settle_demands(4'hF, 0);
+    valid_in_reset = 1;
+    input_end = beats;
+    reset_fall_ns = $realtime;
+    mux_armed = 0;
+    rst_n = 0;
+    mrst_n = 0;
+    disturb(4'hF);
+    note_clear();
+
+    // streams exact up to the reset and judged by the library after it
+    link_compare = COMPARE_LIBRARY;
+    u_partner0.exact = 0;
+    u_partner1.exact = 0;
+    u_partner2.exact = 0;
+    u_partner3.exact = 0;
+    for (int head = 0; head < 4; head++)
+      link_finished[head] = 1;
+
+    #(core_ns);
+    rst_n = 1;
+    demand_window(4'hF, "rst_n");
+    fork
+      begin
+        #200;
+        mux_armed = 1;
+      end
+    join_none
+
+    #(tile_input_ns);
+    mrst_n = 1;
+    reset_rise_ns = $realtime;
+    resets_applied++;
+    mrst_judged = 1;
+    if (!core_clock_known())
+      leave_mrst_unjudged("the core clock may be paused at the release");
+    if (mrst_judged) begin
+      mrst_releasing = 1;
+      mrst_release_edges = 0;
+    end
+    if (beat_index != config_beat)
+      bench_fail($sformatf("reset_overlap_config: beat %0d is next at the release of mrst_n, not %0d", beat_index,
+                           config_beat));
+  endtask
+
   // reset edges swept over the cycles of a tin beat's crossing (core cycles) and a link word's (lclk cycles)
   localparam int SWEEP_TIN = 0;
   localparam int SWEEP_LINK = 1;
@@ -1594,6 +1659,7 @@ module fss_tb;
 
   initial begin
     int unsigned seed;
+    string       mode;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     clock_monitor = $test$plusargs("clock_monitor");
@@ -1615,7 +1681,7 @@ module fss_tb;
     read_stim();
     case (test)
       "reset_alone", "reset_sweep", "head_switch", "restart_switch": link_compare = COMPARE_LIBRARY;
-      "retransmit", "queue_full": link_compare = COMPARE_EXACT | COMPARE_LIBRARY;
+      "retransmit", "queue_full", "reset_overlap_config": link_compare = COMPARE_EXACT | COMPARE_LIBRARY;
       default: link_compare = COMPARE_EXACT;
     endcase
     u_partner0.load(case_dir);
@@ -1639,7 +1705,7 @@ module fss_tb;
       link_ack_delay_max[head] = 8;
     end
     case (test)
-      "workload", "contention", "queue_full": begin
+      "workload", "contention", "queue_full", "mrst_alone_traffic", "reset_overlap_config": begin
         gap_permille = 0;
         for (int head = 0; head < 4; head++) begin
           link_stall_permille[head] = 0;
@@ -1699,6 +1765,12 @@ module fss_tb;
         link_hold_acks[head] = 0;
       end
     end
+    // the core on lclk from before the first reset
+    if ($value$plusargs("mode=%s", mode)) begin
+      if (mode != "func_hi" && mode != "func_lo")
+        bench_fail($sformatf("mode is %s, expected func_hi or func_lo", mode));
+      rate_lo = mode == "func_lo";
+    end
     $display("%s: %0d beats, %0d frames, head_en %04b, seed %0d", test, beats, frame_beat.size(), head_en, seed);
 
     // a first reset of the minimum length from a random state
@@ -1722,6 +1794,8 @@ module fss_tb;
         "reclaim_timing": run_reclaim_timing();
         "resend_timing": run_resend_timing();
         "reset_alone": run_reset_alone();
+        "mrst_alone_traffic": run_mrst_alone_traffic();
+        "reset_overlap_config": run_reset_overlap_config();
         "reset_sweep": run_reset_sweep();
         "head_switch": run_head_switch();
 `ifdef FSS_RESTART_SWITCH
