@@ -14,6 +14,7 @@ DESCRIPTOR_FILL = 254
 RESTART_FRAMES = 14
 UNKNOWN_OPCODE = 9
 MRST_PULSES = 6
+PAUSED_CHANGES = 40
 
 
 # tile content
@@ -666,10 +667,29 @@ def reset_overlap_config():
     return stream
 
 
+def mrst_paused():
+    stream = Stream("mrst_paused", 2121)
+    kinds = ["glyphs", 30]
+    windows = [(0, 0, 1, 0), (0, 0, 0, 0), (1, 0, 1, 0), (0, 0, 1, 0)]
+    stream.setup(2, 1, 8, windows, [0, 9, 0, 10])
+    tiles = stream.content(kinds)
+    stream.frame(tiles)
+
+    # a change of mode from beat change_N, with mrst_n in its pause, cuts tile 1 and the frame's end
+    for change in range(PAUSED_CHANGES):
+        tiles = stream.change(tiles, kinds, 1)
+        cut_start = len(stream.beats) + model.TILE_BEATS
+        stream.events[f"change_{change}"] = cut_start + 64
+        stream.frame(tiles)
+        stream.cuts.append((cut_start, len(stream.beats)))
+    stream.frame(stream.change(tiles, kinds, 2))
+    return stream
+
+
 CASES = [workload, mode_switch, reset_alone, reset_sweep, contention, ring_full,
          steps, head_switch, retransmit, order, refresh, noise_case, queue_full,
          commit_timing, reclaim_timing, resend_timing, config_first, nak_last_word,
-         restart_switch, mrst_alone_traffic, reset_overlap_config]
+         restart_switch, mrst_alone_traffic, reset_overlap_config, mrst_paused]
 
 
 # output

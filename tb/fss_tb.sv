@@ -1242,6 +1242,29 @@ module fss_tb;
     end
   endtask
 
+  // mrst_n in the pause of a change of mode. rate_lo moves at beat change_N, in mid-tile, and mrst_n falls
+  // 100 to 290 ns later, which moves its fall across the pause of each direction of change (120 to 150 ns
+  // after rate_lo from func_hi and about 200 ns from func_lo at the stated periods).
+  task automatic run_mrst_paused();
+    int  changes;
+    real offset;
+    changes = 0;
+    while (info.exists($sformatf("change_%0d", changes)))
+      changes++;
+    if (changes < 2)
+      bench_fail("mrst_paused: the case gives fewer than two changes");
+    valid_in_reset = 1;
+    for (int change = 0; change < changes; change++) begin
+      wait_beat(info_value($sformatf("change_%0d", change)));
+      offset = 100.0 + (change / 2) * 190.0 / ((changes - 1) / 2) + random_below(1000) / 1000.0;
+      step($sformatf("rate_lo %0d, mrst_n %0.3f ns later", !rate_lo, offset));
+      rate_lo = ~rate_lo;
+      #(offset);
+      apply_reset(0, 1, 0);
+      settle_and_check_muxes($sformatf("after change %0d with mrst_n in its pause", change));
+    end
+  endtask
+
   // rst_n and mrst_n fall together, and the capture side presents its configuration for the next frames
   // at once. rst_n rises first, and the beats must wait for mrst_n.
   task automatic run_reset_overlap_config();
@@ -1705,7 +1728,7 @@ module fss_tb;
       link_ack_delay_max[head] = 8;
     end
     case (test)
-      "workload", "contention", "queue_full", "mrst_alone_traffic", "reset_overlap_config": begin
+      "workload", "contention", "queue_full", "mrst_alone_traffic", "reset_overlap_config", "mrst_paused": begin
         gap_permille = 0;
         for (int head = 0; head < 4; head++) begin
           link_stall_permille[head] = 0;
@@ -1796,6 +1819,7 @@ module fss_tb;
         "reset_alone": run_reset_alone();
         "mrst_alone_traffic": run_mrst_alone_traffic();
         "reset_overlap_config": run_reset_overlap_config();
+        "mrst_paused": run_mrst_paused();
         "reset_sweep": run_reset_sweep();
         "head_switch": run_head_switch();
 `ifdef FSS_RESTART_SWITCH
