@@ -59,6 +59,23 @@ and the runs with the bound lowered pass as a diagnosis. The head's
 was not made, so this layout is not yet a release. The hand-off views,
 power and the integration tables are made from it.
 
+**The top's RTL has changed since that layout, so fss_top_route_16 no longer
+matches it.** The mend of the tile input FIFO's reset had made the write side
+follow the core clock's copy of mrst_n: tin_ready stayed high for up to two
+core clock edges after mrst_n fell, rose while mrst_n was still low when
+rst_n rose first (and the configuration beats taken then were lost), and rose
+3 core clock cycles late after mrst_n. Commit fae440c closes the write side
+from the pins again and empties the FIFO by a clear request and acknowledge
+between mclk and the core clock, so the read side is still cleared at a core
+clock edge and the write pointer only while the read side is in reset
+(specification, Resets). The tests that fail on the RTL before it are the
+runs mrst_alone_traffic (func_hi and func_lo), reset_overlap_config and
+mrst_paused, the bench's tightened tin_ready checks in reset_alone and
+reset_sweep, and the bounded formal check `make formal-tin-clear`. The head
+is unchanged. The top is laid out again from that commit as run
+fss_top_route_17; until it is signed off the top's figures above are those of
+the RTL before this mend.
+
 Release 1.1 has the clock structure planned after release 1.0 (doc/flow.rst,
 Clock latency budget and Top clock tree): paired-inverter trunks and a
 balanced H to the heads from the middle of the ring channel, two H-trees
@@ -224,6 +241,9 @@ of mode, the hand-off views and power, each seen to fail on a planted fault.
 CI (`bash .ci/run`) passes: 16 steps.
 
 Open, each with its figure in signoff/pending or the run records:
+- the top has not yet been laid out and signed off on the tile input's reset
+  mend (commit fae440c): run fss_top_route_17 is in progress, and until it is
+  signed off the top's layout figures are those of the RTL before the mend;
 - the layout of the RTL mends (fss_head_route_10, fss_top_route_16) is
   signed off by make signoff but not released: the top's `--release` run
   (the comparison with the recorded figures) was not made;
