@@ -60,9 +60,9 @@ EDITS = {
 }
 
 
-# planted fault: the tile input FIFO's write pointer loses its reset and only
-# ever adds to itself, so tin_ready stays unknown
-FAULT = ("rtl/top/tin_fifo.sv", "      wbin      <= '0;\n", "")
+# planted fault: the tile input FIFO's read pointer loses its reset and is only
+# written on a load, which its unknown value keeps unknown, so tin_ready stays unknown
+FAULT = ("rtl/top/tin_fifo.sv", "      rgray      <= '0;\n", "")
 
 
 def copy(source, target, files, fault):

@@ -84,9 +84,9 @@ else
 	if build fss_top xcheck_tb design.json; then
 		run fss_top func_hi ""
 		if grep -q "^XCHECK unknown tin_ready" $out/fss_top.func_hi.log; then
-			count "fss_top func_hi, tin_fifo write pointer without reset: caught ($verdict)"
+			count "fss_top func_hi, tin_fifo read pointer without reset: caught ($verdict)"
 		else
-			count "fss_top func_hi, tin_fifo write pointer without reset: missed ($verdict)"
+			count "fss_top func_hi, tin_fifo read pointer without reset: missed ($verdict)"
 		fi
 	fi
 fi
