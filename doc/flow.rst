@@ -192,7 +192,8 @@ exception                                    reason
 head_en (top), rst_n, lrst_n, quiesce (head)
 7.0 ns between clk_hi and lclk               link FIFO, restart flag, sequencer and idle
                                              synchronisers and each mux handshake
-7.0 ns between mclk and the core clock       tile input FIFO pointers and words
+7.0 ns between mclk and the core clock       tile input FIFO pointers, words, clear request and
+                                             acknowledge
 7.0 ns from scan_clk to clk_hi and lclk,     the mux selects, which come from the sequencer or hsel,
 scan_shift only                              still enter the synchronisers on the raw clocks
 7.0 ns from scan_in and to scan_out,         scan_en is low, so scan_in reaches only SCD pins that
