@@ -15,6 +15,7 @@ RESTART_FRAMES = 14
 UNKNOWN_OPCODE = 9
 MRST_PULSES = 6
 PAUSED_CHANGES = 40
+CUT_TAIL_BEATS = 64
 
 
 # tile content
@@ -686,10 +687,40 @@ def mrst_paused():
     return stream
 
 
+def mrst_config_kept():
+    stream = Stream("mrst_config_kept", 2222)
+    kinds = [40, 30]
+    windows = [(0, 0, 1, 0), (0, 0, 0, 0), (1, 0, 1, 0), (0, 0, 1, 0)]
+    stream.setup(2, 1, 8, windows, [0, 9, 0, 10])
+
+    # head 0 goes to rate step 12 and back to 0 six beats later. A read side that kept its pointer
+    # through mrst_n would take the seven beats before the last again, after it
+    stream.mark("raised_step")
+    stream.config(model.rate_step_word(0, 12))
+    for head, step in [(1, 9), (2, 0), (3, 10)]:
+        stream.config(model.rate_step_word(head, step))
+    stream.config(model.base_step_word(8))
+    stream.config(model.refresh_word(0, 0, 1, 0))
+    stream.mark("restored_step")
+    stream.config(model.rate_step_word(0, 0))
+    assert len(stream.configs) == 17
+
+    # the end of a frame cut by the first reset, taken and discarded ahead of mrst_n
+    cut_start = len(stream.beats)
+    stream.beats += model.tile_beats(flatten(noise(stream.rng)))[-CUT_TAIL_BEATS:]
+    stream.cuts.append((cut_start, len(stream.beats)))
+    stream.mark("mrst_0")
+
+    tiles = stream.content(kinds)
+    stream.frame(tiles)
+    stream.frame(stream.change(tiles, kinds, 1))
+    return stream
+
+
 CASES = [workload, mode_switch, reset_alone, reset_sweep, contention, ring_full,
          steps, head_switch, retransmit, order, refresh, noise_case, queue_full,
          commit_timing, reclaim_timing, resend_timing, config_first, nak_last_word,
-         restart_switch, mrst_alone_traffic, reset_overlap_config, mrst_paused]
+         restart_switch, mrst_alone_traffic, reset_overlap_config, mrst_paused, mrst_config_kept]
 
 
 # output

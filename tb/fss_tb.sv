@@ -331,6 +331,7 @@ module fss_tb;
   localparam real CORE_START_NS = 200.0;
 
   localparam int  RELEASE_MCLK_EDGES = 3;
+  localparam real MRST_QUIET_NS = 1000.0;
 
   real    rate_moved_ns = -1.0e9;
   real    core_start_ns = -1.0e9;
@@ -1265,6 +1266,21 @@ module fss_tb;
     end
   endtask
 
+  // mrst_n alone with the tile input stopped, once the configuration and the end of a cut frame have been
+  // taken. The input stops 1 us on each side, so that the pulse falls well after the last configuration
+  // beat and the next frame starts from a settled tile input.
+  task automatic run_mrst_config_kept();
+    int target;
+    target = info_value("mrst_0");
+    input_end = target;
+    wait_beat(target);
+    #(MRST_QUIET_NS);
+    apply_reset(0, 1, 0);
+    #(MRST_QUIET_NS);
+    step("tile input resumed after mrst_n");
+    input_end = beats;
+  endtask
+
   // rst_n and mrst_n fall together, and the capture side presents its configuration for the next frames
   // at once. rst_n rises first, and the beats must wait for mrst_n.
   task automatic run_reset_overlap_config();
@@ -1820,6 +1836,7 @@ module fss_tb;
         "mrst_alone_traffic": run_mrst_alone_traffic();
         "reset_overlap_config": run_reset_overlap_config();
         "mrst_paused": run_mrst_paused();
+        "mrst_config_kept": run_mrst_config_kept();
         "reset_sweep": run_reset_sweep();
         "head_switch": run_head_switch();
 `ifdef FSS_RESTART_SWITCH
