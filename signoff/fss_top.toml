@@ -54,12 +54,14 @@ reason = "scan is inserted in the layout flow, after synthesis"
 # mrst_n alone in mid-tile with tin_valid held high, in func_hi and in func_lo
 # rst_n and mrst_n together, with the next frames' configuration presented until mrst_n rises
 # mrst_n in the pause of a change of mode, at the stated clk_hi and at 30 ns, where a pulse can miss every core edge
+# mrst_n alone long after a rate step beat and its undoing, which must not be applied again after the reset
 [[extra_bench]]
 top = "fss_tb"
 files = ["tb/fss_tb_pkg.sv", "tb/fss_link_partner.sv", "tb/fss_tb.sv"]
 plusargs = ["+test=head_switch +clk_hi_ns=30", "+test=queue_full", "+test=commit_timing", "+test=config_first",
             "+test=nak_last_word", "+test=mrst_alone_traffic", "+test=mrst_alone_traffic +mode=func_lo",
-            "+test=reset_overlap_config", "+test=mrst_paused", "+test=mrst_paused +clk_hi_ns=30"]
+            "+test=reset_overlap_config", "+test=mrst_paused", "+test=mrst_paused +clk_hi_ns=30",
+            "+test=mrst_config_kept"]
 
 [[coverage.exclude]]
 module = "link_tx"

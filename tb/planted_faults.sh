@@ -15,7 +15,8 @@ no_tile_discard@rtl/head/pkt_build.sv@        drop <= in_tile;@        drop <= 1
 stale_idle_taken@rtl/top/ring_arb.sv@idle_fresh <= ~idle_seen | (idle_fresh & {HEADS{quiesce}});@idle_fresh <= {HEADS{1'b1}};@mode_switch
 tin_ready_no_mrst@rtl/top/fss_top.sv@    .arst_n   (rst_n & mrst_n),@    .arst_n   (rst_n),@reset_alone
 config_beat_first@rtl/top/tile_writer.sv@  assign pixel_first = beat_valid & ~beat_cfg & beat_first;@  assign pixel_first = beat_first;@config_first@lnk3: word 175 of link3.hex (word 1 of packet seq 3) is 040a, expected 001a
-start_while_busy@rtl/head/link_tx.sv@  assign start_send = snd_state == S_IDLE && send_next != seq_next && out_take;@  assign start_send = snd_state == S_IDLE && send_next != seq_next;@nak_last_word@lnk0: packet seq 7 follows seq 6"
+start_while_busy@rtl/head/link_tx.sv@  assign start_send = snd_state == S_IDLE && send_next != seq_next && out_take;@  assign start_send = snd_state == S_IDLE && send_next != seq_next;@nak_last_word@lnk0: packet seq 7 follows seq 6
+tin_read_kept@rtl/top/fss_top.sv@assign tin_core_rst_n = core_rst_n & (~tin_clear_at_core | test_mode);@assign tin_core_rst_n = core_rst_n & (~tin_clear_at_core | ~test_mode);@mrst_config_kept@lnk0: word 1 of link0.hex (word 1 of packet seq 0) is 000c, expected 0008"
 
 status=0
 echo "$faults" | while IFS='@' read -r name file original changed test message; do
