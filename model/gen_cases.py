@@ -694,7 +694,7 @@ def mrst_config_kept():
     stream.setup(2, 1, 8, windows, [0, 9, 0, 10])
 
     # head 0 goes to rate step 12 and back to 0 six beats later. A read side that kept its pointer
-    # through mrst_n would take the seven beats before the last again, after it
+    # through mrst_n would take the seven beats before the last one again after the last one
     stream.mark("raised_step")
     stream.config(model.rate_step_word(0, 12))
     for head, step in [(1, 9), (2, 0), (3, 10)]:
