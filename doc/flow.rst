@@ -969,8 +969,10 @@ with ten loads, gave 313.5 fF against 300 fF at slow, which sign-off's
 electrical check failed. flow/lib/electrical.tcl (make electrical-top) therefore
 follows the top's post-route repair. It reads the input's extraction, and
 every driver whose load is above 90% of its capacitance limit takes the next
-stronger cell of its kind until it is below. A macro pin is left as it is,
-since it has no stronger cell, and a clock net stops the stage. The resized
+stronger cell of its kind until it is below. A macro pin has no stronger
+cell, so it is left as it is while within its limit, and over it an
+sg13g2_buf_4 is inserted 2 um outside the macro's edge beside the pin and takes
+the net's loads. A clock net stops the stage. The resized
 cells alone are legalised, their nets are routed again as in the post-route
 repair, and the stage stops on any antenna violation. It then extracts its
 output and fails if any pin is over its capacitance or slew limit at any
@@ -982,6 +984,9 @@ On fss_top_route_16 the stage resized fanout37000 to sg13g2_buf_2 and routed
 two nets again in about 15 minutes, with the func_hi figures unchanged (setup
 +0.062 ns, hold +0.140 ns). One macro pin stayed above 90% of its limit
 (u_hash_ctl.g_bank[0].u_sram.u_macro/A_DOUT[12], 60.3 fF against 64 fF).
+On fss_top_route_17 it buffered u_ring_arb.g_bank[3].u_sram.u_macro/A_DOUT[11]
+(66.4 fF against 64 fF) with one sg13g2_buf_4 and routed two nets again, with
+the func_hi figures unchanged (setup +0.079 ns, hold +0.146 ns).
 
 Wire parasitics
 ---------------

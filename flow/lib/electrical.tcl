@@ -187,6 +187,10 @@ remove_fillers
 set nets_before [net_pins]
 set resized {}
 set kept {}
+# buffer after a macro pin over its limit, placed this far outside the macro's edge (um)
+set macro_buffer sg13g2_buf_4
+set macro_buffer_gap 2.0
+set macro_buffers 0
 foreach entry [capacitance_pins 1000000] {
     lassign $entry pin limit cap
     if {$cap <= (1 - $cap_margin) * $limit} {
@@ -202,7 +206,38 @@ foreach entry [capacitance_pins 1000000] {
     set master [[$inst getMaster] getName]
     set strongers [stronger_masters $master]
 
-    # a macro's pin has no stronger cell: within its limit it stays, and the check below judges it
+    # A macro's pin has no stronger cell. Within its limit it stays. Over it, a buffer placed beside
+    # the pin takes the net's loads, because the SRAM's output is then loaded by one input alone
+    # (fss_top_route_17: A_DOUT[11] of a ring bank at 66.4 fF against 64 fF).
+    if {[$inst isBlock] && $cap > $limit} {
+        set term [$inst findITerm [lindex [split $pin /] end]]
+        set pin_box [$term getBBox]
+        set macro_box [$inst getBBox]
+        set dbu [$design getDbUnitsPerMicron]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+        if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
+            set y [expr {[$macro_box yMin] / double($dbu) - $macro_buffer_gap}]
+        } else {
+            set y [expr {[$macro_box yMax] / double($dbu) + $macro_buffer_gap}]
+        }
+        incr macro_buffers
+        insert_buffer -buffer_cell $macro_buffer -net [get_nets -of_objects $sta_pin] -location [list $x $y] \
+            -buffer_name electrical_macro_buffer_$macro_buffers -net_name electrical_macro_net_$macro_buffers
+
+        # the command adds a number to the names given, so the buffer is found as the pin's one load
+        set loads {}
+        foreach load [[$term getNet] getITerms] {
+            if {[$load getInst] ne $inst} {
+                lappend loads [[$load getInst] getName]
+            }
+        }
+        if {[llength $loads] != 1} {
+            error "electrical: $pin drives [llength $loads] pins after its buffer was inserted"
+        }
+        lappend resized [list [lindex $loads 0] "$macro_buffer after $pin ($master), [format {%.1f fF, limit %.1f fF} \
+            [expr {$cap * 1000}] [expr {$limit * 1000}]]"]
+        continue
+    }
     if {[$inst isBlock] || ![llength $strongers]} {
         lappend kept "$pin $master [format %.1f [expr {$cap * 1000}]] fF, limit [format %.1f [expr {$limit * 1000}]] fF"
         continue
@@ -229,7 +264,7 @@ foreach entry [capacitance_pins 1000000] {
 foreach line $kept {
     puts "electrical: kept, no stronger cell: $line"
 }
-puts "electrical: [llength $resized] drivers resized"
+puts "electrical: [llength $resized] drivers resized or buffered"
 foreach entry $resized {
     puts "  [join $entry {: }]"
 }

@@ -168,7 +168,7 @@ figures are from the last commit.
 | static IR drop | 2% top, 1% head | head and top sign-off pass | met | sign-off ir, fss_top_route_12 |
 | scan chains within 10% | specification, Test | twelve chains of 1,449 or 1,450 registers shift clean in the final netlists (17,389 registers on chains, 50 in the clock muxes unscanned); the head's two chains in its own | met | make scan-sim-top and make scan-sim-head in make signoff |
 | coverage | 90% lines and branches | top 100% / 99.7%, head 100% / 100% | met | signoff --only coverage (CI) |
-| mutants | survivors get better tests | numbers of the draw on the mended RTL: top 29 of 30 (19 of 20 control): 25 caught by commit_timing, 28 (head 2's FIFO core-side reset synchroniser) by queue_full's link restarts in the pause of a change, 94's change caught by the ring port monitor only in its own build (tb/ring_monitor.sh); head 29 of 30 (17 of 20): 9 and 18 caught by reclaim_timing and resend_timing, 100 and 104 proved equivalent outside sign-off's count, 5 not equivalent and argued, 109 open | top 94, head 5 and 109 open; top 15, head 100 and 104 proved equivalent | tb/README.rst, Mutants; signoff --only mutants |
+| mutants | survivors get better tests | numbers of the draw on the RTL of the tile input mend (commit fae440c and its tests): top 29 of 30 (19 of 20 control): 24 caught by commit_timing, 27 (head 2's FIFO core-side reset synchroniser) by queue_full's link restarts in the pause of a change, 29 (the tile input FIFO's read side never cleared by mrst_n alone) by mrst_config_kept, 94's change caught by the ring port monitor only in its own build (tb/ring_monitor.sh), 14 proved equivalent by make formal-tile-buf; head (RTL unchanged) 29 of 30 (17 of 20): 9 and 18 caught by reclaim_timing and resend_timing, 100 and 104 proved equivalent outside sign-off's count, 5 not equivalent and argued, 109 open | top 94, head 5 and 109 open; top 14, head 100 and 104 proved equivalent | tb/README.rst, Mutants; signoff --only mutants |
 
 ## Tools
 
@@ -265,9 +265,9 @@ Open, each with its figure in signoff/pending or the run records:
   heads' muxes at slow on release 1.1, in steady state, and no phase at a
   switch is shorter (pending row mode-switch-layout/pulse, with the measured
   phases);
-- mutants (numbers of the draw on the mended RTL): the top's 94 survives in
-  sign-off's count; its change is caught by the ring port monitor, which the
-  sign-off bench cannot hold. The top's 28 (head 2's FIFO core-side reset
+- mutants (numbers of the draw on the RTL of the tile input mend): the top's
+  94 survives in sign-off's count; its change is caught by the ring port
+  monitor, which the sign-off bench cannot hold. The top's 27 (head 2's FIFO core-side reset
   synchroniser with meta not reset) is caught by queue_full, whose link
   restarts in the pause of a change bring lnk2's first packet one lclk
   cycle early (tb/README.rst, Restart in the pause of a change); the change
@@ -275,10 +275,17 @@ Open, each with its figure in signoff/pending or the run records:
   equivalence does not close, stays in as a failing check. The head's 5 is
   not equivalent (a packet at a head switch-off may be
   sent or dropped, as the specification allows) and stays argued, and
-  109 (timing only) is not given a test. Top 25 and head 9 and 18 are caught
+  109 (timing only) is not given a test. Top 24 and head 9 and 18 are caught
   by timing cases that pin the design's own cycle counts, since the
   specification fixes no latency there, and head 100 and 104 are proved
   equivalent by make formal, which sign-off's count does not read;
+- from some random power-up states the RTL fails runs of the bench: from
+  ``+seed=34 +verilator+seed+34 +verilator+rand+reset+2`` workload fails on
+  word 1 of lnk2's first packet (040a, expected 000a), and starts 5 and 32
+  with +mode=func_lo fail other runs alike; workload fails the same way at
+  commit 7a1ebf3, before the tile input mend. The starts that CI and the
+  sign-off command use pass. Not examined (tb/README.rst, the mrst_config_kept
+  paragraph);
 - the trunks, the H and the core H-trees carry no non-default rule of double
   width and spacing, which the release's plan asked for: under it the
   router did not read back its own wiring and the post-route repair broke
