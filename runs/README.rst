@@ -119,6 +119,13 @@ fss_top_route_15                 one func_hi repair session; the       GDS      
 fss_top_route_16                 route_15 with the electrical repair   GDS            +0.125    0          +0.133     0                          0      950,160
                                  stage (27a3ffd); SIGNOFF PASS, 30
                                  checks, make signoff; not a release
+fss_top_route_17, global route   tile input reset mend (fae440c),      global route   +0.097    0          +0.145     0                          none   938,627
+                                 route_16's build, top stages rerun
+fss_top_route_17, detailed route no violation                          detailed       -0.647    -3.679     +0.083     0                          0      939,988
+fss_top_route_17                 post-route repair in one session,     GDS            +0.079    0          +0.146     0                          0      950,691
+                                 a buffer after an SRAM pin over its
+                                 limit (c9eef1c); stage's figures,
+                                 make signoff not ended
 ================================ ===================================== ============== ========= ========== ========== ========================== ====== ============
 
 The top's RTL changed between fss_top_synth_1 and the last top row.
@@ -129,7 +136,8 @@ fss_top_route_4, after global route), and of the routed levels
 fss_head_routed.png (run fss_head_route_5c) and fss_top_routed.png (run
 fss_top_route_12, after detailed routing, before the post-route repair; the
 same file in both builds of its commit). fss_top_route_9_routed.png is run
-fss_top_route_9 after detailed routing, and fss_top_route_9_tree.png its
+fss_top_route_9 after detailed routing, fss_top_route_17_routed.png run
+fss_top_route_17 after detailed routing, and fss_top_route_9_tree.png its
 clock structure at the tree stage (make tree-image: H-tree buffers red, level
 buffers orange, clock gate clones and free pairs blue, leaves green, trunk,
 H and stub inverters purple). fss_top_tree.png is the tree stage of run

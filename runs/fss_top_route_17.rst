@@ -1,0 +1,92 @@
+fss_top_route_17, the tile input's reset mend
+=============================================
+
+The layout of fss_top_route_16 carried a fault in the tile input. The mend of
+the FIFO resets (commit 9bbe9d0) had made the write side's reset follow the
+core clock's copy of mrst_n (u_mrst_sync) instead of the pin. tin_ready then
+stayed high at the first mclk edge after mrst_n fell and the beat there was
+taken and emptied, the write side opened 32 to 39 ns after rst_n rose while
+mrst_n was still low (the configuration beats taken then were emptied when
+the core took mrst_n), and tin_ready rose 50 to 60 ns after mrst_n alone rose.
+The bench's checks had been relaxed to the same late rule, so nothing failed.
+
+Fix
+---
+
+Commit fae440c closes the write side from the pins again (u_tin_mclk_rst on
+rst_n and mrst_n) and gives the write pointer rst_n alone (u_tin_ptr_rst).
+Either reset raises a clear request on mclk, which u_tin_clear_sync takes into
+the core clock to hold the read side in reset, so the read side is still
+cleared at a core clock edge. u_tin_ack_sync returns that state to mclk, and
+the write pointer returns to 0 at the release of the write side only when the
+read side is seen in reset. u_mrst_sync is gone from the top; the heads keep
+rst_edge_sync. The top gains four registers (7,216 to 7,220 at synthesis).
+
+Tests that fail on the RTL before the mend (tb/README.rst)::
+
+   mrst_alone_traffic    BENCH FAIL at 51085.159 ns: tin_ready is high while mrst_n is low, 9.700 ns after the fall, and the beat presented is taken
+   reset_overlap_config  BENCH FAIL at 111495.159 ns: tin_ready is high while mrst_n is low, 103.319 ns after the fall, and the beat presented is taken
+   mrst_paused           BENCH FAIL at 18645.159 ns: tin_ready is high while mrst_n is low, 9.587 ns after the fall, and the beat presented is taken
+   reset_alone           BENCH FAIL at 476435.159 ns: tin_ready is high while mrst_n is low, 1.638 ns after the fall
+
+make formal-tin-clear checks the clear handshake with free clocks and resets
+to 26 steps (tests/formal/README.rst), and its fault fails at step 22. The
+sign-off mutant run on the new RTL left survivor 29, the read side never
+cleared by mrst_n alone; the case mrst_config_kept catches it, and the draw
+then leaves 14 (proved equivalent) and 94.
+
+Layout
+------
+
+make final-top THREADS=8 in the build folder of fss_top_route_16, from
+16:30 UTC. Synthesis changed, so every stage of the top ran again; the head's
+stages were kept (fss_head_route_10). The figures are the stages' own, in
+func_hi at slow:
+
+================================ ========= ========= ========= ======= ==========
+stage                            WNS ns    TNS ns    hold ns   cells   area um2
+================================ ========= ========= ========= ======= ==========
+placement, route_15              -1.176    -6.82     -1.154    41,384  785,403
+placement, route_17              -1.874    -54.43    -1.155    41,617  786,430
+tree stage, route_15             -1.236    -4.09     +0.096    46,645  891,433
+tree stage, route_17             -0.811    -1.38     +0.097    46,913  893,414
+global route, route_15           -0.425    -0.43     +0.145    49,620  937,936
+global route, route_17           +0.097    0         +0.145    49,822  938,627
+detailed route, route_15         -0.927    -4.17     +0.090    49,793  938,878
+detailed route, route_17         -0.647    -3.68     +0.083    50,072  939,988
+post-route repair, route_16      +0.062    0         +0.140    50,433  950,158
+post-route repair, route_17      +0.079    0         +0.146    50,689  950,677
+electrical repair, route_17      +0.079    0         +0.146    50,690  950,691
+================================ ========= ========= ========= ======= ==========
+
+Global route ended with no overflow and the router with no violation. The
+post-route repair met func_hi in one session.
+
+The electrical stage failed on its first pass::
+
+   electrical: kept, no stronger cell: u_ring_arb.g_bank[3].u_sram.u_macro/A_DOUT[11] RM_IHPSG13_1P_256x64_c2_bm_bist 66.4 fF, limit 64.0 fF
+   Error: electrical.tcl, 292 electrical: 1 pins over their capacitance or slew limit, see build/fss_top/electrical/electrical.rpt
+
+An SRAM pin has no stronger cell, so the stage had kept it. Commit c9eef1c
+puts an sg13g2_buf_4 2 um outside the macro beside such a pin, taking the
+net's loads. The first try of that change failed legalisation (DPL-0033,
+the buffer left off its site), because insert_buffer adds a number to the name
+given, so the buffer was locked with the unchanged cells; it is now found as
+the pin's one load. The stage then ran in 15 minutes::
+
+   electrical: 1 drivers resized or buffered
+     electrical_macro_buffer_136941: sg13g2_buf_4 after u_ring_arb.g_bank[3].u_sram.u_macro/A_DOUT[11] (RM_IHPSG13_1P_256x64_c2_bm_bist), 66.4 fF, limit 64.0 fF
+   electrical: 2 nets routed again
+   electrical: no pin over its capacitance or slew limit
+
+The antenna check found no violation. fss_top_route_17_routed.png is the
+top after detailed routing.
+
+Sign-off
+--------
+
+The sign-off command's crossings check, run alone on the scan-stitched
+database of this run, passed 23 of 23 items once the clear request and its
+acknowledge were listed under their net names (tin_clear_req,
+tin_clear_at_core). make -j6 signoff THREADS=8 SIGNOFF_JOBS=4
+SIGNOFF_FLAGS=--record started at 21:11 UTC at commit c9eef1c.
