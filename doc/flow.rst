@@ -972,11 +972,14 @@ every driver whose load is above 90% of its capacitance limit takes the next
 stronger cell of its kind until it is below. A macro pin has no stronger
 cell, so it is left as it is while within its limit, and over it an
 sg13g2_buf_4 is inserted 2 um outside the macro's edge beside the pin and takes
-the net's loads. A clock net stops the stage. The resized
+the net's loads. A clock net stops the stage. The incremental global route
+is started before these edits, so that a net added by a buffer is routed
+too. The resized
 cells alone are legalised, their nets are routed again as in the post-route
-repair, and the stage stops on any antenna violation. It then extracts its
-output and fails if any pin is over its capacitance or slew limit at any
-corner. make electrical-fault-top runs that check alone on the post-route
+repair, and the stage stops on any antenna violation or on a signal net of
+two pins or more without wires, which extraction would leave without
+parasitics. It then extracts its output and fails if any pin is over its
+capacitance or slew limit at any corner. make electrical-fault-top runs that check alone on the post-route
 repair's output with 0.4 pF added to the net nearest its driver's limit, and
 passes only if the check fails.
 

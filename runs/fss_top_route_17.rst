@@ -88,5 +88,18 @@ Sign-off
 The sign-off command's crossings check, run alone on the scan-stitched
 database of this run, passed 23 of 23 items once the clear request and its
 acknowledge were listed under their net names (tin_clear_req,
-tin_clear_at_core). make -j6 signoff THREADS=8 SIGNOFF_JOBS=4
-SIGNOFF_FLAGS=--record started at 21:11 UTC at commit c9eef1c.
+tin_clear_at_core).
+
+make -j6 signoff THREADS=8 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record, started at
+21:11 UTC at commit c9eef1c, failed flat-timing, clock-report and sdf-layout
+within 15 minutes::
+
+   Error: flat_timing.tcl, 1 1 nets not annotated by the SPEF, for example {u_ring_arb.g_bank\[3\].u_sram.u_macro/A_DOUT[11]}
+
+The net from the SRAM pin to the new buffer had no wire. The buffer was
+inserted before ``global_route -start_incremental``, so the incremental global
+route never saw the new net and gave it no guides, and the router left it
+alone. The stage's own check passed, because extraction gave the unrouted net
+no capacitance. make signoff was stopped. The stage now starts the incremental
+global route before its edits, and fails on any signal net of two pins or
+more that has no wire, both after routing and in its check-only mode.

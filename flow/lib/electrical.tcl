@@ -73,9 +73,26 @@ proc electrical_check {file} {
     puts "electrical: no pin over its capacitance or slew limit"
 }
 
+# signal nets with two pins or more and no wire, which extraction would leave without parasitics
+proc unrouted_check {} {
+    set unrouted {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+            lappend unrouted [$net getName]
+        }
+    }
+    if {[llength $unrouted]} {
+        error "electrical: [llength $unrouted] nets without wires, for example [lindex $unrouted 0]"
+    }
+}
+
 read_input_parasitics $dir
 read_constraints $main_mode
 if {$check_only} {
+    unrouted_check
     if {[info exists ::env(ELECTRICAL_FAULT)]} {
         set pin [lindex [capacitance_pins 1] 0 0]
         set net [get_nets -of_objects [get_pins $pin]]
@@ -184,6 +201,13 @@ proc route_clean {report} {
 }
 
 remove_fillers
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# the edits come after the start of the incremental global route, so that the nets that a buffer
+# adds are routed too
+global_route -start_incremental
 set nets_before [net_pins]
 set resized {}
 set kept {}
@@ -282,10 +306,6 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-foreach {layer adjustment} $route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
 set rerouted 0
 dict for {name pins} [net_pins] {
     if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} {
@@ -310,6 +330,7 @@ check_placement -verbose
 if {$rerouted} {
     route_clean $dir/drc.rpt
 }
+unrouted_check
 utl::teeStringBegin
 check_antennas -report_file $dir/antenna.rpt
 set log [utl::teeStringEnd]
