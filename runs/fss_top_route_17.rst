@@ -103,3 +103,9 @@ alone. The stage's own check passed, because extraction gave the unrouted net
 no capacitance. make signoff was stopped. The stage now starts the incremental
 global route before its edits, and fails on any signal net of two pins or
 more that has no wire, both after routing and in its check-only mode.
+
+The stage ran again on the same post-route repair output (21:29 to 21:43
+UTC) with the same buffer and the same figures, and no net without a wire
+(the check found none in the final database either). make -j6 signoff
+THREADS=8 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record was started again at 21:48
+UTC at commit 4dc1595.

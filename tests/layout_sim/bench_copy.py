@@ -68,7 +68,7 @@ EDITS = {
          "  endfunction\n\n"
          "  function automatic int info_value(string key, int fallback = -1);\n"
          "    foreach (info_keys[index])\n      if (info_keys[index] == key)\n        return info_values[index];\n", 1),
-        (r"info\.exists\(", "info_exists(", 1),
+        (r"info\.exists\(", "info_exists(", 3),
         (r"        info\[line\.substr\(0, equals - 1\)\] = line\.substr\(equals \+ 1, line\.len\(\) - 1\)\.atoi\(\);\n",
          "        begin\n          value = line.substr(equals + 1, line.len() - 1);\n"
          "          info_keys.push_back(line.substr(0, equals - 1));\n          info_values.push_back(value.atoi());\n"
