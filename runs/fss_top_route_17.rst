@@ -108,4 +108,33 @@ The stage ran again on the same post-route repair output (21:29 to 21:43
 UTC) with the same buffer and the same figures, and no net without a wire
 (the check found none in the final database either). make -j6 signoff
 THREADS=8 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record was started again at 21:48
-UTC at commit 4dc1595.
+UTC at commit 4dc1595. Its four mode-switch steps failed at once, on the
+layout simulation's copy of the bench, whose edit of ``info.exists(`` must
+match exactly as often as stated and now met three uses (the new cases' event
+keys)::
+
+   tb/fss_tb.sv: 3 matches where 1 were expected: info\.exists\(
+
+Commit 07f34eb states three, and make signoff was started once more at 21:58
+UTC at that commit.
+
+Steps of that make signoff that had ended at 22:09 UTC, when this record was
+written:
+
+==================== ====== ==========================================================
+step                 result figures
+==================== ====== ==========================================================
+parasitics           pass
+flat-timing          pass   12 of 12: setup +0.079 ns (func_hi, slow), +0.088 ns
+                            (func_lo, slow), hold +0.090 ns (fast)
+clock-report         pass   24 of 24 items: clk_hi 4.281 ns of insertion and 0.520 ns
+                            of skew at slow, scan_clk 0.520 ns of skew at slow
+scan-sim-head        pass
+xcheck-netlist-head  pass
+xcheck-netlist-top   pass
+sdf-layout           pass
+==================== ====== ==========================================================
+
+The mode-switch runs had built their benches and were running. signoff-head,
+signoff-top and scan-sim-top had not ended. The sign-off command has not
+judged this layout, so it is not signed off.

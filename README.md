@@ -71,9 +71,18 @@ clock edge and the write pointer only while the read side is in reset
 (specification, Resets). The tests that fail on the RTL before it are the
 runs mrst_alone_traffic (func_hi and func_lo), reset_overlap_config and
 mrst_paused, the bench's tightened tin_ready checks in reset_alone and
-reset_sweep, and the bounded formal check `make formal-tin-clear`. The head
-is unchanged. The top is laid out again from that commit as run
-fss_top_route_17; until it is signed off the top's figures above are those of
+reset_sweep, and the bounded formal check `make formal-tin-clear`; the
+mutant that leaves the read side uncleared is caught by mrst_config_kept. The
+head is unchanged. The top is laid out again as run fss_top_route_17
+(runs/fss_top_route_17.rst): the post-route repair met func_hi at +0.079 ns
+setup and +0.146 ns hold by its own figures, and the electrical stage now
+buffers an SRAM output over its capacitance limit (commits c9eef1c, 4dc1595).
+make signoff on that layout, at commit 07f34eb, had not ended when this was
+written: flat timing meets its 12 items (setup +0.079 ns, hold +0.090 ns),
+the insertion and skew report its 24 (scan_clk 0.520 ns of skew at slow),
+and the four-state check passes on both netlists, but the sign-off command,
+scan shift at the top and the mode-switch runs had not ended. So the top is
+not signed off on the mended RTL, and the top's figures above are those of
 the RTL before this mend.
 
 Release 1.1 has the clock structure planned after release 1.0 (doc/flow.rst,
@@ -241,9 +250,10 @@ of mode, the hand-off views and power, each seen to fail on a planted fault.
 CI (`bash .ci/run`) passes: 16 steps.
 
 Open, each with its figure in signoff/pending or the run records:
-- the top has not yet been laid out and signed off on the tile input's reset
-  mend (commit fae440c): run fss_top_route_17 is in progress, and until it is
-  signed off the top's layout figures are those of the RTL before the mend;
+- the top is not yet signed off on the tile input's reset mend (commit
+  fae440c): its layout, run fss_top_route_17, is built, and make signoff on
+  it (commit 07f34eb) had not ended; until it has, the top's layout figures
+  are those of the RTL before the mend;
 - the layout of the RTL mends (fss_head_route_10, fss_top_route_16) is
   signed off by make signoff but not released: the top's `--release` run
   (the comparison with the recorded figures) was not made;
