@@ -269,18 +269,22 @@ def read_library(path):
 
 
 def test_cases():
+    """Every case folder against the model, run on the beats that reach the core: the generator's
+    streams give the pixel beats that the tile input discards after mrst_n (a case's cuts)."""
+    streams = {stream.name: stream for stream in (builder() for builder in gen_cases.CASES)}
     names = sorted(name for name in os.listdir(CASES) if os.path.isdir(os.path.join(CASES, name)))
-    expected = ["commit_timing", "config_first", "contention", "head_switch", "mode_switch", "nak_last_word",
-                "noise", "order", "queue_full", "reclaim_timing", "refresh", "resend_timing", "reset_alone",
-                "reset_sweep", "restart_switch", "retransmit", "ring_full", "steps", "workload"]
-    check("every case is generated", names == expected)
+    check("every case is generated", names == sorted(streams))
     for name in names:
         folder = os.path.join(CASES, name)
         lines = open(os.path.join(folder, "info.txt")).read().splitlines()
         info = dict(line.split("=") for line in lines if not line.startswith("#"))
         beats = model.read_stim(os.path.join(folder, "stim.hex"))
         check(f"{name} beats", len(beats) == int(info["beats"]) and len(beats) <= gen_cases.MAX_BEATS)
-        result = model.run(beats, int(info["head_en"]))
+        stream = streams.get(name)
+        check(f"{name} stimulus is the generator's", stream is not None and beats == stream.beats)
+        if stream is None:
+            continue
+        result = model.run(stream.accepted(), int(info["head_en"]))
         for head in result.heads:
             words = read_words(os.path.join(folder, f"link{head.head_id}.hex"))
             check(f"{name} link {head.head_id}", words == head.words + [0x10000])
