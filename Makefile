@@ -346,10 +346,14 @@ SIGNOFF_FRESH ?=
 signoff_key = { git ls-files -z -- ':!:runs/' ':!:README.md' | xargs -0 -r sha256sum && echo '$(strip $(2))' \
 	&& sha256sum $(1); } | sha256sum | cut -c1-64
 
+# A step's command holds $(MAKE), so make -n would run its recipe: under -n a step records nothing.
+signoff_dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))
+
 # $(1) name, $(2) prerequisites, $(3) command
 define signoff_step
 $(step_dir)/$(1).txt: $(2) FORCE
-	@mkdir -p $(step_dir); \
+	@if [ -n "$(signoff_dry_run)" ]; then echo "== $(1): dry run, nothing run or recorded"; exit 0; fi; \
+		mkdir -p $(step_dir); \
 		key=$$$$($(call signoff_key,$(2),$(3))); \
 		if [ -z "$(SIGNOFF_FRESH)" ] && git rev-parse --git-dir >/dev/null 2>&1 \
 				&& [ -f $$@ ] && [ "$$$$(cat $(step_dir)/$(1).key 2>/dev/null)" = "$$$$key" ]; then \
