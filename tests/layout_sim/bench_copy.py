@@ -14,13 +14,18 @@ EDITS = {
     "tb/fss_tb_pkg.sv": [
         (r"\[MUX_MAX\] = '\{default: (\S+)\};", lambda match: "[MUX_MAX] = '{" + ", ".join([match.group(1)] * 8) + "};", 3),
         (r"\[4\] = '\{default: (\S+)\};", lambda match: "[4] = '{" + ", ".join([match.group(1)] * 4) + "};", 15),
-        (r"\nendpackage", "\n  int  skip_x [$];\n  int  skip_y [$];\n  real skip_when [$];\n\nendpackage", 1),
+        (r"\nendpackage", "\n  int  skip_x [$];\n  int  skip_y [$];\n  real skip_when [$];\n"
+         "  real reset_assert_ns = 0.0;\n\nendpackage", 1),
     ],
     "tb/fss_pulse_check.sv": [
         # the layout build instantiates the checker on each mux's nets
         (r"(?s)\nbind clk_gf_mux .*?\);\n", "\n", 1),
     ],
     "tb/fss_link_partner.sv": [
+        # On the layout a reset reaches a port's register through its asynchronous path, some ns
+        # after the pin falls (run.py, RESET_ASSERT_NS): a port is judged closed from then on.
+        (r"if \(link_armed && lnk_valid && \$realtime > reset_fall_ns\)",
+         "if (link_armed && lnk_valid && $realtime > reset_fall_ns + reset_assert_ns)", 1),
         # CRC buckets on the low 16 bits; library_has compares whole records along the chain
         (r"  int          library_first \[logic \[31:0\]\];\n",
          "  int          library_first [65536];\n"
@@ -58,6 +63,12 @@ EDITS = {
          "  function automatic void report();\n", 1),
     ],
     "tb/fss_tb.sv": [
+        (r"if \(armed && tin_in_reset\(\) && \$realtime > reset_fall_ns && tin_ready\)",
+         "if (armed && tin_in_reset() && $realtime > reset_fall_ns + reset_assert_ns && tin_ready)", 1),
+        (r"    // the core on lclk from before the first reset\n",
+         "    if ($value$plusargs(\"reset_assert_ns=%f\", reset_assert_ns))\n"
+         "      $display(\"ports judged closed %0.3f ns after a reset pin falls\", reset_assert_ns);\n"
+         "    // the core on lclk from before the first reset\n", 1),
         # case settings as two queues
         (r"  int          info \[string\];\n",
          "  string       info_keys [$];\n  int          info_values [$];\n", 1),

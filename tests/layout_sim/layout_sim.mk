@@ -18,6 +18,7 @@ layout_top := build/fss_top/final
 layout_sta := timeout -k 30 3600 sta -no_splash -exit -threads 1
 layout_netlists := $(layout_top)/final.v $(layout_head)/final.v
 layout_scripts := tests/layout_sim/run.py tests/layout_sim/prepare.py tests/layout_sim/bench_copy.py tests/layout_sim/start_state.c \
+	tests/layout_sim/reset_assert.tcl \
 	tb/fss_tb.sv tb/fss_tb_pkg.sv tb/fss_link_partner.sv tb/fss_pulse_check.sv
 
 # SDF of each level on its extracted wires, one session a corner
@@ -40,7 +41,16 @@ $(LAYOUT_DIR)/sdf/arrival_%.txt: $(layout_top)/final.odb $(layout_head)/final.od
 	LEVEL=fss_top MODE=func_hi CORNER=$* HEAD_FINAL=$(layout_head) TOP_FINAL=$(layout_top) OUTPUT=$@ \
 		$(layout_sta) tests/layout_sim/arrival.tcl > $(@D)/arrival_$*.log 2>&1 || { tail -20 $(@D)/arrival_$*.log; exit 1; }
 
-layout_timing = $(foreach file,fss_top fss_head,$(LAYOUT_DIR)/sdf/$(file)_$(1).sdf) $(LAYOUT_DIR)/sdf/arrival_$(1).txt
+# the time from each reset pin's fall to the fall of the ports that it closes, through their registers'
+# asynchronous clears, which the bench waits before it judges a port closed
+$(LAYOUT_DIR)/sdf/reset_assert_%.txt: $(layout_top)/final.odb $(layout_head)/final.odb $(layout_top)/fss_top_%.spef \
+		$(layout_head)/fss_head_%.spef tests/layout_sim/reset_assert.tcl flow/reports/session.tcl $(wildcard constraints/*.sdc)
+	@mkdir -p $(@D)
+	LEVEL=fss_top MODE=func_hi CORNER=$* HEAD_FINAL=$(layout_head) TOP_FINAL=$(layout_top) OUTPUT=$@ \
+		$(layout_sta) tests/layout_sim/reset_assert.tcl > $(@D)/reset_assert_$*.log 2>&1 || { tail -20 $(@D)/reset_assert_$*.log; exit 1; }
+
+layout_timing = $(foreach file,fss_top fss_head,$(LAYOUT_DIR)/sdf/$(file)_$(1).sdf) $(LAYOUT_DIR)/sdf/arrival_$(1).txt \
+	$(LAYOUT_DIR)/sdf/reset_assert_$(1).txt
 layout_inputs := $(layout_top)/final.odb $(layout_head)/final.odb $(layout_scripts) \
 	$(if $(filter zero,$(LAYOUT_CORNER)),,$(call layout_timing,$(LAYOUT_CORNER)))
 

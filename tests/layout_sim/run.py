@@ -189,7 +189,7 @@ def main():
     sdf_dir = pathlib.Path(options.sdf_dir)
     if timed:
         needed += [sdf_dir / f"fss_top_{options.corner}.sdf", sdf_dir / f"fss_head_{options.corner}.sdf",
-                   sdf_dir / f"arrival_{options.corner}.txt"]
+                   sdf_dir / f"arrival_{options.corner}.txt", sdf_dir / f"reset_assert_{options.corner}.txt"]
     for path in needed:
         if not path.is_file():
             fail(f"{label}: missing input {path}")
@@ -294,6 +294,19 @@ def main():
         simulate += ["-m", "register_delay"]
     log = out / f"{options.test}.log"
     plusargs = [f"+test={options.test}", "+clock_monitor"] + options.plusargs.split() + ["+period_ns=7.142"]
+    if timed:
+        # a reset closes a port through its register's asynchronous clear, this long after the pin
+        # falls at the worst (reset_assert.tcl); the bench judges the port closed from then on
+        worst = None
+        for line in (sdf_dir / f"reset_assert_{options.corner}.txt").read_text().splitlines():
+            match = re.fullmatch(r"(\w+) (\w+ )?([\d.]+)", line)
+            if not match:
+                fail(f"{label}: unparsed line '{line}' in reset_assert_{options.corner}.txt")
+            if match.group(1) == "worst":
+                worst = float(match.group(3))
+        if worst is None or worst <= 0.0:
+            fail(f"{label}: no worst reset assertion time in reset_assert_{options.corner}.txt")
+        plusargs.append(f"+reset_assert_ns={worst:.4f}")
     error, seconds = run(["timeout", "-k", "30", str(options.timeout)] + simulate + [out / "bench.vvp"] + plusargs, log,
                          options.timeout + 60)
     text = log.read_text(errors="replace")
