@@ -122,10 +122,11 @@ fss_top_route_16                 route_15 with the electrical repair   GDS      
 fss_top_route_17, global route   tile input reset mend (fae440c),      global route   +0.097    0          +0.145     0                          none   938,627
                                  route_16's build, top stages rerun
 fss_top_route_17, detailed route no violation                          detailed       -0.647    -3.679     +0.083     0                          0      939,988
-fss_top_route_17                 post-route repair in one session,     GDS            +0.079    0          +0.146     0                          0      950,691
+fss_top_route_17                 post-route repair in one session,     GDS            +0.194    0          +0.148     0                          0      950,691
                                  a buffer after an SRAM pin over its
-                                 limit (c9eef1c); stage's figures,
-                                 make signoff not ended
+                                 limit (c9eef1c); SIGNOFF PASS, 30
+                                 checks, make signoff at b06c5b2; not
+                                 a release
 ================================ ===================================== ============== ========= ========== ========== ========================== ====== ============
 
 The top's RTL changed between fss_top_synth_1 and the last top row.

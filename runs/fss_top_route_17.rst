@@ -118,23 +118,97 @@ keys)::
 Commit 07f34eb states three, and make signoff was started once more at 21:58
 UTC at that commit.
 
-Steps of that make signoff that had ended at 22:09 UTC, when this record was
-written:
+That make signoff was ended by a session stop before the sign-off command's
+runs and the mode-switch runs had ended. It ran again at commit b06c5b2, whose
+changes against 07f34eb are the model's self-test and make signoff's dry
+run; neither is read by the layout or by any step. (A make -n signoff had
+first recorded passes for steps whose command calls make: the sub-make ran
+under -n and ended without an error. Those step files were deleted before the
+run, and commit b06c5b2 makes a dry run record nothing.) make -j6 signoff
+THREADS=8 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record, 22:37 UTC to 01:55 UTC, every
+step run afresh on the layout of this run and fss_head_route_10:
 
-==================== ====== ==========================================================
-step                 result figures
-==================== ====== ==========================================================
-parasitics           pass
-flat-timing          pass   12 of 12: setup +0.079 ns (func_hi, slow), +0.088 ns
-                            (func_lo, slow), hold +0.090 ns (fast)
-clock-report         pass   24 of 24 items: clk_hi 4.281 ns of insertion and 0.520 ns
-                            of skew at slow, scan_clk 0.520 ns of skew at slow
-scan-sim-head        pass
-xcheck-netlist-head  pass
-xcheck-netlist-top   pass
-sdf-layout           pass
-==================== ====== ==========================================================
+========================== ====== ==============================================
+step                       result figures
+========================== ====== ==============================================
+signoff-head               pass   SIGNOFF PASS fss_head, 28 checks; setup
+                                  +0.118 ns, hold +0.082 ns
+signoff-top                pass   SIGNOFF PASS fss_top, 30 checks (DRC 8,164 s,
+                                  crossings 23 of 23, mutants 2 of 2); setup
+                                  +0.194 ns, hold +0.148 ns
+scan-sim-head              pass
+scan-sim-top               pass
+xcheck-netlist-head        pass
+xcheck-netlist-top         pass
+parasitics                 pass
+flat-timing                pass   12 of 12: setup +0.079 ns (func_hi, slow),
+                                  +0.088 ns (func_lo, slow), hold +0.090 ns
+                                  (fast)
+clock-report               pass   24 of 24: clk_hi 4.281 ns of insertion and
+                                  0.520 ns of skew at slow, lclk 0.520 ns
+                                  (func_lo), mclk 0.201 ns, scan_clk 0.520 ns
+sdf-layout                 pass
+mode-switch-slow           FAIL   mode_switch: every stream exact, pulse bound
+                                  missed at the heads' muxes; head_switch
+                                  stopped at 52.033 ns (below)
+mode-switch-slow-diagnosis FAIL   mode_switch passes; head_switch as above
+mode-switch-fast           FAIL   every stream exact in both runs, pulse bound
+                                  missed at the heads' muxes
+mode-switch-fast-diagnosis pass
+========================== ====== ==============================================
 
-The mode-switch runs had built their benches and were running. signoff-head,
-signoff-top and scan-sim-top had not ended. The sign-off command has not
-judged this layout, so it is not signed off.
+Both levels are signed off by the sign-off command on this layout. The
+sign-off command's record (runs/signoff.csv) now holds this layout's figures.
+
+Mode switch
+-----------
+
+fss_top_route_17.mode_switch.txt has each run's lines. The shortest phases,
+in steady state and no shorter at a switch:
+
+======== ============ ===================== ===========================
+corner   top mux      heads' muxes          bound
+======== ============ ===================== ===========================
+slow     3.571 ns     3.561 to 3.564 ns     3.569 ns
+fast     3.571 ns     3.565 to 3.568 ns     3.569 ns
+======== ============ ===================== ===========================
+
+The top mux meets the bound at both corners (3.565 ns at slow on
+fss_top_route_16); the heads' muxes are those of fss_head_route_10, as
+before, and miss it by the rise and fall difference of their own cells. The
+link streams of mode_switch at slow and fast and of head_switch at fast are
+exact, and the runs with the bound lowered by 0.2 ns that ran to their end
+pass.
+
+head_switch at slow, in both runs, stopped at 52.033 ns: 'lnk0_valid is high
+while lrst_n is low', at the first lclk edge after the first reset, which
+falls at a random time from a random start state. The bench judges a port
+closed from the reset pin's fall, as the RTL closes it. On the layout the
+reset reaches the port's register through its asynchronous clear: sta with
+those arcs timed gives, at slow, 5.21 to 5.61 ns from lrst_n to lnkN_valid,
+6.13 ns from rst_n to tin_ready and 4.64 ns from mrst_n to tin_ready (1.67 to
+2.23 ns at fast)::
+
+   lrst_n -> input8785 (buf_4) -> two buf_8 -> u_head0/input2499 -> inv, nand2
+   -> u_rst_link.released (CLR -> Q) 1.98 ns -> nand2b -> five buf_1
+   -> lnk_valid (CLR -> Q) 5.03 ns -> output buffers -> lnk0_valid 5.44 ns
+
+Commit 5c3fa6c writes those times with sdf-layout
+(tests/layout_sim/reset_assert.tcl) and lets the layout copy of the bench
+judge tin_ready and lnkN_valid closed from the worst of them after the fall;
+the RTL bench is unchanged. A wrong reset_assert file fails the run ('unparsed
+line'). The integration notes give the times (Resets, Open items): a beat or
+word at a clock edge closer than that to a reset pin's fall can still be
+taken. make mode-switch-layout LAYOUT_CORNER=slow LAYOUT_TESTS=head_switch,
+with and without LAYOUT_PULSE_MARGIN=0.2, was started at that commit at 00:37
+UTC; HEADSWITCH_RESULT
+
+Other reports
+-------------
+
+make handoff (40 files; make handoff-verify: 0 differ), make power-report
+(85.7 mW in func_hi and 50.4 mW in func_lo at typical), make
+integration-tables and make tree-table-routed ran on this layout
+(fss_top_route_17.tree_routed.txt: the SRAM clocks 0.144 ns ahead of the
+clk_hi band to 0.119 ns behind at slow). The sign-off command's
+``--release`` run was not made on this layout.

@@ -23,9 +23,9 @@ sign-off command passes both levels with the release bars. The design is not
 signed off:** two of the project's own scripts miss their targets, listed in
 signoff/pending with their causes.
 
-Since release 1.1 the RTL has four mends against the specification and the
-interface (commit 9bbe9d0), each with a test that fails on the RTL before it,
-kept as a planted fault:
+Since release 1.1 the RTL has five mends against the specification and the
+interface (commits 9bbe9d0 and fae440c), each with a test that fails on the
+RTL before it:
 
 - a configuration beat with tin_first between two tiles no longer restarts
   the tile count (tile_writer; run config_first);
@@ -37,53 +37,38 @@ kept as a planted fault:
   off or lrst_n alone (rst_edge_sync and u_on_sync; `make reset-edges`);
 - link_restart is a level that a head toggles once per restart, so that a
   restart raised as the core clocks change mode still clears the head's
-  window (`make restart-switch`).
+  window (`make restart-switch`);
+- the tile input closes from the rst_n and mrst_n pins and opens within 3
+  mclk cycles after both are high, while its FIFO is still emptied at a core
+  clock edge, by a clear request on mclk and its acknowledge from the core
+  clock (commit fae440c; runs mrst_alone_traffic in func_hi and func_lo,
+  reset_overlap_config and mrst_paused, the tin_ready checks of reset_alone
+  and reset_sweep, and `make formal-tin-clear`, a bounded proof of 26 steps).
 
-The layout of that RTL is runs fss_head_route_10 and fss_top_route_16
-(runs/fss_top_route_15.rst, runs/fss_top_route_16.rst): fss_top_route_14's
-flow built from an empty build folder at 8 threads (fss_top_route_15), with
-a stage added after the top's post-route repair that gives a stronger cell
-to every driver above 90% of its capacitance limit (commit 27a3ffd; on
-fss_top_route_15 five antenna diodes had taken fanout37000 to 313.5 fF
-against 300 fF). **make signoff at commit 27a3ffd: fss_head SIGNOFF PASS
-(setup +0.118 ns, hold +0.082 ns) and fss_top SIGNOFF PASS (30 checks,
-setup +0.125 ns, hold +0.133 ns)**; flat timing meets its 12 items (setup
-+0.063 ns, hold +0.090 ns); the insertion and skew report meets all 24 of
-its items (clk_hi 4.199 ns of insertion and 0.499 ns of skew at slow,
-scan_clk 0.535 ns of skew in scan_shift); scan shift and the four-state
-check pass on both levels; the mode-switch runs keep every link stream
-exact at slow and fast and miss only the pulse bound (top mux 3.565 ns,
-heads' muxes 3.559 to 3.560 ns at slow, against 3.569 ns; signoff/pending),
-and the runs with the bound lowered pass as a diagnosis. The head's
-`--release` run passes (29 checks, at 27a3ffd); the top's `--release` run
-was not made, so this layout is not yet a release. The hand-off views,
-power and the integration tables are made from it.
-
-**The top's RTL has changed since that layout, so fss_top_route_16 no longer
-matches it.** The mend of the tile input FIFO's reset had made the write side
-follow the core clock's copy of mrst_n: tin_ready stayed high for up to two
-core clock edges after mrst_n fell, rose while mrst_n was still low when
-rst_n rose first (and the configuration beats taken then were lost), and rose
-3 core clock cycles late after mrst_n. Commit fae440c closes the write side
-from the pins again and empties the FIFO by a clear request and acknowledge
-between mclk and the core clock, so the read side is still cleared at a core
-clock edge and the write pointer only while the read side is in reset
-(specification, Resets). The tests that fail on the RTL before it are the
-runs mrst_alone_traffic (func_hi and func_lo), reset_overlap_config and
-mrst_paused, the bench's tightened tin_ready checks in reset_alone and
-reset_sweep, and the bounded formal check `make formal-tin-clear`; the
-mutant that leaves the read side uncleared is caught by mrst_config_kept. The
-head is unchanged. The top is laid out again as run fss_top_route_17
-(runs/fss_top_route_17.rst): the post-route repair met func_hi at +0.079 ns
-setup and +0.146 ns hold by its own figures, and the electrical stage now
-buffers an SRAM output over its capacitance limit (commits c9eef1c, 4dc1595).
-make signoff on that layout, at commit 07f34eb, had not ended when this was
-written: flat timing meets its 12 items (setup +0.079 ns, hold +0.090 ns),
-the insertion and skew report its 24 (scan_clk 0.520 ns of skew at slow),
-and the four-state check passes on both netlists, but the sign-off command,
-scan shift at the top and the mode-switch runs had not ended. So the top is
-not signed off on the mended RTL, and the top's figures above are those of
-the RTL before this mend.
+The current layout of that RTL is runs fss_head_route_10 and
+fss_top_route_17 (runs/fss_top_route_17.rst): the flow of fss_top_route_16
+(runs/fss_top_route_15.rst and runs/fss_top_route_16.rst), whose electrical
+stage now also buffers an SRAM output over its capacitance limit and fails on
+any signal net without a wire (commits c9eef1c and 4dc1595). **make signoff
+at commit b06c5b2: fss_head SIGNOFF PASS (28 checks; setup +0.118 ns, hold
++0.082 ns) and fss_top SIGNOFF PASS (30 checks; setup +0.194 ns, hold
++0.148 ns)**; flat timing meets its 12 items (setup +0.079 ns, hold
++0.090 ns); the insertion and skew report meets its 24 items (clk_hi 4.281 ns
+of insertion and 0.520 ns of skew at slow, scan_clk 0.520 ns in scan_shift);
+scan shift and the four-state check pass on both levels. Every mode-switch
+run that ran to its end kept every link stream exact and missed only the
+pulse bound, at the heads' muxes (3.561 to 3.564 ns at slow, 3.565 to 3.568 ns at
+fast, against 3.569 ns; the top mux 3.571 ns at both; signoff/pending); the
+runs with the bound lowered that ran to their end pass, as a diagnosis. In
+that make signoff head_switch at slow stopped at 52 ns, on the layout copy of
+the bench's check that lnk0_valid is low from the fall of lrst_n: on the
+layout the reset reaches that register 5.4 ns after the pin. The layout copy
+now judges a port closed from the time that sta gives for its reset path
+(commit 5c3fa6c; Sabik-FSS integration, Resets, gives the times), and
+head_switch at slow was started again at that commit; it had not ended when
+this was written. The top's `--release` run was not made, so this layout is
+not a release. The hand-off views, power and the integration tables are made
+from it.
 
 Release 1.1 has the clock structure planned after release 1.0 (doc/flow.rst,
 Clock latency budget and Top clock tree): paired-inverter trunks and a
@@ -124,11 +109,10 @@ Two miss:
   88ccbe0); they were made at that commit on the same layout. The runs with
   the bound lowered by 0.2 ns pass, and are a diagnosis, not a pass.
 
-This README's commit carries the RTL mends and the flow of
-fss_top_route_16: `make signoff` here builds fss_head_route_10 and
-fss_top_route_16 (the bench has changed since 27a3ffd; the sign-off
-command's bench, mutants and coverage pass at commit 528f2f3), and
-release 1.1 is rebuilt from commit 43ee389. On fss_top_route_14's layout
+This README's commit carries the RTL and the flow of fss_top_route_17:
+`make signoff` here builds fss_head_route_10 and fss_top_route_17 (the
+commits after b06c5b2 change the layout simulation, documents and records,
+not the layout), and release 1.1 is rebuilt from commit 43ee389. On fss_top_route_14's layout
 (this flow, release 1.1's RTL) the mode_switch run at slow stopped on a
 wrong link word (one bit of head 3's first packet, at 171,892 ns, from
 either random start state), while the run at fast kept every stream exact;
@@ -143,7 +127,7 @@ rule, which is therefore no longer applied), are in runs/README.rst and
 runs/fss_top_route_11.rst.
 
 The RTL was frozen at commit 8be81ed (specification, RTL freeze) and has
-changed since only by the four mends of commit 9bbe9d0.
+changed since only by the five mends of commits 9bbe9d0 and fae440c.
 
 ## Targets and measured results
 
@@ -157,23 +141,24 @@ routed tree table and the mode-switch runs were made on that build (the
 mode-switch runs at commit 88ccbe0, whose change is to the layout
 simulation's bench copy only). Figures of runs fss_top_route_13 (commit
 6ed8686) and fss_top_route_14 (commit 0275b52), not releases, are named as
-such, and so are those of runs fss_head_route_10, fss_top_route_15 and fss_top_route_16 (the
-RTL mends, make signoff at commit e84bcd2). Bench, coverage and mutant
+such, and so are those of runs fss_head_route_10, fss_top_route_15 and
+fss_top_route_16 (make signoff at commit 27a3ffd) and of fss_top_route_17, the
+current layout (make signoff at commit b06c5b2). Bench, coverage and mutant
 figures are from the last commit.
 
 | target | limit | measured | state | from |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS on each level | head PASS (28 checks; 29 with --release); top PASS (30 checks with --record; 31 with --release, record 17 of 17); on the layout of the RTL mends, head PASS (28; 29 with --release) and top PASS (30; --release not run) | met | make signoff, fss_head_route_9 and fss_top_route_12; make signoff at 27a3ffd, fss_head_route_10 and fss_top_route_16 |
+| sign-off | SIGNOFF PASS on each level | head PASS (28 checks; 29 with --release); top PASS (30 checks with --record; 31 with --release, record 17 of 17); on the layout of the RTL mends, head PASS (28; 29 with --release) and top PASS (30; --release not run); on the current layout, head PASS (28) and top PASS (30; --release not run) | met | make signoff, fss_head_route_9 and fss_top_route_12; make signoff at 27a3ffd, fss_head_route_10 and fss_top_route_16; make signoff at b06c5b2, fss_head_route_10 and fss_top_route_17 |
 | outline | die at most 7.30 mm2, 3.95 to 4.05 : 1 | top 5,400 x 1,350 um (7.29 mm2, 4.00 : 1); head 1,300 x 630 um | met in the floorplan | make check-floorplan, fss_top_route_4 |
-| setup at the slow corner, every mode | WNS 0 at sign-off | head +0.120 ns; top +0.200 ns (func_hi) | met | fss_head_route_9; fss_top_route_12 |
-| hold at every corner, every mode | 0 at sign-off | head +0.087 ns; top +0.155 ns (repair margin 0.15 ns) | met | same |
-| insertion delay, port to sink | 5.1 ns | across the top and heads at slow: clk_hi 4.239 ns, lclk 3.550 ns, scan_clk 4.349 ns, mclk 2.629 ns (5.431 ns on release 1.0) | met | make clock-report in make signoff, fss_top_route_12; fss_top_route_15: clk_hi 4.199 ns, lclk 3.570 ns, scan_clk 3.950 ns, mclk 2.108 ns |
-| skew within each clock | 0.6 ns | across the top and heads at slow: clk_hi 0.523 ns, lclk 0.246 ns (func_hi) and 0.499 ns (func_lo), mclk 0.343 ns, scan_clk 0.967 ns in scan_shift (the mclk registers 0.35 ns late, see above); at fast at most 0.305 ns (release 1.0: 2.018 and 0.757 ns). fss_top_route_13: scan_clk 0.688 ns at slow. fss_top_route_14: all 24 items met, scan_clk 0.559 ns at slow and 0.223 ns at fast, clk_hi 0.525 ns, lclk 0.525 ns (func_lo), mclk 0.179 ns | met but for scan_clk at slow in release 1.1; met in fss_top_route_14 and, in a make signoff, in fss_top_route_15 and fss_top_route_16 (all 24 items: clk_hi 0.499 ns, lclk 0.508 ns in func_lo, mclk 0.193 ns, scan_clk 0.535 ns at slow; at most 0.202 ns at fast); neither is a release | same; make clock-report on fss_top_route_13 and fss_top_route_14, and in make signoff on fss_top_route_15 |
-| SRAM clocks (plan) | 0.15 ns ahead of the register band, within 0.05 ns | tree stage 0.115 to 0.148 ns ahead; routed 0.151 ns ahead to 0.077 ns behind (func_hi, slow); fss_top_route_14 routed 0.157 ns ahead to 0.113 ns behind, following the routed H-tree taps | met at the tree stage, missed routed | make tree-table, make tree-table-routed |
+| setup at the slow corner, every mode | WNS 0 at sign-off | head +0.120 ns; top +0.200 ns (func_hi); current layout: head +0.118 ns, top +0.194 ns, flat +0.079 ns | met | fss_head_route_9; fss_top_route_12; make signoff at b06c5b2 |
+| hold at every corner, every mode | 0 at sign-off | head +0.087 ns; top +0.155 ns (repair margin 0.15 ns); current layout: head +0.082 ns, top +0.148 ns, flat +0.090 ns | met | same |
+| insertion delay, port to sink | 5.1 ns | across the top and heads at slow: clk_hi 4.239 ns, lclk 3.550 ns, scan_clk 4.349 ns, mclk 2.629 ns (5.431 ns on release 1.0) | met | make clock-report in make signoff, fss_top_route_12; fss_top_route_15: clk_hi 4.199 ns, lclk 3.570 ns, scan_clk 3.950 ns, mclk 2.108 ns; fss_top_route_17 (make signoff at b06c5b2): clk_hi 4.281 ns, lclk 3.601 ns, scan_clk 3.939 ns, mclk 1.851 ns |
+| skew within each clock | 0.6 ns | across the top and heads at slow: clk_hi 0.523 ns, lclk 0.246 ns (func_hi) and 0.499 ns (func_lo), mclk 0.343 ns, scan_clk 0.967 ns in scan_shift (the mclk registers 0.35 ns late, see above); at fast at most 0.305 ns (release 1.0: 2.018 and 0.757 ns). fss_top_route_13: scan_clk 0.688 ns at slow. fss_top_route_14: all 24 items met, scan_clk 0.559 ns at slow and 0.223 ns at fast, clk_hi 0.525 ns, lclk 0.525 ns (func_lo), mclk 0.179 ns | met but for scan_clk at slow in release 1.1; met in fss_top_route_14 and, in a make signoff, in fss_top_route_15 and fss_top_route_16 (all 24 items: clk_hi 0.499 ns, lclk 0.508 ns in func_lo, mclk 0.193 ns, scan_clk 0.535 ns at slow; at most 0.202 ns at fast), and in fss_top_route_17, the current layout (make signoff at b06c5b2: clk_hi 0.520 ns, lclk 0.520 ns in func_lo, mclk 0.201 ns, scan_clk 0.520 ns at slow; at most 0.198 ns at fast); none is a release | same; make clock-report on fss_top_route_13 and fss_top_route_14, and in make signoff on fss_top_route_15 |
+| SRAM clocks (plan) | 0.15 ns ahead of the register band, within 0.05 ns | tree stage 0.115 to 0.148 ns ahead; routed 0.151 ns ahead to 0.077 ns behind (func_hi, slow); fss_top_route_14 routed 0.157 ns ahead to 0.113 ns behind, fss_top_route_17 0.144 ns ahead to 0.119 ns behind, following the routed H-tree taps | met at the tree stage, missed routed | make tree-table, make tree-table-routed |
 | throughput | 1,024 core cycles a tile | 919 (workload run) | met in RTL simulation | bench run test=workload |
-| top cells | about 15,000 planned | 27,185 at synthesis (release 1.1's RTL); 50,127 in the final top of fss_top_route_12 (50,433 in fss_top_route_15), of them 3,096 hold cells, 8,494 repair cells, 3,159 tree buffers, 779 tree delay cells and 608 gate clones | over plan | synthesis, make cell-kinds on fss_top_route_12 |
+| top cells | about 15,000 planned | 27,185 at synthesis (release 1.1's RTL), 27,469 on the current RTL; 50,127 in the final top of fss_top_route_12 (50,433 in fss_top_route_15, 50,690 in fss_top_route_17), of them 3,096 hold cells, 8,494 repair cells, 3,159 tree buffers, 779 tree delay cells and 608 gate clones | over plan | synthesis, make cell-kinds on fss_top_route_12 |
 | head cells | about 17,000 planned | 9,675 at synthesis | under plan | synthesis |
-| mode switch: no mux pulse under half a clk_hi period, no lost tile | specification, Mode sequencer | RTL: shortest phase 3.571 ns, streams exact; final layout: shortest low phase 3.563 ns at the top mux and 3.552 ns at head 1's at slow, 3.563 ns at fast, against 3.569 ns, in steady state and no shorter at a switch, from the muxes' rise and fall delays (3.544 and 3.421 ns on release 1.0); every link stream exact; with the bound lowered by 0.2 ns (a diagnosis) all four runs pass | met in RTL simulation, open on the layout | tb/clock_monitor.sh; make mode-switch-layout on fss_top_route_12 |
+| mode switch: no mux pulse under half a clk_hi period, no lost tile | specification, Mode sequencer | RTL: shortest phase 3.571 ns, streams exact; final layout: shortest low phase 3.563 ns at the top mux and 3.552 ns at head 1's at slow, 3.563 ns at fast, against 3.569 ns, in steady state and no shorter at a switch, from the muxes' rise and fall delays (3.544 and 3.421 ns on release 1.0); every link stream exact; with the bound lowered by 0.2 ns (a diagnosis) all four runs pass. Current layout (fss_top_route_17): top mux 3.571 ns at slow and fast (met), heads' muxes 3.561 to 3.564 ns at slow and 3.565 to 3.568 ns at fast; every stream exact in the runs that ended | met in RTL simulation, open on the layout | tb/clock_monitor.sh; make mode-switch-layout on fss_top_route_12 and, in make signoff at b06c5b2, on fss_top_route_17 |
 | static IR drop | 2% top, 1% head | head and top sign-off pass | met | sign-off ir, fss_top_route_12 |
 | scan chains within 10% | specification, Test | twelve chains of 1,449 or 1,450 registers shift clean in the final netlists (17,389 registers on chains, 50 in the clock muxes unscanned); the head's two chains in its own | met | make scan-sim-top and make scan-sim-head in make signoff |
 | coverage | 90% lines and branches | top 100% / 99.7%, head 100% / 100% | met | signoff --only coverage (CI) |
@@ -234,33 +219,39 @@ committed files.
 
 Closed: the specification and interface, the reference model and the test
 cases, the RTL of every unit at full size with all 17 SRAMs (frozen at
-8be81ed, and changed since only by the four mends of 9bbe9d0, each with a
-test that fails on the RTL before it and is kept as a planted fault), the
+8be81ed, and changed since only by the five mends of 9bbe9d0 and fae440c,
+each with a test that fails on the RTL before it), the
 testbench (every run passes, in CI), the per-mode constraints of both levels,
 the 4:1 top outline, both levels rebuilt to GDS by one `make -j4 signoff`
 from a clean checkout and signed off by the sign-off command (SIGNOFF PASS,
-every check, and with --release; release 1.1), flat timing met across both
+every check, and with --release; release 1.1), the current layout
+(fss_head_route_10, fss_top_route_17) signed off by the sign-off command in
+make signoff at b06c5b2 (SIGNOFF PASS on both levels), flat timing met across both
 levels in every mode and corner, scan shift and the four-state check on both
-final netlists, the hand-off views, power and the integration tables (from
-the release 1.1 build, run fss_top_route_12; not made again on
-fss_top_route_15), and the project's scripts for scan shift, four-state
+final netlists, the hand-off views, power and the integration tables (made
+from the current layout), and the project's scripts for scan shift, four-state
 netlist simulation, per-corner SPEF, flat timing, the insertion and skew
 report, the ring port monitor, the reset edges, the restart across a change
 of mode, the hand-off views and power, each seen to fail on a planted fault.
-CI (`bash .ci/run`) passes: 16 steps.
+CI (`bash .ci/run`) passes: 16 steps (16 of 16 in a fresh clone with an
+empty environment at b06c5b2).
 
 Open, each with its figure in signoff/pending or the run records:
-- the top is not yet signed off on the tile input's reset mend (commit
-  fae440c): its layout, run fss_top_route_17, is built, and make signoff on
-  it (commit 07f34eb) had not ended; until it has, the top's layout figures
-  are those of the RTL before the mend;
-- the layout of the RTL mends (fss_head_route_10, fss_top_route_16) is
-  signed off by make signoff but not released: the top's `--release` run
-  (the comparison with the recorded figures) was not made;
+- the current layout (fss_head_route_10, fss_top_route_17) is signed off by
+  make signoff at b06c5b2 but not released: the top's `--release` run (the
+  comparison with the recorded figures) was not made on it;
+- a reset closes tin_ready and lnkN_valid through their registers'
+  asynchronous clears, on the layout up to 6.13 ns after rst_n, 4.64 ns
+  after mrst_n and 5.61 ns after lrst_n at slow, so a beat or word at a
+  clock edge closer than that to the fall can still be taken (a beat so
+  taken is emptied with the FIFO); the RTL closes them with the pin. Gating
+  the ports with the pins would shorten this to the pins' own path; that is
+  a change of RTL and layout and was not made (Sabik-FSS integration,
+  Resets);
 - the SRAM clocks are 0.15 ns ahead of the register band at the tree stage
   but spread from 0.151 ns ahead to 0.077 ns behind once routed
   (fss_top_route_14: 0.157 ahead to 0.113 behind; fss_top_route_16: 0.149
-  ahead to 0.082 behind): each follows the routed arrival at its H-tree tap
+  ahead to 0.082 behind; fss_top_route_17: 0.144 ahead to 0.119 behind): each follows the routed arrival at its H-tree tap
   (hold at their inputs is met at sign-off);
 - on fss_top_route_14's layout the mode_switch run at slow stopped at
   171,892 ns on a wrong link word ('lnk3: word 9 of link3.hex (word 9 of
@@ -272,8 +263,9 @@ Open, each with its figure in signoff/pending or the run records:
   slow, where every hold slack is at least 0.28 ns;
 - the mode switch on the final layout: the pulse bound of half a clk_hi
   period is missed by 0.006 ns at the top mux and up to 0.017 ns at the
-  heads' muxes at slow on release 1.1, in steady state, and no phase at a
-  switch is shorter (pending row mode-switch-layout/pulse, with the measured
+  heads' muxes at slow on release 1.1, and on the current layout by up to
+  0.008 ns at the heads' muxes (the top mux meets it), in steady state, and
+  no phase at a switch is shorter (pending row mode-switch-layout/pulse, with the measured
   phases);
 - mutants (numbers of the draw on the RTL of the tile input mend): the top's
   94 survives in sign-off's count; its change is caught by the ring port
