@@ -201,7 +201,7 @@ line'). The integration notes give the times (Resets, Open items): a beat or
 word at a clock edge closer than that to a reset pin's fall can still be
 taken. make mode-switch-layout LAYOUT_CORNER=slow LAYOUT_TESTS=head_switch,
 with and without LAYOUT_PULSE_MARGIN=0.2, was started at that commit at 00:37
-UTC; HEADSWITCH_RESULT
+UTC, and had not ended when this record was written.
 
 Other reports
 -------------
