@@ -201,7 +201,13 @@ line'). The integration notes give the times (Resets, Open items): a beat or
 word at a clock edge closer than that to a reset pin's fall can still be
 taken. make mode-switch-layout LAYOUT_CORNER=slow LAYOUT_TESTS=head_switch,
 with and without LAYOUT_PULSE_MARGIN=0.2, was started at that commit at 00:37
-UTC, and had not ended when this record was written.
+UTC. Both ended (8,688 s of simulation): head_switch at slow keeps every
+link stream exact (lnk0 14,778 words in 103 packets, lnk1 4,593, lnk2 3,644,
+lnk3 2,876, no word cut) and fails on the pulse checker alone, at the heads'
+muxes (3.561 to 3.564 ns; the top mux 3.571 ns), and the run with the bound
+lowered by 0.2 ns passes as a diagnosis. So every mode-switch run on this
+layout keeps its streams exact and misses only the pulse bound at the heads'
+muxes.
 
 Other reports
 -------------

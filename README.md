@@ -56,17 +56,17 @@ at commit b06c5b2: fss_head SIGNOFF PASS (28 checks; setup +0.118 ns, hold
 +0.090 ns); the insertion and skew report meets its 24 items (clk_hi 4.281 ns
 of insertion and 0.520 ns of skew at slow, scan_clk 0.520 ns in scan_shift);
 scan shift and the four-state check pass on both levels. Every mode-switch
-run that ran to its end kept every link stream exact and missed only the
+run kept every link stream exact and missed only the
 pulse bound, at the heads' muxes (3.561 to 3.564 ns at slow, 3.565 to 3.568 ns at
 fast, against 3.569 ns; the top mux 3.571 ns at both; signoff/pending); the
-runs with the bound lowered that ran to their end pass, as a diagnosis. In
+runs with the bound lowered pass, as a diagnosis. In
 that make signoff head_switch at slow stopped at 52 ns, on the layout copy of
 the bench's check that lnk0_valid is low from the fall of lrst_n: on the
 layout the reset reaches that register 5.4 ns after the pin. The layout copy
 now judges a port closed from the time that sta gives for its reset path
 (commit 5c3fa6c; Sabik-FSS integration, Resets, gives the times), and
-head_switch at slow was started again at that commit; it had not ended when
-this was written. The top's `--release` run was not made, so this layout is
+head_switch at slow, run again at that commit, keeps every stream exact and
+misses only the pulse bound, as the other runs do. The top's `--release` run was not made, so this layout is
 not a release. The hand-off views, power and the integration tables are made
 from it.
 
@@ -158,7 +158,7 @@ figures are from the last commit.
 | throughput | 1,024 core cycles a tile | 919 (workload run) | met in RTL simulation | bench run test=workload |
 | top cells | about 15,000 planned | 27,185 at synthesis (release 1.1's RTL), 27,469 on the current RTL; 50,127 in the final top of fss_top_route_12 (50,433 in fss_top_route_15, 50,690 in fss_top_route_17), of them 3,096 hold cells, 8,494 repair cells, 3,159 tree buffers, 779 tree delay cells and 608 gate clones | over plan | synthesis, make cell-kinds on fss_top_route_12 |
 | head cells | about 17,000 planned | 9,675 at synthesis | under plan | synthesis |
-| mode switch: no mux pulse under half a clk_hi period, no lost tile | specification, Mode sequencer | RTL: shortest phase 3.571 ns, streams exact; final layout: shortest low phase 3.563 ns at the top mux and 3.552 ns at head 1's at slow, 3.563 ns at fast, against 3.569 ns, in steady state and no shorter at a switch, from the muxes' rise and fall delays (3.544 and 3.421 ns on release 1.0); every link stream exact; with the bound lowered by 0.2 ns (a diagnosis) all four runs pass. Current layout (fss_top_route_17): top mux 3.571 ns at slow and fast (met), heads' muxes 3.561 to 3.564 ns at slow and 3.565 to 3.568 ns at fast; every stream exact in the runs that ended | met in RTL simulation, open on the layout | tb/clock_monitor.sh; make mode-switch-layout on fss_top_route_12 and, in make signoff at b06c5b2, on fss_top_route_17 |
+| mode switch: no mux pulse under half a clk_hi period, no lost tile | specification, Mode sequencer | RTL: shortest phase 3.571 ns, streams exact; final layout: shortest low phase 3.563 ns at the top mux and 3.552 ns at head 1's at slow, 3.563 ns at fast, against 3.569 ns, in steady state and no shorter at a switch, from the muxes' rise and fall delays (3.544 and 3.421 ns on release 1.0); every link stream exact; with the bound lowered by 0.2 ns (a diagnosis) all four runs pass. Current layout (fss_top_route_17): top mux 3.571 ns at slow and fast (met), heads' muxes 3.561 to 3.564 ns at slow and 3.565 to 3.568 ns at fast; every stream exact (head_switch at slow run at 5c3fa6c) | met in RTL simulation, open on the layout | tb/clock_monitor.sh; make mode-switch-layout on fss_top_route_12 and, in make signoff at b06c5b2, on fss_top_route_17 |
 | static IR drop | 2% top, 1% head | head and top sign-off pass | met | sign-off ir, fss_top_route_12 |
 | scan chains within 10% | specification, Test | twelve chains of 1,449 or 1,450 registers shift clean in the final netlists (17,389 registers on chains, 50 in the clock muxes unscanned); the head's two chains in its own | met | make scan-sim-top and make scan-sim-head in make signoff |
 | coverage | 90% lines and branches | top 100% / 99.7%, head 100% / 100% | met | signoff --only coverage (CI) |
