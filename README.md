@@ -45,30 +45,29 @@ RTL before it:
   reset_overlap_config and mrst_paused, the tin_ready checks of reset_alone
   and reset_sweep, and `make formal-tin-clear`, a bounded proof of 26 steps).
 
-The current layout of that RTL is runs fss_head_route_10 and
-fss_top_route_17 (runs/fss_top_route_17.rst): the flow of fss_top_route_16
+The current layout of that RTL is runs fss_head_route_10 and fss_top_route_17
+(runs/fss_top_route_17.rst): the flow of fss_top_route_16
 (runs/fss_top_route_15.rst and runs/fss_top_route_16.rst), whose electrical
 stage now also buffers an SRAM output over its capacitance limit and fails on
-any signal net without a wire (commits c9eef1c and 4dc1595). **make signoff
-at commit b06c5b2: fss_head SIGNOFF PASS (28 checks; setup +0.118 ns, hold
-+0.082 ns) and fss_top SIGNOFF PASS (30 checks; setup +0.194 ns, hold
-+0.148 ns)**; flat timing meets its 12 items (setup +0.079 ns, hold
-+0.090 ns); the insertion and skew report meets its 24 items (clk_hi 4.281 ns
-of insertion and 0.520 ns of skew at slow, scan_clk 0.520 ns in scan_shift);
-scan shift and the four-state check pass on both levels. Every mode-switch
-run kept every link stream exact and missed only the
-pulse bound, at the heads' muxes (3.561 to 3.564 ns at slow, 3.565 to 3.568 ns at
-fast, against 3.569 ns; the top mux 3.571 ns at both; signoff/pending); the
-runs with the bound lowered pass, as a diagnosis. In
-that make signoff head_switch at slow stopped at 52 ns, on the layout copy of
-the bench's check that lnk0_valid is low from the fall of lrst_n: on the
-layout the reset reaches that register 5.4 ns after the pin. The layout copy
-now judges a port closed from the time that sta gives for its reset path
-(commit 5c3fa6c; Sabik-FSS integration, Resets, gives the times), and
-head_switch at slow, run again at that commit, keeps every stream exact and
-misses only the pulse bound, as the other runs do. The top's `--release` run was not made, so this layout is
-not a release. The hand-off views, power and the integration tables are made
-from it.
+any signal net without a wire (commits c9eef1c and 4dc1595). **make signoff at
+commit b06c5b2: fss_head SIGNOFF PASS (28 checks; setup +0.118 ns, hold +0.082
+ns) and fss_top SIGNOFF PASS (30 checks; setup +0.194 ns, hold +0.148 ns)**;
+flat timing meets its 12 items (setup +0.079 ns, hold +0.090 ns); the
+insertion and skew report meets its 24 items (clk_hi 4.281 ns of insertion and
+0.520 ns of skew at slow, scan_clk 0.520 ns in scan_shift); scan shift and the
+four-state check pass on both levels. Every mode-switch run kept every link
+stream exact and missed only the pulse bound, at the heads' muxes (3.561 to
+3.564 ns at slow, 3.565 to 3.568 ns at fast, against 3.569 ns; the top mux
+3.571 ns at both; signoff/pending); the runs with the bound lowered pass, as a
+diagnosis. In that make signoff head_switch at slow stopped at 52 ns, on the
+layout copy of the bench's check that lnk0_valid is low from the fall of
+lrst_n: on the layout the reset reaches that register 5.4 ns after the pin.
+The layout copy now judges a port closed from the time that sta gives for its
+reset path (commit 5c3fa6c; Sabik-FSS integration, Resets, gives the times),
+and head_switch at slow, run again at that commit, keeps every stream exact
+and misses only the pulse bound, as the other runs do. The top's `--release`
+run was not made, so this layout is not a release. The hand-off views, power
+and the integration tables are made from it.
 
 Release 1.1 has the clock structure planned after release 1.0 (doc/flow.rst,
 Clock latency budget and Top clock tree): paired-inverter trunks and a
