@@ -233,7 +233,7 @@ netlist simulation, per-corner SPEF, flat timing, the insertion and skew
 report, the ring port monitor, the reset edges, the restart across a change
 of mode, the hand-off views and power, each seen to fail on a planted fault.
 CI (`bash .ci/run`) passes: 16 steps (16 of 16 in a fresh clone with an
-empty environment at b06c5b2).
+empty environment at a2fa9ff).
 
 Open, each with its figure in signoff/pending or the run records:
 - the current layout (fss_head_route_10, fss_top_route_17) is signed off by
