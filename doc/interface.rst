@@ -132,16 +132,17 @@ Rules of the pixel stream:
 * After rst_n or mrst_n, pixel beats are taken and discarded until a beat with
   tin_first arrives, so a frame that was cut by a reset is never placed at the
   wrong coordinates. Configuration beats are applied during that time.
-* tin_ready is low while rst_n or mrst_n is low, and for at most 3 mclk
-  cycles after both are high, while the write side's reset synchroniser
-  releases. It falls at once with either pin, through its register's
-  asynchronous clear (the layout's delay from the pin: Sabik-FSS integration,
-  section Resets), so no beat is taken while a reset is low. Beats taken
-  while the core is still leaving reset wait in the FIFO. When mrst_n falls
-  and rises while the core clock pauses in a change of mode, tin_ready rises
-  instead within 3 mclk cycles after the second core clock edge that follows
-  the pause, so that the FIFO is emptied before the next beat is taken.
-  Nothing is defined before the first reset.
+* tin_ready falls at once when rst_n or mrst_n falls, through its register's
+  asynchronous clear, so no beat is taken once the reset has reached it (the
+  layout's delay from the pin: Sabik-FSS integration, section Resets). It
+  stays low while either pin is low and for at most 3 mclk cycles after both
+  are high, while the write side's reset synchroniser releases. Beats taken
+  while the core is still leaving reset wait in the FIFO. When the core clock
+  pauses in a change of mode while mrst_n is low, tin_ready rises by 3 mclk
+  cycles after the second core clock edge that follows the pause, if that is
+  later than 3 mclk cycles after both resets are high, so that the FIFO is
+  emptied before the next beat is taken. Nothing is defined before the first
+  reset.
 
 Configuration beats
 ~~~~~~~~~~~~~~~~~~~
