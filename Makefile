@@ -95,7 +95,7 @@ build/$(1)/place/global.odb: build/$(1)/place/global.sha | build/$(1)/pdn/pdn.od
 	BLOCK=$(1) $(call run_stage,$$(@D)/global.log,flow/lib/global_place.tcl)
 
 build/$(1)/place/detail.sha: build/$(1)/place/global.sha FORCE
-	$$(call stamp,$$< $$(call flow_common,$(1)) flow/lib/detail_place.tcl,threads=$(THREADS))
+	$$(call stamp,$$< $$(call flow_common,$(1)) flow/lib/detail_place.tcl flow/lib/diodes.tcl,threads=$(THREADS))
 
 build/$(1)/place/detail.odb: build/$(1)/place/detail.sha | build/$(1)/place/global.odb
 	BLOCK=$(1) $(call run_stage,$$(@D)/detail.log,flow/lib/detail_place.tcl)
@@ -320,7 +320,8 @@ early-top: build/fss_top/synth/synth.v
 
 # sign-off: every level built to its GDS from the committed files, then the sign-off command on
 # each level and the project's own scripts (scan shift, four-state check, flat timing, insertion
-# and skew per mode, mode switch on the layout); every step runs, and the target fails if any step
+# and skew per mode, mode switch on the layout, the antenna rules counted from the joining metal);
+# every step runs, and the target fails if any step
 # failed. Each step is a target of its own, so that 'make -j4 signoff' runs the head's steps while
 # the top is built and the top's steps side by side; a step's output goes to build/signoff/steps/
 # NAME.log and its result line to NAME.txt. Steps that share generated inputs (parasitics, SDF)
@@ -375,6 +376,10 @@ $(eval $(call signoff_step,signoff-top,$(top_final_files) $(step_dir)/signoff-he
 	signoff run signoff/fss_top.toml --out build/signoff/fss_top -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)))
 $(eval $(call signoff_step,scan-sim-top,$(top_final_files),$$(MAKE) scan-sim-top))
 $(eval $(call signoff_step,xcheck-netlist-top,$(top_final_files),$$(MAKE) xcheck-netlist-top))
+# the antenna rules on each level's GDS with the macros' layouts, a diode counted only from the
+# metal that joins it (flow/reports/antenna_strict.sh), which the sign-off command does not judge
+$(eval $(call signoff_step,antenna-strict-head,$(head_final_files),$$(MAKE) antenna-strict-head))
+$(eval $(call signoff_step,antenna-strict-top,$(top_final_files),$$(MAKE) antenna-strict-top))
 $(eval $(call signoff_step,parasitics,$(top_final_files),$$(MAKE) spef-head spef-top))
 $(eval $(call signoff_step,flat-timing,$(step_dir)/parasitics.txt,$$(MAKE) flat-timing))
 $(eval $(call signoff_step,clock-report,$(step_dir)/parasitics.txt,$$(MAKE) clock-report))

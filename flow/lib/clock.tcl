@@ -95,6 +95,7 @@ close $file
 puts [read [open $build/cts/latency.rpt]]
 
 port_diodes {clk_hi lclk scan_clk}
+gate_diodes {clk_hi lclk scan_clk}
 detailed_placement -max_displacement $legal_displacement
 mark_clock_nets {clk_hi lclk scan_clk}
 

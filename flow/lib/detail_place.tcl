@@ -1,9 +1,12 @@
 source flow/lib/setup.tcl
 source flow/lib/checks.tcl
 source flow/lib/report.tcl
+source flow/lib/diodes.tcl
 load_database $build/place/global.odb
 read_constraints $main_mode
 set_dont_use $dont_use
+# the diodes of the nets across macro edges before the electrical repair, so that it sees their load
+macro_diodes {A_CLK clk_hi lclk scan_clk}
 estimate_parasitics -placement
 
 # slew, capacitance and fanout first, then legal rows; scan_en is released as in global placement

@@ -127,3 +127,18 @@ tree-table-routed: $(TOP_FINAL)/final.odb $(foreach corner,slow fast,$(TOP_FINAL
 		'BLOCK=fss_top CORNERS="slow fast" DATABASE=$(TOP_FINAL)/final.odb SPEF_PREFIX=$(TOP_FINAL)/fss_top_ MODE=$$0 \
 			REPORT=build/reports/tree_routed/fss_top_$$0.rpt $(report_openroad) flow/reports/tree_table.tcl \
 			> build/reports/tree_routed/fss_top_$$0.log 2>&1 || { tail -20 build/reports/tree_routed/fss_top_$$0.log; exit 1; }' {}
+
+# the kit's antenna rules on each level's GDS with every macro's layout in it, counting a driver or
+# diode only from the metal that joins it (flow/reports/antenna_strict.sh); the fault mode runs the
+# strict deck and the kit's deck on three planted cases (flow/reports/antenna_fault.sh)
+ANTENNA_THREADS ?= 4
+ANTENNA_TIMEOUT ?= 10800
+.PHONY: antenna-strict-head antenna-strict-top antenna-strict-fault
+antenna-strict-head: $(HEAD_FINAL)/final.gds
+	timeout $(ANTENNA_TIMEOUT) flow/reports/antenna_strict.sh $(HEAD_FINAL)/final.gds fss_head build/reports/antenna_head $(ANTENNA_THREADS)
+
+antenna-strict-top: $(TOP_FINAL)/final.gds
+	timeout $(ANTENNA_TIMEOUT) flow/reports/antenna_strict.sh $(TOP_FINAL)/final.gds fss_top build/reports/antenna_top $(ANTENNA_THREADS)
+
+antenna-strict-fault:
+	flow/reports/antenna_fault.sh build/reports/antenna_fault
