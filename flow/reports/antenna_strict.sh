@@ -20,6 +20,8 @@ command -v klayout >/dev/null || fail "klayout not found"
 [ -f "$kit_decks/antenna.drc" ] || fail "the kit's deck $kit_decks/antenna.drc not found"
 [ -f "$gds" ] || fail "$gds not found"
 mkdir -p "$out" || fail "cannot make $out"
+# klayout reads a relative report path against the input's folder
+shown=$gds out=$(realpath "$out") gds=$(realpath "$gds")
 rm -f "$out/antenna.lyrdb" "$out/antenna.rpt" "$out/antenna.log"
 
 if [ "$deck" = strict ]; then
@@ -46,7 +48,7 @@ status=$?
 [ -s "$out/antenna.lyrdb" ] || fail "klayout wrote no report"
 grep -q "Total no. of polygons" "$out/klayout.log" || fail "klayout read no polygons"
 
-python3 - "$out/antenna.lyrdb" "$out/antenna.rpt" "$deck" "$gds" "$top" <<'PY'
+python3 - "$out/antenna.lyrdb" "$out/antenna.rpt" "$deck" "$shown" "$top" <<'PY'
 import re, sys
 import xml.etree.ElementTree as ET
 path, report, deck, gds, top = sys.argv[1:]
