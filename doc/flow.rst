@@ -41,6 +41,12 @@ target                    does
 ``early``                 early sign-off of both levels' constraints
 ``runs-images``           copies the placed pictures of both levels, and the head's routed
                           picture, into runs/
+``antenna-strict-head``   the kit's antenna rules on the head's GDS, a diode or driver
+                          counted only from the metal that joins it (section Antenna
+                          rules with the macros' layouts); ``antenna-strict-top`` on
+                          the top's GDS
+``antenna-strict-fault``  the same check on three planted cases, with the kit's deck
+                          beside it
 ========================= ===========================================================
 
 ``CHECK_LEVEL`` and ``CHECK_DATABASE`` point ``check-floorplan`` at another level
@@ -59,7 +65,8 @@ scan       build/LEVEL/scan/scan.odb            scan flops, test enables on scan
 grid       build/LEVEL/pdn/pdn.odb              power grid, checked with check_power_grid
 global     build/LEVEL/place/global.odb         port buffers, pins placed again,
                                                 timing-driven global placement
-detail     build/LEVEL/place/detail.odb         repair_design, detailed placement
+detail     build/LEVEL/place/detail.odb         diodes at the macros' edges,
+                                                repair_design, detailed placement
 stitch     build/fss_head/stitch/stitch.odb     scan chains, lockup latch, scan port
                                                 buffers
 cts        build/fss_head/cts/tree.odb,         clock trees and link root delay, then
@@ -221,7 +228,8 @@ string, which leaves the driving cell out.
 write_abstract_lef gives the pins no antenna figures. flow/lib/abstract.tcl adds
 to every input pin of the LEF its gate area (the sum of the kit's
 ANTENNAGATEAREA over the cell pins on the port's net) and its diode area (the
-pin's own sg13g2_antennanp, 2.0154 um2), and fails unless every input pin got
+port net's sg13g2_antennanp cells, 2.0154 um2 each: the one beside the pin and
+one beside each cell input on the net), and fails unless every input pin got
 them.
 
 Synthesis
@@ -603,9 +611,14 @@ slow. clk_hi's mux registers take hsel under the crossing bound and are left
 on the raw clock.
 
 Every data input of the head except the clock pins gets an sg13g2_antennanp
-beside its pin, and the head's abstract carries each input's gate and diode
-area (Head views), because the top's router and sign-off otherwise see no gate
-behind a hardened block's pin.
+beside its pin and one beside each cell input that it drives (the port's input
+buffer), and the head's abstract carries each input's gate and diode area
+(Head views), because the top's router and sign-off otherwise see no gate
+behind a hardened block's pin. The diode beside the gate is the one that
+counts: a diode protects a gate only from the metal layer that joins the two,
+and the router may join the pin's own diode only from a layer above the one
+that joins the pin to the gate (section Antenna rules with the macros'
+layouts).
 
 The tree is written to build/fss_head/cts/tree.odb. Three sessions of
 flow/lib/clock_repair.tcl then read it in turn, func_lo, scan_shift and last
@@ -990,6 +1003,47 @@ two nets again in about 15 minutes, with the func_hi figures unchanged (setup
 On fss_top_route_17 it buffered u_ring_arb.g_bank[3].u_sram.u_macro/A_DOUT[11]
 (66.4 fF against 64 fF) with one sg13g2_buf_4 and routed two nets again, with
 the func_hi figures unchanged (setup +0.079 ns, hold +0.146 ns).
+
+Antenna rules with the macros' layouts
+--------------------------------------
+
+The sign-off command's antenna check is check_antennas, which sees no metal or
+gate inside a macro beyond the figures of its view, and the kit's antenna deck
+(KLayout) gives a gate the diode limit of 20000 wherever any layer joins it to
+a diode or a driver. A diode protects a gate only from the metal layer that
+joins the two: while the lower layers are etched, the gate carries the metal
+already joined to it alone. On the GDS of run fss_top_route_17 the top's
+Metal2 wire into head 2's pin pay_rdata[59] reached the head's input buffer at
+220 times its gate area, against the limit of 200, with neither a driver nor a
+diode joined at Metal2: the head's diode beside the pin was joined to the net
+only from a higher layer. Both checks passed that net.
+
+The flow therefore places diodes where a net crosses a macro edge, before the
+electrical repair of detailed placement (flow/lib/diodes.tcl, macro_diodes),
+at both levels: one just outside the macro edge beside every data input pin of
+each SRAM and of each head, and one beside every cell input that an output of
+an SRAM or a head drives, since the driver inside the macro also counts only
+from the metal that joins it. An SRAM's own wire from its pin to its gates
+takes up to 41% of the limit, which its view states only in part. Inside the
+head, every data input gets a diode beside its pin and one beside each cell
+input on its net (Head clock tree). The clock pins are left out at both
+levels: a clock tree leaf drives each of them from beside it.
+
+make antenna-strict-head and make antenna-strict-top (flow/reports/
+antenna_strict.sh, steps of make signoff) run the kit's deck on each level's
+GDS, the SRAMs' and heads' layouts streamed in, with three edits made at run
+time to a copy in the build folder: the deck's diode flag is off, and at each
+metal step a layer's area counts as zero where a driver or diode is already
+joined to the gate by the metal up to that layer, so that the cumulative ratio
+of each step (limit 200) counts every layer below the one that joins a diode.
+The script stops unless each edit applies exactly once, and fails when KLayout
+writes no report or a report without the rules' categories; its report lists
+every marker with its rule, its cumulative ratio and the gate's place. make
+antenna-strict-fault (a CI step) writes three planted cases, each a gate of 1
+um2 with a Metal2 wire of 500 um2: no diode, a diode joined on Metal1, and a
+diode joined only through Metal3. It passes only if the strict deck flags the
+first and the third, and the kit's deck, run on the same file, the first
+alone.
 
 Wire parasitics
 ---------------
