@@ -1,18 +1,18 @@
 name,figure,value
 fss_head,bench_cycles_per_tile,919
-fss_head,cell_area_um2,303337
+fss_head,cell_area_um2,306187
 fss_head,core_area_um2,794377
 fss_head,die_area_um2,819000
-fss_head,excepted_endpoints,464
+fss_head,excepted_endpoints,490
 fss_head,exceptions,17
-fss_head,hold_slack_ns,0.082044
+fss_head,hold_slack_ns,0.074406
 fss_head,max_delays_ns,7
 fss_head,period_ns,7.142
-fss_head,power_mw,5.71077
-fss_head,setup_slack_ns,0.117586
+fss_head,power_mw,5.71229
+fss_head,setup_slack_ns,0.12684
 fss_head,synth_cells,9728
-fss_head,timed_endpoints,17130
-fss_head,wire_length_um,617745
+fss_head,timed_endpoints,17143
+fss_head,wire_length_um,629745
 fss_top,bench_cycles_per_tile,919
 fss_top,cell_area_um2,950691
 fss_top,core_area_um2,6.88253e+06
