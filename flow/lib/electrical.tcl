@@ -331,11 +331,28 @@ if {$rerouted} {
     route_clean $dir/drc.rpt
 }
 unrouted_check
-utl::teeStringBegin
-check_antennas -report_file $dir/antenna.rpt
-set log [utl::teeStringEnd]
-if {![regexp {Found (\d+) net violations} $log -> antennas]} {
-    error "check_antennas: no count of violating nets"
+# nets that the post-route repair's last antenna round left (three on fss_top_route_18, enables of
+# clock gates on long Metal3 wires) get diodes here, a round at a time, and the router over the
+# changed nets; the check after the rounds stops the stage on any net left
+proc antenna_count {report} {
+    utl::teeStringBegin
+    check_antennas -report_file $report
+    set log [utl::teeStringEnd]
+    if {![regexp {Found (\d+) net violations} $log -> count]} {
+        error "check_antennas: no count of violating nets"
+    }
+    return $count
+}
+set antenna_rounds [expr {$check_only ? 0 : 3}]
+for {set round 1} {[set antennas [antenna_count $dir/antenna.rpt]] && $round <= $antenna_rounds} {incr round} {
+    puts "electrical: antenna round $round on $antennas nets"
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+    filler_placement $fillers
+    global_connect
+    check_placement -verbose
+    route_clean $dir/drc.rpt
+    unrouted_check
 }
 if {$antennas} {
     error "electrical: $antennas nets break the antenna rules after routing again, see $dir/antenna.rpt"
