@@ -989,8 +989,11 @@ the net's loads. A clock net stops the stage. The incremental global route
 is started before these edits, so that a net added by a buffer is routed
 too. The resized
 cells alone are legalised, their nets are routed again as in the post-route
-repair, and the stage stops on any antenna violation or on a signal net of
-two pins or more without wires, which extraction would leave without
+repair. Nets over the antenna limit, which the post-route repair's last
+round can leave, then get up to three rounds of repair_antennas and the
+router over the changed nets (on fss_top_route_18 one round put five diodes
+on the three nets left). The stage stops on any antenna violation left or on
+a signal net of two pins or more without wires, which extraction would leave without
 parasitics. It then extracts its output and fails if any pin is over its
 capacitance or slew limit at any corner. make electrical-fault-top runs that check alone on the post-route
 repair's output with 0.4 pF added to the net nearest its driver's limit, and

@@ -65,7 +65,11 @@ top electrical stage            0 drivers resized; 3 antenna nets cleared by 5
 Checks
 ------
 
-TOP_SIGNOFF
+Top: ``signoff run signoff/fss_top.toml --record`` (6 jobs, from 17:52
+to about 19:05 UTC; its DRC took 70 minutes) gives SIGNOFF PASS, 30 checks (setup
++0.113 ns, hold +0.128 ns, cell area 977,080 um2, power 67.0 mW); its antenna
+check (check_antennas) passes. runs/fss_top_route_18.signoff.txt holds its
+lines and the strict check's report.
 
 Head: ``signoff run signoff/fss_head.toml --record`` gives SIGNOFF PASS, 28
 checks (setup +0.127 ns, hold +0.074 ns, cell area 306,187 um2, power 5.71

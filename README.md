@@ -45,8 +45,33 @@ RTL before it:
   reset_overlap_config and mrst_paused, the tin_ready checks of reset_alone
   and reset_sweep, and `make formal-tin-clear`, a bounded proof of 26 steps).
 
-The current layout of that RTL is runs fss_head_route_10 and fss_top_route_17
-(runs/fss_top_route_17.rst): the flow of fss_top_route_16
+**The current layout is runs fss_head_route_11 and fss_top_route_18
+(runs/fss_top_route_18.rst), built by make at commit f2e12fa from an empty
+build folder at 8 threads.** The GDS of fss_top_route_17, with the heads' and
+SRAMs' layouts in it, broke the kit's antenna rule on one net into a head
+(220 against 200 on Metal2), which both the sign-off command's antenna check,
+which sees nothing inside a macro beyond its view, and the kit's antenna deck
+passed. The flow now puts antenna diodes on every net across the edge of an
+SRAM or a head, beside the macro's input pins and beside the gates that its
+outputs drive, and inside the head beside each input buffer (commit 89745c6),
+and the top's electrical stage repairs the antenna nets that the post-route
+repair leaves (commit f2e12fa). The project's strict antenna check (make
+antenna-strict-head and make antenna-strict-top, steps of make signoff, which
+count a diode only from the metal that joins it; Implementation flow, Antenna
+rules with the macros' layouts) stands in for that part of sign-off, listed
+as a tool row in signoff/pending. On this layout: the sign-off command gives fss_head SIGNOFF PASS (28 checks;
+setup +0.127 ns, hold +0.074 ns) and fss_top SIGNOFF PASS (30 checks; setup
++0.113 ns, hold +0.128 ns), each run with `--record`; the strict
+antenna check finds nothing on the head and one net on the top, the D input
+of the register head_dsc_rdata[23] at 200.11 against 200 from Metal3 up
+(check_antennas gives 199.16), not a net across a macro edge and listed in
+signoff/pending; scan shift and the four-state check pass on both levels.
+Flat timing, the insertion and skew report, the mode-switch runs, make
+signoff as one target and `--release` were not run on it, so the figures of
+those below are fss_top_route_17's.
+
+The layout before it, runs fss_head_route_10 and fss_top_route_17
+(runs/fss_top_route_17.rst), was the flow of fss_top_route_16
 (runs/fss_top_route_15.rst and runs/fss_top_route_16.rst), whose electrical
 stage now also buffers an SRAM output over its capacitance limit and fails on
 any signal net without a wire (commits c9eef1c and 4dc1595). **make signoff at
@@ -142,15 +167,16 @@ simulation's bench copy only). Figures of runs fss_top_route_13 (commit
 6ed8686) and fss_top_route_14 (commit 0275b52), not releases, are named as
 such, and so are those of runs fss_head_route_10, fss_top_route_15 and
 fss_top_route_16 (make signoff at commit 27a3ffd) and of fss_top_route_17, the
-current layout (make signoff at commit b06c5b2). Bench, coverage and mutant
+layout before the current one (make signoff at commit b06c5b2); the
+current layout's figures (fss_head_route_11, fss_top_route_18) are named as such. Bench, coverage and mutant
 figures are from the last commit.
 
 | target | limit | measured | state | from |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS on each level | head PASS (28 checks; 29 with --release); top PASS (30 checks with --record; 31 with --release, record 17 of 17); on the layout of the RTL mends, head PASS (28; 29 with --release) and top PASS (30; --release not run); on the current layout, head PASS (28) and top PASS (30; --release not run) | met | make signoff, fss_head_route_9 and fss_top_route_12; make signoff at 27a3ffd, fss_head_route_10 and fss_top_route_16; make signoff at b06c5b2, fss_head_route_10 and fss_top_route_17 |
+| sign-off | SIGNOFF PASS on each level | head PASS (28 checks; 29 with --release); top PASS (30 checks with --record; 31 with --release, record 17 of 17); on the layout of the RTL mends, head PASS (28; 29 with --release) and top PASS (30; --release not run); on fss_top_route_17, head PASS (28) and top PASS (30; --release not run); on the current layout (fss_head_route_11, fss_top_route_18, the sign-off command run on each level), head PASS (28) and top PASS (30; --release not run) | met | make signoff, fss_head_route_9 and fss_top_route_12; make signoff at 27a3ffd, fss_head_route_10 and fss_top_route_16; make signoff at b06c5b2, fss_head_route_10 and fss_top_route_17; signoff run --record on fss_head_route_11 and fss_top_route_18 |
 | outline | die at most 7.30 mm2, 3.95 to 4.05 : 1 | top 5,400 x 1,350 um (7.29 mm2, 4.00 : 1); head 1,300 x 630 um | met in the floorplan | make check-floorplan, fss_top_route_4 |
-| setup at the slow corner, every mode | WNS 0 at sign-off | head +0.120 ns; top +0.200 ns (func_hi); current layout: head +0.118 ns, top +0.194 ns, flat +0.079 ns | met | fss_head_route_9; fss_top_route_12; make signoff at b06c5b2 |
-| hold at every corner, every mode | 0 at sign-off | head +0.087 ns; top +0.155 ns (repair margin 0.15 ns); current layout: head +0.082 ns, top +0.148 ns, flat +0.090 ns | met | same |
+| setup at the slow corner, every mode | WNS 0 at sign-off | head +0.120 ns; top +0.200 ns (func_hi); fss_top_route_17: head +0.118 ns, top +0.194 ns, flat +0.079 ns; current layout: head +0.127 ns, top +0.113 ns (flat not run) | met | fss_head_route_9; fss_top_route_12; make signoff at b06c5b2 |
+| hold at every corner, every mode | 0 at sign-off | head +0.087 ns; top +0.155 ns (repair margin 0.15 ns); fss_top_route_17: head +0.082 ns, top +0.148 ns, flat +0.090 ns; current layout: head +0.074 ns, top +0.128 ns (flat not run) | met | same |
 | insertion delay, port to sink | 5.1 ns | across the top and heads at slow: clk_hi 4.239 ns, lclk 3.550 ns, scan_clk 4.349 ns, mclk 2.629 ns (5.431 ns on release 1.0) | met | make clock-report in make signoff, fss_top_route_12; fss_top_route_15: clk_hi 4.199 ns, lclk 3.570 ns, scan_clk 3.950 ns, mclk 2.108 ns; fss_top_route_17 (make signoff at b06c5b2): clk_hi 4.281 ns, lclk 3.601 ns, scan_clk 3.939 ns, mclk 1.851 ns |
 | skew within each clock | 0.6 ns | across the top and heads at slow: clk_hi 0.523 ns, lclk 0.246 ns (func_hi) and 0.499 ns (func_lo), mclk 0.343 ns, scan_clk 0.967 ns in scan_shift (the mclk registers 0.35 ns late, see above); at fast at most 0.305 ns (release 1.0: 2.018 and 0.757 ns). fss_top_route_13: scan_clk 0.688 ns at slow. fss_top_route_14: all 24 items met, scan_clk 0.559 ns at slow and 0.223 ns at fast, clk_hi 0.525 ns, lclk 0.525 ns (func_lo), mclk 0.179 ns | met but for scan_clk at slow in release 1.1; met in fss_top_route_14 and, in a make signoff, in fss_top_route_15 and fss_top_route_16 (all 24 items: clk_hi 0.499 ns, lclk 0.508 ns in func_lo, mclk 0.193 ns, scan_clk 0.535 ns at slow; at most 0.202 ns at fast), and in fss_top_route_17, the current layout (make signoff at b06c5b2: clk_hi 0.520 ns, lclk 0.520 ns in func_lo, mclk 0.201 ns, scan_clk 0.520 ns at slow; at most 0.198 ns at fast); none is a release | same; make clock-report on fss_top_route_13 and fss_top_route_14, and in make signoff on fss_top_route_15 |
 | SRAM clocks (plan) | 0.15 ns ahead of the register band, within 0.05 ns | tree stage 0.115 to 0.148 ns ahead; routed 0.151 ns ahead to 0.077 ns behind (func_hi, slow); fss_top_route_14 routed 0.157 ns ahead to 0.113 ns behind, fss_top_route_17 0.144 ns ahead to 0.119 ns behind, following the routed H-tree taps | met at the tree stage, missed routed | make tree-table, make tree-table-routed |
@@ -223,20 +249,30 @@ each with a test that fails on the RTL before it), the
 testbench (every run passes, in CI), the per-mode constraints of both levels,
 the 4:1 top outline, both levels rebuilt to GDS by one `make -j4 signoff`
 from a clean checkout and signed off by the sign-off command (SIGNOFF PASS,
-every check, and with --release; release 1.1), the current layout
+every check, and with --release; release 1.1), the layout before the current one
 (fss_head_route_10, fss_top_route_17) signed off by the sign-off command in
 make signoff at b06c5b2 (SIGNOFF PASS on both levels), flat timing met across both
 levels in every mode and corner, scan shift and the four-state check on both
 final netlists, the hand-off views, power and the integration tables (made
-from the current layout), and the project's scripts for scan shift, four-state
+from fss_top_route_17), and the project's scripts for scan shift, four-state
 netlist simulation, per-corner SPEF, flat timing, the insertion and skew
 report, the ring port monitor, the reset edges, the restart across a change
 of mode, the hand-off views and power, each seen to fail on a planted fault.
-CI (`bash .ci/run`) passes: 16 steps (16 of 16 in a fresh clone with an
-empty environment at a2fa9ff).
+CI (`bash .ci/run`) passes: 17 steps, the strict antenna check's planted
+cases among them (CI_RESULT).
 
 Open, each with its figure in signoff/pending or the run records:
-- the current layout (fss_head_route_10, fss_top_route_17) is signed off by
+- the strict antenna check on the current top (fss_top_route_18): net31203,
+  the D input of head_dsc_rdata[23], at a cumulative ratio of 200.11
+  against 200 from Metal3 up, which check_antennas gives 199.16; no ECO was
+  made (signoff/pending, antenna-strict/fss_top). The sign-off command's own
+  antenna check sees no metal or gate inside a macro, and the strict check
+  stands in for it (signoff/pending, antenna-strict/macro-metal);
+- the current layout (fss_head_route_11, fss_top_route_18) has not been
+  through make signoff as one target: flat timing, the insertion and skew
+  report and the mode-switch runs were not run on it, and neither was
+  `--release`;
+- the layout before the current one (fss_head_route_10, fss_top_route_17) is signed off by
   make signoff at b06c5b2 but not released: the top's `--release` run (the
   comparison with the recorded figures) was not made on it;
 - a reset closes tin_ready and lnkN_valid through their registers'
@@ -262,7 +298,7 @@ Open, each with its figure in signoff/pending or the run records:
   slow, where every hold slack is at least 0.28 ns;
 - the mode switch on the final layout: the pulse bound of half a clk_hi
   period is missed by 0.006 ns at the top mux and up to 0.017 ns at the
-  heads' muxes at slow on release 1.1, and on the current layout by up to
+  heads' muxes at slow on release 1.1, and on fss_top_route_17 by up to
   0.008 ns at the heads' muxes (the top mux meets it), in steady state, and
   no phase at a switch is shorter (pending row mode-switch-layout/pulse, with the measured
   phases);
