@@ -257,9 +257,14 @@ final netlists, the hand-off views, power and the integration tables (made
 from fss_top_route_17), and the project's scripts for scan shift, four-state
 netlist simulation, per-corner SPEF, flat timing, the insertion and skew
 report, the ring port monitor, the reset edges, the restart across a change
-of mode, the hand-off views and power, each seen to fail on a planted fault.
+of mode, the hand-off views and power and the strict antenna check, each
+seen to fail on a planted fault; the current layout (fss_head_route_11,
+fss_top_route_18) signed off by the sign-off command on each level (SIGNOFF
+PASS), its strict antenna check clear on the head and on every net across a
+macro edge.
 CI (`bash .ci/run`) passes: 17 steps, the strict antenna check's planted
-cases among them (CI_RESULT).
+cases among them (17 of 17 in a fresh clone with an empty
+environment at 1e5905c).
 
 Open, each with its figure in signoff/pending or the run records:
 - the strict antenna check on the current top (fss_top_route_18): net31203,
