@@ -195,7 +195,11 @@ detailed_placement -max_displacement $legal_displacement
 estimate_parasitics -placement
 
 # the tree builder's trees below the sequencer and mclk roots spread their registers over 0.45 ns:
-# their early leaves are lifted to the latest (balance.tcl)
+# registers that share a net with a deeper branch get a leaf of their own (leaves.tcl), then the
+# early leaves are lifted to the latest (balance.tcl)
+split_mixed_leaves {seq mclk} sg13g2_buf_4
+detailed_placement -max_displacement $legal_displacement
+estimate_parasitics -placement
 foreach root {seq mclk} {
     balance_leaves $root 1.0 0.05 sg13g2_buf_4 {sg13g2_dlygate4sd3_1 0.7 sg13g2_dlygate4sd2_1 0.5 sg13g2_dlygate4sd1_1 0.35} 5
 }

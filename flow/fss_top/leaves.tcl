@@ -127,3 +127,60 @@ proc root_leaves {roots} {
     }
     return $rising
 }
+
+# The tree builder may hang registers on a net that also drives a buffer or a clock gate of a
+# deeper branch. The balance step leaves such a net alone, since a buffer on it would delay the
+# whole branch, so its registers keep the early arrival of the branch point: on fss_top_route_19 a
+# mode sequencer synchroniser register was clocked 0.41 ns before the sequencer's next register.
+# The registers of each such net below the given roots get a buffer of their own at their centre,
+# which makes them a leaf that the balance step lifts like any other.
+proc split_mixed_leaves {roots buffer} {
+    set design [ord::get_db_block]
+    set dbu [$design getDbUnitsPerMicron]
+    set nets {}
+    foreach net [$design getNets] {
+        set registers {}
+        set branch 0
+        foreach pin [$net getITerms] {
+            if {![$pin isInputSignal]} {
+                continue
+            }
+            set inst [$pin getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master] \
+                    || [string match *lgcp* $master]} {
+                set branch 1
+            } elseif {[[$pin getMTerm] getName] in {CLK GATE_N} && ![string match u_core_mux.* [$inst getName]]} {
+                lappend registers $pin
+            }
+        }
+        if {!$branch || ![llength $registers] || [clock_root [[lindex $registers 0] getInst]] ni $roots} {
+            continue
+        }
+        lappend nets [list [$net getName] $registers]
+    }
+    set added 0
+    foreach entry $nets {
+        lassign $entry name registers
+        set xs {}
+        set ys {}
+        set pins {}
+        foreach pin $registers {
+            lassign [$pin getAvgXY] found x y
+            lappend xs [expr {$x / double($dbu)}]
+            lappend ys [expr {$y / double($dbu)}]
+            # one name at a time: get_pins given a list finds no name with escaped brackets
+            lappend pins [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+        }
+        set at [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        set first [lindex $registers 0]
+        insert_buffer -buffer_cell $buffer -load_pins $pins -location $at -buffer_name mixed_leaf_$added
+        if {[[$first getNet] getName] eq $name} {
+            error "net $name: no buffer went in ahead of its [llength $registers] registers"
+        }
+        puts "mixed leaf: [llength $registers] registers of $name on a buffer of their own"
+        incr added
+    }
+    puts "mixed leaves: $added nets below $roots split"
+    return $added
+}
