@@ -9,7 +9,7 @@ TOP_FINAL ?= build/fss_top/final
 HEAD_ABSTRACT ?= build/fss_head/abstract
 HANDOFF_TIMEOUT ?= 3600
 # the run that the final folders hold, named in the generated tables
-HANDOFF_RUN ?= fss_top_route_19 with fss_head_route_11
+HANDOFF_RUN ?= fss_top_route_20 with fss_head_route_11
 
 handoff_corners := slow typ fast
 handoff_modes := func_hi func_lo scan_shift
