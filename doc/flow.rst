@@ -719,7 +719,14 @@ clocks came out 0.125 to 0.153 ns ahead of the core's registers.
 The sequencer's and mclk's roots keep the tree builder's trees, with leaves of
 8 within 60 um, and flow/lib/balance.tcl lifts their early leaves to the
 latest register within 0.05 ns: the sequencer's registers spread over 0.45 ns
-and mclk's over 0.43 ns before it. At the top the balance and the trim read
+and mclk's over 0.43 ns before it. The balance lifts only nets that drive
+registers alone, since a cell on a net that also drives a buffer or a clock
+gate would delay the deeper branch too; the tree builder can hang a register
+on such a net, where it keeps the branch point's early arrival. So first
+every register on such a net below either root gets an sg13g2_buf_4 of its
+own at its registers' centre (split_mixed_leaves, flow/fss_top/leaves.tcl),
+and becomes a leaf like any other (on fss_top_route_20 one net, with one
+register of the sequencer). At the top the balance and the trim read
 every register by the clock's rising edge at its pin (flow/lib/arrival.tcl),
 as make clock-report judges it; the sign-off command's clock_arrival helper,
 which the head's balance reads, takes a register at its active edge, the
@@ -997,7 +1004,7 @@ a gate's metal a little above check_antennas: net31203 of fss_top_route_18
 stood at 199.16 by check_antennas and 200.11 by the strict deck (section
 Antenna rules with the macros' layouts), against 200. The full limits are
 put back before the stage's own antenna check and before the database is
-written. On fss_top_route_19 one round put 31 diodes on the 13 nets above
+written. On fss_top_route_20 one round put 29 diodes on the 18 nets above
 95%, and none was left. The stage stops on any antenna violation left or on
 a signal net of two pins or more without wires, which extraction would leave without
 parasitics. It then extracts its output and fails if any pin is over its

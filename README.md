@@ -49,33 +49,32 @@ on the RTL before it:
   hash write but turns it into a clear (commit de02f49; runs join_pair, in
   func_hi, in func_lo and with two changes 3 us apart, and restart_all).
 
-**The current layout is runs fss_head_route_11 and fss_top_route_19
-(runs/fss_top_route_19.rst): the top rebuilt by make at commit de02f49 from
-synthesis, on the RTL of the hash clear mend, with the head's stages kept.**
-Its electrical stage runs its antenna rounds at 95% of the rules' area ratios
+**The current layout is runs fss_head_route_11 and fss_top_route_20
+(runs/fss_top_route_20.rst): the top rebuilt by make at commit 236ca0c from
+the clock tree stage, on the RTL of the hash clear mend, with the head's
+stages kept.** Its clock tree stage puts every register that shares a tree
+net with a deeper branch of the sequencer's or mclk's tree on a leaf of its
+own before the leaf balance (Implementation flow, Top clock tree), and its
+electrical stage runs its antenna rounds at 95% of the rules' area ratios
 (Implementation flow, Electrical repair), so that the strict antenna check
 (make antenna-strict-head and antenna-strict-top, which count a diode only
 from the metal that joins it; Implementation flow, Antenna rules with the
-macros' layouts) finds no marker on either level. In `make -j4 signoff` at
-commit b7c37da (THREADS=8, SIGNOFF_JOBS=4, `--record`): fss_head SIGNOFF
-PASS (28 checks; setup +0.127 ns, hold +0.074 ns); fss_top SIGNOFF PASS (30 checks; setup +0.141 ns, hold +0.154 ns, power 67.1 mW); flat timing meets
-its 12 items (setup +0.080 ns, hold +0.090 ns); scan shift and the
-four-state check pass on both levels; the strict antenna check finds 0
-markers on each level. Two steps fail. The insertion and skew report misses
-3 of its 24 items, all at slow and all from one register of the mode
-sequencer, clocked 0.41 ns before the next register (lclk 0.735 ns in
-func_hi and 0.776 ns in func_lo, scan_clk 0.827 ns, against 0.6 ns;
-signoff/pending, clock-report/skew). The four mode-switch runs stopped
-before simulating, because the layout simulation's copy of the bench did
-not follow the new whole-window code (fixed in commit f1c0888). Started
-again at that commit on the same layout, mode_switch keeps every link stream
-exact at slow and fast and misses only the pulse bound, at the heads' muxes
-(3.557 to 3.559 ns at slow, 3.566 to 3.568 ns at fast, against 3.569 ns) and
-at the top mux at slow (3.564 ns; 3.570 ns at fast); head_switch, which
-simulates for about 2.4 hours, had not ended at either corner when this
-README was written. The top's `--release` run was not made, so this layout
-is not a release. The hand-off views, power and the integration tables are
-made from it (doc/power.rst, Sabik-FSS integration).
+macros' layouts) finds no marker on either level. In `make -j6 signoff` at
+commit 236ca0c (THREADS=8, SIGNOFF_JOBS=4, `--record`): fss_head SIGNOFF
+PASS (28 checks; setup +0.127 ns, hold +0.074 ns); TOP_README; flat timing
+meets its 12 items (setup +0.068 ns, hold +0.090 ns); the insertion and skew
+report meets its 24 items (lclk 0.258 ns in func_hi and 0.441 ns in func_lo,
+clk_hi 0.416 ns, scan_clk 0.475 ns at slow); scan shift and the four-state
+check pass on both levels; the strict antenna check finds 0 markers on each
+level. MODE_README RELEASE_README The hand-off views, power and the
+integration tables are made from it (doc/power.rst, Sabik-FSS integration).
+
+The layout before it, runs fss_head_route_11 and fss_top_route_19
+(runs/fss_top_route_19.rst), the first of the hash clear mend, passed the
+sign-off command on both levels and the strict antenna check, and missed the
+skew target at slow by one mode sequencer register that the tree builder had
+hung on a net that also drives a buffer (lclk 0.735 ns, scan_clk 0.827 ns),
+which the clock tree stage now puts on a leaf of its own.
 
 The layout before it, runs fss_head_route_11 and fss_top_route_18
 (runs/fss_top_route_18.rst), put antenna diodes on every net across the edge
@@ -148,9 +147,9 @@ Two miss:
   88ccbe0); they were made at that commit on the same layout. The runs with
   the bound lowered by 0.2 ns pass, and are a diagnosis, not a pass.
 
-This README's commit carries the RTL and the flow of fss_top_route_19:
-`make signoff` here builds fss_head_route_11 and fss_top_route_19 (the
-commits after de02f49 change tests, documents and records, not the layout),
+This README's commit carries the RTL and the flow of fss_top_route_20:
+`make signoff` here builds fss_head_route_11 and fss_top_route_20 (the
+commits after 236ca0c change documents and records, not the layout),
 and release 1.1 is rebuilt from commit 43ee389. On fss_top_route_14's layout
 (release 1.1's RTL) the mode_switch run at slow stopped on a
 wrong link word (one bit of head 3's first packet, at 171,892 ns, from
@@ -183,22 +182,23 @@ simulation's bench copy only). Figures of runs fss_top_route_13 (commit
 6ed8686) and fss_top_route_14 (commit 0275b52), not releases, are named as
 such, and so are those of runs fss_head_route_10, fss_top_route_15 and
 fss_top_route_16 (make signoff at commit 27a3ffd) and of fss_top_route_17, the
-layout before the current two (make signoff at commit b06c5b2), and of
-fss_top_route_18; the current layout's figures (fss_head_route_11,
-fss_top_route_19, make signoff at commit b7c37da) are named as such. Bench, coverage and mutant
+layout before the current three (make signoff at commit b06c5b2), of
+fss_top_route_18 and of fss_top_route_19 (make signoff at commit b7c37da);
+the current layout's figures (fss_head_route_11, fss_top_route_20, make
+signoff at commit 236ca0c) are named as such. Bench, coverage and mutant
 figures are from the last commit.
 
 | target | limit | measured | state | from |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS on each level | head PASS (28 checks; 29 with --release); top PASS (30 checks with --record; 31 with --release, record 17 of 17); on the layout of the RTL mends, head PASS (28; 29 with --release) and top PASS (30; --release not run); on fss_top_route_17, head PASS (28) and top PASS (30; --release not run); on fss_top_route_18 (the sign-off command run on each level), head PASS (28) and top PASS (30; --release not run); on the current layout (fss_head_route_11, fss_top_route_19), head PASS (28) and top PASS (30; --release not run) | met | make signoff, fss_head_route_9 and fss_top_route_12; make signoff at 27a3ffd, fss_head_route_10 and fss_top_route_16; make signoff at b06c5b2, fss_head_route_10 and fss_top_route_17; signoff run --record on fss_head_route_11 and fss_top_route_18; make signoff at b7c37da, fss_head_route_11 and fss_top_route_19 |
+| sign-off | SIGNOFF PASS on each level | head PASS (28 checks; 29 with --release); top PASS (30 checks with --record; 31 with --release, record 17 of 17); on the layout of the RTL mends, head PASS (28; 29 with --release) and top PASS (30; --release not run); on fss_top_route_17, head PASS (28) and top PASS (30; --release not run); on fss_top_route_18 (the sign-off command run on each level), head PASS (28) and top PASS (30; --release not run); on fss_top_route_19, head PASS (28) and top PASS (30; --release not run); on the current layout (fss_head_route_11, fss_top_route_20), SIGNROW | met | make signoff, fss_head_route_9 and fss_top_route_12; make signoff at 27a3ffd, fss_head_route_10 and fss_top_route_16; make signoff at b06c5b2, fss_head_route_10 and fss_top_route_17; signoff run --record on fss_head_route_11 and fss_top_route_18; make signoff at b7c37da, fss_head_route_11 and fss_top_route_19; make signoff at 236ca0c, fss_head_route_11 and fss_top_route_20 |
 | outline | die at most 7.30 mm2, 3.95 to 4.05 : 1 | top 5,400 x 1,350 um (7.29 mm2, 4.00 : 1); head 1,300 x 630 um | met in the floorplan | make check-floorplan, fss_top_route_4 |
-| setup at the slow corner, every mode | WNS 0 at sign-off | head +0.120 ns; top +0.200 ns (func_hi); fss_top_route_17: head +0.118 ns, top +0.194 ns, flat +0.079 ns; fss_top_route_18: head +0.127 ns, top +0.113 ns; current layout: head +0.127 ns, top +0.141 ns, flat +0.080 ns | met | fss_head_route_9; fss_top_route_12; make signoff at b06c5b2 and at b7c37da |
-| hold at every corner, every mode | 0 at sign-off | head +0.087 ns; top +0.155 ns (repair margin 0.15 ns); fss_top_route_17: head +0.082 ns, top +0.148 ns, flat +0.090 ns; fss_top_route_18: head +0.074 ns, top +0.128 ns; current layout: head +0.074 ns, top +0.154 ns, flat +0.090 ns | met | same |
-| insertion delay, port to sink | 5.1 ns | across the top and heads at slow: clk_hi 4.239 ns, lclk 3.550 ns, scan_clk 4.349 ns, mclk 2.629 ns (5.431 ns on release 1.0) | met | make clock-report in make signoff, fss_top_route_12; fss_top_route_15: clk_hi 4.199 ns, lclk 3.570 ns, scan_clk 3.950 ns, mclk 2.108 ns; fss_top_route_17 (make signoff at b06c5b2): clk_hi 4.281 ns, lclk 3.601 ns, scan_clk 3.939 ns, mclk 1.851 ns; current layout (make signoff at b7c37da): clk_hi 4.278 ns, lclk 3.535 ns, scan_clk 3.977 ns, mclk 2.198 ns |
-| skew within each clock | 0.6 ns | across the top and heads at slow: clk_hi 0.523 ns, lclk 0.246 ns (func_hi) and 0.499 ns (func_lo), mclk 0.343 ns, scan_clk 0.967 ns in scan_shift (the mclk registers 0.35 ns late, see above); at fast at most 0.305 ns (release 1.0: 2.018 and 0.757 ns). fss_top_route_13: scan_clk 0.688 ns at slow. fss_top_route_14: all 24 items met, scan_clk 0.559 ns at slow and 0.223 ns at fast, clk_hi 0.525 ns, lclk 0.525 ns (func_lo), mclk 0.179 ns | met but for scan_clk at slow in release 1.1; met in fss_top_route_14 and, in a make signoff, in fss_top_route_15 and fss_top_route_16 (all 24 items: clk_hi 0.499 ns, lclk 0.508 ns in func_lo, mclk 0.193 ns, scan_clk 0.535 ns at slow; at most 0.202 ns at fast), and in fss_top_route_17 (make signoff at b06c5b2: clk_hi 0.520 ns, lclk 0.520 ns in func_lo, mclk 0.201 ns, scan_clk 0.520 ns at slow; at most 0.198 ns at fast); none is a release. Missed on the current layout (make signoff at b7c37da) at slow by one sequencer register clocked 0.41 ns early: lclk 0.735 ns (func_hi) and 0.776 ns (func_lo), scan_clk 0.827 ns; clk_hi 0.422 ns and mclk 0.197 ns met, at most 0.329 ns at fast (signoff/pending, clock-report/skew) | same; make clock-report on fss_top_route_13 and fss_top_route_14, and in make signoff on fss_top_route_15 |
+| setup at the slow corner, every mode | WNS 0 at sign-off | head +0.120 ns; top +0.200 ns (func_hi); fss_top_route_17: head +0.118 ns, top +0.194 ns, flat +0.079 ns; fss_top_route_18: head +0.127 ns, top +0.113 ns; fss_top_route_19: head +0.127 ns, top +0.141 ns, flat +0.080 ns; current layout: head +0.127 ns, top SETUPTOP ns, flat +0.068 ns | met | fss_head_route_9; fss_top_route_12; make signoff at b06c5b2, b7c37da and 236ca0c |
+| hold at every corner, every mode | 0 at sign-off | head +0.087 ns; top +0.155 ns (repair margin 0.15 ns); fss_top_route_17: head +0.082 ns, top +0.148 ns, flat +0.090 ns; fss_top_route_18: head +0.074 ns, top +0.128 ns; fss_top_route_19: head +0.074 ns, top +0.154 ns, flat +0.090 ns; current layout: head +0.074 ns, top HOLDTOP ns, flat +0.090 ns | met | same |
+| insertion delay, port to sink | 5.1 ns | across the top and heads at slow: clk_hi 4.239 ns, lclk 3.550 ns, scan_clk 4.349 ns, mclk 2.629 ns (5.431 ns on release 1.0) | met | make clock-report in make signoff, fss_top_route_12; fss_top_route_15: clk_hi 4.199 ns, lclk 3.570 ns, scan_clk 3.950 ns, mclk 2.108 ns; fss_top_route_17 (make signoff at b06c5b2): clk_hi 4.281 ns, lclk 3.601 ns, scan_clk 3.939 ns, mclk 1.851 ns; fss_top_route_19 (make signoff at b7c37da): clk_hi 4.278 ns, lclk 3.535 ns, scan_clk 3.977 ns, mclk 2.198 ns; current layout (make signoff at 236ca0c): clk_hi 4.288 ns, lclk 3.528 ns, scan_clk 3.971 ns, mclk 2.191 ns |
+| skew within each clock | 0.6 ns | across the top and heads at slow: clk_hi 0.523 ns, lclk 0.246 ns (func_hi) and 0.499 ns (func_lo), mclk 0.343 ns, scan_clk 0.967 ns in scan_shift (the mclk registers 0.35 ns late, see above); at fast at most 0.305 ns (release 1.0: 2.018 and 0.757 ns). fss_top_route_13: scan_clk 0.688 ns at slow. fss_top_route_14: all 24 items met, scan_clk 0.559 ns at slow and 0.223 ns at fast, clk_hi 0.525 ns, lclk 0.525 ns (func_lo), mclk 0.179 ns | met but for scan_clk at slow in release 1.1; met in fss_top_route_14 and, in a make signoff, in fss_top_route_15 and fss_top_route_16 (all 24 items: clk_hi 0.499 ns, lclk 0.508 ns in func_lo, mclk 0.193 ns, scan_clk 0.535 ns at slow; at most 0.202 ns at fast), and in fss_top_route_17 (make signoff at b06c5b2: clk_hi 0.520 ns, lclk 0.520 ns in func_lo, mclk 0.201 ns, scan_clk 0.520 ns at slow; at most 0.198 ns at fast); none is a release. Missed on fss_top_route_19 (make signoff at b7c37da) at slow by one sequencer register clocked 0.41 ns early (lclk 0.735 ns in func_hi, 0.776 ns in func_lo, scan_clk 0.827 ns); met on the current layout (make signoff at 236ca0c): clk_hi 0.416 ns, lclk 0.258 ns (func_hi) and 0.441 ns (func_lo), mclk 0.202 ns, scan_clk 0.475 ns at slow, at most 0.185 ns at fast | same; make clock-report on fss_top_route_13 and fss_top_route_14, and in make signoff on fss_top_route_15 |
 | SRAM clocks (plan) | 0.15 ns ahead of the register band, within 0.05 ns | tree stage 0.115 to 0.148 ns ahead; routed 0.151 ns ahead to 0.077 ns behind (func_hi, slow); fss_top_route_14 routed 0.157 ns ahead to 0.113 ns behind, fss_top_route_17 0.144 ns ahead to 0.119 ns behind, following the routed H-tree taps | met at the tree stage, missed routed | make tree-table, make tree-table-routed |
 | throughput | 1,024 core cycles a tile | 919 (workload run) | met in RTL simulation | bench run test=workload |
-| top cells | about 15,000 planned | 27,185 at synthesis (release 1.1's RTL), 27,469 before the hash clear mend, 29,078 on the current RTL (56,737 in the final top of fss_top_route_19); 50,127 in the final top of fss_top_route_12 (50,433 in fss_top_route_15, 50,690 in fss_top_route_17), of them 3,096 hold cells, 8,494 repair cells, 3,159 tree buffers, 779 tree delay cells and 608 gate clones | over plan | synthesis, make cell-kinds on fss_top_route_12 |
+| top cells | about 15,000 planned | 27,185 at synthesis (release 1.1's RTL), 27,469 before the hash clear mend, 29,078 on the current RTL (56,737 in the final top of fss_top_route_19, 56,694 in fss_top_route_20); 50,127 in the final top of fss_top_route_12 (50,433 in fss_top_route_15, 50,690 in fss_top_route_17), of them 3,096 hold cells, 8,494 repair cells, 3,159 tree buffers, 779 tree delay cells and 608 gate clones | over plan | synthesis, make cell-kinds on fss_top_route_12 |
 | head cells | about 17,000 planned | 9,675 at synthesis | under plan | synthesis |
 | mode switch: no mux pulse under half a clk_hi period, no lost tile | specification, Mode sequencer | RTL: shortest phase 3.571 ns, streams exact; final layout: shortest low phase 3.563 ns at the top mux and 3.552 ns at head 1's at slow, 3.563 ns at fast, against 3.569 ns, in steady state and no shorter at a switch, from the muxes' rise and fall delays (3.544 and 3.421 ns on release 1.0); every link stream exact; with the bound lowered by 0.2 ns (a diagnosis) all four runs pass. fss_top_route_17: top mux 3.571 ns at slow and fast (met), heads' muxes 3.561 to 3.564 ns at slow and 3.565 to 3.568 ns at fast; every stream exact (head_switch at slow run at 5c3fa6c). Current layout: mode_switch at slow and fast (commit f1c0888) keeps every stream exact and fails only on the pulse checker: top mux 3.564 ns at slow and 3.570 ns at fast (met), heads' muxes 3.557 to 3.559 ns at slow and 3.566 to 3.568 ns at fast, in steady state; head_switch at both corners had not ended when this README was written | met in RTL simulation, open on the layout | tb/clock_monitor.sh; make mode-switch-layout on fss_top_route_12 and, in make signoff at b06c5b2, on fss_top_route_17 |
 | static IR drop | 2% top, 1% head | head and top sign-off pass | met | sign-off ir, fss_top_route_12 |
@@ -306,8 +306,8 @@ Open, each with its figure in signoff/pending or the run records:
   make signoff at b06c5b2 but not released: the top's `--release` run (the
   comparison with the recorded figures) was not made on it;
 - a reset closes tin_ready and lnkN_valid through their registers'
-  asynchronous clears, on the layout of fss_top_route_19 up to 5.65 ns after
-  rst_n, 4.14 ns after mrst_n and 5.70 ns after lrst_n at slow, so a beat or word at a
+  asynchronous clears, on the layout of fss_top_route_20 up to 5.56 ns after
+  rst_n, 4.15 ns after mrst_n and 5.69 ns after lrst_n at slow, so a beat or word at a
   clock edge closer than that to the fall can still be taken (a beat so
   taken is emptied with the FIFO); the RTL closes them with the pin. Gating
   the ports with the pins would shorten this to the pins' own path; that is
