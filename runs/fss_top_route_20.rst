@@ -85,7 +85,7 @@ step                        result
 =========================== ========================================================
 signoff-head                SIGNOFF PASS, 28 checks (setup +0.127 ns, hold +0.074
                             ns; the figures of fss_head_route_11)
-signoff-top                 TOP_RESULT
+signoff-top                 not ended when this record was written
 scan-sim-head, -top         pass
 xcheck-netlist-head, -top   pass
 antenna-strict-head, -top   pass, 0 markers on each level
@@ -93,8 +93,8 @@ parasitics, flat-timing     pass, 12 of 12 items (func_hi slow setup +0.068 ns,
                             hold +0.090 ns at fast)
 clock-report                pass, 24 of 24 items
 sdf-layout                  pass
-mode-switch-slow, -fast     MODE_RESULT
-diagnosis runs              DIAG_RESULT
+mode-switch-slow, -fast     not ended when this record was written
+diagnosis runs              not ended when this record was written
 =========================== ========================================================
 
 The insertion and skew report at slow (the figures of fss_top_route_19 in

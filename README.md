@@ -61,12 +61,12 @@ electrical stage runs its antenna rounds at 95% of the rules' area ratios
 from the metal that joins it; Implementation flow, Antenna rules with the
 macros' layouts) finds no marker on either level. In `make -j6 signoff` at
 commit 236ca0c (THREADS=8, SIGNOFF_JOBS=4, `--record`): fss_head SIGNOFF
-PASS (28 checks; setup +0.127 ns, hold +0.074 ns); TOP_README; flat timing
+PASS (28 checks; setup +0.127 ns, hold +0.074 ns); the top's sign-off step had not ended when this README was written; flat timing
 meets its 12 items (setup +0.068 ns, hold +0.090 ns); the insertion and skew
 report meets its 24 items (lclk 0.258 ns in func_hi and 0.441 ns in func_lo,
 clk_hi 0.416 ns, scan_clk 0.475 ns at slow); scan shift and the four-state
 check pass on both levels; the strict antenna check finds 0 markers on each
-level. MODE_README RELEASE_README The hand-off views, power and the
+level. The four mode-switch runs had not ended either. The head's `--release` run passes (29 checks); the top's was not made, so this layout is not a release. The hand-off views, power and the
 integration tables are made from it (doc/power.rst, Sabik-FSS integration).
 
 The layout before it, runs fss_head_route_11 and fss_top_route_19
@@ -190,10 +190,10 @@ figures are from the last commit.
 
 | target | limit | measured | state | from |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS on each level | head PASS (28 checks; 29 with --release); top PASS (30 checks with --record; 31 with --release, record 17 of 17); on the layout of the RTL mends, head PASS (28; 29 with --release) and top PASS (30; --release not run); on fss_top_route_17, head PASS (28) and top PASS (30; --release not run); on fss_top_route_18 (the sign-off command run on each level), head PASS (28) and top PASS (30; --release not run); on fss_top_route_19, head PASS (28) and top PASS (30; --release not run); on the current layout (fss_head_route_11, fss_top_route_20), SIGNROW | met | make signoff, fss_head_route_9 and fss_top_route_12; make signoff at 27a3ffd, fss_head_route_10 and fss_top_route_16; make signoff at b06c5b2, fss_head_route_10 and fss_top_route_17; signoff run --record on fss_head_route_11 and fss_top_route_18; make signoff at b7c37da, fss_head_route_11 and fss_top_route_19; make signoff at 236ca0c, fss_head_route_11 and fss_top_route_20 |
+| sign-off | SIGNOFF PASS on each level | head PASS (28 checks; 29 with --release); top PASS (30 checks with --record; 31 with --release, record 17 of 17); on the layout of the RTL mends, head PASS (28; 29 with --release) and top PASS (30; --release not run); on fss_top_route_17, head PASS (28) and top PASS (30; --release not run); on fss_top_route_18 (the sign-off command run on each level), head PASS (28) and top PASS (30; --release not run); on fss_top_route_19, head PASS (28) and top PASS (30; --release not run); on the current layout (fss_head_route_11, fss_top_route_20), head PASS (28; 29 with --release), top not yet ended | met | make signoff, fss_head_route_9 and fss_top_route_12; make signoff at 27a3ffd, fss_head_route_10 and fss_top_route_16; make signoff at b06c5b2, fss_head_route_10 and fss_top_route_17; signoff run --record on fss_head_route_11 and fss_top_route_18; make signoff at b7c37da, fss_head_route_11 and fss_top_route_19; make signoff at 236ca0c, fss_head_route_11 and fss_top_route_20 |
 | outline | die at most 7.30 mm2, 3.95 to 4.05 : 1 | top 5,400 x 1,350 um (7.29 mm2, 4.00 : 1); head 1,300 x 630 um | met in the floorplan | make check-floorplan, fss_top_route_4 |
-| setup at the slow corner, every mode | WNS 0 at sign-off | head +0.120 ns; top +0.200 ns (func_hi); fss_top_route_17: head +0.118 ns, top +0.194 ns, flat +0.079 ns; fss_top_route_18: head +0.127 ns, top +0.113 ns; fss_top_route_19: head +0.127 ns, top +0.141 ns, flat +0.080 ns; current layout: head +0.127 ns, top SETUPTOP ns, flat +0.068 ns | met | fss_head_route_9; fss_top_route_12; make signoff at b06c5b2, b7c37da and 236ca0c |
-| hold at every corner, every mode | 0 at sign-off | head +0.087 ns; top +0.155 ns (repair margin 0.15 ns); fss_top_route_17: head +0.082 ns, top +0.148 ns, flat +0.090 ns; fss_top_route_18: head +0.074 ns, top +0.128 ns; fss_top_route_19: head +0.074 ns, top +0.154 ns, flat +0.090 ns; current layout: head +0.074 ns, top HOLDTOP ns, flat +0.090 ns | met | same |
+| setup at the slow corner, every mode | WNS 0 at sign-off | head +0.120 ns; top +0.200 ns (func_hi); fss_top_route_17: head +0.118 ns, top +0.194 ns, flat +0.079 ns; fss_top_route_18: head +0.127 ns, top +0.113 ns; fss_top_route_19: head +0.127 ns, top +0.141 ns, flat +0.080 ns; current layout: head +0.127 ns, top not yet ended ns, flat +0.068 ns | met | fss_head_route_9; fss_top_route_12; make signoff at b06c5b2, b7c37da and 236ca0c |
+| hold at every corner, every mode | 0 at sign-off | head +0.087 ns; top +0.155 ns (repair margin 0.15 ns); fss_top_route_17: head +0.082 ns, top +0.148 ns, flat +0.090 ns; fss_top_route_18: head +0.074 ns, top +0.128 ns; fss_top_route_19: head +0.074 ns, top +0.154 ns, flat +0.090 ns; current layout: head +0.074 ns, top not yet ended ns, flat +0.090 ns | met | same |
 | insertion delay, port to sink | 5.1 ns | across the top and heads at slow: clk_hi 4.239 ns, lclk 3.550 ns, scan_clk 4.349 ns, mclk 2.629 ns (5.431 ns on release 1.0) | met | make clock-report in make signoff, fss_top_route_12; fss_top_route_15: clk_hi 4.199 ns, lclk 3.570 ns, scan_clk 3.950 ns, mclk 2.108 ns; fss_top_route_17 (make signoff at b06c5b2): clk_hi 4.281 ns, lclk 3.601 ns, scan_clk 3.939 ns, mclk 1.851 ns; fss_top_route_19 (make signoff at b7c37da): clk_hi 4.278 ns, lclk 3.535 ns, scan_clk 3.977 ns, mclk 2.198 ns; current layout (make signoff at 236ca0c): clk_hi 4.288 ns, lclk 3.528 ns, scan_clk 3.971 ns, mclk 2.191 ns |
 | skew within each clock | 0.6 ns | across the top and heads at slow: clk_hi 0.523 ns, lclk 0.246 ns (func_hi) and 0.499 ns (func_lo), mclk 0.343 ns, scan_clk 0.967 ns in scan_shift (the mclk registers 0.35 ns late, see above); at fast at most 0.305 ns (release 1.0: 2.018 and 0.757 ns). fss_top_route_13: scan_clk 0.688 ns at slow. fss_top_route_14: all 24 items met, scan_clk 0.559 ns at slow and 0.223 ns at fast, clk_hi 0.525 ns, lclk 0.525 ns (func_lo), mclk 0.179 ns | met but for scan_clk at slow in release 1.1; met in fss_top_route_14 and, in a make signoff, in fss_top_route_15 and fss_top_route_16 (all 24 items: clk_hi 0.499 ns, lclk 0.508 ns in func_lo, mclk 0.193 ns, scan_clk 0.535 ns at slow; at most 0.202 ns at fast), and in fss_top_route_17 (make signoff at b06c5b2: clk_hi 0.520 ns, lclk 0.520 ns in func_lo, mclk 0.201 ns, scan_clk 0.520 ns at slow; at most 0.198 ns at fast); none is a release. Missed on fss_top_route_19 (make signoff at b7c37da) at slow by one sequencer register clocked 0.41 ns early (lclk 0.735 ns in func_hi, 0.776 ns in func_lo, scan_clk 0.827 ns); met on the current layout (make signoff at 236ca0c): clk_hi 0.416 ns, lclk 0.258 ns (func_hi) and 0.441 ns (func_lo), mclk 0.202 ns, scan_clk 0.475 ns at slow, at most 0.185 ns at fast | same; make clock-report on fss_top_route_13 and fss_top_route_14, and in make signoff on fss_top_route_15 |
 | SRAM clocks (plan) | 0.15 ns ahead of the register band, within 0.05 ns | tree stage 0.115 to 0.148 ns ahead; routed 0.151 ns ahead to 0.077 ns behind (func_hi, slow); fss_top_route_14 routed 0.157 ns ahead to 0.113 ns behind, fss_top_route_17 0.144 ns ahead to 0.119 ns behind, following the routed H-tree taps | met at the tree stage, missed routed | make tree-table, make tree-table-routed |
