@@ -196,7 +196,7 @@ figures are from the last commit.
 | hold at every corner, every mode | 0 at sign-off | head +0.087 ns; top +0.155 ns (repair margin 0.15 ns); fss_top_route_17: head +0.082 ns, top +0.148 ns, flat +0.090 ns; fss_top_route_18: head +0.074 ns, top +0.128 ns; fss_top_route_19: head +0.074 ns, top +0.154 ns, flat +0.090 ns; current layout: head +0.074 ns, top not yet ended ns, flat +0.090 ns | met | same |
 | insertion delay, port to sink | 5.1 ns | across the top and heads at slow: clk_hi 4.239 ns, lclk 3.550 ns, scan_clk 4.349 ns, mclk 2.629 ns (5.431 ns on release 1.0) | met | make clock-report in make signoff, fss_top_route_12; fss_top_route_15: clk_hi 4.199 ns, lclk 3.570 ns, scan_clk 3.950 ns, mclk 2.108 ns; fss_top_route_17 (make signoff at b06c5b2): clk_hi 4.281 ns, lclk 3.601 ns, scan_clk 3.939 ns, mclk 1.851 ns; fss_top_route_19 (make signoff at b7c37da): clk_hi 4.278 ns, lclk 3.535 ns, scan_clk 3.977 ns, mclk 2.198 ns; current layout (make signoff at 236ca0c): clk_hi 4.288 ns, lclk 3.528 ns, scan_clk 3.971 ns, mclk 2.191 ns |
 | skew within each clock | 0.6 ns | across the top and heads at slow: clk_hi 0.523 ns, lclk 0.246 ns (func_hi) and 0.499 ns (func_lo), mclk 0.343 ns, scan_clk 0.967 ns in scan_shift (the mclk registers 0.35 ns late, see above); at fast at most 0.305 ns (release 1.0: 2.018 and 0.757 ns). fss_top_route_13: scan_clk 0.688 ns at slow. fss_top_route_14: all 24 items met, scan_clk 0.559 ns at slow and 0.223 ns at fast, clk_hi 0.525 ns, lclk 0.525 ns (func_lo), mclk 0.179 ns | met but for scan_clk at slow in release 1.1; met in fss_top_route_14 and, in a make signoff, in fss_top_route_15 and fss_top_route_16 (all 24 items: clk_hi 0.499 ns, lclk 0.508 ns in func_lo, mclk 0.193 ns, scan_clk 0.535 ns at slow; at most 0.202 ns at fast), and in fss_top_route_17 (make signoff at b06c5b2: clk_hi 0.520 ns, lclk 0.520 ns in func_lo, mclk 0.201 ns, scan_clk 0.520 ns at slow; at most 0.198 ns at fast); none is a release. Missed on fss_top_route_19 (make signoff at b7c37da) at slow by one sequencer register clocked 0.41 ns early (lclk 0.735 ns in func_hi, 0.776 ns in func_lo, scan_clk 0.827 ns); met on the current layout (make signoff at 236ca0c): clk_hi 0.416 ns, lclk 0.258 ns (func_hi) and 0.441 ns (func_lo), mclk 0.202 ns, scan_clk 0.475 ns at slow, at most 0.185 ns at fast | same; make clock-report on fss_top_route_13 and fss_top_route_14, and in make signoff on fss_top_route_15 |
-| SRAM clocks (plan) | 0.15 ns ahead of the register band, within 0.05 ns | tree stage 0.115 to 0.148 ns ahead; routed 0.151 ns ahead to 0.077 ns behind (func_hi, slow); fss_top_route_14 routed 0.157 ns ahead to 0.113 ns behind, fss_top_route_17 0.144 ns ahead to 0.119 ns behind, following the routed H-tree taps | met at the tree stage, missed routed | make tree-table, make tree-table-routed |
+| SRAM clocks (plan) | 0.15 ns ahead of the register band, within 0.05 ns | tree stage 0.115 to 0.148 ns ahead; routed 0.151 ns ahead to 0.077 ns behind (func_hi, slow); fss_top_route_14 routed 0.157 ns ahead to 0.113 ns behind, fss_top_route_17 0.144 ns ahead to 0.119 ns behind, fss_top_route_20 (current) 0.119 ns ahead to 0.042 ns behind, following the routed H-tree taps | met at the tree stage, missed routed | make tree-table, make tree-table-routed |
 | throughput | 1,024 core cycles a tile | 919 (workload run) | met in RTL simulation | bench run test=workload |
 | top cells | about 15,000 planned | 27,185 at synthesis (release 1.1's RTL), 27,469 before the hash clear mend, 29,078 on the current RTL (56,737 in the final top of fss_top_route_19, 56,694 in fss_top_route_20); 50,127 in the final top of fss_top_route_12 (50,433 in fss_top_route_15, 50,690 in fss_top_route_17), of them 3,096 hold cells, 8,494 repair cells, 3,159 tree buffers, 779 tree delay cells and 608 gate clones | over plan | synthesis, make cell-kinds on fss_top_route_12 |
 | head cells | about 17,000 planned | 9,675 at synthesis | under plan | synthesis |
@@ -316,7 +316,9 @@ Open, each with its figure in signoff/pending or the run records:
 - the SRAM clocks are 0.15 ns ahead of the register band at the tree stage
   but spread from 0.151 ns ahead to 0.077 ns behind once routed
   (fss_top_route_14: 0.157 ahead to 0.113 behind; fss_top_route_16: 0.149
-  ahead to 0.082 behind; fss_top_route_17: 0.144 ahead to 0.119 behind): each follows the routed arrival at its H-tree tap
+  ahead to 0.082 behind; fss_top_route_17: 0.144 ahead to 0.119 behind;
+  current layout, fss_top_route_20: 0.119 ahead to 0.042 behind, func_hi at
+  slow): each follows the routed arrival at its H-tree tap
   (hold at their inputs is met at sign-off);
 - on fss_top_route_14's layout the mode_switch run at slow stopped at
   171,892 ns on a wrong link word ('lnk3: word 9 of link3.hex (word 9 of
