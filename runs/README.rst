@@ -140,6 +140,14 @@ fss_top_route_19                 post-route repair and electrical      GDS      
                                  SIGNOFF PASS, 30 checks; strict
                                  antenna check: no marker; not a
                                  release
+fss_top_route_20, global route   sequencer register on a leaf of its   global route   +0.111    0          +0.121     0                          none   989,064
+                                 own (236ca0c); top from the tree
+                                 stage
+fss_top_route_20, detailed route no violation                          detailed       -0.661    -5.097     +0.105     0                          0      989,973
+fss_top_route_20                 post-route repair and electrical      GDS            +0.141    0          +0.148     0                          0      1,000,520
+                                 stage; make signoff at 236ca0c:
+                                 SIGNOFF PASS, 30 checks; clock report
+                                 24 of 24; not a release
 ================================ ===================================== ============== ========= ========== ========== ========================== ====== ============
 
 The top's RTL changed between fss_top_synth_1 and the last top row.
@@ -151,7 +159,8 @@ fss_head_routed.png (run fss_head_route_5c) and fss_top_routed.png (run
 fss_top_route_12, after detailed routing, before the post-route repair; the
 same file in both builds of its commit). fss_top_route_9_routed.png is run
 fss_top_route_9 after detailed routing, fss_top_route_17_routed.png,
-fss_top_route_18_routed.png and fss_top_route_19_routed.png those runs
+fss_top_route_18_routed.png, fss_top_route_19_routed.png and
+fss_top_route_20_routed.png those runs
 after detailed routing, and fss_top_route_9_tree.png the clock structure of fss_top_route_9
 at the tree stage (make tree-image: H-tree buffers red, level
 buffers orange, clock gate clones and free pairs blue, leaves green, trunk,

@@ -85,7 +85,9 @@ step                        result
 =========================== ========================================================
 signoff-head                SIGNOFF PASS, 28 checks (setup +0.127 ns, hold +0.074
                             ns; the figures of fss_head_route_11)
-signoff-top                 not ended when this record was written
+signoff-top                 SIGNOFF PASS, 30 checks (setup +0.141 ns, hold
+                            +0.148 ns, cell area 1,000,520 um2, power 67.2 mW);
+                            mutant survivors 14 and 94, as before
 scan-sim-head, -top         pass
 xcheck-netlist-head, -top   pass
 antenna-strict-head, -top   pass, 0 markers on each level
@@ -93,8 +95,8 @@ parasitics, flat-timing     pass, 12 of 12 items (func_hi slow setup +0.068 ns,
                             hold +0.090 ns at fast)
 clock-report                pass, 24 of 24 items
 sdf-layout                  pass
-mode-switch-slow, -fast     not ended when this record was written
-diagnosis runs              not ended when this record was written
+mode-switch-slow, -fast     FAIL on the pulse checker alone (below)
+diagnosis runs              pass (bound lowered by 0.2 ns: a diagnosis)
 =========================== ========================================================
 
 The insertion and skew report at slow (the figures of fss_top_route_19 in
@@ -108,3 +110,33 @@ brackets)::
 
 The top's 39 lclk registers, the mode sequencer's, lie from 3.331 to 3.478
 ns in func_hi; at fast every skew is at most 0.185 ns.
+
+make signoff ended at 06:53 UTC, failing on its two mode-switch steps only.
+The four runs (mode_switch and head_switch at slow and fast) each fail on
+the pulse checker alone; their diagnosis runs, the same runs with the bound
+lowered by 0.2 ns, pass, which needs every link stream exact. The shortest
+phases, all low phases in steady state:
+
+====== ========= ======================
+corner top mux   heads' muxes
+====== ========= ======================
+slow   3.564 ns  3.554 to 3.556 ns
+fast   3.568 ns  3.566 to 3.568 ns
+====== ========= ======================
+
+against the bound of 3.569 ns (signoff/pending, mode-switch-layout/pulse;
+fss_top_route_19: 3.564 and 3.570 ns at the top, 3.557 to 3.559 and 3.566 to
+3.568 ns at the heads). head_switch simulated for 5,824 s at slow and 5,371
+s at fast.
+
+Hand-off and reports from this layout, in the same checkout after every step
+of make signoff had started: make handoff (40 files, its manifest at commit
+331a1c1) and make handoff-verify (0 differ), make power-report (88.0 mW in
+func_hi, 51.5 mW in func_lo at typical; the top's logic 15.9 mW), make
+integration-tables (doc/integration_pins.rst, doc/integration_clocks.rst,
+doc/power_table.rst) and make tree-table-routed (SRAM clocks 0.119 ns ahead
+to 0.042 ns behind the register band in func_hi at slow;
+fss_top_route_20.tree_routed.txt). The head's --release run at commit
+236ca0c passed, 29 checks (fss_head_route_11.release.txt). The top's
+--release run was not made: it takes about 80 minutes and was not started
+early enough to end before these records were written.

@@ -14,17 +14,17 @@ fss_head,synth_cells,9728
 fss_head,timed_endpoints,17143
 fss_head,wire_length_um,629745
 fss_top,bench_cycles_per_tile,919
-fss_top,cell_area_um2,1.00142e+06
+fss_top,cell_area_um2,1.00052e+06
 fss_top,core_area_um2,6.88253e+06
 fss_top,die_area_um2,7.29e+06
 fss_top,die_aspect_ratio,4
 fss_top,excepted_endpoints,1986
 fss_top,exceptions,28
-fss_top,hold_slack_ns,0.15434
+fss_top,hold_slack_ns,0.148159
 fss_top,max_delays_ns,7
 fss_top,period_ns,7.142
-fss_top,power_mw,67.142
-fss_top,setup_slack_ns,0.141067
+fss_top,power_mw,67.1815
+fss_top,setup_slack_ns,0.140846
 fss_top,synth_cells,29061
 fss_top,timed_endpoints,53216
-fss_top,wire_length_um,5.35143e+06
+fss_top,wire_length_um,5.35161e+06

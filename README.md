@@ -61,12 +61,19 @@ electrical stage runs its antenna rounds at 95% of the rules' area ratios
 from the metal that joins it; Implementation flow, Antenna rules with the
 macros' layouts) finds no marker on either level. In `make -j6 signoff` at
 commit 236ca0c (THREADS=8, SIGNOFF_JOBS=4, `--record`): fss_head SIGNOFF
-PASS (28 checks; setup +0.127 ns, hold +0.074 ns); the top's sign-off step had not ended when this README was written; flat timing
+PASS (28 checks; setup +0.127 ns, hold +0.074 ns); fss_top SIGNOFF PASS (30 checks; setup +0.141 ns, hold +0.148 ns, power 67.2 mW); flat timing
 meets its 12 items (setup +0.068 ns, hold +0.090 ns); the insertion and skew
 report meets its 24 items (lclk 0.258 ns in func_hi and 0.441 ns in func_lo,
 clk_hi 0.416 ns, scan_clk 0.475 ns at slow); scan shift and the four-state
 check pass on both levels; the strict antenna check finds 0 markers on each
-level. The four mode-switch runs had not ended either. The head's `--release` run passes (29 checks); the top's was not made, so this layout is not a release. The hand-off views, power and the
+level. One step fails, the mode-switch runs (at slow and fast, mode_switch
+and head_switch), on the pulse bound alone: every link stream is exact,
+and the shortest phase is 3.554 to 3.556 ns at the heads' muxes at slow
+(3.566 to 3.568 ns at fast) and 3.564 ns at the top mux at slow (3.568 ns at
+fast), against 3.569 ns (signoff/pending, mode-switch-layout/pulse); the
+runs with the bound lowered by 0.2 ns pass, as a diagnosis. The head's
+`--release` run passes (29 checks); the top's was not made, so this layout
+is not a release. The hand-off views, power and the
 integration tables are made from it (doc/power.rst, Sabik-FSS integration).
 
 The layout before it, runs fss_head_route_11 and fss_top_route_19
@@ -190,17 +197,17 @@ figures are from the last commit.
 
 | target | limit | measured | state | from |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS on each level | head PASS (28 checks; 29 with --release); top PASS (30 checks with --record; 31 with --release, record 17 of 17); on the layout of the RTL mends, head PASS (28; 29 with --release) and top PASS (30; --release not run); on fss_top_route_17, head PASS (28) and top PASS (30; --release not run); on fss_top_route_18 (the sign-off command run on each level), head PASS (28) and top PASS (30; --release not run); on fss_top_route_19, head PASS (28) and top PASS (30; --release not run); on the current layout (fss_head_route_11, fss_top_route_20), head PASS (28; 29 with --release), top not yet ended | met | make signoff, fss_head_route_9 and fss_top_route_12; make signoff at 27a3ffd, fss_head_route_10 and fss_top_route_16; make signoff at b06c5b2, fss_head_route_10 and fss_top_route_17; signoff run --record on fss_head_route_11 and fss_top_route_18; make signoff at b7c37da, fss_head_route_11 and fss_top_route_19; make signoff at 236ca0c, fss_head_route_11 and fss_top_route_20 |
+| sign-off | SIGNOFF PASS on each level | head PASS (28 checks; 29 with --release); top PASS (30 checks with --record; 31 with --release, record 17 of 17); on the layout of the RTL mends, head PASS (28; 29 with --release) and top PASS (30; --release not run); on fss_top_route_17, head PASS (28) and top PASS (30; --release not run); on fss_top_route_18 (the sign-off command run on each level), head PASS (28) and top PASS (30; --release not run); on fss_top_route_19, head PASS (28) and top PASS (30; --release not run); on the current layout (fss_head_route_11, fss_top_route_20), head PASS (28; 29 with --release) and top PASS (30; --release not run) | met | make signoff, fss_head_route_9 and fss_top_route_12; make signoff at 27a3ffd, fss_head_route_10 and fss_top_route_16; make signoff at b06c5b2, fss_head_route_10 and fss_top_route_17; signoff run --record on fss_head_route_11 and fss_top_route_18; make signoff at b7c37da, fss_head_route_11 and fss_top_route_19; make signoff at 236ca0c, fss_head_route_11 and fss_top_route_20 |
 | outline | die at most 7.30 mm2, 3.95 to 4.05 : 1 | top 5,400 x 1,350 um (7.29 mm2, 4.00 : 1); head 1,300 x 630 um | met in the floorplan | make check-floorplan, fss_top_route_4 |
-| setup at the slow corner, every mode | WNS 0 at sign-off | head +0.120 ns; top +0.200 ns (func_hi); fss_top_route_17: head +0.118 ns, top +0.194 ns, flat +0.079 ns; fss_top_route_18: head +0.127 ns, top +0.113 ns; fss_top_route_19: head +0.127 ns, top +0.141 ns, flat +0.080 ns; current layout: head +0.127 ns, top not yet ended ns, flat +0.068 ns | met | fss_head_route_9; fss_top_route_12; make signoff at b06c5b2, b7c37da and 236ca0c |
-| hold at every corner, every mode | 0 at sign-off | head +0.087 ns; top +0.155 ns (repair margin 0.15 ns); fss_top_route_17: head +0.082 ns, top +0.148 ns, flat +0.090 ns; fss_top_route_18: head +0.074 ns, top +0.128 ns; fss_top_route_19: head +0.074 ns, top +0.154 ns, flat +0.090 ns; current layout: head +0.074 ns, top not yet ended ns, flat +0.090 ns | met | same |
+| setup at the slow corner, every mode | WNS 0 at sign-off | head +0.120 ns; top +0.200 ns (func_hi); fss_top_route_17: head +0.118 ns, top +0.194 ns, flat +0.079 ns; fss_top_route_18: head +0.127 ns, top +0.113 ns; fss_top_route_19: head +0.127 ns, top +0.141 ns, flat +0.080 ns; current layout: head +0.127 ns, top +0.141 ns, flat +0.068 ns | met | fss_head_route_9; fss_top_route_12; make signoff at b06c5b2, b7c37da and 236ca0c |
+| hold at every corner, every mode | 0 at sign-off | head +0.087 ns; top +0.155 ns (repair margin 0.15 ns); fss_top_route_17: head +0.082 ns, top +0.148 ns, flat +0.090 ns; fss_top_route_18: head +0.074 ns, top +0.128 ns; fss_top_route_19: head +0.074 ns, top +0.154 ns, flat +0.090 ns; current layout: head +0.074 ns, top +0.148 ns, flat +0.090 ns | met | same |
 | insertion delay, port to sink | 5.1 ns | across the top and heads at slow: clk_hi 4.239 ns, lclk 3.550 ns, scan_clk 4.349 ns, mclk 2.629 ns (5.431 ns on release 1.0) | met | make clock-report in make signoff, fss_top_route_12; fss_top_route_15: clk_hi 4.199 ns, lclk 3.570 ns, scan_clk 3.950 ns, mclk 2.108 ns; fss_top_route_17 (make signoff at b06c5b2): clk_hi 4.281 ns, lclk 3.601 ns, scan_clk 3.939 ns, mclk 1.851 ns; fss_top_route_19 (make signoff at b7c37da): clk_hi 4.278 ns, lclk 3.535 ns, scan_clk 3.977 ns, mclk 2.198 ns; current layout (make signoff at 236ca0c): clk_hi 4.288 ns, lclk 3.528 ns, scan_clk 3.971 ns, mclk 2.191 ns |
 | skew within each clock | 0.6 ns | across the top and heads at slow: clk_hi 0.523 ns, lclk 0.246 ns (func_hi) and 0.499 ns (func_lo), mclk 0.343 ns, scan_clk 0.967 ns in scan_shift (the mclk registers 0.35 ns late, see above); at fast at most 0.305 ns (release 1.0: 2.018 and 0.757 ns). fss_top_route_13: scan_clk 0.688 ns at slow. fss_top_route_14: all 24 items met, scan_clk 0.559 ns at slow and 0.223 ns at fast, clk_hi 0.525 ns, lclk 0.525 ns (func_lo), mclk 0.179 ns | met but for scan_clk at slow in release 1.1; met in fss_top_route_14 and, in a make signoff, in fss_top_route_15 and fss_top_route_16 (all 24 items: clk_hi 0.499 ns, lclk 0.508 ns in func_lo, mclk 0.193 ns, scan_clk 0.535 ns at slow; at most 0.202 ns at fast), and in fss_top_route_17 (make signoff at b06c5b2: clk_hi 0.520 ns, lclk 0.520 ns in func_lo, mclk 0.201 ns, scan_clk 0.520 ns at slow; at most 0.198 ns at fast); none is a release. Missed on fss_top_route_19 (make signoff at b7c37da) at slow by one sequencer register clocked 0.41 ns early (lclk 0.735 ns in func_hi, 0.776 ns in func_lo, scan_clk 0.827 ns); met on the current layout (make signoff at 236ca0c): clk_hi 0.416 ns, lclk 0.258 ns (func_hi) and 0.441 ns (func_lo), mclk 0.202 ns, scan_clk 0.475 ns at slow, at most 0.185 ns at fast | same; make clock-report on fss_top_route_13 and fss_top_route_14, and in make signoff on fss_top_route_15 |
 | SRAM clocks (plan) | 0.15 ns ahead of the register band, within 0.05 ns | tree stage 0.115 to 0.148 ns ahead; routed 0.151 ns ahead to 0.077 ns behind (func_hi, slow); fss_top_route_14 routed 0.157 ns ahead to 0.113 ns behind, fss_top_route_17 0.144 ns ahead to 0.119 ns behind, fss_top_route_20 (current) 0.119 ns ahead to 0.042 ns behind, following the routed H-tree taps | met at the tree stage, missed routed | make tree-table, make tree-table-routed |
 | throughput | 1,024 core cycles a tile | 919 (workload run) | met in RTL simulation | bench run test=workload |
 | top cells | about 15,000 planned | 27,185 at synthesis (release 1.1's RTL), 27,469 before the hash clear mend, 29,078 on the current RTL (56,737 in the final top of fss_top_route_19, 56,694 in fss_top_route_20); 50,127 in the final top of fss_top_route_12 (50,433 in fss_top_route_15, 50,690 in fss_top_route_17), of them 3,096 hold cells, 8,494 repair cells, 3,159 tree buffers, 779 tree delay cells and 608 gate clones | over plan | synthesis, make cell-kinds on fss_top_route_12 |
 | head cells | about 17,000 planned | 9,675 at synthesis | under plan | synthesis |
-| mode switch: no mux pulse under half a clk_hi period, no lost tile | specification, Mode sequencer | RTL: shortest phase 3.571 ns, streams exact; final layout: shortest low phase 3.563 ns at the top mux and 3.552 ns at head 1's at slow, 3.563 ns at fast, against 3.569 ns, in steady state and no shorter at a switch, from the muxes' rise and fall delays (3.544 and 3.421 ns on release 1.0); every link stream exact; with the bound lowered by 0.2 ns (a diagnosis) all four runs pass. fss_top_route_17: top mux 3.571 ns at slow and fast (met), heads' muxes 3.561 to 3.564 ns at slow and 3.565 to 3.568 ns at fast; every stream exact (head_switch at slow run at 5c3fa6c). Current layout: mode_switch at slow and fast (commit f1c0888) keeps every stream exact and fails only on the pulse checker: top mux 3.564 ns at slow and 3.570 ns at fast (met), heads' muxes 3.557 to 3.559 ns at slow and 3.566 to 3.568 ns at fast, in steady state; head_switch at both corners had not ended when this README was written | met in RTL simulation, open on the layout | tb/clock_monitor.sh; make mode-switch-layout on fss_top_route_12 and, in make signoff at b06c5b2, on fss_top_route_17 |
+| mode switch: no mux pulse under half a clk_hi period, no lost tile | specification, Mode sequencer | RTL: shortest phase 3.571 ns, streams exact; final layout: shortest low phase 3.563 ns at the top mux and 3.552 ns at head 1's at slow, 3.563 ns at fast, against 3.569 ns, in steady state and no shorter at a switch, from the muxes' rise and fall delays (3.544 and 3.421 ns on release 1.0); every link stream exact; with the bound lowered by 0.2 ns (a diagnosis) all four runs pass. fss_top_route_17: top mux 3.571 ns at slow and fast (met), heads' muxes 3.561 to 3.564 ns at slow and 3.565 to 3.568 ns at fast; every stream exact (head_switch at slow run at 5c3fa6c). fss_top_route_19: mode_switch keeps every stream exact, top mux 3.564 ns at slow and 3.570 ns at fast, heads' muxes 3.557 to 3.559 and 3.566 to 3.568 ns. Current layout (make signoff at 236ca0c): mode_switch and head_switch at slow and fast keep every stream exact and fail only on the pulse checker: top mux 3.564 ns at slow and 3.568 ns at fast, heads' muxes 3.554 to 3.556 ns at slow and 3.566 to 3.568 ns at fast, in steady state; the diagnosis runs pass | met in RTL simulation, open on the layout | tb/clock_monitor.sh; make mode-switch-layout on fss_top_route_12 and, in make signoff at b06c5b2, on fss_top_route_17 |
 | static IR drop | 2% top, 1% head | head and top sign-off pass | met | sign-off ir, fss_top_route_12 |
 | scan chains within 10% | specification, Test | twelve chains of 1,471 or 1,472 registers shift clean in the final netlists of the current layout (17,656 registers on chains, 50 in the clock muxes unscanned); the head's two chains of 1,276 in its own | met | make scan-sim-top and make scan-sim-head in make signoff |
 | coverage | 90% lines and branches | top 100% / 99.6%, head 100% / 100% | met | signoff --only coverage (CI) |
@@ -266,8 +273,8 @@ de02f49, each with a test that fails on the RTL before it), the
 testbench (every run passes, in CI), the per-mode constraints of both levels,
 the 4:1 top outline, both levels rebuilt to GDS by one `make -j4 signoff`
 from a clean checkout and signed off by the sign-off command (SIGNOFF PASS,
-every check, and with --release; release 1.1), the layout before the current one
-(fss_head_route_10, fss_top_route_17) signed off by the sign-off command in
+every check, and with --release; release 1.1), the layout of
+fss_head_route_10 and fss_top_route_17 signed off by the sign-off command in
 make signoff at b06c5b2 (SIGNOFF PASS on both levels), flat timing met across both
 levels in every mode and corner, scan shift and the four-state check on both
 final netlists, the hand-off views, power and the integration tables (made
@@ -276,33 +283,26 @@ netlist simulation, per-corner SPEF, flat timing, the insertion and skew
 report, the ring port monitor, the reset edges, the restart across a change
 of mode, the hand-off views and power and the strict antenna check, each
 seen to fail on a planted fault; the current layout (fss_head_route_11,
-fss_top_route_19) through make signoff at b7c37da: the sign-off command gives SIGNOFF PASS on both levels (28 and 30 checks), flat timing,
-scan shift, the four-state check and the strict antenna check (0 markers on
-each level) pass, and its hand-off views, power and integration tables are
-made.
+fss_top_route_20) through make signoff at 236ca0c: the sign-off command
+gives SIGNOFF PASS on both levels (28 and 30 checks; the head's `--release`
+run 29), flat timing, the insertion and skew report (24 of 24 items), scan
+shift, the four-state check and the strict antenna check (0 markers on each
+level) pass, and its hand-off views, power, integration tables and routed
+tree table are made.
 CI (`bash .ci/run`) passes: 17 steps, the strict antenna check's planted
 cases among them (17 of 17 in a fresh clone with an empty
 environment at 7cfda5b, with the runs join_pair and restart_all).
 
 Open, each with its figure in signoff/pending or the run records:
-- the insertion and skew report on the current layout misses 3 of 24 items
-  at slow, all from one register of the mode sequencer
-  (u_mode_seq.g_enable_sync[1].u_sync.q) that the tree builder hung on a
-  net which also drives a buffer, so that the flow's leaf balancing left it
-  0.41 ns before the next register: lclk 0.735 ns (func_hi) and 0.776 ns
-  (func_lo), scan_clk 0.827 ns, against 0.6 ns (signoff/pending,
-  clock-report/skew). A mend in the flow (such registers moved to a leaf of
-  their own before balancing) and a new layout were not made;
-- the mode-switch runs on the current layout, started again after the bench
-  copy fix (commit f1c0888): mode_switch misses only the pulse bound, as on
-  the layouts before (pending row mode-switch-layout/pulse); head_switch had
-  not ended at either corner when this README was written, so its result on
-  this layout is not known. `--release` was not run on the layout, so it is
+- the mode-switch runs on the current layout (steps of make signoff at
+  236ca0c) miss only the pulse bound, as on the layouts before (pending row
+  mode-switch-layout/pulse), so make signoff as a whole fails on that step;
+- the top's `--release` run was not made on the current layout, so it is
   not a release;
 - the sign-off command's own antenna check sees no metal or gate inside a
   macro, and the strict check stands in for it (signoff/pending,
   antenna-strict/macro-metal);
-- the layout before the current two (fss_head_route_10, fss_top_route_17) is signed off by
+- the layout of fss_head_route_10 and fss_top_route_17 is signed off by
   make signoff at b06c5b2 but not released: the top's `--release` run (the
   comparison with the recorded figures) was not made on it;
 - a reset closes tin_ready and lnkN_valid through their registers'
