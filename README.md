@@ -83,7 +83,7 @@ skew target at slow by one mode sequencer register that the tree builder had
 hung on a net that also drives a buffer (lclk 0.735 ns, scan_clk 0.827 ns),
 which the clock tree stage now puts on a leaf of its own.
 
-The layout before it, runs fss_head_route_11 and fss_top_route_18
+Before that, runs fss_head_route_11 and fss_top_route_18
 (runs/fss_top_route_18.rst), put antenna diodes on every net across the edge
 of an SRAM or a head (commits 89745c6 and f2e12fa) and was signed off by the
 sign-off command on each level (fss_head SIGNOFF PASS, 28 checks; fss_top
@@ -291,7 +291,7 @@ level) pass, and its hand-off views, power, integration tables and routed
 tree table are made.
 CI (`bash .ci/run`) passes: 17 steps, the strict antenna check's planted
 cases among them (17 of 17 in a fresh clone with an empty
-environment at 7cfda5b, with the runs join_pair and restart_all).
+environment at 7478756, whose code and flow are those of this commit).
 
 Open, each with its figure in signoff/pending or the run records:
 - the mode-switch runs on the current layout (steps of make signoff at
